@@ -1,0 +1,34 @@
+{
+  "top": "dda_chip",
+  "files": [
+    "rtl/sram_1024x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/spi_reset_hold.sv",
+    "rtl/dda_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 10, "target_ns": 10},
+    {"port": "adc_clk", "period_ns": 20, "target_ns": 20},
+    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "dda_chip_tb",
+    "files": ["tb/dda_chip_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dda_model.py",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Application-Specific Instruction-Set Processor for Future Radio Integrated Circuits, sections 2.3.1 and 2.3.2"]}
+}

@@ -1,0 +1,415 @@
+Dutar-DDA interface
+===================
+
+This document gives everything that is seen at the pins of ``dda_chip``:
+the ports, the SPI protocol and register map, the ADC, front-end and waveform
+frames, and the outcome wherever two requests can meet on one register or
+resource. Numbers that a testbench needs are given here once.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - north
+     - ``clk``
+     - core clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - north
+     - async
+     - chip reset, active low
+   * - ``scan_en``
+     - in
+     - north
+     - ``clk``
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - test mode, 0 in functional mode
+   * - ``scan_in[3:0]``
+     - in
+     - north
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - north
+     - ``clk``
+     - scan chain outputs, 0 in functional mode
+   * - ``adc_clk``
+     - in
+     - west
+     - ``adc_clk``
+     - ADC sample clock, 50 MHz
+   * - ``adc_i[7:0]``, ``adc_q[7:0]``
+     - in
+     - west
+     - ``adc_clk``
+     - ADC samples, two's complement
+   * - ``adc_gate``
+     - in
+     - west
+     - ``adc_clk``
+     - echo gate; a rising edge starts an echo
+   * - ``adc_burst``
+     - in
+     - west
+     - ``adc_clk``
+     - burst start; high at a gate's rising edge marks echo 0 of a burst
+   * - ``fe_clk``
+     - out
+     - south
+     - ``clk`` / 2
+     - forwarded front-end clock, 50 MHz, free running
+   * - ``fe_data[7:0]``
+     - out
+     - south
+     - ``fe_clk``
+     - command frame bytes
+   * - ``fe_strobe``
+     - out
+     - south
+     - ``fe_clk``
+     - high for each byte of a command frame
+   * - ``wf_clk``
+     - out
+     - east
+     - ``clk`` / 2
+     - forwarded waveform clock, 50 MHz, free running
+   * - ``wf_data[7:0]``
+     - out
+     - east
+     - ``wf_clk``
+     - waveform frame bytes
+   * - ``wf_valid``
+     - out
+     - east
+     - ``wf_clk``
+     - high for each byte of a waveform frame
+   * - ``spi_sclk``
+     - in
+     - east
+     - ``spi_sclk``
+     - SPI clock, 10 MHz at most, mode 0
+   * - ``spi_cs_n``
+     - in
+     - east
+     - ``spi_sclk``
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - east
+     - ``spi_sclk``
+     - SPI data in, sampled on the rising edge
+   * - ``spi_miso``
+     - tri-state out
+     - east
+     - ``spi_sclk``
+     - SPI data out, changes on the falling edge, high impedance while
+       ``spi_cs_n`` is high
+   * - ``irq``
+     - out
+     - east
+     - ``clk``
+     - interrupt, active high: ``STATUS[7:0] & IRQ_MASK`` is not zero
+
+The supply pads are six ``VDD``, six ``VSS``, six ``IOVDD`` and six ``IOVSS``.
+
+ADC port
+--------
+
+The ADC inputs are sampled on the rising edge of ``adc_clk``, with data
+valid from 1 ns to 9 ns after the edge before. An echo starts at the first
+``adc_clk`` edge at which ``adc_gate`` is seen high after being seen low.
+That edge's sample is raw sample 0 of the echo. The capture unit skips the
+window offset (the commanded delay's low six bits, ``o``) and captures raw
+samples ``o`` to ``o + 127`` as echo samples 0 to 127. ``adc_gate`` may fall
+at any time after its rising edge.
+
+If ``adc_burst`` is high at the rising edge, the echo is echo 0 of a new
+burst, and the capture unit loads the newest window offset and fine gain at
+that edge. Otherwise the echo is the next echo of the current burst.
+
+A gate that rises while an echo is still being captured (before raw sample
+``o + 127``) is ignored: it starts nothing, its ``adc_burst`` level is not
+read, and ``GATE_IGNORED`` counts it. Gates must rise at least 256
+``adc_clk`` cycles apart for every echo to be processed; that is the
+minimum echo spacing.
+
+Bursts
+~~~~~~
+
+A burst is 64 echoes. What happens to a burst start depends on the state of
+the core when the start reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Burst start
+   * - idle
+     - accepted; the geometry set is copied if armed
+   * - capturing a burst (fewer than 64 echoes in)
+     - accepted; the partial burst is aborted (``STATUS.BURST_ABORTED``), its
+       retirements are streamed and cleared during the new capture, and the
+       loop coasts
+   * - capturing, while an aborted burst's retirements are still streaming
+     - dropped (``STATUS.START_DROPPED``); the partial burst goes on
+   * - Doppler pass, stacking, retire
+     - dropped (``STATUS.START_DROPPED``); every echo up to the next accepted
+       start is discarded
+   * - stack clear after reset
+     - refused (``STATUS.START_REFUSED``); echoes up to the next accepted
+       start are discarded
+
+A burst whose 64th echo has been range-transformed goes on to the Doppler
+pass, stacking and retire, and ends with a command frame. An echo that
+arrives after the 64th and before the next burst start is discarded.
+
+Command frame
+-------------
+
+After each complete or aborted burst, ``dda_chip`` sends one command frame of
+four bytes on ``fe_data`` with ``fe_strobe`` high. Each byte is launched on
+the ``clk`` edge at which ``fe_clk`` rises and is held for one ``fe_clk``
+period, to be captured by the front end on the next rising edge of
+``fe_clk``. Between frames ``fe_strobe`` is low and ``fe_data`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``delay[15:8]``
+   * - 1
+     - ``{delay[7:6], 6'b0}``: the window delay rounded down to 64 samples
+   * - 2
+     - ``{4'b0, G[7:4]}``: the coarse gain
+   * - 3
+     - command sequence number, counting from 0 after reset
+
+The latency figure is measured from the ``adc_clk`` edge that samples the last
+sample of a burst's 64th echo to the rising edge of ``fe_clk`` that captures
+byte 3 of the command frame, in ``clk`` cycles. The specification's limit is
+24,000.
+
+Waveform frame
+--------------
+
+Each retired location streams out one frame of 516 bytes on ``wf_data``, with
+``wf_valid`` high, under the same timing as the command frame but against
+``wf_clk``. Between frames ``wf_valid`` is low and ``wf_data`` is 0; frames
+follow each other with at least one idle ``wf_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - ``{ABORTED, 1'b0, L[5:0]}``: the location, and whether it was retired
+       after an aborted burst
+   * - 1
+     - burst sequence number (the command sequence number of the burst)
+   * - 2, 3
+     - retracked position ``pos`` (gate x 256 + fraction, in the location's
+       own frame), most significant byte first; 0 when ``ABORTED``
+   * - 4 to 515
+     - gates 0 to 127, four bytes each (32-bit power), most significant
+       byte first
+
+SPI
+---
+
+The SPI slave works in mode 0 (clock idle low, data sampled on the rising
+edge and changed on the falling edge), most significant bit first, in bytes.
+``spi_cs_n`` falls at least 50 ns before the first rising edge of
+``spi_sclk`` and rises at least 50 ns after the last falling edge.
+
+Write frame
+~~~~~~~~~~~
+
+Byte 0 is the command ``{1'b0, addr[6:0]}``. Each following pair of bytes is a
+16-bit value, most significant byte first, written to ``addr``, then
+``addr + 1`` and so on. The write takes effect in ``clk`` a few cycles after
+the pair's last rising edge. A trailing single byte is ignored, and so is a
+write to an unused or read-only address.
+
+Read frame
+~~~~~~~~~~
+
+Byte 0 is the command ``{1'b1, addr[6:0]}``, byte 1 is a dummy byte, and
+bytes 2 and 3 carry the register's value on ``spi_miso``, most significant
+bit first. The value is a snapshot taken in ``clk`` when the command byte
+has been received. Any further bytes read 0, and ``spi_miso`` is 0 during
+bytes 0 and 1. A read of an unused address returns 0. A read frame reads
+one register.
+
+Register map
+------------
+
+Every register is 16 bits. Writes to ``STATUS`` clear the bits written as 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xDDA1
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ADC_RESET``: holds the capture unit and the FIFO in reset
+   * - 0x02
+     - ``STATUS``
+     - RW1C / RO
+     - 0
+     - sticky flags [7:0]: 0 ``BURST_ABORTED``, 1 ``START_DROPPED``,
+       2 ``GATE_IGNORED``, 3 ``GEOMETRY_REUSED``, 4 ``START_REFUSED``,
+       5 ``BURST_DONE`` (command frame sent), 6 ``WAVEFORM_DONE`` (a
+       waveform frame ended), 7 ``ADC_RESET_DONE`` (FIFO read side
+       released). Read only: 8 ``CLEARING``, 9 ``CAPTURING``,
+       10 ``PROCESSING`` (Doppler, stacking or retire), 11 ``ARMED``
+   * - 0x03
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - [7:0] enables for ``STATUS[7:0]``
+   * - 0x04
+     - ``GATE_IGNORED_COUNT``
+     - RO
+     - 0
+     - ignored gates, saturating at 0xFFFF; a write clears it
+   * - 0x05
+     - ``BURST_COUNT``
+     - RO
+     - 0
+     - command frames sent (the next sequence number)
+   * - 0x08
+     - ``WINDOW_DELAY``
+     - RW
+     - 0
+     - integer part of the loop's window delay ``D``; a write also clears the
+       fraction
+   * - 0x09
+     - ``WINDOW_RATE``
+     - RW
+     - 0
+     - loop rate ``R``, 8.8 two's complement
+   * - 0x0A
+     - ``GAIN``
+     - RW
+     - 0x40
+     - [7:0] gain code ``G``
+   * - 0x0B
+     - ``TRACK_GATE``
+     - RW
+     - 32
+     - [6:0] gate at which the loop holds the leading edge
+   * - 0x0C
+     - ``THRESHOLD``
+     - RW
+     - 128
+     - [7:0] retracker threshold as a fraction of the peak, in 1/256
+   * - 0x0D
+     - ``LOOP_SHIFTS``
+     - RW
+     - 0x31
+     - [3:0] ``ALPHA_SHIFT``, [7:4] ``BETA_SHIFT``
+   * - 0x0E
+     - ``TARGET_EXP``
+     - RW
+     - 24
+     - [4:0] the peak exponent at which the gain holds
+   * - 0x10
+     - ``GEO_STEP``
+     - RW shadow
+     - 0
+     - steering phase step per echo, 2 pi / 65536 units
+   * - 0x11
+     - ``GEO_LOC``
+     - RW shadow
+     - 0
+     - [5:0] ``loc_base``, [11:6] ``retire_slot``, [13:12] ``retire_count``
+   * - 0x12
+     - ``GEO_COMMIT``
+     - WO
+     - 0
+     - any write arms the shadow set; reads 0
+   * - 0x20 to 0x3F
+     - ``GEO_SHIFT``
+     - RW shadow
+     - 0
+     - register 0x20 + k holds ``shift[2k]`` in [7:0] and ``shift[2k+1]`` in
+       [15:8], signed
+
+Writing ``WINDOW_DELAY``, ``WINDOW_RATE`` or ``GAIN`` sets the loop's state,
+which the next command frame and the capture unit then use. The shadow set
+holds ``GEO_STEP``, ``GEO_LOC`` and ``GEO_SHIFT``. The active set, which the
+engine and the stack use, is not visible over SPI.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - SPI write to a shadow register in the same cycle as an accepted burst
+       start
+     - the copy takes the shadow as it was before the write; the write then
+       lands in the shadow and leaves the set disarmed
+   * - ``GEO_COMMIT`` write in the same cycle as an accepted burst start
+     - the start sees the armed flag as it was before the write; the commit
+       then arms the set for the next start
+   * - SPI write to a shadow register while the set is armed
+     - disarms the set. A start before the next commit reuses the active
+       set and sets ``GEOMETRY_REUSED``
+   * - burst start with the set not armed
+     - the active set is kept and ``GEOMETRY_REUSED`` is set
+   * - SPI write to ``WINDOW_DELAY``, ``WINDOW_RATE`` or ``GAIN`` in the same
+       cycle as a loop update
+     - the SPI write wins for the written register; the loop's update of the
+       others stands
+   * - STATUS write-1-to-clear in the same cycle as an event that sets the bit
+     - the bit stays set
+   * - capture write against engine access to burst memory
+     - the capture word waits at most one cycle for a skipped read slot of
+       its class; no sample is lost while the FIFO holds 16 words
+   * - burst start in each phase
+     - as the burst table above
+   * - retire of an aborted burst against stacking of the new burst
+     - cannot meet: the stream of at most three locations (about 3,100
+       cycles) ends long before the new burst's 64 echoes (32,768 cycles)
+       are in
+   * - ``rst_n`` alone, mid-traffic
+     - everything returns to its reset value; the stack is cleared before
+       the next burst can start; an SPI frame in progress is discarded up to
+       its end; a frame that starts after ``rst_n`` rises is accepted
+   * - ``CTRL.ADC_RESET`` alone, mid-burst
+     - the partial burst is aborted as above, the FIFO empties, and the
+       first echo after the bit is cleared is captured normally once
+       ``ADC_RESET_DONE`` is set
+   * - ``spi_cs_n`` rising mid-byte
+     - the partial byte is discarded; a completed byte pair has been written
