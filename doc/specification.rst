@@ -535,9 +535,26 @@ Engine to stack
      - an aborted burst's retirements are streaming; a start that would
        abort is dropped
 
-The engine raises ``doppler_busy`` from the last range pass of the 64th echo
-to ``doppler_done``, and ``detect_stack`` raises ``retire_busy`` from
-``doppler_start`` until the last waveform frame of the burst has ended.
+The engine raises ``doppler_busy`` from the moment the 64th echo's last word
+leaves the FIFO to ``doppler_done``, and ``detect_stack`` raises
+``retire_busy`` from ``doppler_start`` until the last waveform frame of the
+burst has ended.
+
+``dda_core`` pulses ``capture_abort`` into the engine when ``CTRL.ADC_RESET``
+is set. If a burst is being captured, the engine then returns to idle and
+pulses ``burst_abort`` alone, without ``burst_accept``; otherwise the pulse
+has no effect.
+
+Within the Doppler output stream, two outputs ``n`` cycles apart have beams
+of different parity exactly when ``n`` is odd, bubbles included. The stack's
+read-modify-write relies on this to keep its reads and writes in different
+banks.
+
+The FIFO read side is first-word-fall-through: ``fifo_valid`` (not empty),
+``fifo_data[65:0]`` valid while ``fifo_valid`` is high, and ``fifo_pop``.
+A word holds sample ``2k`` in bits 31:0 and sample ``2k + 1`` in bits 63:32,
+bit 64 marks the first word of an echo, and bit 65 marks the first word of
+echo 0 of a burst.
 
 Geometry and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
