@@ -1,0 +1,31 @@
+# Dutar-DDA build and check targets
+
+SIGNOFF_CONFIG := signoff/dda_chip.toml
+THREADS ?= 8
+
+.PHONY: all cases model-test bench ci signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# Reference model and bench cases
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+# Function checks on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# What CI runs at every landing
+ci: model-test
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf build/dda_chip build/signoff

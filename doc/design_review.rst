@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+the cases below were worked through it step by step. The table keeps each
+finding with its failing case, its severity, the fix that the design carries,
+and the test or run that covers it. Findings DR-1 to DR-14 come from the first
+review of the plan, RV-1 to RV-6 from a second reading of the plan, and SP-n
+from writing the specification.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An SPI reset released by ``spi_sclk`` edges loses the first two bits
+       of the first frame, and clearing the word-done toggle at frame end
+       writes the held word twice
+     - blocker
+     - ``spi_cs_n`` high resets the shift logic asynchronously; the toggle
+       and held word reset on ``rst_n`` only; a latch holds the SPI logic
+       after ``rst_n`` until ``spi_cs_n`` is seen high
+     - bench runs ``spi`` and ``resets``
+   * - DR-2
+     - An ADC reset that clears only the FIFO write pointer lets the read
+       side pop 27 stale words
+     - serious
+     - the ADC reset clears the whole FIFO, the read side waits for the write
+       side's release, the partial burst aborts, offset and gain are resent
+     - bench run ``resets``
+   * - DR-3
+     - A burst of 62 or 63 echoes never completes, so every later start is
+       dropped
+     - serious
+     - a start during capture aborts the partial burst; a start during
+       processing is dropped and later echoes are discarded; a gate during
+       capture is ignored and counted
+     - bench runs ``case=abort`` and ``case=dropped_start``
+   * - DR-4
+     - In shift, a scan flop drives the ADC reset, and chains cross
+       unbalanced local trees
+     - serious
+     - the register-bit reset is gated off in ``test_mode``; lockup latches
+       and shift-mode hold repair come with scan insertion
+     - RTL review of ``dda_core``; scan shift simulation and shift-mode hold
+       at sign-off (next milestone)
+   * - DR-5
+     - Capture writes collide with the engine's writes and overrun the echo
+     - serious
+     - reads alternate bank classes by cycle parity, and a capture write
+       takes a skipped read slot of its class
+     - model stall count; bench run ``case=min_spacing``
+   * - DR-6
+     - The first burst after reset adds into stack words that were never
+       written
+     - serious
+     - all 4,096 stack words are cleared after reset, and starts are refused
+       until the clear ends
+     - bench run ``case=workload`` (first burst after reset); four-state
+       simulation (next milestone)
+   * - DR-7
+     - A 2,850 um die leaves too small an opening inside the pad ring
+     - serious
+     - die = core + 2 x (320 + 16.5 + 40) um, derived in the floorplan
+     - floorplan run and ``scripts/check_floorplan.py``
+   * - DR-8
+     - A burst start during a geometry load copies a mixed set
+     - moderate
+     - a commit arms the set, only an accepted start copies an armed set,
+       and a shadow write disarms it (RV-3)
+     - bench run ``case=geometry_reload``
+   * - DR-9
+     - The last range stage cannot share one twiddle across the lanes
+     - moderate
+     - lane 1 takes word ``m + 32`` with ``-j`` times lane 0's twiddle
+     - engine unit bench; every bench case against the model
+   * - DR-10
+     - A steering ramp built from 10-bit phases is not linear
+     - moderate
+     - 16-bit phase, 256-entry table and first-order correction
+     - model figure of the twiddle error; bit-exact bench cases
+   * - DR-11
+     - No room for the east units below the keep-out
+     - moderate
+     - both macro columns flush with the south edge
+     - floorplan run and layout picture
+   * - DR-12
+     - A 10 pF board load breaks the output pads' Liberty limits
+     - moderate
+     - each output pad's outside pin is listed under
+       ``[[timing.macro_pin]]`` with the reason
+     - sign-off electrical check
+   * - DR-13
+     - The read word into ``spi_sclk`` cannot be qualified
+     - moderate
+     - snapshot on the command's toggle, ready toggle back, dummy byte, load
+       only after the SPI side's synchronizer sees ready
+     - bench run ``spi``; sign-off crossings check
+   * - DR-14
+     - MISO is always driven
+     - moderate
+     - ``sg13g2_IOPadTriOut30mA`` enabled only while ``spi_cs_n`` is low
+     - bench run ``spi``
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The window moves 4 gates between two bursts, and a surface point
+       seen at bin 40 and then at bin 36 lands in two gates of one location,
+       so the waveform is smeared and the retracker mixes window positions
+     - serious
+     - each location keeps the window delay of its first burst, and the
+       stack adds the difference to ``shift[b]``; the retracked position is
+       moved back into the current window's frame
+     - model test of a moving window; bench run ``case=workload``, whose
+       window delay changes between bursts
+   * - RV-2
+     - A burst aborted after 63 echoes never stacks, so its retire never
+       runs, and the next set reuses two unfinished locations
+     - serious
+     - the aborted set's retire count and slot are saved before the copy,
+       and those locations are streamed and cleared during the next capture
+     - bench run ``case=abort``
+   * - RV-3
+     - A start accepted during a shadow load copies 30 new shifts and 34 old
+       ones while the set is still armed from the previous commit
+     - serious
+     - every shadow write disarms the set, and only a commit arms it
+     - bench run ``case=geometry_reload``
+   * - RV-4
+     - The front end and the capture unit both apply the whole gain, so the
+       loop's gain is squared and never settles
+     - serious
+     - the command carries the coarse gain ``G[7:4]`` for the front end,
+       and the capture unit applies only the fine part ``G[3:0]``
+     - every bench case checks byte 2 of the command frame and the
+       captured data against the model
+   * - RV-5
+     - Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is not a timed mode,
+       so a hold miss between the small ADC tree and the later ``clk`` tree
+       goes unseen
+     - serious
+     - a capture mode at 20 MHz without the functional crossing exceptions
+       is to be timed and repaired for hold at the slow and fast corners
+     - not built yet: scan insertion and the capture-mode analysis come
+       with the next milestone
+   * - RV-6
+     - After a normal power-up reset the SPI domain waits for a rising
+       ``spi_cs_n``, so the host's first frame is lost
+     - moderate
+     - the SPI hold ends as soon as ``spi_cs_n`` is high after ``rst_n``
+       rises
+     - bench run ``resets`` (a frame right after reset with ``spi_cs_n``
+       already high)
