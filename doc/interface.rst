@@ -236,31 +236,40 @@ SPI
 The SPI slave works in mode 0 (clock idle low, data sampled on the rising
 edge and changed on the falling edge), most significant bit first, in bytes.
 ``spi_cs_n`` falls at least 50 ns before the first rising edge of
-``spi_sclk`` and rises at least 50 ns after the last falling edge.
+``spi_sclk`` and rises at least 50 ns after the last falling edge. After
+``rst_n`` rises, the SPI side runs once ``spi_cs_n`` has been high, so a
+frame whose select falls at least 10 ns after ``rst_n`` rises is accepted,
+and a frame already in progress is discarded up to its end.
 
 Write frame
 ~~~~~~~~~~~
 
 Byte 0 is the command ``{1'b0, addr[6:0]}``. Each following pair of bytes is a
 16-bit value, most significant byte first, written to ``addr``, then
-``addr + 1`` and so on. The write takes effect in ``clk`` a few cycles after
-the pair's last rising edge. A trailing single byte is ignored, and so is a
-write to an unused or read-only address.
+``addr + 1`` and so on (the address wraps from 0x7F to 0x00). The write takes
+effect at the fifth or sixth ``clk`` edge after the pair's last rising edge of
+``spi_sclk``. A trailing single byte is ignored, and so is a write to an
+unused or read-only address. Bits above a register's width are ignored.
 
 Read frame
 ~~~~~~~~~~
 
 Byte 0 is the command ``{1'b1, addr[6:0]}``, byte 1 is a dummy byte, and
 bytes 2 and 3 carry the register's value on ``spi_miso``, most significant
-bit first. The value is a snapshot taken in ``clk`` when the command byte
-has been received. Any further bytes read 0, and ``spi_miso`` is 0 during
-bytes 0 and 1. A read of an unused address returns 0. A read frame reads
-one register.
+bit first. The value is a snapshot taken at the fifth or sixth ``clk`` edge
+after the command byte's last rising edge of ``spi_sclk``, so a flag that
+changes later in the frame shows in the next read. Any further bytes read 0,
+and ``spi_miso`` is 0 during bytes 0 and 1. A read of an unused address
+returns 0, and unused bits read 0. A read frame reads one register. The
+snapshot reaches the SPI side through a synchronizer during the dummy byte,
+which leaves about 700 ns of margin at 10 MHz.
 
 Register map
 ------------
 
 Every register is 16 bits. Writes to ``STATUS`` clear the bits written as 1.
+``irq`` is registered and follows ``STATUS`` and ``IRQ_MASK`` one ``clk``
+cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +297,10 @@ Every register is 16 bits. Writes to ``STATUS`` clear the bits written as 1.
        2 ``GATE_IGNORED``, 3 ``GEOMETRY_REUSED``, 4 ``START_REFUSED``,
        5 ``BURST_DONE`` (command frame sent), 6 ``WAVEFORM_DONE`` (a
        waveform frame ended), 7 ``ADC_RESET_DONE`` (FIFO read side
-       released). Read only: 8 ``CLEARING``, 9 ``CAPTURING``,
-       10 ``PROCESSING`` (Doppler, stacking or retire), 11 ``ARMED``
+       released after ``CTRL.ADC_RESET`` was cleared). Read only:
+       8 ``CLEARING``, 9 ``CAPTURING``, 10 ``PROCESSING`` (Doppler,
+       stacking or retire, including an aborted burst's retirements),
+       11 ``ARMED``
    * - 0x03
      - ``IRQ_MASK``
      - RW
@@ -304,7 +315,9 @@ Every register is 16 bits. Writes to ``STATUS`` clear the bits written as 1.
      - ``BURST_COUNT``
      - RO
      - 0
-     - command frames sent (the next sequence number)
+     - command frames sent (the next sequence number), counted when a
+       frame's last byte has gone out, together with ``BURST_DONE``;
+       wraps at 0xFFFF
    * - 0x08
      - ``WINDOW_DELAY``
      - RW
@@ -394,6 +407,8 @@ Requests that meet
        others stands
    * - STATUS write-1-to-clear in the same cycle as an event that sets the bit
      - the bit stays set
+   * - write to ``GATE_IGNORED_COUNT`` in the same cycle as an ignored gate
+     - the count is cleared and the gate counted, so it reads 1
    * - capture write against engine access to burst memory
      - the capture word waits at most one cycle for a skipped read slot of
        its class; no sample is lost while the FIFO holds 16 words

@@ -63,9 +63,11 @@ whose test enable is ``scan_en``.
 
 The two forwarded clocks are divided from ``clk`` by a toggle flip-flop each,
 placed next to their pads. Both dividers leave reset together, so ``fe_clk``
-and ``wf_clk`` are in phase. Data on each forwarded port is launched on the
-``clk`` edge at which the port's clock rises, and the receiver captures it on
-the next rising edge of the forwarded clock.
+and ``wf_clk`` are in phase. A third toggle flip-flop, reset to 1, gives
+``fwd_phase``, which is high in the cycle before each of their rising edges.
+Data on each forwarded port is launched on the ``clk`` edge at which the
+port's clock rises, and the receiver captures it on the next rising edge of
+the forwarded clock.
 
 Resets
 ~~~~~~
@@ -100,7 +102,20 @@ the ``spi_reset_hold`` wrapper) that is cleared by ``rst_n`` and transparent
 while ``spi_cs_n`` is high. A frame that starts after ``rst_n`` has risen is
 therefore accepted whole, and a frame that ``rst_n`` cuts is discarded up to
 its end. In ``test_mode`` the register-bit reset is gated off before the
-bypass, so only ``rst_n`` resets anything in test.
+bypass, so only ``rst_n`` resets anything in test. For the same reason the
+SPI shift logic is reset from ``rst_n`` alone in ``test_mode``, because
+``spi_cs_n`` is an ordinary input during scan.
+
+The ``adc_clk`` domain has two reset synchronizers. One releases the capture
+unit and the FIFO write side after ``rst_n`` or ``CTRL.ADC_RESET``. The other
+releases only the offset and gain handshake and the staged values, after
+``rst_n`` alone, so an ADC reset leaves intact the settings that the next
+burst start loads. A gate that rises in the first cycles after the release is
+therefore captured with the right offset and gain. The core still resends the
+values once ``STATUS.ADC_RESET_DONE`` is set, which costs one handshake.
+``ADC_RESET_DONE`` is set only after the register bit was set, never after
+``rst_n``. The engine's ``capture_abort`` pulse comes one ``clk`` cycle after
+the bit is set.
 
 After a core reset the stack memory is cleared (4,096 words, the four banks
 in parallel, 1,024 cycles). A burst start that arrives before the clear ends
@@ -118,14 +133,28 @@ Clock-domain crossings
    * - ``adc_clk``
      - ``clk``
      - asynchronous FIFO, 16 words of 66 bits, Gray pointers, two-stage
-       synchronizers
+       synchronizers. The read side has an output register (first word fall
+       through), so up to 17 words are held. A word written while the FIFO
+       is full is dropped
    * - ``adc_clk``
      - ``clk``
      - ignored-gate event as a toggle, two-stage synchronizer
    * - ``clk``
      - ``adc_clk``
      - window offset (6 bits) and fine gain (4 bits), held stable in ``clk``
-       and loaded at the next burst start after a toggle synchronizer
+       from a request toggle until its acknowledge toggle has come back
+       through a two-stage synchronizer. The ADC side stages them on the
+       synchronized request and loads them at the next burst start. The
+       values follow the loop's window delay (low six bits) and gain
+       (``G[3:0]``), so an SPI write of ``WINDOW_DELAY`` or ``GAIN`` also
+       reaches the capture unit
+   * - ``adc_clk``
+     - ``clk``
+     - acknowledge of the offset and gain request, two-stage synchronizer
+   * - ``adc_clk``
+     - ``clk``
+     - release of the ADC-side reset, two-stage synchronizer; the FIFO read
+       side stays held until it has been seen
    * - ``spi_sclk``
      - ``clk``
      - word-done toggle synchronized; the received byte and its first-byte
@@ -213,6 +242,15 @@ exclusive-or of the two bits where it differs in both. Reads alternate between
 the classes by cycle parity, and with an odd read-to-write delay the two
 writes of a cycle always fall in the other class.
 
+``burst_mem`` drives each macro from a command register (enable, write,
+read, address, data), so the macro pins see flip-flops only and the enables
+have most of the cycle for their setup. The bit mask is tied to all ones,
+because every write covers a whole word. The read data is registered right at
+the macro output, and the crossbar to the lanes follows in the next cycle
+with a register of its own. A read command loaded at edge ``n`` therefore
+reaches the lanes at edge ``n + 3``. The read-data register loads only in the
+cycle after its macro was read. ``fft_engine`` contains ``burst_mem``.
+
 Transform engine
 ----------------
 
@@ -236,6 +274,11 @@ angle theta, with ``W = c - j s = exp(-j theta)``::
 Each product is formed exactly and each sum is taken before the shift. Every
 stage scales by one half with rounding, so the range output is the DFT over
 128 and the Doppler output is the DFT over 64.
+
+A lane forms the two sums from three products, ``c (br + bi) - bi (c - s)``
+and ``c (br + bi) - br (c + s)``, which are the same integers, so the result
+is bit for bit the one above. The twiddle generator supplies ``c``, ``c - s``
+and ``c + s``, and the lane saves a quarter of its multiplier area.
 
 Range pass
 ~~~~~~~~~~
@@ -277,6 +320,137 @@ The final stage writes nothing back. Each cycle it streams four outputs to
 ``detect_stack``: beams ``b`` and ``b + 32`` of bins ``m`` and ``m + 64``.
 Successive cycles alternate the parity of ``b``.
 
+Pipeline
+~~~~~~~~
+
+A read pair is chosen in cycle ``t`` and its result is written back, or
+streamed out, at edge ``t + 9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Operands
+     - Twiddle
+   * - ``t + 1``
+     - read request: banks and addresses of both words
+     - phase
+   * - ``t + 2``
+     - macro command registers
+     - table values, quadrant
+   * - ``t + 3``
+     - macro read
+     - coarse ``c0``, ``s0``, table values times ``f``
+   * - ``t + 4``
+     - read-data registers
+     - rounded corrections
+   * - ``t + 5``
+     - crossbar registers, lane operands
+     - ``c`` and ``s``
+   * - ``t + 6``
+     - pre-add ``br + bi``
+     - ``c``, ``c - s``, ``c + s`` of both lanes
+   * - ``t + 7``
+     - partial products
+     -
+   * - ``t + 8``
+     - ``tr`` and ``ti``
+     -
+   * - ``t + 9``
+     - add, halve and saturate into the macro command registers, or into
+       ``dop_data``
+     -
+
+The read-to-write delay, from the read's command register to the write's, is
+7 cycles. A stage therefore drains in 7 cycles: the first read of the next
+stage is chosen 8 cycles after the last read of this one.
+
+Schedule
+~~~~~~~~
+
+Each stage's 32 pairs are split by class into two lists of 16, and a cycle of
+even parity takes the next pair of class 0, a cycle of odd parity the next
+pair of class 1. Pair ``i`` of class ``c`` has its leader (the word with the
+stage's bit clear) built from the four bits of ``i``, with the remaining bit
+set to give class ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass and stage
+     - Leader
+     - Class bit
+   * - range 0
+     - ``m = {i, x, 0}``
+     - ``x = parity(i) ^ c ^ q[5] ^ parity(q)``
+   * - range 1 to 4
+     - ``m`` with bit ``s`` clear, ``i`` in the other bits from 5 to 1
+     - ``m[0] = c ^ q[5]``
+   * - range 5 and 6
+     - ``m = {0, i, m[0]}``
+     - ``m[0] = c ^ q[5]``
+   * - Doppler 0 to 4
+     - ``r`` with bit ``s`` clear, ``i`` in the other bits from 4 to 0
+     - ``r[5] = c ^ m[0]``
+   * - Doppler 5
+     - ``r = {0, i, c}``
+     - none, nothing is written
+
+A capture write goes in any cycle in which its bank is not being written. If
+the read of that cycle is of the capture word's class (under the stage of
+that read), the read is left for a later cycle of its parity. Since the
+writes of a cycle fill one class, a capture word waits at most one cycle, and
+each displaced read lengthens the stage by one or two cycles. A range pass
+takes 7 x (32 + 7) cycles plus one to start, 274 in all without captures.
+
+The Doppler pass takes its columns in pairs ``(2j, 2j + 1)``, ``j`` = 0 to
+31, and runs each stage on the first column and then on the second, so a
+column's next stage starts 32 cycles after its last read. A final stage reads
+both values of the bank's upper bit in every cycle and so cannot share a
+cycle with a write. It waits 7 cycles for the writes of stage 4 to finish,
+which costs 32 x 7 = 224 cycles in the pass. In the final stage ``r[0]``
+equals the cycle parity, so the beam parity of the output stream follows the
+cycle parity, bubbles included.
+
+.. list-table:: Schedule at the minimum echo spacing (512 ``clk`` cycles)
+   :header-rows: 1
+
+   * - Figure
+     - ``clk`` cycles
+   * - displaced reads for capture writes, whole burst
+     - 188
+   * - last FIFO word to ``doppler_start`` (last range pass)
+     - 268
+   * - ``doppler_start`` to ``doppler_done``
+     - 12,528
+   * - last FIFO word to ``doppler_done``
+     - 12,796
+   * - peak FIFO occupancy
+     - 1 word
+
+These figures come from ``model/engine_schedule.py``, a cycle-level replica
+of the sequencer and scheduler whose pop and read trace the unit testbench
+compares with the RTL cycle by cycle. Echoes that come closer than the
+minimum spacing are not lost: their range passes queue up behind each other,
+and at 256 ``clk`` cycles the last word to ``doppler_done`` grows to 18,537
+cycles.
+
+Burst sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer takes the decisions of the burst table in :doc:`interface` on
+the FIFO word that carries the burst-start tag, in the cycle in which it
+reaches the head. An accepted start leaves the word at the head for one
+cycle and then captures it as word 0 of echo 0. The pulses
+``burst_accept``, ``burst_abort``, ``start_dropped`` and ``start_refused`` are
+registered, so they come one cycle after the decision. An accepted start or
+``capture_abort`` during a capture clears the operations in flight, so
+nothing of the partial burst is written after it. A dropped or refused start
+discards its whole echo. When an abort stream keeps a start from aborting,
+the partial burst then goes on with the echoes that follow. A first word that
+comes before the current echo has its 64 words restarts that echo at the same
+Doppler position, and stray words outside an echo are discarded.
+
 Twiddle generator
 ~~~~~~~~~~~~~~~~~
 
@@ -314,6 +488,14 @@ where ``clamp`` limits to +/-32767. The reference model gives the worst
 twiddle error over all 65,536 phases as a figure for verification; it must
 lie below -80 dB of full scale.
 
+The generator takes five cycles from the phase to its outputs. The table is a
+case statement generated by ``rtl/gen/twiddle_table.py`` (two 256-entry
+lookups, ``T[i]`` and ``T[256 - i]``). The correction is formed as
+``(T x f) x 1609`` on the table value's magnitude, with a rounding bias of
+``2^23`` for a positive coarse value and ``2^23 - 1`` for a negative one,
+which gives exactly ``(x + 2^23) >>> 24`` of the signed product. For lane 1
+in range stage 6 the generator turns ``(c, s)`` into ``(-s, c)``.
+
 Detect and stack
 ----------------
 
@@ -330,6 +512,14 @@ aligns bursts taken at different window delays, so a fixed surface point
 always lands in the same gate of its location. A gate outside 0 to 127 is
 dropped.
 
+``detect_stack`` latches ``burst_delay`` from ``loop_delay`` at
+``burst_accept``, before an abort in the same cycle lets the loop coast. Each
+location has a fresh flag, set by the reset clear and by its retire clear. At
+``doppler_start`` every fresh location takes ``ref_delay = burst_delay`` and
+stops being fresh. Since the 64 beams of a burst cover all 64 locations, this
+is the same as taking the delay of the first burst that stacks into it. The
+64 references are 16-bit registers, each loaded through its own clock gate.
+
 Stack memory is four more macros, 64 locations by 128 gates of 32-bit
 power. A word holds gates ``j`` (bits 31:0) and ``j + 64`` (bits 63:32) of one
 location, so each output pair of bins ``m`` and ``m + 64`` touches at most one
@@ -338,8 +528,45 @@ stack word, with a half out of range masked. Word ``(L, j)`` lies in bank
 in ``L[5]``, successive cycles in ``L[0]``, and with an odd read-to-write
 delay the two read-modify-writes of a cycle never collide.
 
-Accumulation wraps at 2^32 in the base design. The late ECO makes it saturate
-at 2^32 - 1.
+For bin ``m`` the gate ``g = m + shift[b] + burst_delay - ref_delay[L]`` is
+formed in 18 bits. Bin ``m + 64`` lands at ``g + 64``, so the word is ``j = g
+mod 64`` and ``floor(g / 64)`` picks the halves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``floor(g / 64)``
+     - Low half (gate ``j``)
+     - High half (gate ``j + 64``)
+   * - -1
+     - bin ``m + 64``
+     - masked
+   * - 0
+     - bin ``m``
+     - bin ``m + 64``
+   * - 1
+     - masked
+     - bin ``m``
+   * - other
+     - no access
+     - no access
+
+The pipeline registers the engine's outputs, looks up the shifts and forms
+the locations, then forms the gates and steers each beam to the lane of its
+``L[5]``. Lane ``h`` owns banks ``{h, 0}`` and ``{h, 1}``. A request reads at
+the next edge, the read data is registered per bank beside the macro, the
+add runs in the following cycle, and the sum is written three edges after the
+read. The squared magnitude is formed from the magnitudes of I and Q (two
+stages) in step with the read. Within one burst every pair ``(b, m)`` comes
+once and ``ref_delay`` is fixed, so a word is never read again before its
+write, and the pipeline needs no bypass.
+
+Accumulation wraps at 2^32 in the base design. The add is the module
+``stack_accumulate``, once per half and lane, so that the late ECO, which
+makes it saturate at 2^32 - 1, changes that module alone.
+
+The reset clear writes zeros to all four banks at one address a cycle, 1,024
+cycles, with ``stack_clearing`` high. No stack read is issued before it ends.
 
 Retire, retracker and loop
 --------------------------
@@ -352,11 +579,12 @@ the first gate ``g`` whose power is at or above the threshold
 gate::
 
     pos = 0                                              if g = 0
-    pos = (g - 1) x 256 + ((T - P[g-1]) x 256) / (P[g] - P[g-1])   otherwise
+    pos = (g - 1) x 256 + q                              otherwise
 
-with the quotient truncated (an 8-step restoring divider). The position is
-moved into the current window's frame by ``pos_cur = pos - 256 x
-(burst_delay - ref_delay[L])``.
+where ``q`` is the quotient of ``(T - P[g-1]) x 256 / (P[g] - P[g-1])`` from
+an 8-step restoring divider. It is truncated, and because it has eight bits,
+``T = P[g]`` gives 255 and not 256. The position is moved into the current
+window's frame by ``pos_cur = pos - 256 x (burst_delay - ref_delay[L])``.
 
 The loop uses the retired location with the largest peak (the first of equal
 peaks). Its tracking error is ``e = pos_cur - 256 x TRACK_GATE`` in 1/256
@@ -367,24 +595,134 @@ rate ``R`` (8.8)::
     R' = R + (e >>> BETA_SHIFT)
 
 and the gain code from the peak's exponent ``x`` (the position of its leading
-one)::
+one, taken as 0 for a peak of 0)::
 
     G' = clamp(G + 8 x (TARGET_EXP - x), 0, 255)
 
 With no location retired, or after an aborted burst, the filter coasts
 (``D' = D + R``, ``R`` and ``G`` unchanged). ``D`` saturates at 0 and at
-65535 + 255/256. The new delay's integer part and ``G`` then go out as a
+65535 + 255/256, and ``R`` at -32768 and 32767 (-128 and 127 + 255/256
+samples a burst). The new delay's integer part and ``G`` then go out as a
 command frame on the front-end port; the front end uses the delay rounded
 down to 64 samples and ``G[7:4]``, and the capture unit skips the delay's low
 six bits after the echo gate and applies ``G[3:0]``.
 
+The update takes effect at one clock edge, and ``cmd_send`` follows in the
+next cycle. An SPI write to ``WINDOW_DELAY``, ``WINDOW_RATE`` or ``GAIN`` in
+the update cycle replaces the loop's new value of that register, and the
+command carries the values that the registers hold after that edge.
+``cmd_seq`` counts the commands sent since reset, from 0, and wraps at 255.
+
 Each retired location then streams out as a waveform frame and is cleared.
+A frame carries the sequence number of its burst's command.
+
+Sequence
+~~~~~~~~
+
+``detect_stack`` runs the retire from a sequencer. For a complete burst:
+
+1. ``retire_busy`` rises in the cycle after ``doppler_start``.
+2. After ``doppler_done`` the read-modify-write pipeline drains for 16
+   cycles.
+3. For each retired location in order from ``retire_slot``: a peak pass of
+   128 reads in gate order, a pause of 16 cycles in which the retracker forms
+   ``T`` by shift and add, a threshold pass of 128 reads, and the divider.
+4. The loop updates and ``cmd_send`` pulses. With ``retire_count`` = 0 this
+   follows the drain directly, and the loop coasts.
+5. Each location streams as one frame (a header word and 128 gate words) and
+   is then cleared in 64 cycles, which makes it fresh.
+6. ``retire_busy`` falls once the last frame's idle ``wf_clk`` period has
+   been launched.
+
+From ``doppler_done`` to ``cmd_send`` this takes 879 cycles with three
+locations retired, as measured by the unit testbench.
+
+Aborted bursts
+~~~~~~~~~~~~~~
 
 An aborted burst has no Doppler pass and no stacking, but its geometry's
-retirements still stand. The retire count and slot of the aborted burst's set
-are saved before the new set is copied, and those locations are streamed and
-cleared during the new burst's capture, while the stack memory is idle. Such
-frames carry the ``ABORTED`` flag and are not retracked, and the loop coasts.
+retirements still stand. ``detect_stack`` samples ``retire_count`` and
+``retire_slot`` in the ``burst_abort`` cycle, before the copy, and the loop
+coasts and a command is sent at once. The locations are then streamed and
+cleared during the new burst's capture, while the stack memory is idle.
+Such frames carry the ``ABORTED`` flag and position 0, and they are not
+retracked. ``abort_stream_busy`` is high while an aborted burst's
+retirements wait or stream.
+
+One aborted burst can wait while another streams, which covers an ADC reset
+during the capture that follows an abort. A further ``burst_abort`` while
+one streams and one waits still coasts the loop and sends its command, but
+its retirements are not streamed, and those locations are not cleared. This
+needs two further ADC resets within about 6,600 cycles of the first abort.
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+``detect_stack``, ``retracker`` and ``wf_out`` are connected by the signals
+below, in addition to those of the unit interface tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - ``trk_valid``
+     - 1
+     - ``detect_stack``
+     - a gate power of a retracker pass
+   * - ``trk_pass``
+     - 1
+     - ``detect_stack``
+     - 0 for the peak pass, 1 for the threshold pass
+   * - ``trk_gate``
+     - 7
+     - ``detect_stack``
+     - gate of ``trk_power``; each pass sends gates 0 to 127 in order
+   * - ``trk_power``
+     - 32
+     - ``detect_stack``
+     - the gate's stacked power
+   * - ``trk_delta``
+     - 17
+     - ``detect_stack``
+     - ``burst_delay - ref_delay[L]`` of the location, two's complement
+   * - ``trk_done``
+     - 1
+     - ``retracker``
+     - pulse: the location's position is ready
+   * - ``trk_pos``
+     - 15
+     - ``retracker``
+     - ``pos`` of the location, in its own frame
+   * - ``loop_start``
+     - 1
+     - ``detect_stack``
+     - pulse: update the loop now
+   * - ``loop_coast``
+     - 1
+     - ``detect_stack``
+     - with ``loop_start``: coast instead of tracking
+   * - ``wf_word_valid``, ``wf_word_data[31:0]``, ``wf_word_last``
+     - 34
+     - ``detect_stack``
+     - the next frame word, sent most significant byte first; ``last``
+       marks the frame's final word
+   * - ``wf_word_ready``
+     - 1
+     - ``wf_out``
+     - the word is taken at this edge (``word_ready`` at ``wf_out``)
+   * - ``waveform_done``
+     - 1
+     - ``wf_out``
+     - pulse when the idle period after a frame is launched, also the
+       status event ``WAVEFORM_DONE``
+
+``wf_out`` launches a byte only at the ``clk`` edge that ends a cycle with
+``fwd_phase`` high, and it sends at least one idle ``wf_clk`` period after
+every frame. Between the frames of one retire there are about 29, because
+the location is cleared before the next header.
 
 Latency budget
 --------------
