@@ -141,8 +141,8 @@ If ``adc_burst`` is high at the rising edge, the echo is echo 0 of a new
 burst, and the capture unit loads the newest window offset and fine gain at
 that edge. Otherwise the echo is the next echo of the current burst.
 
-A gate that rises while an echo is still being captured (before raw sample
-``o + 127``) is ignored: it starts nothing, its ``adc_burst`` level is not
+A gate whose rising-edge sample falls at or before raw sample ``o + 127`` of
+the echo being captured is ignored: it starts nothing, its ``adc_burst`` level is not
 read, and ``GATE_IGNORED`` counts it. Gates must rise at least 256
 ``adc_clk`` cycles apart for every echo to be processed; that is the
 minimum echo spacing.
