@@ -62,8 +62,17 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+case=workload",
+      "+case=min_spacing",
+      "+case=abort",
+      "+case=dropped_start",
+      "+case=geometry_reload",
+      "+test=registers",
+      "+test=spi",
+      "+test=resets",
+      "+test=starts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -420,9 +420,9 @@ cycle parity, bubbles included.
    * - displaced reads for capture writes, whole burst
      - 188
    * - last FIFO word to ``doppler_start`` (last range pass)
-     - 268
+     - 269
    * - ``doppler_start`` to ``doppler_done``
-     - 12,528
+     - 12,527
    * - last FIFO word to ``doppler_done``
      - 12,796
    * - peak FIFO occupancy

@@ -1,0 +1,136 @@
+"""Self-test of the reference model against numpy. Runs under pytest or as a script."""
+
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dda_model  # noqa: E402
+import figures  # noqa: E402
+
+
+def random_values(rng, count, amplitude):
+    return [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)) for _ in range(count)]
+
+
+def as_complex(values):
+    return np.array([complex(i, q) for i, q in values])
+
+
+def worst_error(model_output, exact):
+    return float(np.max(np.abs(as_complex(model_output) - exact)))
+
+
+def test_range_transform_matches_numpy():
+    rng = random.Random(11)
+    for _ in range(20):
+        samples = random_values(rng, 128, 16000)
+        exact = np.fft.fft(as_complex(samples)) / 128
+        assert worst_error(dda_model.range_transform(samples), exact) < 4.0
+
+
+def test_doppler_transform_matches_steered_numpy():
+    rng = random.Random(12)
+    echoes = np.arange(64)
+    for _ in range(20):
+        column = random_values(rng, 64, 16000)
+        step = rng.randrange(65536)
+        ramp = np.exp(-2j * np.pi * step * echoes / 65536)
+        exact = np.fft.fft(as_complex(column) * ramp) / 64
+        assert worst_error(dda_model.doppler_transform(column, step), exact) < 4.0
+
+
+def test_twiddle_bound():
+    assert figures.twiddle_error_db() < -80.0
+
+
+def test_tone_lands_in_its_bin():
+    samples = [(int(round(20000 * np.cos(2 * np.pi * 9 * n / 128))), int(round(20000 * np.sin(2 * np.pi * 9 * n / 128))))
+               for n in range(128)]
+    bins = dda_model.range_transform(samples)
+    assert max(range(128), key=lambda k: dda_model.power(bins[k])) == 9
+
+
+def point_burst(bin_position, amplitude=60):
+    """64 identical raw echoes with one tone, so all power lands in beam 0."""
+    raw = []
+    for t in range(dda_model.RAW_SAMPLES):
+        phase = 2 * np.pi * bin_position * t / 128
+        raw.append((int(round(amplitude * np.cos(phase))), int(round(amplitude * np.sin(phase)))))
+    return [raw] * 64
+
+
+def test_moving_window_stacks_into_one_gate():
+    chip = dda_model.Chip()
+    chip.write(dda_model.WINDOW_DELAY, 1000)
+    chip.write(dda_model.GEO_LOC, 5)
+    chip.write(dda_model.GEO_COMMIT, 0)
+    chip.idle(300)
+
+    # A point at range 1040 is bin 40 at delay 1000 and bin 36 at delay 1004
+    chip.play(point_burst(40), True, 256)
+    chip.wait_fe(1)
+    chip.write(dda_model.WINDOW_DELAY, 1004)
+    chip.write(dda_model.GEO_LOC, (1 << 12) | (5 << 6) | 5)
+    chip.write(dda_model.GEO_COMMIT, 0)
+    chip.idle(300)
+    chip.play(point_burst(36), True, 256)
+
+    frame = chip.wf_frames[0]
+    gates = [int.from_bytes(bytes(frame[4 + 4 * g:8 + 4 * g]), "big") for g in range(128)]
+    assert max(range(128), key=lambda g: gates[g]) == 40
+    assert sum(1 for value in gates if value > gates[40] // 100) == 1
+
+
+def test_start_near_the_end_of_processing_is_rejected():
+    chip = dda_model.Chip()
+    chip.write(dda_model.GEO_COMMIT, 0)
+    chip.idle(300)
+    chip.play(point_burst(20), True, 256)
+    chip.idle(13000)
+    try:
+        chip.play(point_burst(20)[:1], True, 256)
+    except dda_model.Ambiguous:
+        return
+    raise AssertionError("a start that may meet the end of retire was accepted")
+
+
+def test_restoring_divider():
+    for numerator, denominator in [(1, 3), (5, 7), (7, 7), (100, 4096), (1 << 31, (1 << 32) - 1)]:
+        expected = min(numerator * 256 // denominator, 255)
+        assert dda_model.restoring_divide(numerator, denominator) == expected
+
+
+def test_check_fails_on_broken_butterfly():
+    """The comparison must catch a butterfly that drops its rounding."""
+    original = dda_model.butterfly
+
+    def truncating(a, b, w):
+        ar, ai = a
+        br, bi = b
+        c, s = w
+        tr = (br * c + bi * s) >> 15
+        ti = (bi * c - br * s) >> 15
+        return ((dda_model.sat16((ar + tr) >> 1), dda_model.sat16((ai + ti) >> 1)),
+                (dda_model.sat16((ar - tr) >> 1), dda_model.sat16((ai - ti) >> 1)))
+
+    dda_model.butterfly = truncating
+    try:
+        failed = False
+        try:
+            test_range_transform_matches_numpy()
+        except AssertionError:
+            failed = True
+        assert failed
+    finally:
+        dda_model.butterfly = original
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print(f"{test.__name__}: pass")

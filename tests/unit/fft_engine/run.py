@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Build and run the fft_engine unit testbench, and check its outputs against the reference."""
+
+import argparse
+import os
+import pathlib
+import random
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(ROOT / "model"))
+
+import engine_schedule  # noqa: E402
+import reference  # noqa: E402
+
+PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/foss/pdks")) / "ihp-sg13g2"
+RTL = ["sram_1024x64.sv", "twiddle_rom.sv", "twiddle_gen.sv", "butterfly_lane.sv", "burst_mem.sv", "fft_engine.sv"]
+SRAM_MODELS = [
+    PDK / "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    PDK / "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
+]
+LATENCY = 6
+SPACING = 512
+
+CONTROL_CODES = {"geo_step": 1, "capture_abort": 2, "stack_clearing": 3, "abort_stream_busy": 4}
+
+
+def random_echo(rng):
+    """128 captured samples, mostly within range and some at full scale."""
+    samples = []
+    for _ in range(128):
+        if rng.random() < 0.1:
+            samples.append((rng.choice([-32768, 32767]), rng.choice([-32768, 32767])))
+        else:
+            samples.append((rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
+    return samples
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.words = []
+        self.arrivals = []
+        self.controls = []
+        self.bursts = []
+
+    def echo(self, gate, start, samples=None):
+        samples = samples or random_echo(self.rng)
+        for k in range(64):
+            low, high = samples[2 * k], samples[2 * k + 1]
+            word = reference.pack(low) | (reference.pack(high) << 32)
+            if k == 0:
+                word |= 1 << 64
+                if start:
+                    word |= 1 << 65
+            self.words.append(word)
+            self.arrivals.append(gate + LATENCY + 4 * k)
+        return samples
+
+    def control(self, cycle, name, value):
+        self.controls.append((cycle, CONTROL_CODES[name], value))
+
+    def expect(self, echoes, geo_step):
+        self.bursts.append(reference.expected_outputs(echoes, geo_step))
+
+    def write(self, folder, retire_tail):
+        folder.mkdir(parents=True, exist_ok=True)
+        order = sorted(range(len(self.words)), key=lambda i: self.arrivals[i])
+        (folder / "words.hex").write_text("".join(f"{self.words[i]:017x}\n" for i in order))
+        (folder / "arrivals.hex").write_text("".join(f"{self.arrivals[i]:08x}\n" for i in order))
+        controls = sorted(self.controls)
+        (folder / "controls.hex").write_text("".join(f"{c:08x}{n:02x}{v:06x}\n" for c, n, v in controls))
+        counts = [len(self.words), len(controls), len(self.bursts), retire_tail]
+        (folder / "counts.hex").write_text("".join(f"{v:08x}\n" for v in counts))
+
+
+def burst_case(name, seed, spacing):
+    case = Case(name, seed)
+    geo_step = case.rng.randrange(65536)
+    case.control(0, "geo_step", geo_step)
+    echoes = [case.echo(20 + e * spacing, e == 0) for e in range(64)]
+    case.expect(echoes, geo_step)
+    return case
+
+
+def control_case(seed):
+    """Refused, aborted, dropped and restarted bursts in one run."""
+    case = Case("control", seed)
+    geo_step = case.rng.randrange(65536)
+    case.control(0, "geo_step", geo_step)
+    gate = 20
+
+    # Refused while the stack clears, and the echoes after it discarded
+    case.control(0, "stack_clearing", 1)
+    for e in range(3):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    case.control(gate - 100, "stack_clearing", 0)
+
+    # Burst X aborted by the ADC reset in echo 10, two more echoes discarded
+    for e in range(11):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    case.control(gate - SPACING + 150, "capture_abort", 1)
+    case.control(gate - SPACING + 151, "capture_abort", 0)
+    for e in range(2):
+        case.echo(gate, False)
+        gate += SPACING
+
+    # Burst Y with a start dropped while an abort stream is busy; Y goes on
+    echoes = []
+    for e in range(20):
+        echoes.append(case.echo(gate, e == 0))
+        gate += SPACING
+    case.control(gate - 50, "abort_stream_busy", 1)
+    case.echo(gate, True)
+    gate += SPACING
+    case.control(gate - 50, "abort_stream_busy", 0)
+    for e in range(44):
+        echoes.append(case.echo(gate, False))
+        gate += SPACING
+    case.expect(echoes, geo_step)
+
+    # A start during the Doppler pass is dropped and its echoes discarded
+    gate += 3000
+    for e in range(3):
+        case.echo(gate, e == 0)
+        gate += SPACING
+
+    # After retire: burst W cut short by the start of burst V
+    gate += 16000
+    for e in range(5):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    geo_step = case.rng.randrange(65536)
+    case.control(gate - 10, "geo_step", geo_step)
+    echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
+    case.expect(echoes, geo_step)
+    return case
+
+
+def build(work, rtl, top, files):
+    folder = work / ("obj_" + top)
+    sources = [str(HERE / f"{top}.sv")] + [str(rtl / name) for name in files] + [str(p) for p in SRAM_MODELS]
+    command = ["verilator", "--binary", "--timing", "-j", "4", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", top, "--Mdir", str(folder)] + sources
+    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    return folder / f"V{top}"
+
+
+def check_twiddles(folder):
+    """Every phase of both lanes against the reference; odd phases are rotated by -j in lane 1."""
+    failures = []
+    checked = 0
+    for line in (folder / "twiddle_out.txt").read_text().split("\n"):
+        if not line:
+            continue
+        values = [int(v) for v in line.split()]
+        phase = values[0]
+        c, s = reference.twiddle(phase)
+        c1, s1 = (-s, c) if phase & 1 else (c, s)
+        expected = [c, c - s, c + s, c1, c1 - s1, c1 + s1]
+        checked += 1
+        if values[1:] != expected and len(failures) < 5:
+            failures.append(f"phase {phase}: got {values[1:]} expected {expected}")
+    if checked != 65536:
+        failures.append(f"{checked} phases checked, expected 65536")
+    return failures
+
+
+def read_outputs(folder):
+    outputs = []
+    for line in (folder / "dop_out.txt").read_text().split("\n"):
+        if line:
+            cycle, beam, bin_, data = line.split()
+            outputs.append((int(cycle), int(beam), int(bin_), int(data, 16)))
+    return outputs
+
+
+def check(case, folder, trace_reference=None):
+    failures = []
+    events = (folder / "events_out.txt").read_text().split("\n")
+    events = [line.split(maxsplit=1) for line in events if line]
+    end = events[-1][1]
+    if not end.endswith("errors 0"):
+        failures.append(f"testbench reported {end}")
+    outputs = read_outputs(folder)
+
+    # Beam parity follows cycle parity across the whole stream
+    phase = {(cycle - beam) & 1 for cycle, beam, _, _ in outputs}
+    if len(phase) > 1:
+        failures.append("beam parity does not follow cycle parity")
+
+    # Every burst gives every (beam, bin) once, with the reference value
+    per_burst = 32 * 64
+    if len(outputs) != per_burst * len(case.bursts):
+        failures.append(f"{len(outputs)} outputs, expected {per_burst * len(case.bursts)}")
+    mismatches = 0
+    for number, expected in enumerate(case.bursts):
+        seen = set()
+        for cycle, beam, bin_, data in outputs[number * per_burst:(number + 1) * per_burst]:
+            if (beam, bin_) in seen:
+                failures.append(f"burst {number}: beam {beam} bin {bin_} twice")
+            seen.add((beam, bin_))
+            if expected.get((beam, bin_)) != data:
+                mismatches += 1
+                if mismatches <= 5:
+                    failures.append(f"burst {number} cycle {cycle}: beam {beam} bin {bin_} got {data:032x} expected {expected.get((beam, bin_), 0):032x}")
+    if mismatches:
+        failures.append(f"{mismatches} outputs differ from the reference")
+
+    if trace_reference is not None:
+        trace = [tuple(int(v) for v in line.split()) for line in (folder / "trace_out.txt").read_text().split("\n") if line]
+        length = len(trace_reference["pops"])
+        model = list(zip(trace_reference["pops"], trace_reference["reads"]))
+        if trace[:length] != model:
+            first = next(i for i in range(min(length, len(trace))) if trace[i] != model[i]) if trace[:length] != model[:len(trace)] else len(trace)
+            failures.append(f"pop and read trace differs from engine_schedule from cycle {first}")
+        for cycle, name in events:
+            if name == "doppler_start" and int(cycle) != trace_reference["doppler_start_cycle"]:
+                failures.append(f"doppler_start at {cycle}, schedule says {trace_reference['doppler_start_cycle']}")
+            if name == "doppler_done" and int(cycle) != trace_reference["doppler_done_cycle"]:
+                failures.append(f"doppler_done at {cycle}, schedule says {trace_reference['doppler_done_cycle']}")
+    return failures, events
+
+
+def model_cross_check(seed):
+    """Compare the reference transform with the project model's, where the model has one."""
+    try:
+        import dda_model
+    except ImportError:
+        return "model/dda_model.py not found, cross-check skipped"
+    rng = random.Random(seed)
+    echoes = [random_echo(rng) for _ in range(64)]
+    step = rng.randrange(65536)
+    ranged = [dda_model.range_transform(list(samples)) for samples in echoes]
+    ours = reference.burst_beams([list(samples) for samples in echoes], step)
+    differences = 0
+    for m in range(128):
+        beams = dda_model.doppler_transform([ranged[e][m] for e in range(64)], step)
+        differences += sum(1 for b in range(64) if tuple(beams[b]) != tuple(ours[m][b]))
+    return f"model/dda_model.py cross-check: {differences} of 8192 beams differ"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "unit" / "fft_engine")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="RTL folder, for a run on a changed copy")
+    parser.add_argument("--fault", choices=["twiddle", "data"], help="break the reference or the stimulus to see the checks fail")
+    args = parser.parse_args()
+
+    # A one-step error in one table entry, or one flipped sample bit after the reference is taken
+    if args.fault == "twiddle":
+        reference.TABLE[8] += 1
+
+    failed = False
+    folder = args.work / "twiddle"
+    folder.mkdir(parents=True, exist_ok=True)
+    binary = build(args.work, args.rtl, "tb_twiddle_gen", ["twiddle_rom.sv", "twiddle_gen.sv"])
+    subprocess.run([str(binary), f"+case={folder}"], check=True, stdout=subprocess.DEVNULL)
+    failures = check_twiddles(folder)
+    for failure in failures:
+        print(f"twiddle: FAIL {failure}")
+    print("twiddle: PASS, 65536 phases" if not failures else "twiddle: FAIL")
+    failed |= bool(failures)
+
+    binary = build(args.work, args.rtl, "tb_fft_engine", RTL)
+    # Echoes at the minimum spacing, then back to back at half of it, where range passes queue up
+    cases = [(burst_case("burst", args.seed, SPACING), engine_schedule.burst_schedule(SPACING, trace=True)),
+             (burst_case("close", args.seed + 2, SPACING // 2), engine_schedule.burst_schedule(SPACING // 2, trace=True)),
+             (control_case(args.seed + 1), None)]
+    if args.fault == "data":
+        cases[0][0].words[1000] ^= 1 << 20
+    for case, schedule in cases:
+        folder = args.work / case.name
+        case.write(folder, retire_tail=2000)
+        simulation = subprocess.run([str(binary), f"+case={folder}"], capture_output=True, text=True)
+        if simulation.returncode != 0:
+            print(f"{case.name}: FAIL simulation stopped: {simulation.stdout.strip().splitlines()[0]}")
+            failed = True
+            continue
+        failures, events = check(case, folder, schedule)
+        names = " ".join(name for _, name in events[:-1])
+        print(f"{case.name}: {len(case.bursts)} bursts, events: {names}")
+        if schedule is not None:
+            print(f"{case.name}: schedule {', '.join(f'{k} {v}' for k, v in schedule.items() if not isinstance(v, list))}")
+        for failure in failures:
+            print(f"{case.name}: FAIL {failure}")
+        failed |= bool(failures)
+        if not failures:
+            print(f"{case.name}: PASS")
+    print(model_cross_check(args.seed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
