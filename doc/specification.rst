@@ -451,6 +451,10 @@ the partial burst then goes on with the echoes that follow. A first word that
 comes before the current echo has its 64 words restarts that echo at the same
 Doppler position, and stray words outside an echo are discarded.
 
+A core reset in mid-traffic leaves the engine idle, and a burst start is
+taken from the first cycle after the reset ends. Burst memory keeps its old
+contents, but every word is written by a capture before any pass reads it.
+
 Twiddle generator
 ~~~~~~~~~~~~~~~~~
 

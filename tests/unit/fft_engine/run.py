@@ -25,7 +25,7 @@ SRAM_MODELS = [
 LATENCY = 6
 SPACING = 512
 
-CONTROL_CODES = {"geo_step": 1, "capture_abort": 2, "stack_clearing": 3, "abort_stream_busy": 4}
+CONTROL_CODES = {"geo_step": 1, "capture_abort": 2, "stack_clearing": 3, "abort_stream_busy": 4, "rst_n": 5}
 
 
 def random_echo(rng):
@@ -138,6 +138,27 @@ def control_case(seed):
         gate += SPACING
     geo_step = case.rng.randrange(65536)
     case.control(gate - 10, "geo_step", geo_step)
+    echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
+    case.expect(echoes, geo_step)
+    return case
+
+
+def reset_case(seed):
+    """Reset in the middle of a capture, then a burst whose first word comes in the first cycle after reset."""
+    case = Case("reset", seed)
+    geo_step = case.rng.randrange(65536)
+    case.control(0, "geo_step", geo_step)
+    gate = 20
+    for e in range(30):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    reset_cycle = gate - SPACING + 100
+    kept = [i for i, arrival in enumerate(case.arrivals) if arrival < reset_cycle]
+    case.words = [case.words[i] for i in kept]
+    case.arrivals = [case.arrivals[i] for i in kept]
+    case.control(reset_cycle, "rst_n", 0)
+    case.control(reset_cycle + 3, "rst_n", 1)
+    gate = reset_cycle + 3 - LATENCY
     echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
     case.expect(echoes, geo_step)
     return case
@@ -273,7 +294,8 @@ def main():
     # Echoes at the minimum spacing, then back to back at half of it, where range passes queue up
     cases = [(burst_case("burst", args.seed, SPACING), engine_schedule.burst_schedule(SPACING, trace=True)),
              (burst_case("close", args.seed + 2, SPACING // 2), engine_schedule.burst_schedule(SPACING // 2, trace=True)),
-             (control_case(args.seed + 1), None)]
+             (control_case(args.seed + 1), None),
+             (reset_case(args.seed + 3), None)]
     if args.fault == "data":
         cases[0][0].words[1000] ^= 1 << 20
     for case, schedule in cases:

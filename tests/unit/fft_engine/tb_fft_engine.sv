@@ -116,9 +116,11 @@ module tb_fft_engine;
         out_file = $fopen({folder, "/dop_out.txt"}, "w");
         trace_file = $fopen({folder, "/trace_out.txt"}, "w");
         event_file = $fopen({folder, "/events_out.txt"}, "w");
+        started = 1'b0;
         repeat (3) @(posedge clk);
         #1;
         rst_n = 1'b1;
+        started = 1'b1;
         apply_controls();
         push_words();
     end
@@ -131,15 +133,23 @@ module tb_fft_engine;
                 8'd2: capture_abort = controls[next_control][0];
                 8'd3: stack_clearing = controls[next_control][0];
                 8'd4: abort_stream_busy = controls[next_control][0];
+                8'd5: rst_n = controls[next_control][0];
                 default: $fatal(1, "bad control line %0d", next_control);
             endcase
             next_control++;
         end
     endtask
 
+    // The FIFO is held empty while the engine is in reset, and words that
+    // arrive then are lost, as in the chip
     task automatic push_words();
+        if (!rst_n) begin
+            queue.delete();
+        end
         while (next_word < word_total && arrivals[next_word] == 32'(cycle)) begin
-            queue.push_back(words[next_word]);
+            if (rst_n) begin
+                queue.push_back(words[next_word]);
+            end
             next_word++;
         end
         if (queue.size() > peak) begin
@@ -153,9 +163,10 @@ module tb_fft_engine;
 
     // Log the cycle at the falling edge, act on it after the rising edge
     logic pop_seen;
+    logic started;
 
     always @(negedge clk) begin
-        if (rst_n) begin
+        if (started) begin
             pop_seen = fifo_pop;
             $fwrite(trace_file, "%0d %0d\n", fifo_pop, u_dut.read_go);
             if (dop_valid) begin
@@ -187,7 +198,7 @@ module tb_fft_engine;
     end
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (started) begin
             #1;
             if (pop_seen) begin
                 if (queue.size() == 0) begin
