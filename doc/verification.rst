@@ -159,7 +159,7 @@ engine's cycle schedule in ``model/engine_schedule.py``.
      - 188 capture write slots, 239 Doppler stall cycles
      -
    * - latency, last sample to the capture of command byte 3 (estimate)
-     - 13,256 ``clk`` cycles
+     - about 13,260 ``clk`` cycles
      - 24,000
 
 The latency adds fixed allowances for the capture pipeline, the stack drain,
@@ -224,3 +224,144 @@ on what it commands. All cases play at the minimum spacing of 256
        second commit applies the set to the third burst. A specular lead
        that clips the ADC adds nearly full power to one stack word in each
        burst, and the third addition wraps it in the base design
+
+Testbench
+---------
+
+The top-level testbench is ``tb/dda_chip_tb.sv``. It holds one ``dda_chip``
+as ``dut`` and drives it only through its pins, so the same bench runs on
+the RTL and on every netlist. Verilator builds it with ``--binary
+--timing``, and sign-off runs it once per entry of the bench's plusargs
+list, from the project's root, with ``+period_ns`` added for the core clock.
+A run passes when its last line is ``BENCH PASS``. Every failed check
+prints a line with the time and the step, and the run then ends with
+``BENCH FAIL`` and the first failure.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at ``+period_ns`` (10 ns by default) and ``adc_clk`` at 20 ns,
+3.7 ns out of phase with it. ``spi_sclk`` toggles at 100 ns during SPI
+frames only and idles low. ``test_mode``, ``scan_en`` and ``scan_in`` stay
+at 0, and ``scan_out`` is checked to be 0.
+
+The SPI master works in mode 0. ``spi_cs_n`` falls 60 ns before the first
+rising edge and rises 70 ns after the last falling edge, ``spi_mosi``
+changes 10 ns after each falling edge, and ``spi_miso`` is sampled just
+before each rising edge. Every read checks that ``spi_miso`` is 0 during
+the command and dummy bytes. The line has a weak pull on the bench side.
+Before and after each frame the bench drives the pull low and then high and
+reads the line back, so a chip that drives ``spi_miso`` while ``spi_cs_n``
+is high fails the run. Verilator resolves the weak pull against the pad's
+strong driver, which makes this check work in a two-state simulation.
+
+The ADC driver changes its inputs 4 ns after a rising edge of ``adc_clk``.
+An echo raises ``adc_gate`` for 4 cycles, with ``adc_burst`` high for the
+same 4 cycles on the first echo of a burst, and plays its 192 raw samples
+from the gate's first sampled edge. The next gate rises one echo spacing
+later. When the spacing is below 192 cycles the next gate cuts the samples
+of the echo before it, and the last echo of an ``ECHOES`` command always
+plays all 192. An ``ECHOES`` command of ``n`` echoes at a spacing of at
+least 192 thus lasts exactly ``n`` spacings, and a following ``ECHOES``
+command keeps the spacing.
+
+The monitors take ``fe_data`` and ``wf_data`` as a receiver would on each
+rising edge of ``fe_clk`` and ``wf_clk``, from values sampled 10 ps before
+the ``clk`` edge that raises the forwarded clock. Each frame is compared
+byte by byte with the next expected frame of its port as it arrives. The
+monitors also check that the data is 0 between frames, that a frame has
+exactly 4 or 516 bytes, that waveform frames are separated by an idle
+period, and that ``fe_clk`` and ``wf_clk`` toggle in phase at every ``clk``
+edge.
+
+The latency figure runs from the ``adc_clk`` edge that samples raw sample
+127 of a burst's 64th echo to the rising edge of ``fe_clk`` that captures
+byte 3 of the next command frame. Raw sample 127 is the last captured
+sample at a window offset of 0, and at any larger offset the last sample
+comes later, so the figure is never below the true latency and at most 126
+cycles above it. The worst value over the run is printed as ``FIGURE
+latency_cycles N`` in the ``case=workload`` run. Every run fails when a
+measured latency exceeds 24,000 cycles.
+
+A watchdog ends a run with ``BENCH FAIL`` after 20 ms of simulated time
+(``+watchdog_us`` changes it). Each wait for a frame gives up after 60,000
+``clk`` cycles and each wait for the stack clear after 20 status reads.
+
+Cases and directed tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+case=NAME`` plays ``tests/cases/NAME/`` as described above, and several
+names may be given separated by commas. Each case begins with a pulse of
+``rst_n`` and then reads ``STATUS`` until ``CLEARING`` is 0, which must be
+1 at the first read. After ``END`` the bench waits 400 cycles and checks
+that the numbers of frames and ADC words match ``count.hex``.
+
+``+test=NAME`` runs a directed test, and again several may be given. The
+directed tests need no reference model. Most of them retire no location, so
+each burst only coasts the loop (``D' = D + R``). With ``WINDOW_RATE`` at
+0x4000 (64 samples a burst) their command frames read ``00 40 04 00``,
+``00 80 04 01``, ``00 C0 04 02`` and so on. The ``loop`` test retires
+locations but plays silent echoes (every sample 0). Each location then has
+a peak of 0, a position of 0 and an exponent of 0, every waveform frame is 0
+after its two header bytes, and the tracking error is ``-256 x
+TRACK_GATE``, so each loop update can be worked out by hand. For example,
+with ``D`` = 0x1000, ``R`` = 2.0, ``TRACK_GATE`` = 4 and ``ALPHA_SHIFT`` = 2
+the update gives ``D' = 0x1000 + 2.0 - 1024 / 4 / 256 = 0x1001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``case=workload``
+     - the sustained workload of three bursts; gives the latency figure and
+       the activity for power
+   * - ``case=min_spacing``, ``case=abort``, ``case=dropped_start``,
+       ``case=geometry_reload``
+     - the model's cases of the same names
+   * - ``test=registers``
+     - reset values of every register, with a burst start refused during
+       the stack clear; write and readback of every RW register; writes to
+       read-only and unused addresses; frames of 1, 2, 5, 6, 7, 8 and 65
+       bytes, and one whose address wraps from 0x7F to 0x00; arming by
+       ``GEO_COMMIT`` and disarming by a shadow write; ``ADC_RESET_DONE``;
+       ``irq`` under each ``IRQ_MASK`` bit; clearing of ``STATUS`` bits by
+       writing 1
+   * - ``test=spi``
+     - a frame in the first cycle after ``rst_n`` rises; back-to-back reads
+       of ``STATUS`` while ``CLEARING`` falls and while a burst start
+       raises ``CAPTURING``; a frame cut by ``rst_n`` mid-word in mid-burst
+       and carried on to its end; a frame that ends inside ``rst_n``
+       followed at once by another; ``spi_cs_n`` rising mid-byte in write
+       and read frames; a read frame of 7 bytes; ``spi_miso`` released in
+       idle
+   * - ``test=resets``
+     - ``rst_n`` mid-burst and mid-frame, with burst starts right after it
+       refused during the clear; the first burst after reset with a
+       committed set; ``CTRL.ADC_RESET`` set at echo 40 and cleared at echo
+       42 of a burst with three gates inside echo 5 (the last at raw sample
+       127), then a burst started at once; ``irq`` and ``STATUS`` clearing
+       one flag at a time; ``rst_n`` mid-burst with a frame that ends inside
+       it, and a frame in the first cycle after it
+   * - ``test=starts``
+     - a start during capture (abort), a start during processing (dropped,
+       with its echoes), a burst of 67 echoes whose last three are
+       discarded
+   * - ``test=loop``
+     - silent bursts that retire locations 62, 63 and 0 (the slot wraps),
+       then location 5, then locations 10 to 12: an update with both shifts, a coast after
+       ``CTRL.ADC_RESET`` ends a burst whose retirements then stream with
+       ``ABORTED``, a location whose reference delay lies above the
+       burst's, updates and coasts that drive the delay, rate and gain to
+       their limits, and a start dropped while an aborted burst's
+       retirements stream, after which the partial burst goes on; every
+       loop value is read back
+
+Readings of the interface
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed tests take three readings where the interface is not explicit.
+An echo without ``adc_burst`` while no burst is being captured is
+discarded. ``PROCESSING`` is 0 once the command frame of a burst without
+retirements has been sent. ``CAPTURING`` is not checked in the few hundred
+cycles after the 64th echo, while the last range pass may still run.
