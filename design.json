@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=spi",
       "+test=resets",
-      "+test=starts"
+      "+test=starts",
+      "+test=loop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,14 +28,14 @@ Findings of the first review
      - ``spi_cs_n`` high resets the shift logic asynchronously; the toggle
        and held word reset on ``rst_n`` only; a latch holds the SPI logic
        after ``rst_n`` until ``spi_cs_n`` is seen high
-     - bench runs ``spi`` and ``resets``
+     - bench runs ``test=spi`` and ``test=resets``
    * - DR-2
      - An ADC reset that clears only the FIFO write pointer lets the read
        side pop 27 stale words
      - serious
      - the ADC reset clears the whole FIFO, the read side waits for the write
        side's release, the partial burst aborts, offset and gain are resent
-     - bench run ``resets``
+     - bench runs ``test=resets`` and ``test=loop``
    * - DR-3
      - A burst of 62 or 63 echoes never completes, so every later start is
        dropped
@@ -43,7 +43,8 @@ Findings of the first review
      - a start during capture aborts the partial burst; a start during
        processing is dropped and later echoes are discarded; a gate during
        capture is ignored and counted
-     - bench runs ``case=abort`` and ``case=dropped_start``
+     - bench runs ``case=abort``, ``case=dropped_start``, ``test=starts`` and
+       ``test=loop``
    * - DR-4
      - In shift, a scan flop drives the ADC reset, and chains cross
        unbalanced local trees
@@ -103,12 +104,12 @@ Findings of the first review
      - moderate
      - snapshot on the command's toggle, ready toggle back, dummy byte, load
        only after the SPI side's synchronizer sees ready
-     - bench run ``spi``; sign-off crossings check
+     - bench run ``test=spi``; sign-off crossings check
    * - DR-14
      - MISO is always driven
      - moderate
      - ``sg13g2_IOPadTriOut30mA`` enabled only while ``spi_cs_n`` is low
-     - bench run ``spi``
+     - bench run ``test=spi``
 
 Findings of the second reading
 ------------------------------
@@ -138,7 +139,7 @@ Findings of the second reading
      - serious
      - the aborted set's retire count and slot are saved before the copy,
        and those locations are streamed and cleared during the next capture
-     - bench run ``case=abort``
+     - bench runs ``case=abort`` and ``test=loop``
    * - RV-3
      - A start accepted during a shadow load copies 30 new shifts and 34 old
        ones while the set is still armed from the previous commit
@@ -168,5 +169,5 @@ Findings of the second reading
      - moderate
      - the SPI hold ends as soon as ``spi_cs_n`` is high after ``rst_n``
        rises
-     - bench run ``resets`` (a frame right after reset with ``spi_cs_n``
+     - bench run ``test=resets`` (a frame right after reset with ``spi_cs_n``
        already high)

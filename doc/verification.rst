@@ -243,7 +243,11 @@ Stimulus and checks
 ``clk`` runs at ``+period_ns`` (10 ns by default) and ``adc_clk`` at 20 ns,
 3.7 ns out of phase with it. ``spi_sclk`` toggles at 100 ns during SPI
 frames only and idles low. ``test_mode``, ``scan_en`` and ``scan_in`` stay
-at 0, and ``scan_out`` is checked to be 0.
+at 0, and ``scan_out`` is checked to be 0. Every run begins with two pulses
+of ``rst_n``, with ``spi_sclk`` toggling twice under ``spi_cs_n`` high in
+each, because a reset that is already low at time 0 has no falling edge in
+simulation. A netlist that starts from random values thus sees every
+reset, the synchronized ones included, take effect before any check.
 
 The SPI master works in mode 0. ``spi_cs_n`` falls 60 ns before the first
 rising edge and rises 70 ns after the last falling edge, ``spi_mosi``

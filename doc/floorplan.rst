@@ -1,0 +1,419 @@
+Dutar-DDA floorplan
+===================
+
+The chip is a square die with 80 pads in one ring, a square core inside it,
+and eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros in two columns along
+the core's west and east edges. The burst memory sits in the west column
+and the stack memory in the east one, both flush with the south edge, so the
+transform lanes work in the middle column between them and the northeast
+corner stays free for the 250 um keep-out. Every size below is set in the
+flow's settings and held by the floorplan check.
+
+Outline
+-------
+
+The core is sized from the first synthesis of the full RTL, at 52%
+starting utilization. Synthesis gives 0.808 mm2 of standard cells once
+ABC's buffers are taken out (57,764 cells, of which 3,659 are those
+buffers), and 7,782 flip-flops. Every flip-flop becomes a scan flip-flop in
+the floorplan step, which adds 14.5 um2 each, so the cells come to
+0.921 mm2 before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - macros
+     - 8 x 784.48 x 336.46 um = 2.112 mm2
+   * - standard cells with scan
+     - 0.921 mm2
+   * - core at 52%
+     - (2.112 + 0.921) / 0.52 = 5.832 mm2, 2,415 um square
+   * - core, on the grid
+     - 2,419.20 um square (80 x 30.24 um), 5.853 mm2, 51.8%
+   * - pad ring depth
+     - 70 um seal-ring offset + 70 um bond pad + 180 um pad = 320 um
+   * - core ring
+     - 4.5 um offset + two 5 um rails + 2 um gap = 16.5 um
+   * - wiring lane between ring and pads
+     - 40 um
+   * - die
+     - 2,419.20 + 2 x 378.0 = 3,175.20 um square
+
+The core side is a multiple of 30.24 um, the least common multiple of the
+site width (0.48 um) and the row height (3.78 um), so that the core is
+exactly square. Its lower left corner sits on the site grid at (376.8,
+378.0) um, which leaves lanes of 40.3 um (west), 42.7 um (east) and 41.5 um
+(north and south) between the core ring and the pads. The die follows from
+the review finding that the ring's inner face lies 320 um inside the die
+edge, so a die that is only 376 um wider than the core on each side is the
+smallest that leaves room for the ring and the lane.
+
+The outline is fixed at RTL freeze. Until then it follows the cell area in
+steps of 30.24 um.
+
+Macro columns
+-------------
+
+A macro has all its signal pins on one long edge (Metal2, at the bottom in
+its own orientation) and its supplies as upright Metal4 stripes across its
+whole height. Each column therefore holds two facing pairs. The lower macro
+of a pair is mirrored (``MX``) so that its pins face up, and the upper one
+is unmirrored (``R0``) with its pins facing down, across a 150 um channel
+that holds the read-data registers, hold buffers and, in the stack column,
+the read-modify-write adders. The pairs are 60 um apart, pin-free edge to
+pin-free edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position from the core's south edge
+     - Macro
+     - Orientation
+   * - 0 to 336.46 um
+     - bank 0 (lower pair)
+     - ``MX``, pins up
+   * - 486.46 to 822.92 um
+     - bank 1 (lower pair)
+     - ``R0``, pins down
+   * - 882.92 to 1,219.38 um
+     - bank 2 (upper pair)
+     - ``MX``, pins up
+   * - 1,369.38 to 1,705.84 um
+     - bank 3 (upper pair)
+     - ``R0``, pins down
+
+The column is 4 x 336.46 + 2 x 150 + 60 = 1,705.84 um tall. The flow finds
+the macros by query, sorts them by instance name, and puts those whose name
+contains ``burst`` in the west column at x = 0 and those whose name contains
+``stack`` in the east column, flush with the east edge. For the stack
+memory the lower pair is lane 0 and the upper pair lane 1.
+
+That leaves these regions for the logic (core coordinates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - middle column
+     - 850.24 um wide, full height
+     - engine lanes, twiddle generator, ``detect_stack``
+   * - above the burst column
+     - 784 x 683 um
+     - ``adc_capture``, ``adc_fifo``, close to the ADC pads
+   * - band below the keep-out
+     - 784 x 433 um
+     - ``wf_out``, ``spi_slave``, ``reg_file``
+   * - channels
+     - 784 x 90 um of rows each
+     - read registers, stack adders
+
+The placer is free to arrange the logic within these regions, since the
+data flow pulls each unit towards its pads and macros.
+
+Halos and channels
+------------------
+
+Rows stop 30 um from every macro edge, so a 150 um channel keeps 90 um of
+rows (23 rows) and the 60 um gap between pairs keeps none. The 30 um halo
+gives the router room to reach the macro pins from Metal2 and Metal3 and
+keeps the cells clear of the macros' Metal1 to Metal4 obstructions.
+
+Each stack channel keeps a strip of five rows (18.9 um by 784 um) along
+its middle free of cells, under a hard placement blockage. That is room for
+about 2,000 gates in all, where the late ECO puts the saturation logic of
+the stack adders right beside them once it removes the blockage. A partial
+blockage would have served as well, but the detailed placer stalls on
+those.
+
+Keep-out
+--------
+
+The keep-out is the 250 um square at the northeast core corner, from
+(2,546.0, 2,547.2) to (2,796.0, 2,797.2) um on the die. It has no rows, a
+hard placement blockage and routing obstructions on Metal1 to Metal5, so
+neither cells nor signal wires nor Metal1 rails enter it. Only the
+TopMetal1 and TopMetal2 straps of the grid cross it. The east pads next to
+it are supply pads, and the signal pads of the east edge sit below it,
+since their nets cannot cross it on a signal layer.
+
+Power grid
+----------
+
+The supply pads feed a core ring on TopMetal1 and TopMetal2, and a mesh of
+the same two layers covers the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width and pitch
+   * - core ring
+     - TopMetal1 (upright), TopMetal2 (across)
+     - 5 um rails, 2 um apart, 4.5 um off the core
+   * - straps
+     - TopMetal1 upright, TopMetal2 across
+     - 2.2 um every 75.6 um, alternately VDD and VSS
+   * - rails
+     - Metal1 along every row
+     - 0.44 um
+   * - macro straps
+     - Metal5 across each macro
+     - 2.0 um every 24 um
+
+The rails join the TopMetal1 straps through stacked vias. Over each macro
+the Metal5 straps cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``), take vias down to them and up to the TopMetal1 straps. Both
+macro supplies, ``VDD!`` and ``VDDARRAY!``, are on ``VDD``. The static drop
+is judged at sign-off against the specification's 3% limit.
+
+Pads
+----
+
+The pads stand at a 90 um pitch (80 um pads and 10 um of filler), because
+some supply pads break the kit's rules where they abut another pad. Each
+edge carries one pair of core supplies and one pair of I/O supplies at
+least. The ADC group takes the upper part of the west edge, next to the
+capture unit, the command port is centred on the south edge, and the clock
+pad is at the middle of the north edge. On the east edge the waveform and
+SPI pads end just below the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+   * - west
+     - 19: ``adc_i[7:0]``, ``adc_q[7:0]``, ``adc_gate``, ``adc_burst``,
+       ``adc_clk``
+     - 4: VDD, VSS, IOVDD, IOVSS
+   * - south
+     - 10: ``fe_data[7:0]``, ``fe_strobe``, ``fe_clk``
+     - 8: two of each
+   * - east
+     - 15: ``wf_data[7:0]``, ``wf_valid``, ``wf_clk``, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``
+     - 6: VDD, VSS, two IOVDD, two IOVSS
+   * - north
+     - 12: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 6: two VDD, two VSS, IOVDD, IOVSS
+
+Pad-to-lead table
+-----------------
+
+The package is an 80-lead ceramic quad flat pack with 20 leads on each
+side. Lead 1 is the top lead of the west side, and the leads count
+anticlockwise. The bond wires keep the ring order, so the ring is read in
+the same direction (west top to bottom, south left to right, east bottom to
+top, north right to left) and shifted by one lead. With 23 pads on the
+west edge and 21 on the east, the top west pad bonds to the last north
+lead, the two bottom west pads to the first south leads, and the top east
+pad to the first north lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - Pad
+     - Lead
+     - Pad
+     - Lead
+     - Pad
+     - Lead
+     - Pad
+   * - 1
+     - ``adc_burst``
+     - 21
+     - VDD (west)
+     - 41
+     - VDD (east)
+     - 61
+     - IOVDD (east)
+   * - 2
+     - ``adc_gate``
+     - 22
+     - IOVSS (west)
+     - 42
+     - VSS (east)
+     - 62
+     - IOVSS (north)
+   * - 3
+     - ``adc_i[7]``
+     - 23
+     - VDD (south)
+     - 43
+     - IOVSS (east)
+     - 63
+     - VSS (north)
+   * - 4
+     - ``adc_i[6]``
+     - 24
+     - VSS (south)
+     - 44
+     - IOVDD (east)
+     - 64
+     - VDD (north)
+   * - 5
+     - ``adc_i[5]``
+     - 25
+     - IOVDD (south)
+     - 45
+     - ``irq``
+     - 65
+     - ``scan_out[3]``
+   * - 6
+     - ``adc_i[4]``
+     - 26
+     - IOVSS (south)
+     - 46
+     - ``wf_data[0]``
+     - 66
+     - ``scan_out[2]``
+   * - 7
+     - ``adc_i[3]``
+     - 27
+     - ``fe_data[0]``
+     - 47
+     - ``wf_data[1]``
+     - 67
+     - ``scan_out[1]``
+   * - 8
+     - ``adc_i[2]``
+     - 28
+     - ``fe_data[1]``
+     - 48
+     - ``wf_data[2]``
+     - 68
+     - ``scan_out[0]``
+   * - 9
+     - ``adc_i[1]``
+     - 29
+     - ``fe_data[2]``
+     - 49
+     - ``wf_data[3]``
+     - 69
+     - ``rst_n``
+   * - 10
+     - ``adc_i[0]``
+     - 30
+     - ``fe_data[3]``
+     - 50
+     - ``wf_data[4]``
+     - 70
+     - ``clk``
+   * - 11
+     - ``adc_clk``
+     - 31
+     - ``fe_strobe``
+     - 51
+     - ``wf_data[5]``
+     - 71
+     - ``test_mode``
+   * - 12
+     - ``adc_q[7]``
+     - 32
+     - ``fe_clk``
+     - 52
+     - ``wf_data[6]``
+     - 72
+     - ``scan_en``
+   * - 13
+     - ``adc_q[6]``
+     - 33
+     - ``fe_data[4]``
+     - 53
+     - ``wf_data[7]``
+     - 73
+     - ``scan_in[3]``
+   * - 14
+     - ``adc_q[5]``
+     - 34
+     - ``fe_data[5]``
+     - 54
+     - ``wf_valid``
+     - 74
+     - ``scan_in[2]``
+   * - 15
+     - ``adc_q[4]``
+     - 35
+     - ``fe_data[6]``
+     - 55
+     - ``wf_clk``
+     - 75
+     - ``scan_in[1]``
+   * - 16
+     - ``adc_q[3]``
+     - 36
+     - ``fe_data[7]``
+     - 56
+     - ``spi_miso``
+     - 76
+     - ``scan_in[0]``
+   * - 17
+     - ``adc_q[2]``
+     - 37
+     - VSS (south)
+     - 57
+     - ``spi_mosi``
+     - 77
+     - IOVDD (north)
+   * - 18
+     - ``adc_q[1]``
+     - 38
+     - VDD (south)
+     - 58
+     - ``spi_cs_n``
+     - 78
+     - VSS (north)
+   * - 19
+     - ``adc_q[0]``
+     - 39
+     - IOVSS (south)
+     - 59
+     - ``spi_sclk``
+     - 79
+     - VDD (north)
+   * - 20
+     - VSS (west)
+     - 40
+     - IOVDD (south)
+     - 60
+     - IOVSS (east)
+     - 80
+     - IOVDD (west)
+
+Routing layers
+--------------
+
+Signals route on Metal2 to Metal5 (Metal1 holds the cell pins and rails),
+and the grid uses TopMetal1 and TopMetal2 with Metal5 only over the
+macros. The tracks on Metal1 to Metal5 are laid at 0.48 um across and
+0.42 um up, on the cells' own grid rather than the platform's.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed database and fails on any
+of these:
+
+- the core is not square or not the flow's size, or the utilization of
+  cells and macros lies outside 48% to 60%;
+- a cell, a row, or a Metal1 to Metal5 shape lies in the keep-out, or its
+  blockage or an obstruction is missing, or a cell lies in an ECO strip;
+- a pad is not on its edge, an edge has the wrong number of pads or lacks a
+  supply pair;
+- a macro is out of its column, not flush with its edges, not fixed, or has
+  its pins away from its channel, or a channel is narrower than 150 um;
+- a macro lies outside the core, off the manufacturing grid, or on another
+  macro;
+- a supply pin is not on a supply net of its kind;
+- a signal port has no pad, a signal wire lies above Metal5, or a supply
+  wire lies off the grid's layers;
+- a flip-flop is not a scan flip-flop, and, once the chains are stitched,
+  a chain misses flip-flops or the four chains differ by more than 5%.
