@@ -61,6 +61,16 @@ flip-flop after scan insertion, and clock gates are the kit's latch-based gate
 with a test enable (``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper,
 whose test enable is ``scan_en``.
 
+The clock muxes follow ``test_mode`` alone, which may change only while
+``clk``, ``adc_clk`` and ``spi_sclk`` are low. With ``test_mode`` at 1 and
+``scan_en`` at 0, as in the capture cycles of a scan test, the logic works as
+in ``func`` except that the ADC and SPI domains run on ``clk`` and only
+``rst_n`` resets anything. An echo is then captured at one sample per ``clk``
+cycle. The SPI shift logic takes a bit of ``spi_mosi`` at every rising edge
+of ``clk`` from the release of ``rst_n`` and ignores ``spi_sclk`` and
+``spi_cs_n``, so everything after the release is one frame with a byte every
+eight cycles.
+
 The two forwarded clocks are divided from ``clk`` by a toggle flip-flop each,
 placed next to their pads. Both dividers leave reset together, so ``fe_clk``
 and ``wf_clk`` are in phase. A third toggle flip-flop, reset to 1, gives

@@ -197,9 +197,10 @@ on what it commands. All cases play at the minimum spacing of 256
      - 3
      - The sustained workload. The window delay moves with a nonzero rate
        and with the loop, so later bursts stack at a delay difference. The
-       bursts retire 0, 1 and 3 locations with steering and shifts set, and
-       the fine gain changes. ``ID``, the configuration, ``WINDOW_DELAY``
-       and ``BURST_COUNT`` are read back
+       bursts retire 0, 1 and 3 locations with steering and shifts set (the
+       last retires locations 62, 63 and 0), and the fine gain changes.
+       ``ID``, the configuration, ``WINDOW_DELAY`` and ``BURST_COUNT`` are
+       read back
    * - ``min_spacing``
      - 1
      - The largest window offset (63) and fine gain (15), three locations
@@ -210,7 +211,9 @@ on what it commands. All cases play at the minimum spacing of 256
        locations stream with ``ABORTED`` during the next capture. That burst
        is ended after 40 echoes by ``CTRL.ADC_RESET``, with two echoes
        played while the reset is held. A last burst without a commit reuses
-       the set. The loop rate is zero, so the coasts leave the delay alone
+       the set, and a gain code of 3 with ``TARGET_EXP`` at 0 drives the gain
+       to its lower limit of 0. The loop rate is zero, so the coasts leave
+       the delay alone
    * - ``dropped_start``
      - 2 complete, 1 dropped
      - A new set is armed during the first burst's Doppler pass, and a start
@@ -242,8 +245,9 @@ Stimulus and checks
 
 ``clk`` runs at ``+period_ns`` (10 ns by default) and ``adc_clk`` at 20 ns,
 3.7 ns out of phase with it. ``spi_sclk`` toggles at 100 ns during SPI
-frames only and idles low. ``test_mode``, ``scan_en`` and ``scan_in`` stay
-at 0, and ``scan_out`` is checked to be 0. Every run begins with two pulses
+frames only and idles low. ``scan_en`` and ``scan_in`` stay at 0, and
+``test_mode`` is 0 except in the last step of ``test=spi``. ``scan_out`` is
+checked to be 0 whenever ``test_mode`` is 0. Every run begins with two pulses
 of ``rst_n``, with ``spi_sclk`` toggling twice under ``spi_cs_n`` high in
 each, because a reset that is already low at time 0 has no falling edge in
 simulation. A netlist that starts from random values thus sees every
@@ -338,7 +342,9 @@ the update gives ``D' = 0x1000 + 2.0 - 1024 / 4 / 256 = 0x1001``.
        and carried on to its end; a frame that ends inside ``rst_n``
        followed at once by another; ``spi_cs_n`` rising mid-byte in write
        and read frames; a read frame of 7 bytes; ``spi_miso`` released in
-       idle
+       idle; in test mode, a write of ``TRACK_GATE`` clocked by ``clk``
+       alone, and gates 60 and 200 ``clk`` cycles after an echo's gate, of
+       which only the first is ignored
    * - ``test=resets``
      - ``rst_n`` mid-burst and mid-frame, with burst starts right after it
        refused during the clear; the first burst after reset with a

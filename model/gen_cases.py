@@ -241,7 +241,7 @@ def workload(saturate):
     case.write(STATUS, 0xFF)
 
     steps = [0x0A3C, 0x0A71, 0x0AA9]
-    retire = [(0, 0), (63, 1), (0, 3)]
+    retire = [(0, 0), (63, 1), (62, 3)]
     case.geometry(steps[0], 0, retire[0][0], retire[0][1], scene.shifts())
     case.idle(SETTLE)
 
@@ -325,12 +325,17 @@ def abort(saturate):
     case.write(STATUS, 0xFF)
     case.idle(SETTLE)
 
-    # Burst 4 has no commit, so it reuses burst 3's set
+    # Burst 4 has no commit, so it reuses burst 3's set. A small gain code
+    # and a target exponent of 0 drive the gain to its lower limit.
+    case.write(GAIN, 0x03)
+    case.write(TARGET_EXP, 0)
+    case.idle(SETTLE)
     case.burst(scene, 0x0550)
     case.wait_fe(4)
     case.wait_wf(4)
     case.read(STATUS)
     case.read(BURST_COUNT, 4)
+    case.read(GAIN, 0x00)
     case.finish()
     return case
 
