@@ -1,0 +1,53 @@
+# Implementation flow for dda_chip, included by the top-level Makefile
+
+include flow/settings.mk
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LOGS := $(BUILD_DIR)/logs
+
+# Runs a stage with its log, and shows the log's end if the stage fails
+run_stage = $(1) > $(LOGS)/$(2).log 2>&1 || (tail -n 25 $(LOGS)/$(2).log; false)
+SDC_FILES := constraints/func.sdc constraints/shift.sdc
+SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl $(SRAM_LIBS)
+
+.PHONY: synth floorplan pdn place early check-floorplan picture flow-clean
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+pdn: $(BUILD_DIR)/2_pdn.odb
+place: $(BUILD_DIR)/3_place.odb
+
+$(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(SRAM_VIEWS)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+$(BUILD_DIR)/synth.v: flow/synth.tcl flow/settings.mk design.json $(RTL_FILES) $(SRAM_LIBS)
+	mkdir -p $(LOGS)
+	$(call run_stage,yosys -c flow/synth.tcl,synth)
+
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/dda_chip.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py $(BUILD_DIR)/3_place.odb
+
+# The picture needs the GUI, which runs without a display here
+picture: $(BUILD_DIR)/3_place.odb
+	PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+flow-clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,69 @@
+# Flow settings for dda_chip, by stage
+
+export DESIGN := dda_chip
+export BUILD_DIR ?= build/dda_chip
+export THREADS := 8
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                    $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+# The pads' views are the PDK's, as sign-off reads them.
+export IO_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+# The SRAM views give A_DOUT a limit of 6.4e-14 pF, which is 0.064 pF
+# written in farads, so the flow reads run-time copies with that mended.
+export SRAM_VIEWS := $(BUILD_DIR)/views
+export SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(IO_LIBS)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                    $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(IO_LIBS)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                    $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Cells that neither synthesis nor repair may pick. The pads would serve
+# ABC and the resizer as buffers, and the clock gates and the lone
+# double-strength reset flop are the platform's own exclusions.
+export DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# Synthesis
+export SYNTH_UNITS := adc_capture adc_fifo fft_engine burst_mem detect_stack \
+                      retracker fe_cmd wf_out spi_slave reg_file
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_FF := 6.0
+export TIE_HI := sg13g2_tiehi L_HI
+export TIE_LO := sg13g2_tielo L_LO
+
+# Floorplan (um), derived in the floorplan document
+export CORE_SIDE := 2419.20
+export CORE_X_OFFSET := 376.8
+export CORE_Y_OFFSET := 378.0
+export MACRO_HALO := 30
+export PAIR_CHANNEL := 150
+export PAIR_GAP := 60
+export KEEPOUT_SIDE := 250
+export ECO_STRIP := 18.9
+export IO_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+                     sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export BURST_MACROS := *burst*
+export STACK_MACROS := *stack*
+
+# Power grid
+export GRID_PITCH := 75.6
+export GRID_WIDTH := 2.2
+export SRAM_STRAP_WIDTH := 2.0
+export SRAM_STRAP_PITCH := 24.0
+export SRAM_STRAP_OFFSET := 6.0
+
+# Placement
+export PLACE_DENSITY := 0.60
+export CELL_PAD := 1
+export ROUTING_ADJUSTMENT := 0.3
+export MAX_SLEW := 1.5
+export SLEW_MARGIN := 10
+export CAP_MARGIN := 10
+export SETUP_MARGIN := 0.1
+export MIN_LAYER := Metal2
+export MAX_LAYER := Metal5

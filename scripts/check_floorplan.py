@@ -1,0 +1,322 @@
+# Holds a placed dda_chip database to the floorplan and scan targets.
+# Run: openroad -exit -no_init -python scripts/check_floorplan.py DB
+import re
+import sys
+
+import odb
+
+# Targets
+UTILIZATION = (0.48, 0.60)
+KEEPOUT_SIDE = 250.0
+KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SIGNAL_TOP = "Metal5"
+SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
+PADS_PER_SIDE = {"west": 23, "south": 18, "east": 21, "north": 18}
+SCAN_CHAINS = 4
+SCAN_BALANCE = 0.05
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def settings(path="flow/settings.mk"):
+    values = {}
+    for line in open(path):
+        match = re.match(r"export (\w+) :?= (.*)", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+class Box:
+    def __init__(self, x_min, y_min, x_max, y_max):
+        self.box = (x_min, y_min, x_max, y_max)
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+
+def overlaps(box, region):
+    return (box.xMin() < region[2] and box.xMax() > region[0]
+            and box.yMin() < region[3] and box.yMax() > region[1])
+
+
+def pad_side(name):
+    base = name[len("u_pad_"):]
+    supply = re.match(r"(io)?v(dd|ss)_(\w+?)\d$", base)
+    if supply:
+        return supply.group(3)
+    if base.startswith("adc_"):
+        return "west"
+    if base.startswith("fe_"):
+        return "south"
+    if base.startswith(("wf_", "spi_", "irq")):
+        return "east"
+    return "north"
+
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+tech = db.getTech()
+micron = block.getDbUnitsPerMicron()
+flow = settings()
+
+
+def um(value):
+    return value / micron
+
+
+core = block.getCoreArea()
+die = block.getDieArea()
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().getType() == "BLOCK"]
+cells = [inst for inst in insts if inst.getMaster().isCore()]
+
+# Outline
+core_width = um(core.xMax() - core.xMin())
+core_height = um(core.yMax() - core.yMin())
+check(abs(core_width - core_height) < 0.5,
+      f"core is square: {core_width:.2f} x {core_height:.2f} um")
+check(abs(core_width - float(flow["CORE_SIDE"])) < 0.5,
+      f"core side is the flow's {flow['CORE_SIDE']} um")
+
+# Utilization
+core_area = um(core.xMax() - core.xMin()) * um(core.yMax() - core.yMin())
+cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight())
+                for inst in cells if not inst.getMaster().getName().startswith(("sg13g2_fill", "sg13g2_decap")))
+macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
+utilization = (cell_area + macro_area) / core_area
+check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+      f"utilization {utilization:.3f} within {UTILIZATION} "
+      f"(cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2)")
+check(all(inst.isPlaced() for inst in insts), "every instance is placed")
+
+# Keep-out at the northeast core corner
+side = int(KEEPOUT_SIDE * micron)
+keepout = (core.xMax() - side, core.yMax() - side, core.xMax(), core.yMax())
+intruders = [inst.getName() for inst in cells if overlaps(inst.getBBox(), keepout)]
+check(not intruders, f"no cell in the keep-out ({len(intruders)} found: {intruders[:3]})")
+
+
+def row_box(row):
+    x, y = row.getOrigin()
+    site = row.getSite()
+    return x, y, x + row.getSiteCount() * site.getWidth(), y + site.getHeight()
+
+
+rows = [row.getName() for row in block.getRows() if overlaps(Box(*row_box(row)), keepout)]
+check(not rows, f"no row in the keep-out ({len(rows)} found)")
+blocked = [blockage for blockage in block.getBlockages()
+           if not blockage.isSoft() and blockage.getMaxDensity() == 0
+           and blockage.getBBox().xMin() <= keepout[0] and blockage.getBBox().yMin() <= keepout[1]
+           and blockage.getBBox().xMax() >= keepout[2] and blockage.getBBox().yMax() >= keepout[3]]
+check(len(blocked) > 0, "a hard placement blockage covers the keep-out")
+for layer in KEEPOUT_LAYERS:
+    covered = any(obstruction.getBBox().getTechLayer().getName() == layer
+                  and obstruction.getBBox().xMin() <= keepout[0] and obstruction.getBBox().yMin() <= keepout[1]
+                  and obstruction.getBBox().xMax() >= keepout[2] and obstruction.getBBox().yMax() >= keepout[3]
+                  for obstruction in block.getObstructions())
+    check(covered, f"a routing obstruction on {layer} covers the keep-out")
+shapes = []
+for net in block.getNets():
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if wire.isVia():
+                via = wire.getTechVia() or wire.getBlockVia()
+                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+            else:
+                layers = [wire.getTechLayer().getName()]
+            if overlaps(wire, keepout) and set(layers) & set(KEEPOUT_LAYERS):
+                shapes.append((net.getName(), layers))
+    wire = net.getWire()
+    if wire is not None and overlaps(wire.getBBox(), keepout):
+        shapes.append((net.getName(), ["routed wire"]))
+check(not shapes, f"no Metal1 to Metal5 shape in the keep-out ({len(shapes)} found: {shapes[:3]})")
+
+# ECO room in the stack channels
+stack_regex = "^" + re.escape(flow["STACK_MACROS"]).replace(r"\*", ".*") + "$"
+stack_west = min((inst.getBBox().xMin() for inst in macros if re.match(stack_regex, inst.getName())), default=0)
+strips = [blockage.getBBox() for blockage in block.getBlockages()
+          if blockage.getMaxDensity() == 0 and blockage.getBBox().xMin() == stack_west
+          and blockage.getBBox().xMax() == core.xMax()]
+check(len(strips) == 2, f"two ECO strips in the stack channels ({len(strips)})")
+crowded = [inst.getName() for inst in cells for strip in strips
+           if overlaps(inst.getBBox(), (strip.xMin(), strip.yMin(), strip.xMax(), strip.yMax()))]
+check(not crowded, f"the ECO strips hold no cell ({crowded[:3]})")
+
+# Pads on their sides
+counts = {side: 0 for side in PADS_PER_SIDE}
+misplaced = []
+for inst in insts:
+    if not inst.getName().startswith("u_pad_"):
+        continue
+    box = inst.getBBox()
+    found = ("west" if box.xMax() <= core.xMin() else
+             "east" if box.xMin() >= core.xMax() else
+             "south" if box.yMax() <= core.yMin() else
+             "north" if box.yMin() >= core.yMax() else "core")
+    counts[found] = counts.get(found, 0) + 1
+    if found != pad_side(inst.getName()):
+        misplaced.append(f"{inst.getName()} on {found}")
+check(not misplaced, f"every pad on its side ({misplaced[:4]})")
+check(counts == PADS_PER_SIDE, f"pads per side {counts}")
+for side in PADS_PER_SIDE:
+    supplies = [inst.getMaster().getName() for inst in insts
+                if inst.getName().startswith("u_pad_") and pad_side(inst.getName()) == side
+                and inst.getMaster().getName() in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss",
+                                                   "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")]
+    check(len(set(supplies)) == 4, f"{side} edge has a pair of core and of I/O supplies")
+
+# Macros: two columns of facing pairs, pins towards the channel
+check(len(macros) == 8, f"eight macros ({len(macros)})")
+columns = {"burst": (flow["BURST_MACROS"], core.xMin(), "xMin"), "stack": (flow["STACK_MACROS"], core.xMax(), "xMax")}
+for column, (pattern, edge, which) in columns.items():
+    regex = "^" + re.escape(pattern).replace(r"\*", ".*") + "$"
+    members = sorted((inst for inst in macros if re.match(regex, inst.getName())),
+                     key=lambda inst: inst.getBBox().yMin())
+    check(len(members) == 4, f"{column} column holds four macros")
+    flush = all(getattr(inst.getBBox(), which)() == edge for inst in members)
+    check(flush, f"{column} column flush with its core edge")
+    check(members and members[0].getBBox().yMin() == core.yMin(), f"{column} column flush with the south edge")
+    for index, inst in enumerate(members):
+        box = inst.getBBox()
+        pins = [box for mterm in inst.getMaster().getMTerms()
+                if mterm.getSigType() == "SIGNAL" for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+        local_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins)
+        pins_up = local_y > inst.getMaster().getHeight() / 2
+        if inst.getOrient() in ("MX", "R180"):
+            pins_up = not pins_up
+        wanted_up = index % 2 == 0
+        check(pins_up == wanted_up and inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+              f"{inst.getName()} ({inst.getOrient()}) has its pins {'up' if wanted_up else 'down'} and is fixed")
+    for lower, upper in zip(members[0::2], members[1::2]):
+        channel = um(upper.getBBox().yMin() - lower.getBBox().yMax())
+        check(channel >= float(flow["PAIR_CHANNEL"]) - 0.5, f"{column} pair channel {channel:.1f} um")
+
+# Macro legality
+grid = tech.getManufacturingGrid()
+outside = [inst.getName() for inst in macros
+           if inst.getBBox().xMin() < core.xMin() or inst.getBBox().yMin() < core.yMin()
+           or inst.getBBox().xMax() > core.xMax() or inst.getBBox().yMax() > core.yMax()]
+check(not outside, f"every macro inside the core ({outside})")
+off_grid = [inst.getName() for inst in macros
+            if inst.getBBox().xMin() % grid or inst.getBBox().yMin() % grid]
+check(not off_grid, f"every macro on the manufacturing grid ({off_grid})")
+clashes = [(one.getName(), other.getName()) for index, one in enumerate(macros) for other in macros[index + 1:]
+           if overlaps(one.getBBox(), (other.getBBox().xMin(), other.getBBox().yMin(),
+                                       other.getBBox().xMax(), other.getBBox().yMax()))]
+check(not clashes, f"no two macros overlap ({clashes[:2]})")
+
+# Supplies
+loose = []
+for inst in insts:
+    for iterm in inst.getITerms():
+        kind = iterm.getSigType()
+        if kind not in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if net is None or net.getSigType() != kind:
+            loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+check(not loose, f"every supply pin on a supply net of its kind ({len(loose)} not: {loose[:3]})")
+
+# Routing layers
+top = tech.findLayer(SIGNAL_TOP).getRoutingLevel()
+check(flow["MAX_LAYER"] == SIGNAL_TOP, f"the flow routes signals up to {flow['MAX_LAYER']}")
+unpadded = [bterm.getName() for bterm in block.getBTerms()
+            if bterm.getSigType() not in ("POWER", "GROUND")
+            and not any(iterm.getInst().getName().startswith("u_pad_") for iterm in bterm.getNet().getITerms())]
+check(not unpadded, f"every signal port is a pad ({unpadded[:3]})")
+high_wires = []
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        layer = decoder.getLayer()
+        if layer is not None and layer.getRoutingLevel() > top:
+            high_wires.append(net.getName())
+            break
+check(not high_wires, f"no signal wire above {SIGNAL_TOP} ({high_wires[:3]})")
+supply_layers = {box.getTechLayer().getName()
+                 for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+                 for swire in net.getSWires() for box in swire.getWires() if not box.isVia()}
+check(supply_layers <= SUPPLY_LAYERS, f"supply wires only on {sorted(SUPPLY_LAYERS)} ({sorted(supply_layers)})")
+strays = 0
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != "Metal5" or box.getWireShapeType() != "STRIPE":
+                continue
+            if not any(macro.getBBox().xMin() <= box.xMin() and box.xMax() <= macro.getBBox().xMax()
+                       and macro.getBBox().yMin() <= box.yMin() and box.yMax() <= macro.getBBox().yMax()
+                       for macro in macros):
+                strays += 1
+check(strays == 0, f"Metal5 supply straps only over the macros ({strays} elsewhere)")
+
+# Scan chains
+PASS_THROUGH = ("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate", "sg13g2_dllrq")
+
+
+def next_in_chain(net, depth=0):
+    """The scan flip-flop whose SCD this net reaches through buffers and lockup latches, or a scan-out pad."""
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_sdf") and iterm.getMTerm().getName() == "SCD":
+            return inst
+        if inst.getName().startswith("u_pad_scan_out"):
+            return inst
+        if master.startswith(PASS_THROUGH) and depth < 16:
+            output = [term for term in inst.getITerms() if term.isOutputSignal()][0].getNet()
+            found = next_in_chain(output, depth + 1) if output else None
+            if found:
+                return found
+    return None
+
+
+scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdf")]
+plain_flops = [inst for inst in cells if inst.getMaster().getName().startswith(("sg13g2_dfrbp", "sg13g2_dfbbp"))]
+check(not plain_flops, f"every flip-flop is a scan flip-flop ({len(plain_flops)} are not)")
+lengths = []
+for index in range(SCAN_CHAINS):
+    pad = block.findInst(f"u_pad_scan_in{index}")
+    net = pad.findITerm("p2c").getNet() if pad else None
+    length = 0
+    while net is not None and length <= len(scan_flops):
+        inst = next_in_chain(net)
+        if inst is None or inst.getName().startswith("u_pad_scan_out"):
+            break
+        length += 1
+        net = inst.findITerm("Q").getNet()
+    lengths.append(length)
+if not any(lengths):
+    print(f"SKIP scan chains: not stitched yet ({len(scan_flops)} scan flip-flops)")
+else:
+    check(sum(lengths) == len(scan_flops), f"chains {lengths} hold all {len(scan_flops)} scan flip-flops")
+    check(max(lengths) - min(lengths) <= SCAN_BALANCE * max(lengths), f"chains balanced within {SCAN_BALANCE:.0%}")
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)
