@@ -746,16 +746,72 @@ Latency budget
 
    * - Step after the burst's last sample
      - ``clk`` cycles
-   * - last range pass
-     - about 350
+   * - FIFO, last range pass and drain
+     - about 280
    * - Doppler pass and stacking
-     - about 12,600
+     - 12,527
    * - retracker reads, divider, loop filter
-     - about 400
+     - about 900
    * - command frame out
-     - about 20
+     - about 10
    * - total, against the specification's 24,000
-     - about 13,400
+     - about 13,700
+
+The bench measures 13,699 cycles from the ``adc_clk`` edge of the last
+captured sample to the ``fe_clk`` edge that captures command byte 3.
+
+Size
+----
+
+The plan estimated about 32,000 cells (30,000 to 34,000 after its review).
+The first synthesis of the full RTL gives 54,123 logic cells (buffers and
+tie cells aside), 69% more, with ``LANES`` = 2. The planned size is
+therefore corrected to 54,000 logic cells. No function was cut or added to
+reach either figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Flip-flops
+   * - ``fft_engine`` (lanes, twiddle generator, sequencer)
+     - 19,974
+     - 1,472
+   * - ``burst_mem`` (read registers, crossbar)
+     - 3,440
+     - 711
+   * - ``detect_stack`` (four squarers, stack lanes, reference delays)
+     - 15,809
+     - 2,503
+   * - ``retracker`` (divider, loop filter)
+     - 4,242
+     - 428
+   * - ``reg_file`` (registers, two geometry sets)
+     - 5,450
+     - 1,240
+   * - ``adc_fifo``
+     - 3,666
+     - 1,166
+   * - ``adc_capture``
+     - 881
+     - 133
+   * - ``spi_slave``, ``fe_cmd``, ``wf_out``, top level
+     - 661
+     - 139
+   * - total
+     - 54,123
+     - 7,792
+
+The estimate left out four costs. The arithmetic is mapped for delay,
+because the slow corner leaves about 6 ns of logic a cycle, and that adds
+about half again on the multipliers and squarers. Each lane's complex
+multiply and each of the four 16-bit squared-magnitude units is a full
+array multiplier of about 2,500 cells. Three stores are flip-flops rather
+than memory: the FIFO (16 words of 66 bits), the two geometry sets (64
+signed shifts each) and the per-location reference delays (64 x 16 bits),
+which the RV-1 fix added. The core outline follows the measured area, as
+derived in :doc:`floorplan`.
 
 Units
 -----
