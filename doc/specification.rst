@@ -805,9 +805,9 @@ reach either figure.
 
 The estimate left out four costs. The arithmetic is mapped for delay,
 because the slow corner leaves about 6 ns of logic a cycle, and that adds
-about half again on the multipliers and squarers. Each lane's complex
-multiply and each of the four 16-bit squared-magnitude units is a full
-array multiplier of about 2,500 cells. Three stores are flip-flops rather
+about half again on the multipliers and squarers. Each lane, with its
+three 16 x 16 products, takes about 7,900 cells, and each of the four
+squared-magnitude units about 1,800. Three stores are flip-flops rather
 than memory: the FIFO (16 words of 66 bits), the two geometry sets (64
 signed shifts each) and the per-location reference delays (64 x 16 bits),
 which the RV-1 fix added. The core outline follows the measured area, as
