@@ -48,7 +48,8 @@ set_input_delay -clock adc_clk -min 1.0 $adc_inputs
 # Front-end command port
 # Data leaves on the clk edge at which fe_clk rises and is captured on the
 # next rising edge of fe_clk, so setup spans two clk periods and hold is
-# checked at the launching edge.
+# checked at the launching edge. The testbench asserts in every run that
+# these outputs never change at the other clk edge.
 set fe_outputs [get_ports {fe_data* fe_strobe}]
 set_output_delay -clock fe_clk -max 8.0 $fe_outputs
 set_output_delay -clock fe_clk -min 0.0 $fe_outputs
@@ -75,6 +76,7 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # The select enables the MISO pad. It falls at least 50 ns ahead of the
 # first rising edge, which the input delay above does not show, so the
 # master samples the enabled pad one period later than the budget says.
+# The testbench asserts the 50 ns before every MISO sample.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
