@@ -71,6 +71,13 @@ of ``clk`` from the release of ``rst_n`` and ignores ``spi_sclk`` and
 ``spi_cs_n``, so everything after the release is one frame with a byte every
 eight cycles.
 
+Scan capture is timed as a mode of its own, ``capture``, with ``test_mode``
+at 1, ``scan_en`` at 0 and every domain on ``clk`` at 20 MHz. It keeps no
+functional crossing exception, because in capture the ADC, SPI and core
+flip-flops take the same ``clk`` edge through trees that are not balanced
+against each other. Hold must be met in it at the slow and fast corners, like
+``shift``. The mode joins the constraints with scan insertion.
+
 The two forwarded clocks are divided from ``clk`` by a toggle flip-flop each,
 placed next to their pads. Both dividers leave reset together, so ``fe_clk``
 and ``wf_clk`` are in phase. A third toggle flip-flop, reset to 1, gives

@@ -375,3 +375,13 @@ An echo without ``adc_burst`` while no burst is being captured is
 discarded. ``PROCESSING`` is 0 once the command frame of a burst without
 retirements has been sent. ``CAPTURING`` is not checked in the few hundred
 cycles after the 64th echo, while the last range pass may still run.
+
+Planned checks
+~~~~~~~~~~~~~~
+
+These come with scan insertion and the first whole sign-off run. The scan
+shift simulation flushes every chain of the final netlist with 0101 and with
+random patterns. A four-state simulation in Icarus checks that no control
+output is unknown after reset. Timing analysis of the ``capture`` mode
+checks hold between the ADC, SPI and core domains on one ``clk`` edge at the
+slow and fast corners.
