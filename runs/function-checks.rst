@@ -1,0 +1,79 @@
+Function checks at the trial netlist
+====================================
+
+``make ci`` at commit 7c85e09, from a clean checkout with an empty build
+folder, ran the model self-test, ``signoff run --only
+lock,design,bench,mutants``, the flow through placement, the early sign-off
+run and the floorplan check in 11 minutes at 8 threads, and passed.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 73 s
+   PASS  mutants      2 of 2 items passed, 235 s
+   figures: bench_latency_cycles=13699
+
+The ``lock`` check read N/A in that checkout because the locked limits sit
+outside the repository; it passes in the working tree.
+
+Mutants
+-------
+
+The first mutant run on the full RTL caught 27 of 30 mutants over all
+modules and 16 of 20 in control logic. Two of the survivors then got better
+tests: the gain clamp at 0 (the ``abort`` case now drives ``G`` below zero)
+and the SPI clock mux (``test=spi`` now runs the SPI and ADC domains on
+``clk`` in test mode). The same draw then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - first bench
+     - 27 of 30
+     - 16 of 20
+   * - with the loop run
+     - 27 of 30
+     - 17 of 20
+   * - with the new cases and the test-mode step
+     - 29 of 30
+     - 17 of 20
+
+Four survivors remain. Reading the RTL shows that none of them changes an
+output, so they stay as listed weaknesses of the draw rather than of the
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``clock_gate.sv``: clock inverted at the reference-delay gate of
+       location 48
+     - The register loads half a cycle early with the same
+       ``burst_delay``, which only changes at an accepted start, and nothing
+       reads it before the first Doppler output several cycles later.
+   * - ``detect_stack.sv``: ``loop_coast`` stuck at 0
+     - The retracker updates the loop only with a valid best location, and
+       that flag is cleared at every loop start and set only by its own
+       divisions, so a coast always finds it clear.
+   * - ``adc_capture.sv``: ``!scaled_odd`` stuck at 0 in the load of the
+       burst tag
+     - Samples always come in whole even and odd pairs, and the FIFO write
+       uses the value loaded at the even sample. A bounded proof with
+       SymbiYosys on ``adc_capture`` from reset passed, and failed on a
+       wrong variant at step 6.
+   * - ``fft_engine.sv``: ``!capture_abort`` stuck at 1 in
+       ``capture_ready``
+     - The FIFO registers its read at the same edge as the abort, so the
+       extra pop is ignored and the pointers are reset; the only other
+       effect is one write into burst memory of the aborted burst, which the
+       next burst overwrites before any pass reads it.
+
+Not run
+-------
+
+Coverage (it applies from RTL freeze on), gate-level simulation (no final
+netlist yet) and every layout, timing and deck check of a whole run.

@@ -1,0 +1,66 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before the
+clock tree it uses ideal clocks and placement parasitics. Records of the
+runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Utilization
+     - Record
+   * - first placement, unbuffered test and tie nets
+     - before 7c85e09
+     - placement
+     - +0.01
+     - 0
+     - not run
+     - not run
+     - not run
+     - not counted
+     - 52%
+     - :doc:`placement-bring-up`
+   * - per-load tie cells, partial ECO blockage
+     - before 7c85e09
+     - detailed placement, stopped after 12 min
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not reached
+     - not reached
+     - :doc:`placement-bring-up`
+   * - shared ties, hard ECO strips, restricted repair
+     - before 7c85e09
+     - placement
+     - -0.23
+     - -0.23
+     - not run
+     - not run
+     - not run
+     - not counted
+     - 52.8%
+     - :doc:`placement-bring-up`
+   * - CI path from a clean checkout
+     - 7c85e09
+     - placement
+     - -0.05
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 0.985
+     - 53%
+     - :doc:`function-checks`

@@ -18,7 +18,26 @@ yet, so nothing here is signed off.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from commit 7c85e09 (`make ci` from a clean checkout) unless
+a row says otherwise. Timing before the clock tree uses ideal clocks.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | placed WNS -0.05 ns, TNS -0.05 ns (ideal clocks) | `make place` | open until the tree and routing |
+| hold | met at slow and fast, 0.05 ns uncertainty | not run | | open |
+| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | constrained; every crossing bounded | early sign-off | constraints pass |
+| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | in the SDC as locked | early sign-off `sdc` | constraints pass, slack not run |
+| modes | functional and scan shift at 20 MHz, four chains, full scan, clock gating | both modes constrained, every flip-flop a scan flip-flop, 117 clock gates; chains not stitched | `make place`, `scripts/check_floorplan.py` | open (`scan_chains`) |
+| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | bench `case=workload` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 54,123 logic cells, 7,792 flip-flops | synthesis | planned size corrected (`planned_size`) |
+| outline | square core at 52% starting utilization | 2,419.20 um core at 51.8%, 3,175.20 um die, 53% placed | floorplan | met |
+| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | `scripts/check_floorplan.py` | met at placement |
+| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2, Metal5 straps over the SRAMs | as specified | `scripts/check_floorplan.py` | met at placement |
+| power | static drop within 3% a rail, DC electromigration | not run | | open |
+| seal ring and fill | included | not built | | open |
+| function | testbench, mutants | 10 runs pass; mutants 29 of 30 and 17 of 20 | `signoff --only lock,design,bench,mutants` | pass |
+
+Open items stand in `signoff/pending`. The run table is `runs/index.rst`.
 
 ## Layout of the repository
 
