@@ -51,8 +51,9 @@ Findings of the first review
      - serious
      - the register-bit reset is gated off in ``test_mode``; lockup latches
        and shift-mode hold repair come with scan insertion
-     - RTL review of ``dda_core``; scan shift simulation and shift-mode hold
-       at sign-off (next milestone)
+     - bench run ``test=spi``, whose test-mode step sets ``CTRL.ADC_RESET``
+       and still sees the capture unit count gates; the scan shift
+       simulation and shift-mode hold come with scan insertion
    * - DR-5
      - Capture writes collide with the engine's writes and overrun the echo
      - serious
