@@ -129,6 +129,39 @@ the stack adders right beside them once it removes the blockage. A partial
 blockage would have served as well, but the detailed placer stalls on
 those.
 
+Spare gates line both long edges of each strip, among the adders' cells.
+Right after global placement the placement script puts 16 groups along
+each strip, eight in the row below it and eight in the row above, about
+98 um apart. Every group holds one each of ``sg13g2_nand2_1``, ``nor2_1``,
+``inv_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1`` and
+``o21ai_1``, and every fourth group a ``buf_2`` as well. Their inputs are
+tied low, eight to an ``sg13g2_tielo`` of the group, and their outputs are
+open. All of them are named ``spare_lane<lane>_group<nn>_<cell>`` and are
+``dont_touch``, so repair leaves them alone. Detailed placement still
+legalizes them, and moves none more than four rows from its strip. There
+are no spare flip-flops, because a ``dont_touch`` flip-flop stops the clock
+tree builder. OpenDB refuses to reconnect or move a ``dont_touch`` cell, so
+the ECO must clear the flag on each spare that it uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Each channel
+     - Both channels
+   * - logic gates
+     - 144
+     - 288
+   * - ``sg13g2_buf_2``
+     - 4
+     - 8
+   * - ``sg13g2_tielo``
+     - 48
+     - 96
+   * - area
+     - 1,807 um2
+     - 3,614 um2
+
 Keep-out
 --------
 
@@ -406,6 +439,9 @@ of these:
   cells and macros lies outside 48% to 60%;
 - a cell, a row, or a Metal1 to Metal5 shape lies in the keep-out, or its
   blockage or an obstruction is missing, or a cell lies in an ECO strip;
+- a kind of spare gate is missing beside an ECO strip, or a spare lies more
+  than 20 um from its strip, is not ``dont_touch``, has an input that is not
+  tied low or an output that drives a net;
 - a pad is not on its edge, an edge has the wrong number of pads or lacks a
   supply pair;
 - a macro is out of its column, not flush with its edges, not fixed, or has

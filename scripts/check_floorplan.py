@@ -14,6 +14,9 @@ SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
 PADS_PER_SIDE = {"west": 23, "south": 18, "east": 21, "north": 18}
 SCAN_CHAINS = 4
 SCAN_BALANCE = 0.05
+SPARE_KINDS = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_and2_1", "sg13g2_or2_1",
+               "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_buf_2"]
+SPARE_REACH = 20.0
 
 failures = []
 
@@ -158,6 +161,32 @@ check(len(strips) == 2, f"two ECO strips in the stack channels ({len(strips)})")
 crowded = [inst.getName() for inst in cells for strip in strips
            if overlaps(inst.getBBox(), (strip.xMin(), strip.yMin(), strip.xMax(), strip.yMax()))]
 check(not crowded, f"the ECO strips hold no cell ({crowded[:3]})")
+
+# Spare cells along the ECO strips
+spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+reach = int(SPARE_REACH * micron)
+distant = {inst.getName() for inst in spares}
+for index, strip in enumerate(sorted(strips, key=lambda box: box.yMin())):
+    beside = [inst for inst in spares
+              if overlaps(inst.getBBox(), (strip.xMin(), strip.yMin() - reach, strip.xMax(), strip.yMax() + reach))]
+    missing = set(SPARE_KINDS) - {inst.getMaster().getName() for inst in beside}
+    check(not missing, f"ECO strip {index} has {len(beside)} spare cells beside it ({sorted(missing)[:3]} missing)")
+    distant -= {inst.getName() for inst in beside}
+check(not distant, f"every spare cell within {SPARE_REACH:.0f} um of an ECO strip ({sorted(distant)[:3]})")
+touchable = [inst.getName() for inst in spares if not inst.isDoNotTouch()]
+check(not touchable, f"every spare cell is dont_touch ({touchable[:3]})")
+untied = []
+for inst in spares:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            drivers = [term.getInst().getMaster().getName() for term in net.getITerms()
+                       if term.isOutputSignal()] if net else []
+            if drivers != ["sg13g2_tielo"]:
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        elif iterm.isOutputSignal() and inst.getMaster().getName() != "sg13g2_tielo" and net is not None:
+            untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName()}")
+check(not untied, f"every spare input tied low and every spare output open ({untied[:3]})")
 
 # Pads on their sides
 counts = {side: 0 for side in PADS_PER_SIDE}
