@@ -7,6 +7,10 @@ THREADS ?= 8
 
 all: place
 
+# Sources keep the date at which their content was first seen, so a new
+# checkout rebuilds only the stages whose inputs changed
+CONTENT_DATES := $(shell python3 scripts/content_mtimes.py)
+
 include flow/flow.mk
 
 # Reference model and bench cases
