@@ -181,7 +181,7 @@ module burst_mem (
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < 4; bank++) begin
-            if (access_count(bank) > 1) begin
+            if (rst_n && access_count(bank) > 1) begin
                 $error("burst_mem: bank %0d has %0d accesses in one cycle", bank, access_count(bank));
             end
         end
