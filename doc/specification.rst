@@ -771,9 +771,11 @@ Size
 ----
 
 The plan estimated about 32,000 cells (30,000 to 34,000 after its review).
-The first synthesis of the full RTL gives 54,123 logic cells (buffers and
-tie cells aside), 69% more, with ``LANES`` = 2. The planned size is
-therefore corrected to 54,000 logic cells. No function was cut or added to
+The first synthesis of the full RTL gives 54,092 logic cells as sign-off
+counts them (buffers and tie cells aside), 69% more, with ``LANES`` = 2. The
+planned size is therefore corrected to 54,000 logic cells. The table below
+splits Yosys's own count of the same netlist by unit, which comes to 31
+cells more. No function was cut or added to
 reach either figure.
 
 .. list-table::

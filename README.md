@@ -29,13 +29,14 @@ a row says otherwise. Timing before the clock tree uses ideal clocks.
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | in the SDC as locked | early sign-off `sdc` | constraints pass, slack not run |
 | modes | functional and scan shift at 20 MHz, four chains, full scan, clock gating | both modes constrained, every flip-flop a scan flip-flop, 117 clock gates; chains not stitched | `make place`, `scripts/check_floorplan.py` | open (`scan_chains`) |
 | latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | bench `case=workload` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 54,123 logic cells, 7,792 flip-flops | synthesis | planned size corrected (`planned_size`) |
+| size | about 32,000 cells (planned), 64,000 ceiling | 54,092 logic cells, 7,783 registers | `signoff --only size` on commit cd53a58's synthesis | planned size corrected (`planned_size`) |
 | outline | square core at 52% starting utilization | 2,419.20 um core at 51.8%, 3,175.20 um die, 53% placed | floorplan | met |
 | keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | `scripts/check_floorplan.py` | met at placement |
 | layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2, Metal5 straps over the SRAMs | as specified | `scripts/check_floorplan.py` | met at placement |
 | power | static drop within 3% a rail, DC electromigration | not run | | open |
 | seal ring and fill | included | not built | | open |
 | function | testbench, mutants | 10 runs pass; mutants 29 of 30 and 17 of 20 | `signoff --only lock,design,bench,mutants` | pass |
+| gate-level simulation | every run on the synthesized and final netlists | all 10 runs pass on the synthesized netlist from three random starts and all ones; no final netlist yet | `signoff --only gatesim` on commit cd53a58 | open until routing |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`.
 
