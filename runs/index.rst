@@ -64,3 +64,14 @@ runs are beside this table.
      - 0.985
      - 53%
      - :doc:`function-checks`
+   * - CI path with spare cells, from a clean checkout
+     - cd53a58
+     - placement
+     - -0.05
+     - -0.05
+     - not run
+     - not run
+     - not run
+     - 0.989
+     - 53%
+     - :doc:`function-checks`
