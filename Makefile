@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench ci signoff clean
+.PHONY: all cases model-test bench four-state ci signoff clean
 
 all: place
 
@@ -24,8 +24,12 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# No control output unknown after reset, in four-state simulation
+four-state:
+	tests/four_state/run.sh
+
 # What CI runs at every landing
-ci: model-test
+ci: model-test four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) early

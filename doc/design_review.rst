@@ -66,8 +66,9 @@ Findings of the first review
      - serious
      - all 4,096 stack words are cleared after reset, and starts are refused
        until the clear ends
-     - bench run ``case=workload`` (first burst after reset); four-state
-       simulation (next milestone)
+     - bench run ``case=workload`` (first burst after reset); the
+       four-state simulation ``make four-state``, which finds every stack
+       word known after the clear and no control output unknown
    * - DR-7
      - A 2,850 um die leaves too small an opening inside the pad ring
      - serious

@@ -381,7 +381,21 @@ Planned checks
 
 These come with scan insertion and the first whole sign-off run. The scan
 shift simulation flushes every chain of the final netlist with 0101 and with
-random patterns. A four-state simulation in Icarus checks that no control
-output is unknown after reset. Timing analysis of the ``capture`` mode
+random patterns. Timing analysis of the ``capture`` mode
 checks hold between the ADC, SPI and core domains on one ``clk`` edge at the
 slow and fast corners.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/four_state/run.sh`` (``make four-state``) simulates the RTL in
+Icarus Verilog on the kit's own models of the pads, cells and SRAM, with
+every register and memory word starting unknown. After ``rst_n`` has acted
+it checks at every ``clk`` cycle that the command and waveform ports,
+``irq`` and ``scan_out`` are 0 outside frames, that the forwarded clocks are
+known, that ``spi_miso`` is high impedance while ``spi_cs_n`` is high, and
+that no macro enable is unknown. After the stack clear every one of the
+4,096 stack words must be known. It was seen to fail on copies of the RTL in
+which the strobe or interrupt register lost its reset, MISO was enabled
+with the select high, the clear stopped half way, or a burst-memory enable
+lost its reset. It plays no burst, and it runs the RTL only.

@@ -51,12 +51,15 @@ module adc_fifo (
     end
 
     for (genvar word = 0; word < 16; word++) begin : g_word
+        logic        word_enable;
         logic        word_clk;
         logic [65:0] word_data;
 
+        assign word_enable = push && wr_bin[3:0] == word;
+
         clock_gate u_gate (
             .clk         (wr_clk),
-            .enable      (push && wr_bin[3:0] == word),
+            .enable      (word_enable),
             .test_enable (scan_en),
             .gated_clk   (word_clk)
         );

@@ -5,23 +5,23 @@ module dda_chip (
     input  logic       scan_en,
     input  logic       test_mode,
     input  logic [3:0] scan_in,
-    output logic [3:0] scan_out,
+    output wire  [3:0] scan_out,
     input  logic       adc_clk,
     input  logic [7:0] adc_i,
     input  logic [7:0] adc_q,
     input  logic       adc_gate,
     input  logic       adc_burst,
-    output logic       fe_clk,
-    output logic [7:0] fe_data,
-    output logic       fe_strobe,
-    output logic       wf_clk,
-    output logic [7:0] wf_data,
-    output logic       wf_valid,
+    output wire        fe_clk,
+    output wire  [7:0] fe_data,
+    output wire        fe_strobe,
+    output wire        wf_clk,
+    output wire  [7:0] wf_data,
+    output wire        wf_valid,
     input  logic       spi_sclk,
     input  logic       spi_cs_n,
     input  logic       spi_mosi,
-    output logic       spi_miso,
-    output logic       irq
+    output wire        spi_miso,
+    output wire        irq
 );
 
     logic       core_clk;

@@ -335,12 +335,15 @@ module reg_file (
     end
 
     for (genvar pair = 0; pair < 32; pair++) begin : g_shadow
+        logic        pair_enable;
         logic        pair_clk;
         logic [15:0] pair_data;
 
+        assign pair_enable = write_shift && write_addr[4:0] == pair;
+
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (write_shift && write_addr[4:0] == pair),
+            .enable      (pair_enable),
             .test_enable (scan_en),
             .gated_clk   (pair_clk)
         );

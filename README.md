@@ -36,6 +36,7 @@ a row says otherwise. Timing before the clock tree uses ideal clocks.
 | power | static drop within 3% a rail, DC electromigration | not run | | open |
 | seal ring and fill | included | not built | | open |
 | function | testbench, mutants | 10 runs pass; mutants 29 of 30 and 17 of 20 | `signoff --only lock,design,bench,mutants` | pass |
+| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles, every stack word known after the clear | `make four-state` | pass |
 | gate-level simulation | every run on the synthesized and final netlists | all 10 runs pass on the synthesized netlist from three random starts and all ones; no final netlist yet | `signoff --only gatesim` on commit cd53a58 | open until routing |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`.
@@ -67,8 +68,9 @@ under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model self-test, four-state simulation, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | the testbench on the RTL through `signoff` |
+| `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, into `build/dda_chip/` |
 
