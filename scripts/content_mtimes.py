@@ -16,7 +16,10 @@ RECORD = os.path.join("build", "content_mtimes.tsv")
 
 
 def tracked_files():
-    listing = subprocess.run(["git", "ls-files", "-z"], capture_output=True, check=True)
+    # Outside a git checkout nothing is tracked, and dates stay as they are
+    listing = subprocess.run(["git", "ls-files", "-z"], capture_output=True)
+    if listing.returncode != 0:
+        return []
     return [name for name in listing.stdout.decode().split("\0") if name and os.path.isfile(name)]
 
 
