@@ -173,3 +173,42 @@ Findings of the second reading
        rises
      - bench run ``test=resets`` (a frame right after reset with ``spi_cs_n``
        already high)
+
+Findings from writing the specification
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The ADC reset also clears the staged window offset and fine gain in
+       the ``adc_clk`` domain, so the first burst after ``CTRL.ADC_RESET``
+       is captured with offset 0 and gain factor 1
+     - serious
+     - the offset and gain handshake and the staged values have their own
+       reset synchronizer, released by ``rst_n`` only, and the core still
+       resends them after the ADC reset
+     - bench runs ``test=resets`` and ``case=abort`` (a burst right after
+       the ADC reset, checked against the model)
+   * - SP-2
+     - The SRAM's Liberty gives ``A_DOUT`` a capacitance limit of
+       ``6.4e-14`` in a picofarad library, so timing repair refuses the
+       macro outputs and every read pin breaks the electrical limits
+     - moderate
+     - the flow reads a run-time copy with 0.064 pF, and the sign-off
+       configuration lists the pins under ``[[timing.macro_pin]]``
+     - placement run; sign-off electrical check
+   * - SP-3
+     - The plan gives the retracker reads, divider and loop filter about
+       250 cycles, but two reads of 128 gates for each of three locations
+       with the divider take about 900
+     - minor
+     - the latency budget is restated with the measured figures; the total
+       of 13,699 cycles stays far below 24,000
+     - bench run ``case=workload`` (``FIGURE latency_cycles``)
