@@ -61,7 +61,7 @@ Open items stand in `signoff/pending`. The run table is `runs/index.rst`.
 
 The project needs the installed `signoff` command (version 1.6d), which is
 the project's sign-off, together with Yosys (with `read_slang`), OpenROAD,
-OpenSTA, Verilator 5, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit
+OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit
 under `$PDK_ROOT`.
 
 ## Commands
