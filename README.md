@@ -36,6 +36,7 @@ a row says otherwise. Timing before the clock tree uses ideal clocks.
 | power | static drop within 3% a rail, DC electromigration | not run | | open |
 | seal ring and fill | included | not built | | open |
 | function | testbench, mutants | 10 runs pass; mutants 29 of 30 and 17 of 20 | `signoff --only lock,design,bench,mutants` | pass |
+| coverage | 90% of lines and branches, from RTL freeze on | lines 92.3%, branches 87.2% (128 of the 130 missed branches are twiddle-table entries that no case's steering step reaches) | `signoff --only coverage` on commit 5faa819 | open, not yet required |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles, every stack word known after the clear | `make four-state` | pass |
 | gate-level simulation | every run on the synthesized and final netlists | all 10 runs pass on the synthesized netlist from three random starts and all ones; no final netlist yet | `signoff --only gatesim` on commit cd53a58 | open until routing |
 
