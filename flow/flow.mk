@@ -15,12 +15,14 @@ SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib 
              $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl $(SRAM_LIBS)
 
-.PHONY: synth floorplan pdn place early check-floorplan picture flow-clean
+.PHONY: synth floorplan pdn place cts grt early check-floorplan picture flow-clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_grt.odb
 
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(SRAM_VIEWS)
@@ -38,6 +40,12 @@ $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPT
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,$(OPENROAD) flow/grt.tcl,grt)
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/dda_chip.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early

@@ -67,3 +67,23 @@ export CAP_MARGIN := 10
 export SETUP_MARGIN := 0.1
 export MIN_LAYER := Metal2
 export MAX_LAYER := Metal5
+
+# Clock tree
+export CTS_ROOT_BUFFER := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_8
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUFFER_DISTANCE := 200
+export MACRO_CLOCK_LEAD := 0.8
+export MACRO_CLOCK_BUFFER := sg13g2_buf_8
+export MACRO_TRUNK_WIRE := 400
+export MACRO_DELAY_BUFFER := sg13g2_buf_1
+export FORWARD_DELAY_CELL := sg13g2_dlygate4sd3_1
+export FORWARD_DELAY_CELLS := 4
+export HOLD_MARGIN := 0.05
+
+# Global routing
+export GRT_ADJUST_METAL2 := 0.65
+export GRT_ADJUST_METAL3 := 0.5
+export GRT_ADJUST_UPPER := 0.15
+export GRT_ITERATIONS := 50

@@ -1,0 +1,264 @@
+# Clock trees of dda_chip, then timing repair against them
+
+set build $::env(BUILD_DIR)
+source flow/libraries.tcl
+read_db $build/3_place.odb
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The spare cells are dont_touch and joined to the supplies already, and
+# global_connect would warn once for each of them
+suppress_message ODB 383
+
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The macro clock pins leave the clock net while the trees are built, so
+# that the tree builder balances the registers alone. They go back on an
+# earlier branch below.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+        [$inst findITerm A_CLK] disconnect
+    }
+}
+
+# Register trees
+# The kit's fanout limit of eight holds on clock nets too, so clusters
+# are eight sinks at most. The adc_clk and spi_sclk trees start at their
+# clock muxes.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+    -repair_clock_nets -apply_ndr none
+
+# Port budgets and exceptions follow the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest rising arrival of a clock at a pin in one scene, in ns
+proc clock_arrival {pin clock scene} {
+    set vertex [lindex [$pin vertices] 0]
+    set arrival ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+            set time [expr {[$path arrival] * 1e9}]
+            if {$arrival eq "" || $time > $arrival} {
+                set arrival $time
+            }
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+# Sink pins of one clock by kind: registers, clock gates and macros
+proc clock_sinks {clock} {
+    set sinks [dict create registers {} gates {} macros {}]
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+        set cell [get_name [[$pin instance] cell]]
+        if {[string match RM_IHPSG13_* $cell]} {
+            dict lappend sinks macros $pin
+        } else {
+            dict lappend sinks registers $pin
+        }
+    }
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_name [[$pin instance] cell]] eq "sg13g2_slgcp_1"
+            && [clock_arrival $pin $clock slow] ne ""} {
+            dict lappend sinks gates $pin
+        }
+    }
+    return $sinks
+}
+
+# Macro branch
+# The macro clock pins hang on a trunk of their own from the clock pad,
+# which the tree's long-wire repair buffers. Each facing pair of macros
+# has one buffer in its channel, and the pairs nearer the pad get delay
+# buffers ahead of theirs until every macro clock pin lies
+# MACRO_CLOCK_LEAD ahead of the registers' mean at the slow corner. That
+# lead covers the macros' hold on data and mask (1.05 ns at slow) and adds
+# to the read margin.
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set pairs {}
+foreach column {0 1} {
+    set in_column {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {([$box xMin] < $middle) == ($column == 0)} {
+            lappend in_column [list [$box yMin] $inst]
+        }
+    }
+    set in_column [lmap item [lsort -integer -index 0 $in_column] {lindex $item 1}]
+    lappend pairs [lrange $in_column 0 1] [lrange $in_column 2 3]
+}
+
+set pad_output [[$block findInst u_pad_clk] findITerm p2c]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_macro_root]
+$root setLocation [[$pad_output getBBox] xMin] [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 20]}]
+$root setPlacementStatus PLACED
+set trunk [odb::dbNet_create $block clknet_macro_root]
+$trunk setSigType CLOCK
+[$root findITerm A] connect [$pad_output getNet]
+[$root findITerm X] connect $trunk
+
+set index 0
+foreach pair $pairs {
+    lassign $pair lower upper
+    set channel_low [[$lower getBBox] yMax]
+    set channel_high [[$upper getBBox] yMin]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_$index]
+    $buffer setLocation [[[$lower findITerm A_CLK] getBBox] xMin] \
+        [expr {$channel_low + ($channel_high - $channel_low) / 3}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_macro_$index]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm X] connect $branch
+    [$lower findITerm A_CLK] connect $branch
+    [$upper findITerm A_CLK] connect $branch
+    incr index
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(MACRO_TRUNK_WIRE)
+detailed_placement
+estimate_parasitics -placement
+
+sta::worst_slack_cmd max
+set total 0.0
+set count 0
+foreach pin [dict get [clock_sinks clk] registers] {
+    set arrival [clock_arrival $pin clk slow]
+    if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+}
+set macro_target [expr {$total / $count - $::env(MACRO_CLOCK_LEAD)}]
+puts "clk registers: mean arrival [format %.3f [expr {$total / $count}]] ns at slow"
+# Delay buffers until a pair is within 50 ps of the target, eight at most
+set index 0
+foreach pair $pairs {
+    set clock_pin [sta::find_pin [[lindex $pair 0] getName]/A_CLK]
+    set stage 0
+    while {[clock_arrival $clock_pin clk slow] < $macro_target - 0.05 && $stage < 8} {
+        insert_buffer -buffer_cell $::env(MACRO_DELAY_BUFFER) -load_pins [get_pins clkbuf_macro_$index/A] \
+            -buffer_name clkbuf_macro_${index}_delay_$stage -net_name clknet_macro_${index}_delay_$stage
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        incr stage
+    }
+    puts [format "macro pair %d: %d delay buffers, clock at %.3f ns, target %.3f ns" \
+        $index $stage [clock_arrival $clock_pin clk slow] $macro_target]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Forwarded ports
+# The output pads take up to 0.5 ns longer for the forwarded clock's rise
+# than for a data fall, so a chain of delay cells goes in front of each
+# data pad. Its length is set from single-corner timing, because with both
+# corners loaded OpenSTA gives a generated clock the slow corner's latency
+# at the fast corner, and the ports are kept from hold repair here.
+set forwarded_pads [get_cells {u_pad_fe_data* u_pad_fe_strobe u_pad_wf_data* u_pad_wf_valid}]
+foreach pad $forwarded_pads {
+    set pad_name [get_name $pad]
+    set input [get_pins $pad_name/c2p]
+    for {set stage 0} {$stage < $::env(FORWARD_DELAY_CELLS)} {incr stage} {
+        insert_buffer -buffer_cell $::env(FORWARD_DELAY_CELL) -load_pins $input \
+            -buffer_name ${pad_name}_delay_$stage -net_name ${pad_name}_delay_$stage
+    }
+}
+detailed_placement
+set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
+set_dont_touch $forwarded_nets
+
+# Repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# Reports, functional mode
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+set report [open $reports/cts_slack.txt w]
+foreach scene {slow fast} {
+    foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+        set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [expr {$worst * 1e9}]]
+    }
+}
+close $report
+puts [exec cat $reports/cts_slack.txt]
+set report [open $reports/cts_clocks.txt w]
+puts $report "Clock arrival at the sinks (ns, latest rising edge, from the clock's source)"
+puts $report [format "%-10s %-10s %6s %8s %8s %8s %8s" clock sinks count scene min mean max]
+foreach clock {clk adc_clk spi_sclk} {
+    dict for {kind pins} [clock_sinks $clock] {
+        foreach scene {slow fast} {
+            set arrivals {}
+            foreach pin $pins {
+                set arrival [clock_arrival $pin $clock $scene]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {[llength $arrivals] == 0} {
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            puts $report [format "%-10s %-10s %6d %8s %8.3f %8.3f %8.3f" $clock $kind [llength $arrivals] $scene \
+                [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+}
+close $report
+puts [exec cat $reports/cts_clocks.txt]
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# Shift mode
+# OpenROAD stops once a second mode's scenes get parasitics, so the shift
+# constraints are read over the functional ones for a last hold repair.
+# In shift every domain runs on clk through trees that are not balanced
+# against each other, and the D arcs of the scan flip-flops stay timed.
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch $forwarded_nets
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+set report [open $reports/cts_slack.txt a]
+foreach scene {slow fast} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
+    set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+    puts $report [format "%-5s min worst slack %.3f ns in shift" $scene [expr {$worst * 1e9}]]
+}
+close $report
+puts [exec cat $reports/cts_slack.txt]
+report_design_area
+
+write_db $build/4_cts.odb

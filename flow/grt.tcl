@@ -1,0 +1,74 @@
+# Global routing of dda_chip
+
+set build $::env(BUILD_DIR)
+source flow/libraries.tcl
+read_db $build/4_cts.odb
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The spare cells are dont_touch and joined to the supplies already, and
+# global_connect would warn once for each of them
+suppress_message ODB 383
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Layers and capacity
+# Metal2 and Metal3 keep most of their tracks for pin access and the
+# detailed router, which slows down most where Metal2 is crowded.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_LAYER) $::env(GRT_ADJUST_UPPER)
+
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+
+# Repair on the routes
+# Setup reads up to 0.8 ns worse on the global routes than on placement
+# estimates, mostly on long fanout chains of small buffers, a few macro
+# inputs pass their slew limit, and a few macro data inputs lose their
+# hold at the fast corner. All get one round here, and the cells that move
+# are routed again.
+estimate_parasitics -global_routing
+set_max_transition $::env(MAX_SLEW) [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_max_transition 1000 [current_design]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The forwarded ports stay out of hold repair, as in the clock tree stage
+set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
+set_dont_touch $forwarded_nets
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_touch $forwarded_nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# Timing on the routes
+estimate_parasitics -global_routing
+set report [open $reports/grt_slack.txt w]
+foreach scene {slow fast} {
+    foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+        set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
+        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [expr {$worst * 1e9}]]
+    }
+}
+close $report
+puts [exec cat $reports/grt_slack.txt]
+report_tns -max
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    > $reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+
+write_db $build/5_grt.odb
