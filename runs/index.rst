@@ -75,3 +75,36 @@ runs are beside this table.
      - 0.989
      - 53%
      - :doc:`function-checks`
+   * - clock tree on nearby tree nets, 2 delay cells
+     - bb38ee1
+     - clock tree
+     - -0.42
+     - not recorded
+     - -0.28 (fast)
+     - not run
+     - not run
+     - not counted
+     - not recorded
+     - :doc:`cts-and-global-route`
+   * - own macro trunk, repair at global route
+     - bb38ee1
+     - global route
+     - -0.21
+     - not recorded
+     - -0.04 (fast)
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - :doc:`cts-and-global-route`
+   * - 4 delay cells, hold repair at global route, spare cells
+     - 3e3f201
+     - global route
+     - -0.14
+     - -0.14
+     - -0.04 (fast)
+     - 0
+     - not run
+     - not counted
+     - 55%
+     - :doc:`cts-and-global-route`
