@@ -108,3 +108,14 @@ runs are beside this table.
      - not counted
      - 55%
      - :doc:`cts-and-global-route`
+   * - CI path after the Icarus-ready RTL edits, from a clean checkout
+     - 776566e
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 0.985
+     - 53%
+     - :doc:`function-checks`

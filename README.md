@@ -11,20 +11,24 @@ The core runs at 100 MHz with eight 1024x64 SRAMs.
 
 ![Placed dda_chip](runs/placement.png)
 
+The picture is the placed chip of `make ci` at commit 776566e.
+
 The design is at the trial-netlist milestone: the whole RTL at full size
 passes its testbench and mutant checks, and the flow places it on the designed
-floorplan. Clock trees, routing, GDS and a whole sign-off run are not done
-yet, so nothing here is signed off.
+floorplan. The clock-tree and global-route stages run outside CI. Detailed
+routing, GDS and a whole sign-off run are not done yet, so nothing here is
+signed off.
 
 ## Targets and results
 
-Figures are from commit 7c85e09 (`make ci` from a clean checkout) unless
-a row says otherwise. Timing before the clock tree uses ideal clocks.
+Figures are from commit 776566e (`make ci` from a clean checkout, 12
+minutes at 8 threads) unless a row says otherwise. Timing before the clock
+tree uses ideal clocks.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | placed WNS -0.05 ns, TNS -0.05 ns (ideal clocks) | `make place` | open until the tree and routing |
-| hold | met at slow and fast, 0.05 ns uncertainty | not run | | open |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | placed WNS 0.00 ns, TNS 0.00 ns (ideal clocks); at global route -0.14 ns on `irq` (commit 3e3f201) | `make place`, `make grt` | open until routing |
+| hold | met at slow and fast, 0.05 ns uncertainty | at global route -0.04 ns at fast on two burst-macro data inputs, +0.15 ns at slow (commit 3e3f201) | `make grt` | open |
 | ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | constrained; every crossing bounded | early sign-off | constraints pass |
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | in the SDC as locked | early sign-off `sdc` | constraints pass, slack not run |
 | modes | functional and scan shift at 20 MHz, four chains, full scan, clock gating | both modes constrained, every flip-flop a scan flip-flop, 117 clock gates; chains not stitched | `make place`, `scripts/check_floorplan.py` | open (`scan_chains`) |
@@ -73,6 +77,6 @@ under `$PDK_ROOT`.
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place` | the flow up to each stage, into `build/dda_chip/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt` | the flow up to each stage, into `build/dda_chip/` |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
