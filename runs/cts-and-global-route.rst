@@ -3,7 +3,8 @@ Clock tree and global routing
 
 These runs took the placed design through the clock trees
 (``flow/cts.tcl``) and global routing (``flow/grt.tcl``). The first three
-ran on bb38ee1, the last on 3e3f201 with its spare cells. Timing is from
+ran on bb38ee1, the fourth on 3e3f201 with its spare cells and the last on
+377caee. Timing is from
 ``estimate_parasitics``, placement parasitics after the tree and global
 routing parasitics after it, with 5% derates and propagated clocks. Each
 stage runs in one OpenROAD session with both corners loaded, so the
@@ -142,6 +143,21 @@ pair is the farthest from the clock pad and has the smallest macro lead.
 pad and the tree adds 3 ns of latency ahead of the register. It needs the
 port budget counted from the registers' mean clock arrival in the SDC.
 
+Detailed routing, in a trial
+----------------------------
+
+The flow has no detailed routing stage yet. As a trial, the globally
+routed database of 3e3f201 (with setup repair on the routes, before the
+hold repair there was added) went through ``detailed_route`` on Metal2 to
+Metal5 at 4 threads. It finished clean after four optimization passes in
+44 minutes, of which pin access took 9::
+
+    0th 13722   1st 2481   2nd 1672   3rd 7   4th 0 violations
+    Total wire length = 3929224 um.
+    Total number of vias = 452511.
+
+No antenna repair, filler or timing on the routed database was run.
+
 Figures
 -------
 
@@ -188,10 +204,23 @@ Figures
      - +0.06 / +0.04
      - 0
      - -0.14 (``irq``)
+   * - the same scripts on 377caee
+     - 0.59 to 0.83, mean 0.73
+     - 384 + 104
+     - +0.05
+     - +0.05 / +0.05
+     - +0.05 / -0.04
+     - 0
+     - -0.03
 
-The hold figures are from sessions with one corner loaded. In the last
+The hold figures are from sessions with one corner loaded. In the fourth
 run, on the global routes, hold is +0.15 ns at slow and -0.04 ns at fast
-(TNS -0.07 ns) in both modes, and setup TNS is -0.14 ns. Utilization went
+(TNS -0.07 ns) in both modes, and setup TNS is -0.14 ns. In the last run
+``irq`` passes, setup on the global routes is -0.03 ns on one
+``detect_stack`` register, but hold there is -0.29 ns at both corners on
+a data input of burst bank 1 (``A_DIN[45]``), and shift hold TNS at fast
+is -1.05 ns. The hold repair on the global routes found 376 endpoints and
+inserted no buffer, which is the next thing to look at. Utilization went
 from 53% after placement to 55% after the tree and its repairs. The tree
 stage and global routing with its repairs took 18 minutes together at 4
 threads, of which global routing itself was 2.5 minutes.
@@ -199,10 +228,10 @@ threads, of which global routing itself was 2.5 minutes.
 Not checked
 -----------
 
-Detailed routing, extraction and sign-off were not run on these
-databases. The gated registers of ``clk`` (2,334 behind 101 clock gates)
-arrive 0.5 ns before the others on average (2.65 against 3.19 ns at slow),
-and the tree was not rebalanced for that. Two stack macros' ``A_DLY`` tie
+Extraction and sign-off were not run on these databases, and detailed
+routing only as the trial above. The gated registers of ``clk`` (2,334
+behind 101 clock gates) arrive 0.5 ns before the others on average (2.65
+against 3.19 ns at slow), and the tree was not rebalanced for that. Two stack macros' ``A_DLY`` tie
 nets keep slews of about 1.4 ns against their 1.0 ns limit at global route.
 The output pads break their own slew limit at the 10 pF board load, as
 they do after placement. Scan chains are not stitched, so shift timing
