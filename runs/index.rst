@@ -119,3 +119,14 @@ runs are beside this table.
      - 0.985
      - 53%
      - :doc:`function-checks`
+   * - clock tree and global route on the Icarus-ready netlist
+     - 377caee
+     - global route
+     - -0.03
+     - not recorded
+     - -0.29 (slow and fast)
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - :doc:`cts-and-global-route`

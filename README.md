@@ -27,8 +27,8 @@ tree uses ideal clocks.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | placed WNS 0.00 ns, TNS 0.00 ns (ideal clocks); at global route -0.14 ns on `irq` (commit 3e3f201) | `make place`, `make grt` | open until routing |
-| hold | met at slow and fast, 0.05 ns uncertainty | at global route -0.04 ns at fast on two burst-macro data inputs, +0.15 ns at slow (commit 3e3f201) | `make grt` | open |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | placed WNS 0.00 ns, TNS 0.00 ns (ideal clocks); at global route -0.03 ns (commit 377caee) | `make place`, `make grt` | open until routing |
+| hold | met at slow and fast, 0.05 ns uncertainty | at global route -0.29 ns at both corners on one burst-macro data input; hold repair there inserts no buffer yet (commit 377caee) | `make grt` | open |
 | ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | constrained; every crossing bounded | early sign-off | constraints pass |
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | in the SDC as locked | early sign-off `sdc` | constraints pass, slack not run |
 | modes | functional and scan shift at 20 MHz, four chains, full scan, clock gating | both modes constrained, every flip-flop a scan flip-flop, 117 clock gates; chains not stitched | `make place`, `scripts/check_floorplan.py` | open (`scan_chains`) |
