@@ -69,6 +69,7 @@
       "+case=abort",
       "+case=dropped_start",
       "+case=geometry_reload",
+      "+case=steering",
       "+test=registers",
       "+test=spi",
       "+test=resets",

@@ -421,7 +421,55 @@ def geometry_reload(saturate):
     return case
 
 
-CASES = [workload, min_spacing, abort, dropped_start, geometry_reload]
+# In Doppler stage s the table index is bits 13:6 of (k << (15 - s)) +
+# (GEO_STEP << (5 - s)), so one step reaches at most 32 of the 256 entries,
+# and every range pass reaches the multiples of 8. Bits 9:1 of these steps
+# share out the other 224 entries with no overlap, and the upper bits move
+# the quadrant from burst to burst. Few beams of the last bursts reach a
+# waveform frame, so the order puts the two steps whose stage 5 entries other
+# cases also reach last, and the rest so that the frames show 60 of the 64
+# entries that no other case reaches.
+STEERING_STEPS = [0xF1FF, 0x84AB, 0x1754, 0xAC67, 0x4B98, 0xDD33, 0x3ACC]
+
+
+def steering(saturate):
+    """Seven bursts whose steering steps between them reach every entry of the twiddle table.
+
+    The locations advance by one a burst and each burst retires the next
+    three, so a location stacks a different beam of every burst until it is
+    retired.
+    """
+    case = Case("steering", 606, saturate)
+    scene = Scene(case.rng, surface=0x1C00 + 36.4, drift=0.8, level=40.0, beam_spread=12.0, tail=0.04,
+                  lead=(1.1, 12.0))
+
+    case.configure(loop_settings(0x1C00, 0x00C0, 0x52, 36, 0x70, 0x32, 19))
+    case.write(STATUS, 0xFF)
+    case.geometry(STEERING_STEPS[0], 0, 0, 3, scene.shifts())
+    case.idle(SETTLE)
+
+    for index, step in enumerate(STEERING_STEPS):
+        case.burst(scene, step)
+        if index + 1 < len(STEERING_STEPS):
+            following = index + 1
+            case.write(GEO_STEP, STEERING_STEPS[following])
+            case.write(GEO_LOC, (3 << 12) | (3 * following << 6) | following)
+            case.write(GEO_COMMIT, 0)
+        fe, wf = case.frames()
+        case.wait_fe(fe)
+        case.wait_wf(wf)
+        case.idle(SETTLE)
+
+    case.read(WINDOW_DELAY)
+    case.read(WINDOW_RATE)
+    case.read(GAIN)
+    case.read(BURST_COUNT, len(STEERING_STEPS))
+    case.read(STATUS)
+    case.finish()
+    return case
+
+
+CASES = [workload, min_spacing, abort, dropped_start, geometry_reload, steering]
 
 
 def main():

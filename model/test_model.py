@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dda_model  # noqa: E402
 import figures  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def random_values(rng, count, amplitude):
@@ -102,6 +103,38 @@ def test_restoring_divider():
     for numerator, denominator in [(1, 3), (5, 7), (7, 7), (100, 4096), (1 << 31, (1 << 32) - 1)]:
         expected = min(numerator * 256 // denominator, 255)
         assert dda_model.restoring_divide(numerator, denominator) == expected
+
+
+class PhaseRecorder:
+    def __init__(self):
+        self.phases = set()
+
+    def __getitem__(self, phase):
+        self.phases.add(phase)
+        return (32767, 0)
+
+
+def table_entries(steps):
+    """Twiddle table indices that a range pass and Doppler passes at these steps read."""
+    recorder = PhaseRecorder()
+    original = dda_model.twiddles
+    dda_model.twiddles = lambda: recorder
+    try:
+        dda_model.range_transform([(0, 0)] * 128)
+        for step in steps:
+            dda_model.doppler_transform([(0, 0)] * 64, step)
+    finally:
+        dda_model.twiddles = original
+    return {(phase >> 6) & 0xFF for phase in recorder.phases}
+
+
+def test_steering_case_reaches_every_table_entry():
+    assert table_entries(gen_cases.STEERING_STEPS) == set(range(256))
+
+    # Each step has entries of its own, so the check fails without any of them
+    for left_out in range(len(gen_cases.STEERING_STEPS)):
+        steps = gen_cases.STEERING_STEPS[:left_out] + gen_cases.STEERING_STEPS[left_out + 1:]
+        assert len(table_entries(steps)) < 256
 
 
 def test_check_fails_on_broken_butterfly():
