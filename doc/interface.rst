@@ -269,7 +269,8 @@ Register map
 
 Every register is 16 bits. Writes to ``STATUS`` clear the bits written as 1.
 ``irq`` is registered and follows ``STATUS`` and ``IRQ_MASK`` one ``clk``
-cycle later.
+cycle later. The host must synchronize it, and it settles at the pin
+within one ``clk`` period of the edge that sets it.
 
 .. list-table::
    :header-rows: 1

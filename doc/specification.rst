@@ -76,7 +76,7 @@ at 1, ``scan_en`` at 0 and every domain on ``clk`` at 20 MHz. It keeps no
 functional crossing exception, because in capture the ADC, SPI and core
 flip-flops take the same ``clk`` edge through trees that are not balanced
 against each other. Hold must be met in it at the slow and fast corners, like
-``shift``. The mode joins the constraints with scan insertion.
+``shift``.
 
 The two forwarded clocks are divided from ``clk`` by a toggle flip-flop each,
 placed next to their pads. Both dividers leave reset together, so ``fe_clk``
@@ -85,6 +85,38 @@ and ``wf_clk`` are in phase. A third toggle flip-flop, reset to 1, gives
 Data on each forwarded port is launched on the ``clk`` edge at which the
 port's clock rises, and the receiver captures it on the next rising edge of
 the forwarded clock.
+
+Scan chains
+~~~~~~~~~~~
+
+The flow replaces every flip-flop with its scan twin (``sg13g2_sdfrbpq``)
+before the power grid is built, and stitches four chains after global
+placement. Each chain takes an upright strip of the core with a quarter of
+the registers, runs south along the strip's west half and north along its
+east half in bands of 40 um, and so starts and ends near the north pads.
+Inside a chain the registers of one clock tree stay together, the SPI and
+ADC trees first and the ``clk`` tree last, and where the tree changes a
+lockup latch (``sg13g2_dllrq_1``, reset tied high) that is open while the
+launching clock is low holds the bit for half a cycle. A synchronizer's
+first stage is always followed by its own second stage, so that it feeds
+nothing else and no chain ends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - ``scan_in`` and ``scan_out`` pads
+     - Registers
+     - Lockup latches
+   * - 0 to 3
+     - ``scan_in[n]``, ``scan_out[n]``, north
+     - 1,945 or 1,946
+     - 1 each
+
+Each ``scan_out`` pad is driven by an AND gate of the chain's last register
+and ``test_mode``, so the pins stay low in functional mode. The flow writes
+the chains to ``scan_chains.tsv`` in its build folder, which the scan
+shift simulation reads for the lengths.
 
 Resets
 ~~~~~~

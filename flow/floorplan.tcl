@@ -90,7 +90,7 @@ foreach tie [$block getInsts] {
         incr index
         set name [$tie getName]_$index
         set copy [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$copy findITerm [[$output getMTerm] getName]] connect $net
         foreach iterm $group {
             $iterm disconnect

@@ -19,6 +19,9 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(R
 global_placement -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+# Scan chains
+source flow/scan.tcl
+
 # Spare cells
 # Sixteen groups of spare gates line the two long edges of each ECO strip,
 # beside the stack adders. Their inputs share tie-low cells, eight to a

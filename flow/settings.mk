@@ -50,6 +50,10 @@ export IO_FILLERS := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
 export BURST_MACROS := *burst*
 export STACK_MACROS := *stack*
 
+# Scan
+export SCAN_CHAINS := 4
+export SCAN_BAND := 40
+
 # Power grid
 export GRID_PITCH := 75.6
 export GRID_WIDTH := 2.2
@@ -87,3 +91,10 @@ export GRT_ADJUST_METAL2 := 0.65
 export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 export GRT_ITERATIONS := 50
+
+# Detailed routing
+export ANTENNA_DIODE := sg13g2_antennanp
+export ANTENNA_ITERATIONS := 5
+export ANTENNA_MARGIN := 10
+export ANTENNA_ROUTE_ROUNDS := 3
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -119,8 +119,17 @@ module dda_core (
     logic         wf_word_last;
     logic         wf_word_ready;
 
-    // Scan chains are stitched by the flow
-    assign scan_out = 4'd0;
+    // Scan outputs
+    // The flow stitches each chain's last register to the gate's A input,
+    // which is tied low until then. The gate keeps the output pads quiet
+    // in functional mode.
+    for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
+        sg13g2_and2_1 u_gate (
+            .A (1'b0),
+            .B (test_mode),
+            .X (scan_out[chain])
+        );
+    end
 
     // Test clocks
     clock_mux u_adc_clock_mux (

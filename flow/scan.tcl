@@ -1,0 +1,269 @@
+# Scan chains of dda_chip, stitched by location after global placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count $::env(SCAN_CHAINS)
+set band_height $::env(SCAN_BAND)
+
+# Clock domain of a register
+# The clock pin is traced back through clock gates, buffers and inverters.
+# A clock mux starts a tree of its own, which in shift mode carries clk
+# with its own insertion delay, so each mux counts as a domain.
+proc clock_domain {iterm} {
+    set net [$iterm getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "no driver on clock net [$net getName]"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_IOPad* {
+                return [$inst getName]
+            }
+            sg13g2_mux2_* {
+                return [$inst getName]
+            }
+            sg13g2_slgcp_* {
+                set net [[$inst findITerm CLK] getNet]
+            }
+            sg13g2_buf_* - sg13g2_inv_* {
+                set net [[$inst findITerm A] getNet]
+            }
+            default {
+                error "unexpected cell $master on clock net [$net getName]"
+            }
+        }
+    }
+}
+
+# Registers and their domains
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+        set domain([$inst getName]) [clock_domain [$inst findITerm CLK]]
+    }
+}
+
+# Fixed successors
+# A synchronizer's first stage takes data from another domain, a pad or a
+# tie cell, and its output feeds only the data input of the next stage.
+# That stage follows it in its chain, so that the first stage never feeds
+# anything else and a chain never ends on it.
+proc crossing_source {inst} {
+    global domain
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_sdfrbpq_* $master]} {
+        return [expr {$domain([$source getName]) ne $domain([$inst getName])}]
+    }
+    return [string match {sg13g2_IOPad*} $master] || [string match {sg13g2_tie*} $master]
+}
+
+foreach inst $flops {
+    if {![crossing_source $inst]} {
+        continue
+    }
+    set stage $inst
+    while 1 {
+        set loads {}
+        foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+            if {[$iterm isInputSignal] && !([$iterm getInst] eq $stage && [[$iterm getMTerm] getName] eq "SCD")} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set load [lindex $loads 0]
+        set next [$load getInst]
+        if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_sdfrbpq_* [[$next getMaster] getName]]
+            || $next eq $stage || [info exists follows([$next getName])]} {
+            break
+        }
+        if {$domain([$stage getName]) ne $domain([$next getName])} {
+            error "synchronizer stage [$stage getName] to [$next getName] changes clock domain"
+        }
+        set successor([$stage getName]) $next
+        set follows([$next getName]) 1
+        set stage $next
+    }
+}
+
+# Segments: runs of fixed successors, kept whole
+set segments {}
+foreach inst $flops {
+    if {[info exists follows([$inst getName])]} {
+        continue
+    }
+    set segment [list $inst]
+    while {[info exists successor([[lindex $segment end] getName])]} {
+        lappend segment $successor([[lindex $segment end] getName])
+    }
+    lappend segments $segment
+}
+set stitched [tcl::mathop::+ {*}[lmap segment $segments {llength $segment}]]
+if {$stitched != [llength $flops]} {
+    error "segments hold $stitched of [llength $flops] registers (a ring of shift stages?)"
+}
+
+proc location {inst} {
+    return [[$inst getBBox] xMin]
+}
+
+# Strips
+# Each chain takes an upright strip of the core with a quarter of the
+# registers, cut at the segments' heads in order of x.
+set ordered [lsort -integer -command {apply {{a b} {
+    expr {[[[lindex $a 0] getBBox] xMin] - [[[lindex $b 0] getBBox] xMin]}
+}}} $segments]
+set total [llength $flops]
+set strips {}
+set strip {}
+set count 0
+foreach segment $ordered {
+    lappend strip $segment
+    incr count [llength $segment]
+    if {[llength $strips] < $chain_count - 1 && $count >= $total * ([llength $strips] + 1) / $chain_count} {
+        lappend strips $strip
+        set strip {}
+    }
+}
+lappend strips $strip
+
+# Order inside a strip
+# The chain runs south along the strip's west half and north along its
+# east half, in bands of SCAN_BAND um that it crosses in alternate
+# directions, so that it starts and ends near the north pads.
+proc band_order {segments west_half} {
+    global band_height
+    set keyed {}
+    foreach segment $segments {
+        set box [[lindex $segment 0] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set band [expr {int($y / 1000.0 / $band_height)}]
+        if {$west_half} {
+            set band [expr {-$band}]
+        }
+        set along [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $along $segment]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+set domain_order {u_core.u_spi_clock_mux.u_cell u_core.u_adc_clock_mux.u_cell u_pad_clk}
+set chains {}
+foreach strip $strips {
+    set xs [lmap segment $strip {[[lindex $segment 0] getBBox] xMin}]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set chain {}
+    foreach clock $domain_order {
+        set west {}
+        set east {}
+        foreach segment $strip {
+            set head [lindex $segment 0]
+            if {$domain([$head getName]) ne $clock} {
+                continue
+            }
+            if {[[$head getBBox] xMin] < $middle} {
+                lappend west $segment
+            } else {
+                lappend east $segment
+            }
+        }
+        set part [concat [band_order $west 1] [band_order $east 0]]
+        if {[llength $part]} {
+            lappend chain [concat {*}$part]
+        }
+    }
+    lappend chains $chain
+}
+foreach segment $segments {
+    if {[lsearch -exact $domain_order $domain([[lindex $segment 0] getName])] < 0} {
+        error "register [[lindex $segment 0] getName] is in an unknown domain"
+    }
+}
+
+# Stitching
+# Each chain starts at its scan_in pad and ends at its scan_out pad. At a
+# change of domain a latch that is open while the launching clock is low
+# holds the last bit for half a cycle, so that the next tree's skew
+# cannot cause a hold miss. Its reset is tied off.
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set chain_file [open $::env(BUILD_DIR)/scan_chains.tsv w]
+puts $chain_file "chain\tposition\tinstance\tkind\tclock"
+set index 0
+foreach chain $chains {
+    set pad_in [$block findInst u_pad_scan_in$index]
+    set pad_out [$block findInst u_pad_scan_out$index]
+    set source [[$pad_in findITerm p2c] getNet]
+    if {$source eq "NULL"} {
+        set source [odb::dbNet_create $block scan_in_$index]
+        [$pad_in findITerm p2c] connect $source
+    }
+    set position 0
+    set registers 0
+    set latches 0
+    foreach part $chain {
+        foreach inst $part {
+            set scan_input [$inst findITerm SCD]
+            $scan_input disconnect
+            $scan_input connect $source
+            set source [[$inst findITerm Q] getNet]
+            puts $chain_file "$index\t$position\t[$inst getName]\tflop\t$domain([$inst getName])"
+            incr position
+            incr registers
+        }
+        if {$part eq [lindex $chain end]} {
+            break
+        }
+        set last [lindex $part end]
+        set name scan_lockup_${index}_$latches
+        set latch [odb::dbInst_create $block $latch_master $name]
+        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+        set high [odb::dbNet_create $block ${name}_high]
+        [$tie findITerm L_HI] connect $high
+        [$latch findITerm RESET_B] connect $high
+        [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+        [$latch findITerm D] connect $source
+        set source [odb::dbNet_create $block ${name}_q]
+        [$latch findITerm Q] connect $source
+        lassign [$last getLocation] x y
+        foreach cell [list $latch $tie] {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        puts $chain_file "$index\t$position\t$name\tlockup\t$domain([$last getName])"
+        incr position
+        incr latches
+    }
+
+    # The chain ends on the A input of its output gate, in place of the
+    # gate's tie cell, which goes when it drives nothing else
+    set gate [[[$pad_out findITerm c2p] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match sg13g2_and2_* [[[$gate getInst] getMaster] getName]]} {
+        error "scan_out$index is not driven by its output gate"
+    }
+    set output [[$gate getInst] findITerm A]
+    set old [$output getNet]
+    $output disconnect
+    $output connect $source
+    if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+        set tie [[lindex [$old getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old
+        }
+    }
+    puts [format "scan chain %d: %d registers, %d lockup latches" $index $registers $latches]
+    incr index
+}
+close $chain_file
