@@ -35,10 +35,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Core clock ports, at the pins like every port of the pad ring
+# The host synchronizes irq, which only has to settle within the period.
+# The scan outputs are held low by test_mode here.
 set_input_delay -clock clk -max 3.0 [get_ports scan_in*]
 set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
-set_output_delay -clock clk -max 1.0 [get_ports {irq scan_out*}]
-set_output_delay -clock clk -min 0.0 [get_ports {irq scan_out*}]
+set_output_delay -clock clk -max 0.0 [get_ports irq]
+set_output_delay -clock clk -min 0.0 [get_ports irq]
+set_output_delay -clock clk -max 1.0 [get_ports scan_out*]
+set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
 
 # ADC port, at the pins
 set adc_inputs [get_ports {adc_i* adc_q* adc_gate adc_burst}]

@@ -236,15 +236,18 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
     > $reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
-# Shift mode
+# Test modes
 # OpenROAD stops once a second mode's scenes get parasitics, so the shift
-# constraints are read over the functional ones for a last hold repair.
-# In shift every domain runs on clk through trees that are not balanced
-# against each other, and the D arcs of the scan flip-flops stay timed.
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# and capture constraints are read over the functional ones for a last
+# hold repair each. In both every domain runs on clk through trees that
+# are not balanced against each other.
+foreach mode {shift capture} {
+    read_sdc constraints/test.sdc
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 unset_dont_touch $forwarded_nets
 detailed_placement
 check_placement -verbose
@@ -255,7 +258,7 @@ set report [open $reports/cts_slack.txt a]
 foreach scene {slow fast} {
     set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
     set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
-    puts $report [format "%-5s min worst slack %.3f ns in shift" $scene [expr {$worst * 1e9}]]
+    puts $report [format "%-5s min worst slack %.3f ns in capture" $scene [expr {$worst * 1e9}]]
 }
 close $report
 puts [exec cat $reports/cts_slack.txt]
