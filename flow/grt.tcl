@@ -44,7 +44,20 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # The forwarded ports stay out of hold repair, as in the clock tree stage
 set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
 set_dont_touch $forwarded_nets
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+
+# Hold in the test modes
+# The ADC tree runs ahead of the clk tree in shift and capture, and the
+# synchronizers' first stages lose about 0.15 ns of hold on the routes.
+foreach mode {shift capture} {
+    read_sdc constraints/test.sdc
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 unset_dont_touch $forwarded_nets
 global_route -start_incremental
 detailed_placement

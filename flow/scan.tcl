@@ -5,12 +5,14 @@ set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 set band_height $::env(SCAN_BAND)
 
-# Clock domain of a register
+# Clock domain and edge of a register
 # The clock pin is traced back through clock gates, buffers and inverters.
 # A clock mux starts a tree of its own, which in shift mode carries clk
-# with its own insertion delay, so each mux counts as a domain.
+# with its own insertion delay, so each mux counts as a domain. The SPI
+# output register shifts on the falling edge, behind an inverter.
 proc clock_domain {iterm} {
     set net [$iterm getNet]
+    set edge rise
     while 1 {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
@@ -19,17 +21,18 @@ proc clock_domain {iterm} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         switch -glob $master {
-            sg13g2_IOPad* {
-                return [$inst getName]
-            }
-            sg13g2_mux2_* {
-                return [$inst getName]
+            sg13g2_IOPad* - sg13g2_mux2_* {
+                return [list [$inst getName] $edge]
             }
             sg13g2_slgcp_* {
                 set net [[$inst findITerm CLK] getNet]
             }
-            sg13g2_buf_* - sg13g2_inv_* {
+            sg13g2_buf_* {
                 set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_inv_* {
+                set net [[$inst findITerm A] getNet]
+                set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
             }
             default {
                 error "unexpected cell $master on clock net [$net getName]"
@@ -43,7 +46,7 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
         lappend flops $inst
-        set domain([$inst getName]) [clock_domain [$inst findITerm CLK]]
+        lassign [clock_domain [$inst findITerm CLK]] domain([$inst getName]) edge([$inst getName])
     }
 }
 
@@ -158,6 +161,10 @@ proc band_order {segments west_half} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Registers of one tree stay together, those on the falling edge first.
+# A chain whose falling-edge registers come after rising-edge ones would
+# shift one stage short, so every falling-edge register must be in the
+# first tree of its chain.
 set domain_order {u_core.u_spi_clock_mux.u_cell u_core.u_adc_clock_mux.u_cell u_pad_clk}
 set chains {}
 foreach strip $strips {
@@ -165,22 +172,33 @@ foreach strip $strips {
     set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set chain {}
     foreach clock $domain_order {
-        set west {}
-        set east {}
-        foreach segment $strip {
-            set head [lindex $segment 0]
-            if {$domain([$head getName]) ne $clock} {
-                continue
+        set part {}
+        foreach clock_edge {fall rise} {
+            set west {}
+            set east {}
+            foreach segment $strip {
+                set head [[lindex $segment 0] getName]
+                if {$domain($head) ne $clock || $edge($head) ne $clock_edge} {
+                    continue
+                }
+                if {[[[lindex $segment 0] getBBox] xMin] < $middle} {
+                    lappend west $segment
+                } else {
+                    lappend east $segment
+                }
             }
-            if {[[$head getBBox] xMin] < $middle} {
-                lappend west $segment
-            } else {
-                lappend east $segment
-            }
+            lappend part {*}[band_order $west 1] {*}[band_order $east 0]
         }
-        set part [concat [band_order $west 1] [band_order $east 0]]
         if {[llength $part]} {
             lappend chain [concat {*}$part]
+        }
+    }
+    set rising 0
+    foreach inst [concat {*}$chain] {
+        if {$edge([$inst getName]) eq "rise"} {
+            set rising 1
+        } elseif {$rising} {
+            error "falling-edge register [$inst getName] follows a rising-edge one"
         }
     }
     lappend chains $chain
@@ -195,7 +213,9 @@ foreach segment $segments {
 # Each chain starts at its scan_in pad and ends at its scan_out pad. At a
 # change of domain a latch that is open while the launching clock is low
 # holds the last bit for half a cycle, so that the next tree's skew
-# cannot cause a hold miss. Its reset is tied off.
+# cannot cause a hold miss. Its reset is tied off. A falling-edge register
+# already launches half a cycle ahead of the next rising edge, so it needs
+# no latch.
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set chain_file [open $::env(BUILD_DIR)/scan_chains.tsv w]
@@ -218,7 +238,7 @@ foreach chain $chains {
             $scan_input disconnect
             $scan_input connect $source
             set source [[$inst findITerm Q] getNet]
-            puts $chain_file "$index\t$position\t[$inst getName]\tflop\t$domain([$inst getName])"
+            puts $chain_file "$index\t$position\t[$inst getName]\tflop\t$domain([$inst getName])/$edge([$inst getName])"
             incr position
             incr registers
         }
@@ -226,6 +246,9 @@ foreach chain $chains {
             break
         }
         set last [lindex $part end]
+        if {$edge([$last getName]) eq "fall"} {
+            continue
+        }
         set name scan_lockup_${index}_$latches
         set latch [odb::dbInst_create $block $latch_master $name]
         set tie [odb::dbInst_create $block $tie_master ${name}_tie]
@@ -241,7 +264,7 @@ foreach chain $chains {
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
         }
-        puts $chain_file "$index\t$position\t$name\tlockup\t$domain([$last getName])"
+        puts $chain_file "$index\t$position\t$name\tlockup\t$domain([$last getName])/low"
         incr position
         incr latches
     }

@@ -91,6 +91,7 @@ export GRT_ADJUST_METAL2 := 0.65
 export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 export GRT_ITERATIONS := 50
+export GRT_HOLD_MARGIN := 0.1
 
 # Detailed routing
 export ANTENNA_DIODE := sg13g2_antennanp
