@@ -49,11 +49,12 @@ Findings of the first review
      - In shift, a scan flop drives the ADC reset, and chains cross
        unbalanced local trees
      - serious
-     - the register-bit reset is gated off in ``test_mode``; lockup latches
-       and shift-mode hold repair come with scan insertion
+     - the register-bit reset is gated off in ``test_mode``; a lockup latch
+       where a chain changes tree; shift-mode hold repair
      - bench run ``test=spi``, whose test-mode step sets ``CTRL.ADC_RESET``
        and still sees the capture unit count gates; the scan shift
-       simulation and shift-mode hold come with scan insertion
+       simulation ``tests/scan/run.sh`` on the final netlist; sign-off
+       slack in ``shift``
    * - DR-5
      - Capture writes collide with the engine's writes and overrun the echo
      - serious
@@ -66,9 +67,10 @@ Findings of the first review
      - serious
      - all 4,096 stack words are cleared after reset, and starts are refused
        until the clear ends
-     - bench run ``case=workload`` (first burst after reset); the
-       four-state simulation ``make four-state``, which finds every stack
-       word known after the clear and no control output unknown
+     - the four-state simulation ``make four-state``, which finds every
+       stack word known after the clear and no control output unknown; bench
+       run ``case=workload`` (first burst after reset), and sign-off's
+       gate-level runs from random starts
    * - DR-7
      - A 2,850 um die leaves too small an opening inside the pad ring
      - serious
@@ -84,23 +86,26 @@ Findings of the first review
      - The last range stage cannot share one twiddle across the lanes
      - moderate
      - lane 1 takes word ``m + 32`` with ``-j`` times lane 0's twiddle
-     - engine unit bench; every bench case against the model
+     - every bench case against the model; the engine unit bench in
+       ``tests/unit/fft_engine``, which no make target runs
    * - DR-10
      - A steering ramp built from 10-bit phases is not linear
      - moderate
      - 16-bit phase, 256-entry table and first-order correction
-     - model figure of the twiddle error; bit-exact bench cases
+     - model figure of the twiddle error; bit-exact bench cases, and
+       ``case=steering``, whose seven steps reach every table entry
    * - DR-11
      - No room for the east units below the keep-out
      - moderate
      - both macro columns flush with the south edge
-     - floorplan run and layout picture
+     - ``scripts/check_floorplan.py`` (macro columns, keep-out, pad sides)
    * - DR-12
      - A 10 pF board load breaks the output pads' Liberty limits
      - moderate
      - each output pad's outside pin is listed under
        ``[[timing.macro_pin]]`` with the reason
-     - sign-off electrical check
+     - sign-off slack at the 10 pF board load; the electrical check
+       exempts exactly these pins, so it cannot show this finding
    * - DR-13
      - The read word into ``spi_sclk`` cannot be qualified
      - moderate
@@ -162,9 +167,9 @@ Findings of the second reading
        goes unseen
      - serious
      - a capture mode at 20 MHz without the functional crossing exceptions
-       is to be timed and repaired for hold at the slow and fast corners
-     - not built yet: scan insertion and the capture-mode analysis come
-       with the next milestone
+       (``constraints/capture.sdc``), repaired for hold after the tree and
+       on the global routes
+     - sign-off slack in ``capture`` at every corner
    * - RV-6
      - After a normal power-up reset the SPI domain waits for a rising
        ``spi_cs_n``, so the host's first frame is lost
@@ -194,8 +199,11 @@ Findings from writing the specification
      - the offset and gain handshake and the staged values have their own
        reset synchronizer, released by ``rst_n`` only, and the core still
        resends them after the ADC reset
-     - bench runs ``test=resets`` and ``case=abort`` (a burst right after
-       the ADC reset, checked against the model)
+     - not checked: in ``case=abort`` and ``test=resets`` the burst after
+       the ADC reset has window offset 0 and comes long after the resend,
+       and the model cannot place a gate close enough to the release. A
+       directed test with a nonzero offset and a gate within a few
+       ``adc_clk`` cycles of the release is needed
    * - SP-2
      - The SRAM's Liberty gives ``A_DOUT`` a capacitance limit of
        ``6.4e-14`` in a picofarad library, so timing repair refuses the
@@ -203,7 +211,9 @@ Findings from writing the specification
      - moderate
      - the flow reads a run-time copy with 0.064 pF, and the sign-off
        configuration lists the pins under ``[[timing.macro_pin]]``
-     - placement run; sign-off electrical check
+     - placement run; sign-off slack with the macro outputs' real loads.
+       The electrical check exempts these pins, so the 0.064 pF limit
+       itself is not checked after repair
    * - SP-3
      - The plan gives the retracker reads, divider and loop filter about
        250 cycles, but two reads of 128 gates for each of three locations

@@ -227,6 +227,13 @@ on what it commands. All cases play at the minimum spacing of 256
        second commit applies the set to the third burst. A specular lead
        that clips the ADC adds nearly full power to one stack word in each
        burst, and the third addition wraps it in the base design
+   * - ``steering``
+     - 7
+     - Seven steering steps that between them reach all 256 entries of
+       the twiddle table, one new set committed during each Doppler pass,
+       three locations retired per burst. A model test checks that the
+       steps cover the table and fails when one step changes. Errors in 60
+       of the 64 entries that no other case reaches change the frames
 
 Testbench
 ---------
@@ -325,7 +332,7 @@ the update gives ``D' = 0x1000 + 2.0 - 1024 / 4 / 256 = 0x1001``.
      - the sustained workload of three bursts; gives the latency figure and
        the activity for power
    * - ``case=min_spacing``, ``case=abort``, ``case=dropped_start``,
-       ``case=geometry_reload``
+       ``case=geometry_reload``, ``case=steering``
      - the model's cases of the same names
    * - ``test=registers``
      - reset values of every register, with a burst start refused during
