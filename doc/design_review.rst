@@ -199,11 +199,12 @@ Findings from writing the specification
      - the offset and gain handshake and the staged values have their own
        reset synchronizer, released by ``rst_n`` only, and the core still
        resends them after the ADC reset
-     - not checked: in ``case=abort`` and ``test=resets`` the burst after
-       the ADC reset has window offset 0 and comes long after the resend,
-       and the model cannot place a gate close enough to the release. A
-       directed test with a nonzero offset and a gate within a few
-       ``adc_clk`` cycles of the release is needed
+     - the directed test ``tests/unit/adc_reset/run.sh``: eight ADC
+       resets, each followed by a burst gate 2 to 5 ``adc_clk`` edges after
+       the release, with nonzero offsets and fine gains checked word by word
+       at the FIFO. Its control run, with the settings reset tied to the ADC
+       reset, must fail (4 of 8 rounds do). The bench runs ``test=resets``
+       and ``case=abort`` cannot show this finding
    * - SP-2
      - The SRAM's Liberty gives ``A_DOUT`` a capacitance limit of
        ``6.4e-14`` in a picofarad library, so timing repair refuses the

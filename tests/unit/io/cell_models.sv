@@ -64,3 +64,13 @@ module sg13g2_mux2_1 (
     assign X = S ? A1 : A0;
 
 endmodule
+
+module sg13g2_and2_1 (
+    output logic X,
+    input  logic A,
+    input  logic B
+);
+
+    assign X = A & B;
+
+endmodule
