@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state ci signoff clean
+.PHONY: all cases model-test bench four-state ci signoff own-checks clean
 
 all: place
 
@@ -34,6 +34,35 @@ ci: model-test four-state
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# The whole sign-off: the chip from the sources to GDS, every check of the
+# signoff command, then the project's own checks. Each step runs even if
+# an earlier one fails, and the last line lists those that failed.
+SIGNOFF_OUT := build/signoff/dda_chip
+SIGNOFF_ARGS ?=
+OWN_OUT := build/signoff/own
+
+signoff:
+	$(MAKE) gds $(BUILD_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > build/signoff/signoff.status
+	$(MAKE) own-checks
+	@failed=""; \
+	[ "$$(cat build/signoff/signoff.status)" = 0 ] || failed="$$failed signoff"; \
+	for check in scan four-state em targets; do \
+	    [ "$$(cat $(OWN_OUT)/$$check.status)" = 0 ] || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed"; false; else echo "SIGNOFF RUN PASSED"; fi
+
+own-checks:
+	mkdir -p $(OWN_OUT)
+	tests/scan/run.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.tsv $(OWN_OUT)/scan > $(OWN_OUT)/scan.log 2>&1; \
+	    echo $$? > $(OWN_OUT)/scan.status; tail -n 1 $(OWN_OUT)/scan.log
+	tests/four_state/run.sh rtl $(OWN_OUT)/four_state > $(OWN_OUT)/four-state.log 2>&1; \
+	    echo $$? > $(OWN_OUT)/four-state.status; tail -n 1 $(OWN_OUT)/four-state.log
+	openroad -exit -no_init -python scripts/check_em.py $(SIGNOFF_OUT)/ir $(BUILD_DIR)/final.odb > $(OWN_OUT)/em.log 2>&1; \
+	    echo $$? > $(OWN_OUT)/em.status; tail -n 1 $(OWN_OUT)/em.log
+	openroad -exit -no_init -python scripts/check_targets.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/targets.log 2>&1; \
+	    echo $$? > $(OWN_OUT)/targets.status; tail -n 1 $(OWN_OUT)/targets.log
 
 clean:
 	rm -rf build/dda_chip build/signoff

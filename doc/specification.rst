@@ -854,6 +854,23 @@ signed shifts each) and the per-location reference delays (64 x 16 bits),
 which the RV-1 fix added. The core outline follows the measured area, as
 derived in :doc:`floorplan`.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit b550ac2, the last change to ``rtl/`` (the
+gated scan outputs). A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is recorded in the run table.
+
+The outline is fixed with the freeze and joins the specification's limits.
+The standard cells with scan take 0.921 mm2 before placement and the eight
+macros 2.112 mm2, so a starting utilization of 52% asks for a core of
+(0.921 + 2.112) / 0.52 = 5.83 mm2. On the grid of 30.24 um (the least
+common multiple of the 0.48 um site and the 3.78 um row) that is a core of
+2,419.20 um square, whose lower left corner is at (376.8, 378.0) um, and
+a die of 3,175.20 um square, 376 to 378 um wider than the core on each
+side for the seal ring, the bond pads, the pads, the core ring and a
+wiring lane. The floorplan stage measures 51.9%.
+
 Units
 -----
 

@@ -10,12 +10,12 @@ LOGS := $(BUILD_DIR)/logs
 
 # Runs a stage with its log, and shows the log's end if the stage fails
 run_stage = $(1) > $(LOGS)/$(2).log 2>&1 || (tail -n 25 $(LOGS)/$(2).log; false)
-SDC_FILES := constraints/func.sdc constraints/shift.sdc
+SDC_FILES := constraints/func.sdc constraints/test.sdc constraints/shift.sdc constraints/capture.sdc
 SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl $(SRAM_LIBS)
 
-.PHONY: synth floorplan pdn place cts grt early check-floorplan picture flow-clean
+.PHONY: synth floorplan pdn place cts grt route eco final early check-floorplan picture picture-routed flow-clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -23,6 +23,9 @@ pdn: $(BUILD_DIR)/2_pdn.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_grt.odb
+route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
+final: $(BUILD_DIR)/final.odb
 
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	mkdir -p $(SRAM_VIEWS)
@@ -38,14 +41,28 @@ $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(STAGE_SC
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
 
-$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/4_cts.odb flow/grt.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/4_cts.odb flow/grt.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/grt.tcl,grt)
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_grt.odb flow/route.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+
+$(BUILD_DIR)/6_route.spef: $(BUILD_DIR)/6_route.odb flow/extract.tcl
+	$(call run_stage,$(OPENROAD) flow/extract.tcl,extract)
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_eco.odb flow/final.tcl
+	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/dda_chip.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
@@ -53,9 +70,14 @@ early: $(BUILD_DIR)/3_place.odb
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -exit -no_init -python scripts/check_floorplan.py $(BUILD_DIR)/3_place.odb
 
-# The picture needs the GUI, which runs without a display here
+# The pictures need the GUI, which runs without a display here
 picture: $(BUILD_DIR)/3_place.odb
 	PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+picture-routed: $(BUILD_DIR)/final.odb
+	PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1
+
 flow-clean:
 	rm -rf $(BUILD_DIR)
+
+include flow/gds.mk

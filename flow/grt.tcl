@@ -45,6 +45,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
 set_dont_touch $forwarded_nets
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+source flow/hold.tcl
+mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt
 
 # Hold in the test modes
 # The ADC tree runs ahead of the clk tree in shift and capture, and the
@@ -55,6 +57,7 @@ foreach mode {shift capture} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+    mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt_$mode
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

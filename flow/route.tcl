@@ -41,8 +41,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
         break
     }
     remove_fillers
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-        -ratio_margin $::env(ANTENNA_MARGIN)
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route {*}$route_args

@@ -92,6 +92,8 @@ export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 export GRT_ITERATIONS := 50
 export GRT_HOLD_MARGIN := 0.1
+export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
+export MEND_SETUP_RESERVE := 1.0
 
 # Detailed routing
 export ANTENNA_DIODE := sg13g2_antennanp
@@ -99,3 +101,10 @@ export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN := 10
 export ANTENNA_ROUTE_ROUNDS := 3
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO on the routed database
+export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export ECO_SLEW_MARGIN := 20
+export ECO_CAP_MARGIN := 20
+export ECO_SETUP_MARGIN := 0.15
+export ECO_HOLD_MARGIN := 0.08

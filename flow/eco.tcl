@@ -1,0 +1,137 @@
+# Timing and electrical ECO of dda_chip on the routed database
+
+set build $::env(BUILD_DIR)
+source flow/libraries.tcl
+read_db $build/6_route.odb
+foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells */$pattern]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+suppress_message ODB 383
+set block [ord::get_db_block]
+
+set reports $build/reports
+file mkdir $reports
+
+# Parasitics of the routes
+# The kit's extraction rules are nominal, so both corners read the same
+# SPEF and the repairs keep margins in their place.
+read_spef -corner slow $build/6_route.spef
+read_spef -corner fast $build/6_route.spef
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+
+# Cells and connections before the edits, to find the nets whose wires
+# must go
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    }]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repairs
+# Extraction gives long nets up to twice the capacitance that the global
+# routes promised, so a few drivers break their slew and capacitance
+# limits and the paths through them lose setup. Those come first, then
+# setup, then hold in each mode.
+set_max_transition $::env(MAX_SLEW) [current_design]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_max_transition 1000 [current_design]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
+set_dont_touch $forwarded_nets
+source flow/hold.tcl
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco
+foreach mode {shift capture} {
+    read_sdc constraints/test.sdc
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco_$mode
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_dont_touch $forwarded_nets
+
+# Only new and changed cells move while they are legalized
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+check_placement -verbose
+global_connect
+
+# The wires of every net whose cells or connections changed go, merged
+# nets of removed buffers included, and those nets are routed again
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
+dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "ECO: [llength $changed] cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
+    if {[check_antennas] == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.txt
+
+write_db $build/7_eco.odb
