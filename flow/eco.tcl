@@ -50,7 +50,11 @@ global_route -start_incremental
 # Extraction gives long nets up to twice the capacitance that the global
 # routes promised, so a few drivers break their slew and capacitance
 # limits and the paths through them lose setup. Those come first, then
-# setup, then hold in each mode.
+# setup, then hold in each mode. New nets are timed on placement
+# estimates until the next extraction, and a first ECO's fanout buffer of
+# the smallest size met 398 fF on its route and slowed a select net by
+# 1.5 ns, so the ECO leaves that size out.
+set_dont_use [get_lib_cells */$::env(ECO_DONT_USE)]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_transition 1000 [current_design]
