@@ -451,5 +451,19 @@ of these:
 - a supply pin is not on a supply net of its kind;
 - a signal port has no pad, a signal wire lies above Metal5, or a supply
   wire lies off the grid's layers;
-- a flip-flop is not a scan flip-flop, and, once the chains are stitched,
-  a chain misses flip-flops or the four chains differ by more than 5%.
+- a flip-flop is not a scan flip-flop, a chain misses flip-flops or the
+  four chains differ by more than 5%.
+
+``scripts/check_targets.py`` holds the routed database to the same targets
+and to those that only routing shows. It measures the starting utilization
+on the floorplan database, checks that the keep-out holds no cell and no
+Metal1 to Metal5 wire, via or pin, that every pad is on its edge in the
+order of the pad-to-lead table, that both macro columns face their
+channels, and that signal wires lie on Metal2 to Metal5 only. It traces
+each chain from its ``scan_in`` pad through the scan inputs to its
+``scan_out`` pad, and fails on a chain that misses or repeats a register,
+on a change of clock tree without a lockup latch, on a falling-edge
+register after a rising-edge one, on a chain that ends on a
+synchronizer's first stage, and on a cell count more than 10% away from
+the planned 54,000. Every item was seen to fail on an edited copy of a
+database.

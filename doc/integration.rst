@@ -88,5 +88,10 @@ Test
 ----
 
 In scan test ``test_mode`` is held high and ``scan_en`` selects shift. The
-ADC and SPI domains then run on ``clk``. The scan chains are not yet
-inserted in this release of the layout.
+ADC and SPI domains then run on ``clk``, and the four chains shift at up
+to 20 MHz from ``scan_in[n]`` to ``scan_out[n]``, 1,945 or 1,946 stages
+each. The tester drives the inputs and strobes the outputs 10 ns after
+the rising edge of ``clk``. ``rst_n`` resets every register directly in
+test mode and must be held high while the chains shift and capture. The
+chain order is written by the flow to ``scan_chains.tsv``. Outside test
+mode the ``scan_out`` pins are held low.

@@ -383,14 +383,37 @@ discarded. ``PROCESSING`` is 0 once the command frame of a burst without
 retirements has been sent. ``CAPTURING`` is not checked in the few hundred
 cycles after the 64th echo, while the last range pass may still run.
 
-Planned checks
-~~~~~~~~~~~~~~
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
 
-These come with scan insertion and the first whole sign-off run. The scan
-shift simulation flushes every chain of the final netlist with 0101 and with
-random patterns. Timing analysis of the ``capture`` mode
-checks hold between the ADC, SPI and core domains on one ``clk`` edge at the
-slow and fast corners.
+``tests/scan/run.sh NETLIST CHAINS`` simulates the final netlist in Icarus
+Verilog in shift mode and flushes all four chains at once, first with 0101
+and then with random bits from a printed seed, and checks that each
+``scan_out`` gives its ``scan_in`` back after exactly the chain's length. In
+the random shift every flip-flop is also read and compared with its place
+in the chain file. Only the logic that reaches a scan pin, a clock, a
+reset, a lockup latch or an output pad is simulated, with the D pins of
+the scan flip-flops and the clock gates' enables tied low, and every
+sequential cell is wrapped to give its output 100 ps of delay, because
+the kit's models switch in zero time behind a clock tree. ``--broken``
+bypasses one flip-flop of a chain in a copy of the netlist and must see
+that chain come out one stage short. ``make signoff`` runs it on the final
+netlist.
+
+The ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, every domain on
+``clk`` at 20 MHz) is a sign-off mode of its own, so hold between the ADC,
+SPI and core domains on one ``clk`` edge is checked at every corner.
+
+Directed unit tests
+~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/adc_reset/run.sh`` runs the core in Icarus through eight ADC
+resets, each followed by a burst gate 2 to 5 ``adc_clk`` edges after the
+release, and checks every captured word against the programmed offset
+and fine gain (SP-1). Its control run ties the settings reset to the ADC
+reset and must fail. The engine, stack and I/O unit benches are in
+``tests/unit/`` beside it. No make target or CI step runs the unit
+benches.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
