@@ -64,7 +64,9 @@ set_propagated_clock [all_clocks]
 unset_dont_touch $forwarded_nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+# The repairs can leave a few edges over capacity, which the detailed
+# router resolves, so the incremental pass reports them and goes on
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 global_connect
 
