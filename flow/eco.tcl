@@ -54,7 +54,7 @@ global_route -start_incremental
 # estimates until the next extraction, and a first ECO's fanout buffer of
 # the smallest size met 398 fF on its route and slowed a select net by
 # 1.5 ns, so the ECO leaves that size out.
-set_dont_use [get_lib_cells */$::env(ECO_DONT_USE)]
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_transition 1000 [current_design]

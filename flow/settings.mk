@@ -106,6 +106,5 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
-export ECO_SETUP_MARGIN := 0.3
-export ECO_DONT_USE := sg13g2_buf_1
+export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.08
