@@ -130,3 +130,36 @@ runs are beside this table.
      - not counted
      - not recorded
      - :doc:`cts-and-global-route`
+   * - stitched chip, trial detailed route, sign-off without decks
+     - working tree after d53e381
+     - detailed route
+     - -0.60 (extracted)
+     - -2.64
+     - -0.12 (fast)
+     - 0
+     - 0 router violations, decks not run
+     - 1.083
+     - 54.6%
+     - :doc:`scan-route-eco`, :doc:`signoff-first-pass`
+   * - the same route after the first routed ECO
+     - working tree after 7905a95
+     - routed ECO
+     - -1.56 (extracted)
+     - -33.98
+     - +0.05
+     - 0
+     - 0 router violations, decks not run
+     - not counted
+     - not counted
+     - :doc:`signoff-first-pass`
+   * - the same route through the ECO without the smallest buffer
+     - working tree at 8527b04
+     - routed ECO
+     - -0.52 (extracted)
+     - -3.48
+     - met
+     - 0
+     - 0 router violations, decks not run
+     - not counted
+     - not counted
+     - :doc:`signoff-first-pass`

@@ -141,16 +141,26 @@ by one round of diodes. The stage took 27 minutes at 8 threads.
    :header-rows: 1
 
    * - Stage
-     - Minutes at 8 threads
-   * - synthesis to placement
+     - Minutes
+     - Run
+   * - synthesis
+     - 1
+     - release run, 8 threads
+   * - floorplan, grid, placement with scan stitching
      - 6
-   * - clock tree
-     - 11
-   * - global routing and its repairs
-     - 13
+     - release run, 8 threads
+   * - clock trees with hold repair in three modes
+     - 6
+     - release run, 8 threads
+   * - global routing with repairs in three modes
+     - 32
+     - release run, 8 threads (13 on the trial, which repaired hold in one mode)
    * - detailed routing with antenna repair
      - 37
+     - trial, 8 threads
    * - extraction and ECO
      - 27
+     - trial, 8 threads
    * - GDS with seal ring and fill
      - 2.5
+     - trial, 4 workers
