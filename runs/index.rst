@@ -163,3 +163,14 @@ runs are beside this table.
      - not counted
      - not counted
      - :doc:`signoff-first-pass`
+   * - release run, ``make signoff`` in a clean clone, sign-off in progress at the time of writing
+     - 7905a95, taken up at 8527b04 and c2cfb60
+     - routed ECO, GDS, sign-off without the decks' results
+     - -0.38 (extracted)
+     - -1.16
+     - met
+     - 0
+     - 0 router violations, decks not read
+     - not counted
+     - 54.6% (trial)
+     - :doc:`signoff-first-pass`

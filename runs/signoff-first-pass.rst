@@ -116,25 +116,85 @@ Release run
 ``make signoff`` started at 7905a95 in a fresh clone at 8 threads. Its
 global routing stopped with GRT-0116 (congestion in the incremental pass
 after the hold repairs, where the first pass had none), and the run was
-taken up again at 8527b04 from that stage at 12 threads, with the
-incremental pass allowed to leave congestion to the detailed router. The
-stages before global routing have the same inputs at both commits, and
-their databases were kept. Synthesis took 1 minute, placement with scan
-stitching 6, the clock trees 6 and global routing with its repairs in the
-three modes 32.
+taken up at 8527b04 from that stage at 12 threads, with the incremental
+pass allowed to leave congestion to the detailed router. Its first
+sign-off then stopped every netlist check in Yosys::
 
-Detailed routing took 30 minutes at 12 threads and left no violation.
-At 00:12 the run had started its ECO stage, which took 68 minutes on the
-trial, so its GDS and sign-off come after this record.
+    ERROR: Cannot add cell `\u_pad_fe_data0_delay_06577' because a signal with the same name was already created
+
+because the forwarded ports' delay chains were inserted with one name for
+each cell and its net. The final stage of c2cfb60 renames such nets (72 of
+them), and the run went on from that stage. The stages before global
+routing have the same inputs at all three commits, and their databases
+were kept. An interrupted synthesis of the same inputs rewrote
+``synth.v`` with the same size during the takeover, and the floorplan and
+grid were rebuilt from it before the run was stopped, so the dates of
+those three files were set back by hand in the clone's build folder so
+that the placement built from them stands.
+
+Stage times: synthesis 1 minute, placement with scan stitching 6, clock
+trees 6, global routing with its repairs in three modes 32 (8 threads),
+detailed routing 33, extraction and ECO 21, GDS 3 (12 threads). The ECO
+changed 317 cells and routed 391 nets again.
+
+The sign-off lines as they came, up to the time of this record:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  crossings    14 of 14 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   19 of 28 items passed
+         capacitance/func/slow_1p08V_125C: 1 pins over; worst u_pad_spi_miso/pad 1.035e+04 fF (at most 1e+04)
+   OPEN  slack        56 of 57 items passed
+         setup/func/slow_1p08V_125C: -0.37813 ns ... bank_2 to write_data[31]; 6 of 16367 endpoints miss, by 1.156 ns in all
+   PASS  corners      15 of 15 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  sdc          34 of 34 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  power        5 of 5 items passed
+   OPEN  routing      5 of 6 items passed
+         top_layer: 56 nets above Metal5 (the port pins on the bond pads)
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed   (VDD 0.97%, VSS 0.66% of the supply)
+
+``rtl``, ``drc``, ``lvs``, ``goals`` and ``record`` had not reported when
+this record was written, 35 minutes into the sign-off step, so the run
+has no whole report yet.
+Hold is met in all three modes at all three corners. The one setup miss
+left is the stack select path of the trial, at -0.38 ns on 6 endpoints;
+the five that the report shows run from ``bank_2`` of stack lane 0 to its
+write data.
+The ``lock`` check reads N/A in a clone outside the project's folder,
+where the locked limits cannot be found; it passes in the working tree.
+
+The project's own checks on the release database, run beside the
+sign-off from the same build folder:
+
+.. code-block:: text
+
+   SCAN PASS 4 chains of 1945 1946 1945 1946 flip-flops, 0101 flush and random shift, seed 1
+   EM PASS 895615 segments and vias of VDD, VSS, worst 0.636 of the limit
+   targets: 0 failed (starting utilization 51.9%, keep-out clear, signal wires on Metal2 to Metal5,
+            pads in ring order, chains 1945/1946/1945/1946 with a lockup latch at each of 4 tree changes,
+            53,991 logic cells against the planned 54,000)
 
 Not run
 -------
 
-DRC and LVS have not been read on any routed GDS of the chip. A DRC run
+DRC and LVS have not been read on any routed GDS of the chip: the release
+run's decks were still running at the time of writing. A DRC run
 of the trial GDS with the kit's extra rules was stopped after 40 minutes
 to free the machine, and the density deck alone had run for over an hour
-on another trial GDS, so the decks need a run of their own. The function
-group (bench, coverage, mutants) and gatesim, equiv, rtl, power and the
-scan shift simulation have not run on a routed netlist that they can
-read. The release run's sign-off had not started when this record was
-written.
+on another trial GDS, so the decks need a run of their own. The RTL proof (``rtl``) had not reported either.
