@@ -8,11 +8,15 @@ import traceback
 
 import pya
 
-# Fill patterns by layer, in um: each pass places its shapes on a fixed
-# grid of pitches in the space that the passes before it left. The last
-# Metal1 pass fits one row of squares between the rails of filler cells.
-# Activ and GatPoly share one pattern, where the GatPoly bar crosses the
-# Activ tile with 0.2 um to spare at either end (GFil.j asks for 0.18).
+# Fill patterns by layer, in um. Each pass places its shapes on a grid of
+# pitches in the space that the passes before it left: from the origin, or
+# from each piece of space where "origin" is None. A pass with "open" fills
+# only space that an opening of that size keeps, so that its large squares
+# stay out of the routed area, where they would leave slivers that the fine
+# squares can no longer use. The last Metal1 pass fits one row of squares
+# between the rails of filler cells. Activ and GatPoly share one pattern,
+# where the GatPoly bar crosses the Activ tile with 0.2 um to spare at
+# either end (GFil.j asks for 0.18).
 PATTERNS = {
     "Metal1": [
         {"pitch": (4.6, 4.6), "shapes": {(8, 22): (0.0, 0.0, 4.0, 4.0)}},
@@ -20,10 +24,14 @@ PATTERNS = {
         {"pitch": (1.45, 1.45), "shapes": {(8, 22): (0.0, 0.0, 1.0, 1.0)}},
     ],
 }
-for name, number in (("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
+# Metal2 takes denser squares in open space, because the pad ring holds
+# almost none of it and the routed core little.
+for name, number, coarse, pitch in (("Metal2", 10, 3.6, 4.2), ("Metal3", 30, 2.6, 3.8),
+                                    ("Metal4", 50, 2.6, 3.8), ("Metal5", 67, 2.6, 3.8)):
     PATTERNS[name] = [
-        {"pitch": (3.8, 3.8), "shapes": {(number, 22): (0.0, 0.0, 2.6, 2.6)}},
-        {"pitch": (1.8, 1.8), "shapes": {(number, 22): (0.0, 0.0, 1.2, 1.2)}},
+        {"pitch": (pitch, pitch), "shapes": {(number, 22): (0.0, 0.0, coarse, coarse)}, "open": 20.0},
+        {"pitch": (1.42, 1.42), "shapes": {(number, 22): (0.0, 0.0, 1.0, 1.0)}, "origin": None},
+        {"pitch": (1.42, 1.42), "shapes": {(number, 22): (0.0, 0.0, 1.0, 1.0)}, "origin": None},
     ]
 PATTERNS["Activ"] = [
     {"pitch": (5.8, 5.4), "shapes": {(1, 22): (0.2, 0.0, 4.8, 4.8), (5, 22): (0.0, 0.3, 5.0, 4.5)}},
@@ -34,6 +42,12 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
         {"pitch": (9.2, 12.2), "shapes": {(number, 22): (0.0, 0.0, 6.0, 9.0)}},
         {"pitch": (8.2, 8.2), "shapes": {(number, 22): (0.0, 0.0, 5.0, 5.0)}},
     ]
+GRID = 0.005
+
+# Squares placed from each piece of space find the best fit, but KLayout
+# takes minutes for that on the routed core in one piece, so the space is
+# cut into chunks first
+CHUNK = 40.0
 
 # Drawn layers and the space that fill keeps from them (um)
 DRAWN = {"Activ": {(1, 0): 1.2, (5, 0): 1.2, (6, 0): 1.2, (31, 0): 1.2, (14, 0): 1.2,
@@ -41,12 +55,13 @@ DRAWN = {"Activ": {(1, 0): 1.2, (5, 0): 1.2, (6, 0): 1.2, (31, 0): 1.2, (14, 0):
 for name, number in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
                      ("TopMetal1", 126), ("TopMetal2", 134)):
     top_metal = name.startswith("Top")
-    DRAWN[name] = {(number, 0): 3.05 if top_metal else 0.5, (number, 2): 3.05 if top_metal else 0.5,
+    DRAWN[name] = {(number, 0): 3.05 if top_metal else 0.42, (number, 2): 3.05 if top_metal else 0.42,
                    (number, 23): 0.0, (160, 0): 0.0, (26, 0): 4.9 if top_metal else 1.0}
 
-# Space from the cells that fill leaves alone (um). Pads and bond pads
-# keep every fill out of their outline, macros only on the layers that
-# they draw. Activ keeps 11.2 um from a bond pad (Pad.d1R).
+# Space from the cells that fill leaves alone (um). Bond pads keep every
+# fill out of their outline, pads and macros only on the layers that they
+# draw, so the empty Metal2 of the pad fillers takes fill too. No Activ
+# goes over any cell, and it keeps 11.2 um from a bond pad (Pad.d1R).
 CELL_SPACE = {"Activ": 1.5, "TopMetal1": 3.05, "TopMetal2": 3.05}
 BOND_PAD_ACTIV_SPACE = 11.5
 SEAL_SPACE = 6.0
@@ -73,6 +88,20 @@ def layer(number):
     return job["layout"].layer(*number)
 
 
+def grid_lines(extent, pitch, width):
+    lines = pya.Region()
+    for x in range(extent.left - extent.left % pitch, extent.right, pitch):
+        lines.insert(pya.Box(x, extent.bottom, x + width, extent.top))
+    for y in range(extent.bottom - extent.bottom % pitch, extent.top, pitch):
+        lines.insert(pya.Box(extent.left, y, extent.right, y + width))
+    return lines
+
+
+def array_extent(footprint, x, y, ax, ay, bx, by, na, nb):
+    first = footprint.moved(x, y)
+    return first + first.moved(ax * (na - 1) + bx * (nb - 1), ay * (na - 1) + by * (nb - 1))
+
+
 def outline_region(kinds, number=None):
     region = pya.Region()
     for kind in kinds:
@@ -96,9 +125,9 @@ def free_space(name):
         blocked += outline_region(["core", "block", "pad"]).sized(cell_space)
         blocked += outline_region(["bond"]).sized(units(BOND_PAD_ACTIV_SPACE))
     else:
-        blocked += outline_region(["pad", "bond"]).sized(cell_space)
+        blocked += outline_region(["bond"]).sized(cell_space)
         for number in PATTERNS[name][0]["shapes"]:
-            blocked += outline_region(["block"], (number[0], 0)).sized(cell_space)
+            blocked += outline_region(["block", "pad"], (number[0], 0)).sized(cell_space)
     return job["interior"] - blocked
 
 
@@ -117,17 +146,28 @@ def fill_layer(name):
         footprint = cell.bbox()
         pitch_x, pitch_y = (units(value) for value in pattern["pitch"])
         margin = max(pitch_x - footprint.width(), pitch_y - footprint.height())
+        origin = pattern.get("origin", pya.Point(0, 0))
+        space = free
+        if "open" in pattern:
+            half = units(pattern["open"] / 2)
+            space = free & free.sized(-half).sized(half)
+        if origin is None:
+            space = free - grid_lines(free.bbox(), units(CHUNK), margin)
         remaining = pya.Region()
-        top.fill_region(free, cell.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
-                        pya.Point(0, 0), remaining, pya.Vector(margin, margin), None, pya.Box())
+        top.fill_region(space, cell.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
+                        origin, remaining, pya.Vector(margin, margin), None, pya.Box())
         arrays = []
-        for instance in cell.each_parent_inst():
-            array = instance.inst()
+        covered = pya.Region()
+        for parent in cell.each_parent_inst():
+            array = parent.child_inst().cell_inst
             offset = array.trans.disp
             if array.is_regular_array():
                 arrays.append((offset.x, offset.y, array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
             else:
                 arrays.append((offset.x, offset.y, 0, 0, 0, 0, 1, 1))
+            covered.insert(array_extent(footprint, *arrays[-1]))
+        if "open" in pattern:
+            remaining = free - covered.sized(margin)
         layout.delete_cell(cell.cell_index())
         passes.append(arrays)
         free = remaining
@@ -135,7 +175,7 @@ def fill_layer(name):
 
 
 # Each layer is filled in a child process of its own, at most so many at a
-# time. Plain fork serves, because a process pool hung now and then inside
+# time. Plain fork serves, because a process pool hung once inside
 # KLayout. A child passes its arrays back in a file.
 def fill_in_workers(workers):
     results = {}
@@ -180,7 +220,7 @@ def fill(layout, top, masters, keepout, seal_cell, seal_trans, workers=1):
             interior.insert(pya.Polygon(list(polygon.each_point_hole(hole))))
     if interior.is_empty():
         raise RuntimeError("the seal ring encloses no area")
-    job["interior"] = interior.sized(-units(SEAL_SPACE))
+    job["interior"] = interior.sized(-units(SEAL_SPACE)).snapped(units(GRID), units(GRID))
     keepout_region = pya.Region()
     for entry in keepout:
         keepout_region.insert(box(entry[1:]))
@@ -227,7 +267,9 @@ def fill(layout, top, masters, keepout, seal_cell, seal_trans, workers=1):
 
     # Fill cells and their arrays in the top cell
     dbu = layout.dbu
+    grid = units(GRID)
     print(f"{'layer':10s} {'free mm2':>9s} {'fill mm2':>9s} {'shapes':>9s} {'time s':>7s}")
+    placed = pya.Region()
     for name, passes, free_area, seconds in results:
         filled = 0.0
         count = 0
@@ -235,11 +277,23 @@ def fill(layout, top, masters, keepout, seal_cell, seal_trans, workers=1):
             cell = layout.create_cell(f"fill_{name}_{index}")
             for number, values in pattern["shapes"].items():
                 cell.shapes(layer(number)).insert(box(values))
+            footprint = cell.bbox()
             for x, y, ax, ay, bx, by, na, nb in arrays:
+                if x % grid or y % grid:
+                    raise RuntimeError(f"fill of {name} off the {GRID} um grid at {x * dbu}, {y * dbu}")
                 top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(x, y),
                                              pya.Vector(ax, ay), pya.Vector(bx, by), na, nb))
+                placed.insert(array_extent(footprint, x, y, ax, ay, bx, by, na, nb))
                 count += na * nb
                 filled += na * nb * box(list(pattern["shapes"].values())[0]).area()
         print(f"{name:10s} {free_area * dbu * dbu / 1e6:9.3f} {filled * dbu * dbu / 1e6:9.3f}"
               f" {count:9d} {seconds:7.0f}")
+
+    # Every array inside the seal ring and clear of the keep-out
+    placed.merged_semantics = False
+    beyond = pya.Region(job["interior"].bbox().enlarged(units(1000.0))) - job["interior"].sized(1)
+    astray = placed.interacting(beyond) + placed.interacting(job["keepout"].sized(-1))
+    if not astray.is_empty():
+        raise RuntimeError(f"{astray.count()} fill arrays leave the seal ring or enter the keep-out,"
+                           f" within {astray.bbox().to_dtype(dbu)}")
     print(f"fill done in {time.time() - start:.0f} s with {workers} workers")
