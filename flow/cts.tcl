@@ -178,7 +178,7 @@ foreach pad $forwarded_pads {
     set input [get_pins $pad_name/c2p]
     for {set stage 0} {$stage < $::env(FORWARD_DELAY_CELLS)} {incr stage} {
         insert_buffer -buffer_cell $::env(FORWARD_DELAY_CELL) -load_pins $input \
-            -buffer_name ${pad_name}_delay_$stage -net_name ${pad_name}_delay_$stage
+            -buffer_name ${pad_name}_delay_$stage -net_name ${pad_name}_delay_net_$stage
     }
 }
 detailed_placement

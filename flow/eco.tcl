@@ -13,12 +13,6 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Parasitics of the routes
-# The kit's extraction rules are nominal, so both corners read the same
-# SPEF and the repairs keep margins in their place.
-read_spef -corner slow $build/6_route.spef
-read_spef -corner fast $build/6_route.spef
-
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -46,6 +40,20 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Parasitics
+# Every net first gets the global routes' estimate, and then the extracted
+# parasitics of the routes replace it, so that the nets that the repairs
+# below create or change are estimated from their global routes. Without
+# the estimate such a net had no parasitics at all (EST-0027): a fanout
+# buffer of the first release ECO met 330 fF on its route, and a select
+# path that the extraction had at +0.89 ns came out at -0.38 ns. The kit's
+# extraction rules are nominal, so both corners read the same SPEF and the
+# repairs keep margins in their place.
+estimate_parasitics -global_routing
+read_spef -corner slow $build/6_route.spef
+read_spef -corner fast $build/6_route.spef
+report_checks -path_delay max -format end -group_path_count 5 -corner slow
+
 # Repairs
 # Extraction gives long nets up to twice the capacitance that the global
 # routes promised, so a few drivers break their slew and capacitance
@@ -64,17 +72,20 @@ set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_d
 set_dont_touch $forwarded_nets
 source flow/hold.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco
+mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco 0
 foreach mode {shift capture} {
     read_sdc constraints/test.sdc
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco_$mode
+    mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco_$mode 0
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_dont_touch $forwarded_nets
+puts "ECO: timing after the repairs, functional mode"
+report_checks -path_delay max -format end -group_path_count 5 -corner slow
+report_checks -path_delay min -format end -group_path_count 5 -corner fast
 
 # Only new and changed cells move while they are legalized
 set changed {}

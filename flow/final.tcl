@@ -5,8 +5,9 @@ read_db $build/7_eco.odb
 global_connect
 
 # Yosys cannot read a netlist in which a net and an instance share a name,
-# as insert_buffer leaves them when it is given one name for both, so
-# such nets get a suffix
+# as insert_buffer leaves them when it is given one name for both. The
+# flow's scripts give nets names of their own; any net that still shares
+# an instance's name gets a suffix here
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -5,8 +5,11 @@
 # or macro pin with setup to spare gets delay cells of its own in front,
 # one at a time until its hold is met. Ports are left alone, because the
 # forwarded ports' hold reads wrongly with both corners loaded. The caller
-# legalizes the new cells inside its incremental routing.
-proc mend_hold {margin setup_reserve cell prefix} {
+# legalizes the new cells inside its incremental routing. A caller that
+# times on extracted parasitics passes estimate 0, since a new estimate
+# would replace the extraction of every net; a delay cell's short new net
+# is then timed without its wire.
+proc mend_hold {margin setup_reserve cell prefix {estimate 1}} {
     set mended 0
     for {set round 0} {$round < 4} {incr round} {
         set items {}
@@ -35,7 +38,9 @@ proc mend_hold {margin setup_reserve cell prefix} {
             break
         }
         incr mended $inserted
-        estimate_parasitics -global_routing
+        if {$estimate} {
+            estimate_parasitics -global_routing
+        }
     }
     puts "hold mending: $mended delay cells"
 }
