@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state ci signoff own-checks clean
+.PHONY: all cases model-test bench four-state unit ci signoff own-checks clean
 
 all: place
 
@@ -28,8 +28,30 @@ bench:
 four-state:
 	tests/four_state/run.sh
 
+# Unit and directed benches, one after the other. Every bench runs even if
+# an earlier one fails, and the last line lists those that failed.
+UNIT_OUT := build/unit
+UNIT_BENCHES := adc_reset detect_stack fft_engine io
+
+unit:
+	rm -rf $(addprefix $(UNIT_OUT)/,$(UNIT_BENCHES))
+	mkdir -p $(addprefix $(UNIT_OUT)/,$(UNIT_BENCHES))
+	tests/unit/adc_reset/run.sh $(UNIT_OUT)/adc_reset > $(UNIT_OUT)/adc_reset/run.log 2>&1; \
+	    echo $$? > $(UNIT_OUT)/adc_reset/status; cat $(UNIT_OUT)/adc_reset/run.log
+	tests/unit/detect_stack/run.sh $(UNIT_OUT)/detect_stack > $(UNIT_OUT)/detect_stack/run.log 2>&1; \
+	    echo $$? > $(UNIT_OUT)/detect_stack/status; cat $(UNIT_OUT)/detect_stack/run.log
+	python3 tests/unit/fft_engine/run.py --work $(UNIT_OUT)/fft_engine > $(UNIT_OUT)/fft_engine/run.log 2>&1; \
+	    echo $$? > $(UNIT_OUT)/fft_engine/status; cat $(UNIT_OUT)/fft_engine/run.log
+	tests/unit/io/run.sh $(UNIT_OUT)/io > $(UNIT_OUT)/io/run.log 2>&1; \
+	    echo $$? > $(UNIT_OUT)/io/status; cat $(UNIT_OUT)/io/run.log
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	    [ "$$(cat $(UNIT_OUT)/$$bench/status)" = 0 ] || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "UNIT BENCHES FAILED:$$failed"; false; else echo "UNIT BENCHES PASSED"; fi
+
 # What CI runs at every landing
-ci: model-test four-state
+ci: model-test four-state unit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) early
@@ -65,4 +87,4 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/targets.status; tail -n 1 $(OWN_OUT)/targets.log
 
 clean:
-	rm -rf build/dda_chip build/signoff
+	rm -rf build/dda_chip build/signoff build/unit

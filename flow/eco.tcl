@@ -41,15 +41,17 @@ remove_fillers
 global_route -start_incremental
 
 # Parasitics
-# Every net first gets the global routes' estimate, and then the extracted
+# Every net first gets the placement estimate, and then the extracted
 # parasitics of the routes replace it, so that the nets that the repairs
-# below create or change are estimated from their global routes. Without
+# below create or change are estimated from their cells' places. Without
 # the estimate such a net had no parasitics at all (EST-0027): a fanout
 # buffer of the first release ECO met 330 fF on its route, and a select
-# path that the extraction had at +0.89 ns came out at -0.38 ns. The kit's
-# extraction rules are nominal, so both corners read the same SPEF and the
-# repairs keep margins in their place.
-estimate_parasitics -global_routing
+# path that the extraction had at +0.89 ns came out at -0.38 ns. The
+# global routes' estimate stops repair_design here (RSZ-0074 on the
+# spi_miso pad's enable net, whose route reaches one of its two pins).
+# The kit's extraction rules are nominal, so both corners read the same
+# SPEF and the repairs keep margins in their place.
+estimate_parasitics -placement
 read_spef -corner slow $build/6_route.spef
 read_spef -corner fast $build/6_route.spef
 report_checks -path_delay max -format end -group_path_count 5 -corner slow
@@ -59,10 +61,13 @@ report_checks -path_delay max -format end -group_path_count 5 -corner slow
 # routes promised, so a few drivers break their slew and capacitance
 # limits and the paths through them lose setup. Those come first, then
 # setup, then hold in each mode. New nets are timed on placement
-# estimates until the next extraction, and a first ECO's fanout buffer of
-# the smallest size met 398 fF on its route and slowed a select net by
-# 1.5 ns, so the ECO leaves that size out.
-set_dont_use [get_lib_cells */sg13g2_buf_1]
+# estimates until the next extraction, and those fall short of the routes:
+# a fanout buffer of the smallest size met 398 fF on its route and slowed a
+# select net by 1.5 ns, and with that size left out a buf_2 on the same
+# split met 386 fF and left the path at -0.60 ns (placement estimate under
+# the extraction, on the release database of 8de0568). The ECO's buffers
+# are therefore of size 4 and up.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_transition 1000 [current_design]
