@@ -1,8 +1,12 @@
-# Timing and electrical ECO of dda_chip on the routed database
+# Timing and electrical ECO of dda_chip on a routed database
 
+# One round reads ECO_IN (a routed database and its extraction, named
+# without suffix) and writes ECO_OUT. The flow runs two rounds, the
+# second on the extraction of the first's routes, since the first times
+# the nets that it adds on placement estimates only.
 set build $::env(BUILD_DIR)
 source flow/libraries.tcl
-read_db $build/6_route.odb
+read_db $build/$::env(ECO_IN).odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
@@ -49,11 +53,11 @@ global_route -start_incremental
 # path that the extraction had at +0.89 ns came out at -0.38 ns. The
 # global routes' estimate stops repair_design here (RSZ-0074 on the
 # spi_miso pad's enable net, whose route reaches one of its two pins).
-# The kit's extraction rules are nominal, so both corners read the same
-# SPEF and the repairs keep margins in their place.
+# Each corner reads its own SPEF, scaled as sign-off scales the kit's
+# nominal extraction (flow/extract.tcl).
 estimate_parasitics -placement
-read_spef -corner slow $build/6_route.spef
-read_spef -corner fast $build/6_route.spef
+read_spef -corner slow $build/$::env(ECO_IN).slow.spef
+read_spef -corner fast $build/$::env(ECO_IN).fast.spef
 report_checks -path_delay max -format end -group_path_count 5 -corner slow
 
 # Repairs
@@ -154,4 +158,4 @@ for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
 }
 check_antennas -report_file $reports/eco_antennas.txt
 
-write_db $build/7_eco.odb
+write_db $build/$::env(ECO_OUT).odb

@@ -1,7 +1,7 @@
 # Final database and netlist of dda_chip
 
 set build $::env(BUILD_DIR)
-read_db $build/7_eco.odb
+read_db $build/8_eco.odb
 global_connect
 
 # Yosys cannot read a netlist in which a net and an instance share a name,

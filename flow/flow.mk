@@ -24,7 +24,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_grt.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/7_eco.odb
+eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/final.odb
 
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -53,13 +53,20 @@ $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/4_cts.odb flow/grt.tcl flow/hold.tcl $(STAG
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_grt.odb flow/route.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 
-$(BUILD_DIR)/6_route.spef: $(BUILD_DIR)/6_route.odb flow/extract.tcl
-	$(call run_stage,$(OPENROAD) flow/extract.tcl,extract)
+$(BUILD_DIR)/6_route.slow.spef: $(BUILD_DIR)/6_route.odb flow/extract.tcl
+	$(call run_stage,EXTRACT_DB=6_route $(OPENROAD) flow/extract.tcl,extract)
 
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+# Two ECO rounds, the second on the extraction of the first's routes
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,ECO_IN=6_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl,eco)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_eco.odb flow/final.tcl
+$(BUILD_DIR)/7_eco.slow.spef: $(BUILD_DIR)/7_eco.odb flow/extract.tcl
+	$(call run_stage,EXTRACT_DB=7_eco $(OPENROAD) flow/extract.tcl,extract_eco)
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,ECO_IN=7_eco ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl,eco2)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_eco.odb flow/final.tcl
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
