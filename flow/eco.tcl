@@ -75,6 +75,44 @@ set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_max_transition 1000 [current_design]
+
+# SRAM outputs
+# repair_design leaves a net that an SRAM output drives over its 64 fF
+# (the corrected views' A_DOUT limit): on the release database of f4afc98
+# burst bank 1's A_DOUT[61] reached 69 fF on its rerouted wire to one mux
+# in both rounds. Such an output gets a buffer beside its pin, outside the
+# macro, with the cap margin that the repairs keep.
+proc buffer_macro_outputs {limit margin cell prefix} {
+    set scene [sta::find_scene slow]
+    set block [ord::get_db_block]
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [$net capacitance $scene max] <= $limit * (1.0 - $margin / 100.0)} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set box [[$iterm getInst] getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        # Pins on the lower edge get the buffer below the macro, others above
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - 3 * $dbu}]
+        } else {
+            set y [expr {[$box yMax] + 3 * $dbu}]
+        }
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        incr count
+        puts [format "macro output %s: %.1f fF, buffered" [get_full_name $pin] [expr {[$net capacitance $scene max] * 1e15}]]
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+    puts "macro outputs: $count buffered"
+}
+buffer_macro_outputs 0.064e-12 $::env(ECO_CAP_MARGIN) [lindex [get_lib_cells */sg13g2_buf_4] 0] \
+    macro_out_$::env(ECO_OUT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]

@@ -1,0 +1,86 @@
+ECO rounds on the routed release database
+=========================================
+
+The first release run (c2cfb60) left setup 0.38 ns short at the slow
+corner, on paths from stack lane 0's select register ``bank_2`` to its
+write data. The route before its ECO, read with the extracted
+parasitics in an OpenROAD session, had the same path at +0.89 ns
+(+0.24 ns on global-route estimates), so the ECO itself lost the time.
+Every variant below starts from that run's ``6_route.odb`` and its
+extraction, and was read by ``signoff run --only slack,electrical`` on
+the written ``final.odb``.
+
+Diagnosis
+---------
+
+- The ECO read the SPEF and nothing else, so every net that its repairs
+  created had no parasitics at all (``EST-0027: no estimated parasitics.
+  Using wire load models``). Its slew and fanout repair split the 11
+  loads of an inverter on the select net (``_58702_``) and gave 9 of them
+  a new fanout buffer, ``fanout8201``, of size 2; on its route that
+  buffer met 386 fF, slewed in 1.2 ns and took 1.05 ns.
+- 8de0568 gave every net the global routes' estimate before reading the
+  SPEF over it. ``repair_design`` then stopped::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin '_96446_/Y' and net 'core_spi_miso_en' at grid (2790000, 2444400): found route to 1 pins, expected 2
+
+  so f4afc98 takes the placement estimate in its place. New nets are
+  then timed, but on Steiner estimates below their routes: the same
+  buffer of size 2 was chosen again.
+- f4afc98 also leaves buffers of sizes 1 and 2 out of the ECO. The split
+  then took a ``sg13g2_buf_4`` (352 fF, 0.58 ns).
+- The ECO read the select path at +0.36 ns where sign-off read
+  -0.02 ns. Sign-off times the slow corner with the kit's nominal
+  extraction's capacitance times 1.12 (fast: 0.88), and the ECO read the
+  nominal SPEF at both corners. 1865224 writes one SPEF for each corner,
+  scaled the same way (``adjust_rc``; on two nets 0.0351 pF nominal,
+  0.0394 pF slow, each scaling taken from the extracted values), and adds
+  a second ECO round on the extraction of the first one's routes.
+
+Readings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup, slow (ns)
+     - Setup misses
+     - Hold (ns)
+     - Electrical items failing
+   * - release run (SPEF only, size 1 left out)
+     - -0.378
+     - 6
+     - met
+     - 9, all the ``spi_miso`` pad
+   * - global-route estimate under the SPEF (8de0568)
+     - stopped by RSZ-0074
+     -
+     -
+     -
+   * - placement estimate under the SPEF, size 1 left out
+     - -0.605
+     - 14
+     - +0.032
+     - 9 ``spi_miso``; ``A_DOUT[61]`` of burst bank 1 at 66.1 fF (at most 64) in 3 modes
+   * - placement estimate, sizes 1 and 2 left out (f4afc98)
+     - -0.023
+     - 1
+     - +0.032
+     - 9 ``spi_miso``; ``A_DOUT[61]`` at 69.1 fF in 3 modes
+
+The sign-off lines of the last reading:
+
+.. code-block:: text
+
+   FAIL  slack        56 of 57 items passed
+         setup/func/slow_1p08V_125C: -0.023201 ns (at least 0), ...bank_2$_DFF_P_/Q to ...write_data[31]$_SDFF_PP0_/D;
+         1 of 16367 endpoints miss, by 0.0232 ns in all
+   FAIL  electrical   19 of 28 items passed
+         capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pad_spi_miso/pad 1.035e+04 fF (at most 1e+04),
+         u_core.u_fft_engine.u_burst_mem.g_bank[1].u_sram.u_macro/A_DOUT[61] 69.12 fF (at most 64)
+
+The SRAM output's net is the same in the route and after the ECO (one
+``sg13g2_mux2_1`` load), so its route grew when the ECO's detailed
+routing moved it; the first round cannot see that, and the second round
+reads it from the new extraction.
