@@ -64,16 +64,23 @@ SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
 OWN_OUT := build/signoff/own
 
+# The last line gives the signoff command's own verdict: only SIGNOFF PASS
+# is signed off, and SIGNOFF OPEN means every miss is on signoff/pending.
 signoff:
 	$(MAKE) gds $(BUILD_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); echo $$? > build/signoff/signoff.status
+	mkdir -p build/signoff
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	    echo $$? > build/signoff/signoff.status; } 2>&1 | tee build/signoff/signoff.log
 	$(MAKE) own-checks
 	@failed=""; \
+	verdict="$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/signoff.log | tail -n 1)"; \
 	[ "$$(cat build/signoff/signoff.status)" = 0 ] || failed="$$failed signoff"; \
+	[ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed signoff"; }; \
 	for check in scan four-state em targets; do \
 	    [ "$$(cat $(OWN_OUT)/$$check.status)" = 0 ] || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed"; false; else echo "SIGNOFF RUN PASSED"; fi
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed ($$verdict)"; false; \
+	else echo "SIGNOFF RUN: $$verdict, own checks passed"; fi
 
 own-checks:
 	mkdir -p $(OWN_OUT)

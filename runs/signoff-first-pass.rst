@@ -190,11 +190,42 @@ sign-off from the same build folder:
             pads in ring order, chains 1945/1946/1945/1946 with a lockup latch at each of 4 tree changes,
             53,991 logic cells against the planned 54,000)
 
+DRC and LVS of the release database
+-----------------------------------
+
+The release run's own decks ran on its GDS after the landing of ea0921c.
+Its main deck found 1,630,336 ``Seal.l`` markers (structures outside the
+seal ring) and 4,813 fill-width markers (``M1Fil.a2`` to ``M5Fil.a2``,
+``TM2Fil.a1``), and the run was ended by the session's end before the
+density deck reported. The GDS's box was -3128 to 3175.2 um: every fill
+array lay mirrored at negative coordinates, because ``flow/fill.py`` read
+each array from the fill cell's side of its parent instance. The front
+end and the wells were clean.
+
+The same database (c2cfb60, ``final.odb`` of the release clone) was
+streamed again with the fill of da0cb4d, which takes each array from its
+parent and stops the stream if an array leaves the seal ring or enters
+the keep-out (box 0 to 3175.2 um, 4.3 million fill shapes in 200 s), and
+``signoff run --only drc,lvs -j 6`` read it:
+
+.. code-block:: text
+
+   PASS  lvs          25 of 25 items passed, 2873 s
+   PASS  drc          3 of 3 items passed, 4157 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: not counted: 1096 markers inside black boxes, where a bond pad meets its I/O cell
+                 (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 591 rules and the density rules; the front end took 14
+minutes, the back end 19 and the density deck 44.
+
 Not run
 -------
 
-DRC and LVS have not been read on any routed GDS of the chip: the release
-run's decks were still running at the time of writing. A DRC run
-of the trial GDS with the kit's extra rules was stopped after 40 minutes
-to free the machine, and the density deck alone had run for over an hour
-on another trial GDS, so the decks need a run of their own. The RTL proof (``rtl``) had not reported either.
+The kit's extra DRC rules have not been run on the chip: a run of the
+trial GDS with them was stopped after 40 minutes to free the machine, and
+``[decks] extra_rules = false`` leaves them out as a release of over
+10,000 cells does. The release run's ``rtl`` passed after this record's
+first writing (7 of 7 items; 314 of 25,999 compare points rest on 20,000
+random cycles rather than a proof), and its ``lvs`` passed on the GDS with
+the misplaced fill.

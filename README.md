@@ -83,10 +83,11 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state simulation, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make signoff` | the chip from the sources to GDS, `signoff run signoff/dda_chip.toml` with every check, then the scan shift simulation, the four-state simulation, the electromigration check and the target check; the last line names what failed |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
+| `make unit` | the unit and directed benches of `tests/unit/` (ADC reset, detect-and-stack, FFT engine, I/O units); all but the FFT engine bench also run once on a broken design or stimulus that they must catch (the FFT bench has a `--fault` option that `make unit` does not use) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage, into `build/dda_chip/` |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` |
