@@ -68,8 +68,20 @@ Readings
      - 1
      - +0.032
      - 9 ``spi_miso``; ``A_DOUT[61]`` at 69.1 fF in 3 modes
+   * - the last, then a second round on its extraction scaled per corner, with the SRAM output buffers (19532c8)
+     - +0.142
+     - 0
+     - +0.036
+     - 9, all the ``spi_miso`` pad
 
-The sign-off lines of the last reading:
+The second round of the last row changed 124 cells and routed 183 nets
+again: 66 slew and 2 capacitance repairs, 3 setup endpoints (one cell
+sized up), 45 hold buffers, and the buffers on ``A_DOUT[61]`` (69.1 fF)
+and ``A_DOUT[62]`` (54.8 fF). Its first round was the nominal one of
+f4afc98, so it is not the flow of 19532c8 as a whole, whose first round
+already reads the scaled extraction; that flow's trial is below.
+
+The sign-off lines of the f4afc98 reading:
 
 .. code-block:: text
 
@@ -83,4 +95,8 @@ The sign-off lines of the last reading:
 The SRAM output's net is the same in the route and after the ECO (one
 ``sg13g2_mux2_1`` load), so its route grew when the ECO's detailed
 routing moved it; the first round cannot see that, and the second round
-reads it from the new extraction.
+reads it from the new extraction. A second round on the nominal
+extraction and without the SRAM output buffers (the working tree between
+f4afc98 and 1865224) read -0.050 ns on the same path and left
+``A_DOUT[61]`` at 69.1 fF: it changed only 19 cells, since on the nominal
+extraction it saw the path at +0.36 ns.

@@ -163,14 +163,47 @@ runs are beside this table.
      - not counted
      - not counted
      - :doc:`signoff-first-pass`
-   * - release run, ``make signoff`` in a clean clone, sign-off in progress at the time of writing
+   * - first release run, ``make signoff`` in a clean clone
      - 7905a95, taken up at 8527b04 and c2cfb60
-     - routed ECO, GDS, sign-off without the decks' results
+     - whole sign-off but the density deck; fill misplaced
      - -0.38 (extracted)
      - -1.16
      - met
      - 0
-     - 0 router violations, decks not read
+     - 1,630,336 Seal.l and 4,813 fill-width markers from misplaced fill; lvs passed
      - not counted
      - 54.6% (trial)
      - :doc:`signoff-first-pass`
+   * - the first release database streamed with the fill of da0cb4d
+     - c2cfb60 database, fill of da0cb4d
+     - drc and lvs
+     - not run
+     - not run
+     - not run
+     - not run
+     - drc and lvs pass (density deck included)
+     - not counted
+     - not counted
+     - :doc:`signoff-first-pass`
+   * - ECO variants on the first release route, placement estimate under the SPEF
+     - working tree of 8de0568 and f4afc98
+     - routed ECO, slack and electrical only
+     - -0.605, then -0.023 without buffers of size 1 and 2
+     - not recorded
+     - +0.032
+     - 0
+     - decks not run
+     - not counted
+     - not counted
+     - :doc:`eco-rounds`
+   * - release run, ``make signoff`` in a clean clone, whole report
+     - 8de0568, f4afc98 pulled before the ECO
+     - whole sign-off, SIGNOFF OPEN
+     - -0.023 (sign-off, 1 endpoint)
+     - -0.023
+     - +0.032
+     - 0
+     - drc and lvs pass
+     - 1.092
+     - 51.9% at start
+     - :doc:`signoff-release`

@@ -11,48 +11,58 @@ The core runs at 100 MHz with eight 1024x64 SRAMs.
 
 ![Routed dda_chip](runs/layout.png)
 
-The picture is the trial route after the ECO of 8527b04 (`runs/signoff-first-pass.rst`); the release database differs from it by the ECO of c2cfb60. It hides the supply nets and the top metals.
+The picture is the release database of f4afc98 (`runs/signoff-release.rst`). It hides the supply nets and the top metals.
 
-The flow now runs from the RTL to GDS: scan chains stitched by location,
+The flow runs from the RTL to GDS: scan chains stitched by location,
 clock trees, global and detailed routing, an ECO on the extracted routed
-database, seal ring, metal fill and GDS, with `make signoff` to run every
-check after it. The RTL is frozen at b550ac2 and the outline is fixed.
-The release run of `make signoff` from a clean checkout (started at
-7905a95, taken up at 8527b04 and c2cfb60) was still in its sign-off step
-when these figures were written: the function, netlist, layout and timing
-checks had reported, with setup 0.38 ns short on one stack path, the
-`spi_miso` pad's load and the port pins on the TopMetal2 bond pads as
-the only misses, while DRC, LVS and the RTL proof had not. There is no whole sign-off report
-yet, and nothing is signed off.
+database, seal ring, metal fill and GDS, and `make signoff` runs every
+check of the `signoff` command and the project's own checks after it.
+The RTL is frozen at b550ac2 and the outline is fixed.
+
+The release run, `make signoff` in a clean clone (started at 8de0568;
+f4afc98, which changed only the ECO script and the unit-bench target, was
+pulled in during detailed routing), took 3 hours 12 minutes at 8 threads
+and reached a whole sign-off report: **SIGNOFF OPEN**, 25 checks
+passed, DRC and LVS among them, and three open on `signoff/pending`:
+setup 0.023 ns short on one stack path, two pins over their capacitance
+limit (the `spi_miso` pad and one SRAM output) and the port pins on the
+TopMetal2 bond pads (a tool item). Nothing is signed off.
+
+The flow after it (1865224, 19532c8) writes an extraction for each
+corner, scaled as sign-off scales the kit's nominal rules, runs a second
+ECO round on the extraction of the first, and buffers an SRAM output that
+is over its limit. Those commits have not had a release run; their
+trial on the release run's route is in `runs/eco-rounds.rst`.
 
 ## Targets and results
 
-Figures are from the release run, `make signoff` in a clean clone taken
-up at c2cfb60 (`runs/signoff-first-pass.rst`), or from the trial route of
-the working tree between d53e381 and 8527b04
-(`runs/scan-route-eco.rst`) where a row says so.
+Figures are from the release run of f4afc98 (`runs/signoff-release.rst`)
+unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | -0.38 ns on 6 endpoints (TNS -1.16 ns); the five that the report shows start at stack lane 0's select register; met at typical and fast | release run, sign-off `slack` | open (`slack:setup`) |
-| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | met in `func`, `shift` and `capture` at all three corners | release run, sign-off `slack` | met |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | -0.023 ns on 1 endpoint, stack lane 0's select register to its write data; met at typical and fast | release run, sign-off `slack` | open (`slack:setup`) |
+| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | worst +0.032 ns; met in `func`, `shift` and `capture` at all three corners | release run, sign-off `slack` | met |
 | ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | release run, sign-off `crossings` | met |
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass | release run | met; the `spi_miso` pad carries 10.35 pF against its 10 pF tables (`electrical:capacitance`) |
+| electrical | slew, capacitance and fanout limits | only two pins over: the `spi_miso` pad (10.35 pF) and burst bank 1's `A_DOUT[61]` (69.1 fF against 64, at slow) | release run, sign-off `electrical` | open (`electrical:capacitance`) |
 | modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,945 and 1,946 registers with a lockup latch at each tree change; 0101 and random flushes pass on the final netlist; capture timed and hold-repaired | release run, `tests/scan/run.sh`, sign-off | met |
-| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | bench `case=workload` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 53,991 logic cells with 288 spares, 7,783 registers | release run, `scripts/check_targets.py`, sign-off `size` | planned size corrected (`planned_size`) |
+| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | release run, bench `case=workload`, sign-off `goals` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 53,991 logic cells with 288 spares, 7,782 scan flip-flops | release run, `scripts/check_targets.py`, sign-off `size` | planned size corrected (`planned_size`) |
 | outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 51.9%, 3,175.20 um die | release run, `scripts/check_targets.py` | met |
-| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear of cells, wires, vias and pins | release run, `scripts/check_targets.py` | met in the database; the GDS fill is not checked against it by the script |
+| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear of cells, wires, vias and pins; the GDS fill stops at it (the stream fails otherwise) | release run, `scripts/check_targets.py`, `flow/fill.py` | met |
 | layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2, Metal5 straps over the SRAMs | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | release run, `scripts/check_targets.py` | met; `routing:top_layer` pending as a tool item |
-| power | static drop within 3% a rail, DC electromigration | 0.97% on VDD, 0.66% on VSS; worst segment or via at 0.636 of its DC current limit | release run, sign-off `ir` and `power`, `scripts/check_em.py` on its current files | met |
-| seal ring, fill, GDS | included | seal ring and fill in the top cell, via counts held to the database | release run, `make gds` | built; DRC and LVS still running, not read |
-| function | testbench, mutants | 11 runs pass; mutants pass (29 of 30 and 17 of 20 in CI) | release run, `make ci` at 8527b04 | pass |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.8% | `signoff --only coverage` on the RTL before b550ac2, whose scan-output gates add no line or branch | met |
-| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | `make four-state` | pass |
-| gate-level simulation | every run on the synthesized and final netlists | all runs pass on both, from three random starts and all ones; the final netlist is proved equal to the synthesized one | release run, sign-off `gatesim`, `equiv` | met |
+| power | static drop within 3% a rail, DC electromigration | 74.7 mW at typical on the workload; drop 0.97% on VDD and 0.66% on VSS; worst segment or via at 0.635 of its DC current limit | release run, sign-off `ir` and `power`, `scripts/check_em.py` on its current files | met |
+| seal ring, fill, GDS | included | seal ring and fill in the top cell, via counts held to the database; DRC (main rules and density, without the kit's extra rules) and LVS pass | release run, sign-off `drc` and `lvs` | met |
+| function | testbench, mutants | the 11 bench runs pass; mutants pass with four listed survivors (`runs/function-checks.rst`) | release run, sign-off `bench` and `mutants`; `make ci` | pass |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.8% | sign-off `coverage` (passes in the release run) on the RTL before b550ac2, whose scan-output gates add no line or branch | met |
+| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | release run, `tests/four_state/run.sh` | pass |
+| gate-level simulation | every run on the synthesized and final netlists | all runs pass on both; the final netlist is proved equal to the synthesized one, and to the RTL with 314 of 25,999 points on 20,000 random cycles | release run, sign-off `gatesim`, `equiv`, `rtl` | met |
 
-Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
-and `runs/signoff-first-pass.rst` holds the release run's report excerpts.
+Open items stand in `signoff/pending`. The run table is `runs/index.rst`;
+`runs/signoff-release.rst` holds the release run's report excerpts, and
+`runs/signoff.csv` its figures, written by `signoff run --record`
+(`make signoff SIGNOFF_ARGS=--record`).
 
 ## Layout of the repository
 
