@@ -30,6 +30,8 @@ four-state:
 
 # Unit and directed benches, one after the other. Every bench runs even if
 # an earlier one fails, and the last line lists those that failed.
+# The FFT bench runs once more with one twiddle entry of its reference off
+# by one step, and must then fail.
 UNIT_OUT := build/unit
 UNIT_BENCHES := adc_reset detect_stack fft_engine io
 
@@ -42,6 +44,10 @@ unit:
 	    echo $$? > $(UNIT_OUT)/detect_stack/status; cat $(UNIT_OUT)/detect_stack/run.log
 	python3 tests/unit/fft_engine/run.py --work $(UNIT_OUT)/fft_engine > $(UNIT_OUT)/fft_engine/run.log 2>&1; \
 	    echo $$? > $(UNIT_OUT)/fft_engine/status; cat $(UNIT_OUT)/fft_engine/run.log
+	python3 tests/unit/fft_engine/run.py --work $(UNIT_OUT)/fft_engine/fault --fault twiddle > $(UNIT_OUT)/fft_engine/fault.log 2>&1; \
+	    if [ $$? != 0 ] && grep -q "outputs differ from the reference" $(UNIT_OUT)/fft_engine/fault.log; then \
+	    echo "PASS fft_engine: the twiddle fault is caught ($$(grep -c FAIL $(UNIT_OUT)/fft_engine/fault.log) FAIL lines)"; \
+	    else echo "FAIL fft_engine: the twiddle fault was not caught"; echo 1 > $(UNIT_OUT)/fft_engine/status; fi
 	tests/unit/io/run.sh $(UNIT_OUT)/io > $(UNIT_OUT)/io/run.log 2>&1; \
 	    echo $$? > $(UNIT_OUT)/io/status; cat $(UNIT_OUT)/io/run.log
 	@failed=""; \

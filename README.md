@@ -97,7 +97,7 @@ the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | the chip from the sources to GDS, `signoff run signoff/dda_chip.toml` with every check, then the scan shift simulation, the four-state simulation, the electromigration check and the target check; the last line names what failed |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
-| `make unit` | the unit and directed benches of `tests/unit/` (ADC reset, detect-and-stack, FFT engine, I/O units); all but the FFT engine bench also run once on a broken design or stimulus that they must catch (the FFT bench has a `--fault` option that `make unit` does not use) |
+| `make unit` | the unit and directed benches of `tests/unit/` (ADC reset, detect-and-stack, FFT engine, I/O units), each also run once on a broken design, reference or stimulus that it must catch |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage, into `build/dda_chip/` |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` |
