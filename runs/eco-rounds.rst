@@ -100,3 +100,44 @@ extraction and without the SRAM output buffers (the working tree between
 f4afc98 and 1865224) read -0.050 ns on the same path and left
 ``A_DOUT[61]`` at 69.1 fF: it changed only 19 cells, since on the nominal
 extraction it saw the path at +0.36 ns.
+
+Trial of the flow of 19532c8
+----------------------------
+
+The release run's build folder (f4afc98) was copied to a scratch clone
+and taken up from its routed database with ``make signoff THREADS=6``:
+extraction for each corner (40 s), ECO round 1 (32 minutes: 214 slew, 5
+fanout and 1 capacitance repairs, 85 cells resized, 133 buffers, 108
+hold buffers; 453 cells new, resized or moved and 560 nets routed again),
+extraction, ECO round 2 (34 minutes: the buffers on burst bank 1's
+``A_DOUT[61]`` at 70.2 fF and ``A_DOUT[62]`` at 57.5 fF; 34 cells and 52
+nets), final database, GDS and the whole sign-off. Round 1 ran with the
+ECO script of 1865224, which lacks the SRAM output buffers, and round 2
+with that of 19532c8, which was pulled in while round 1 ran; a clean run
+of 19532c8 would also buffer SRAM outputs in round 1 where one is over
+the limit there.
+
+.. code-block:: text
+
+   PASS  design, size, structure, crossings, placement, equiv, antenna, coverage, bench, parasitics, corners,
+         grid, constrained, clocks, exceptions, sdc, power, gatesim, macros, ir, mutants, lvs, rtl, drc, goals
+   OPEN  electrical   19 of 28 items passed
+         capacitance/*: 1 pins over; worst u_pad_spi_miso/pad 1.035e+04 fF (at most 1e+04) at slow, and the same pad
+         at typical and fast, in every mode
+   FAIL  slack        57 of 58 items passed
+         fail pending/setup/*: nothing fails under the pending row dda_chip:slack:setup/*: remove the row
+   OPEN  routing      5 of 6 items passed      (top_layer, the tool item)
+   ERROR record       runs/signoff.csv has no row for dda_chip: run once with --record, and commit it
+   figures: ... cell_area_um2=1.0938e+06 wire_length_um=4.0532e+06 power_mw=74.762 period_ns=10
+            setup_slack_ns=0.18935 hold_slack_ns=0.033509 ...
+   SIGNOFF FAIL dda_chip (not signed off): 25 passed; failed: slack, record; open: routing, electrical
+
+Setup is met at every corner and in every mode: +0.189 ns at slow in
+``func``, against -0.023 ns in the release run. Hold is met everywhere,
+worst +0.034 ns. Only the ``spi_miso`` pad is over a limit. The two
+failures come from the scratch clone's project files, not from the
+layout. Its pending list still held the setup row. Its clone of 19532c8
+had no ``runs/signoff.csv``, which was committed later from the release
+run. The setup row is removed. Stage times at 6 threads, beside the
+sign-off of another run: ECO rounds 32 and 34 minutes, GDS 5, sign-off
+76.

@@ -207,3 +207,14 @@ runs are beside this table.
      - 1.092
      - 51.9% at start
      - :doc:`signoff-release`
+   * - trial of the flow of 19532c8 (two ECO rounds on per-corner extraction), taken up from the release run's route
+     - 1865224 (round 1), 19532c8 (round 2 on)
+     - whole sign-off, SIGNOFF FAIL on a stale pending row and the missing record only
+     - +0.189 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - drc and lvs pass
+     - 1.094
+     - 51.9% at start
+     - :doc:`eco-rounds`

@@ -14,9 +14,10 @@ The core runs at 100 MHz with eight 1024x64 SRAMs.
 The picture is the release database of f4afc98 (`runs/signoff-release.rst`). It hides the supply nets and the top metals.
 
 The flow runs from the RTL to GDS: scan chains stitched by location,
-clock trees, global and detailed routing, an ECO on the extracted routed
-database, seal ring, metal fill and GDS, and `make signoff` runs every
-check of the `signoff` command and the project's own checks after it.
+clock trees, global and detailed routing, two ECO rounds on the extracted
+routed database, seal ring, metal fill and GDS, and `make signoff` runs
+every check of the `signoff` command and the project's own checks after
+it.
 The RTL is frozen at b550ac2 and the outline is fixed.
 
 The release run, `make signoff` in a clean clone (started at 8de0568;
@@ -31,8 +32,17 @@ TopMetal2 bond pads (a tool item). Nothing is signed off.
 The flow after it (1865224, 19532c8) writes an extraction for each
 corner, scaled as sign-off scales the kit's nominal rules, runs a second
 ECO round on the extraction of the first, and buffers an SRAM output that
-is over its limit. Those commits have not had a release run; their
-trial on the release run's route is in `runs/eco-rounds.rst`.
+is over its limit. That flow has had no release run from a clean
+checkout. Its trial, taken up from the release run's routed database in
+a scratch clone (`runs/eco-rounds.rst`), met setup (+0.19 ns at slow)
+and hold in every mode and corner, and left only the `spi_miso` pad over
+a limit. DRC and LVS passed there too. Its verdict was SIGNOFF FAIL
+for two reasons. The scratch clone's pending list still held the setup
+row, under which nothing failed. Its clone also had no `runs/signoff.csv`
+yet. The setup row is now removed from `signoff/pending`.
+`runs/signoff.csv` holds the release run's figures, so the next run of
+the current flow fails `record` on the setup figure (-0.023 recorded,
++0.19 in the trial) until it is recorded again.
 
 ## Targets and results
 
@@ -41,11 +51,11 @@ unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | -0.023 ns on 1 endpoint, stack lane 0's select register to its write data; met at typical and fast | release run, sign-off `slack` | open (`slack:setup`) |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | release run: -0.023 ns on 1 endpoint, stack lane 0's select register to its write data; met at typical and fast. Trial of the current flow: +0.19 ns | release run and the trial of 19532c8, sign-off `slack` | open in the release run; met in the trial, not yet in a release run |
 | hold | met at slow and fast, 0.05 ns uncertainty, in every mode | worst +0.032 ns; met in `func`, `shift` and `capture` at all three corners | release run, sign-off `slack` | met |
 | ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | release run, sign-off `crossings` | met |
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass | release run | met; the `spi_miso` pad carries 10.35 pF against its 10 pF tables (`electrical:capacitance`) |
-| electrical | slew, capacitance and fanout limits | only two pins over: the `spi_miso` pad (10.35 pF) and burst bank 1's `A_DOUT[61]` (69.1 fF against 64, at slow) | release run, sign-off `electrical` | open (`electrical:capacitance`) |
+| electrical | slew, capacitance and fanout limits | release run: two pins over, the `spi_miso` pad (10.35 pF) and burst bank 1's `A_DOUT[61]` (69.1 fF against 64, at slow). Trial of the current flow: the `spi_miso` pad alone | release run and the trial of 19532c8, sign-off `electrical` | open (`electrical:capacitance`) |
 | modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,945 and 1,946 registers with a lockup latch at each tree change; 0101 and random flushes pass on the final netlist; capture timed and hold-repaired | release run, `tests/scan/run.sh`, sign-off | met |
 | latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | release run, bench `case=workload`, sign-off `goals` | met |
 | size | about 32,000 cells (planned), 64,000 ceiling | 53,991 logic cells with 288 spares, 7,782 scan flip-flops | release run, `scripts/check_targets.py`, sign-off `size` | planned size corrected (`planned_size`) |
