@@ -141,3 +141,15 @@ had no ``runs/signoff.csv``, which was committed later from the release
 run. The setup row is removed. Stage times at 6 threads, beside the
 sign-off of another run: ECO rounds 32 and 34 minutes, GDS 5, sign-off
 76.
+
+The project's own checks on the trial's database all passed:
+
+.. code-block:: text
+
+   SCAN PASS 4 chains of 1945 1946 1945 1946 flip-flops, 0101 flush and random shift, seed 1
+   FOUR-STATE PASS (3997 clk cycles checked)
+   EM PASS 898215 segments and vias of VDD, VSS, worst 0.634 of the limit
+   targets: 0 failed
+
+``make signoff`` there ended ``SIGNOFF RUN FAILED: signoff``, for the
+verdict above.
