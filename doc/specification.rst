@@ -871,6 +871,10 @@ a die of 3,175.20 um square, 376 to 378 um wider than the core on each
 side for the seal ring, the bond pads, the pads, the core ring and a
 wiring lane. The floorplan stage measures 51.9%.
 
+The limits hold the outline as two goals: the die area ``die_area_um2``
+between 10,081,800 and 10,082,000 um2 (3,175.2 um square) and the core area
+``core_area_um2`` between 5,852,400 and 5,852,600 um2 (2,419.2 um square).
+
 Units
 -----
 
