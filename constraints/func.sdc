@@ -77,10 +77,11 @@ set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# The select enables the MISO pad. It falls at least 50 ns ahead of the
-# first rising edge, which the input delay above does not show, so the
-# master samples the enabled pad one period later than the budget says.
-# The testbench asserts the 50 ns before every MISO sample.
+# The select gates MISO in the core, so MISO stays low while the chip is
+# deselected. The select falls at least 50 ns ahead of the first rising
+# edge, which the input delay above does not show, so the master samples
+# the gated MISO one period later than the budget says. The testbench's
+# select_to_miso_check asserts the 50 ns before every MISO sample.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 

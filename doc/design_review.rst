@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, and
 the cases below were worked through it step by step. The table keeps each
 finding with its failing case, its severity, the fix that the design carries,
 and the test or run that covers it. Findings DR-1 to DR-14 come from the first
-review of the plan, RV-1 to RV-6 from a second reading of the plan, and SP-n
-from writing the specification.
+review of the plan, RV-1 to RV-6 from a second reading of the plan, SP-n
+from writing the specification, and EC-1 to EC-4 from the reading of the
+late ECO plan and of the MISO pad change.
 
 Findings of the first review
 ----------------------------
@@ -115,8 +116,10 @@ Findings of the first review
    * - DR-14
      - MISO is always driven
      - moderate
-     - ``sg13g2_IOPadTriOut30mA`` enabled only while ``spi_cs_n`` is low
-     - bench run ``test=spi``
+     - revised: ``sg13g2_IOPadOut30mA``, driven low while ``spi_cs_n`` is
+       high, and a MISO line of the chip's own or a board buffer enabled by
+       its select (see the revised row below)
+     - bench run ``test=spi``; sign-off electrical check
 
 Findings of the second reading
 ------------------------------
@@ -223,3 +226,79 @@ Findings from writing the specification
      - the latency budget is restated with the measured figures; the total
        of 13,699 cycles stays far below 24,000
      - bench run ``case=workload`` (``FIGURE latency_cycles``)
+
+Late ECO and MISO pad
+---------------------
+
+The late ECO (saturating stack accumulators) and the change of the MISO pad
+after the RTL freeze were read against the requirements and the plan. The
+MISO change held on its numbers. Into 10 pF, ``sg13g2_IOPadOut30mA`` rises
+in about 4.1 ns at slow (4.3 ns with derate), its tables reach 30 pF, and
+the falling-edge launch fits the 10 ns that the 40 ns output delay leaves
+with about 4 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14, revised
+     - The release sign-off found the ``spi_miso`` tri-state pad at
+       10.35 pF, beyond its 10 pF tables. Every tri-state and bidirectional
+       pad of the kit stops at 10 pF, and the pad's own 0.345 pF pin comes
+       on top of the 10 pF board load, so no tri-state MISO can meet it
+     - moderate
+     - ``sg13g2_IOPadOut30mA``, with MISO gated low while ``spi_cs_n`` is
+       high. The board gives the chip a MISO line of its own, or a buffer
+       enabled by the chip's select where the host shares its bus
+     - sign-off electrical check in every mode and corner; the bench check
+       that MISO is driven low while deselected, in every SPI frame and in
+       idle
+   * - EC-1
+     - Saturating inside the read-modify-write cycle adds a gate fed by the
+       carry out of bit 31 to all 32 bits of ``write_data``. With the fanout
+       limit of 8 that is two buffer levels and a gate, 0.43 ns with derate
+       at the lightest loads and nearer 0.7 ns with the wire, against a
+       worst path of -0.023 ns (release run) to +0.19 ns (best trial)
+     - blocker
+     - saturate after the write register. Each half's overflow is taken a
+       cycle later from registers beside ``write_data`` that do not load the
+       carry chain, cleared with ``clear_valid``, and ORed onto the macro's
+       data input, which has over 7 ns of setup at slow. The new registers
+       are scan flops on a clock leaf beside the lane
+     - sign-off slack of the late ECO; scan shift simulation on the ECO
+       netlist
+   * - EC-2
+     - One repair round without a new extraction times the ECO's own
+       buffers and reroutes on estimates. In the base design that left a
+       size-2 buffer on the select net at 386 fF once routed, and burst bank
+       1's ``A_DOUT[61]`` at 69.1 fF
+     - serious
+     - the late ECO runs the base flow's two rounds, each on per-corner
+       extractions of the routes before it, with the SRAM output repair
+     - sign-off slack and electrical check of the late ECO
+   * - EC-3
+     - The cone of ``write_data`` contains the read-data mux, which also
+       drives ``read_data``, and the clear decode, which drives the lane's
+       other write registers. Replacing the cone leaves ``read_data``
+       undriven, and keeping two copies adds 64 loads on ``bank_2``
+     - moderate
+     - no existing cell is removed. The patch adds the overflow registers
+       and the gates at the data input, and reconnects only the nets it
+       changes
+     - sign-off structure, equiv and frozen checks on the ECO database
+   * - EC-4
+     - The plan changed how the retracker treats a saturated gate, but the
+       retracker lies outside the ECO region, so the change would fail the
+       equivalence check or place cells outside the region
+     - moderate
+     - no retracker change. With a saturated peak of 2^32 - 1 and a
+       threshold of 255/256 the threshold stays below the peak, the slope
+       term is at least 1 and the gain exponent is 31. The behaviour on
+       saturated gates is specified and tested instead
+     - the new overflow case of the bench against the patched reference
+       model

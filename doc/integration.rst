@@ -16,6 +16,15 @@ The core runs from 1.2 V (1.08 V to 1.32 V) on the six ``VDD`` and six
 load of at most 10 pF. A larger load slows the forwarded ports beyond their
 budgets.
 
+``spi_miso`` is a push-pull output and is never released. While
+``spi_cs_n`` is high it is driven low. The chip therefore needs a MISO line
+of its own to the payload controller. Where the controller shares one MISO
+bus among several slaves, a board buffer with a tri-state output is placed
+between the chip and the bus and is enabled by this chip's ``spi_cs_n``.
+The kit's tri-state pads have delay tables only up to 10 pF, and the pad's
+own pin load comes on top of the 10 pF board load, so the chip cannot drive
+a shared line itself.
+
 Clocks
 ------
 

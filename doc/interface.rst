@@ -113,10 +113,10 @@ Ports
      - ``spi_sclk``
      - SPI data in, sampled on the rising edge
    * - ``spi_miso``
-     - tri-state out
+     - out
      - east
      - ``spi_sclk``
-     - SPI data out, changes on the falling edge, high impedance while
+     - SPI data out, changes on the falling edge, driven low while
        ``spi_cs_n`` is high
    * - ``irq``
      - out
@@ -240,6 +240,12 @@ edge and changed on the falling edge), most significant bit first, in bytes.
 ``rst_n`` rises, the SPI side runs once ``spi_cs_n`` has been high, so a
 frame whose select falls at least 10 ns after ``rst_n`` rises is accepted,
 and a frame already in progress is discarded up to its end.
+
+``spi_miso`` comes from a push-pull pad (``sg13g2_IOPadOut30mA``) and is
+driven at all times. The select gates it in the core, so it is low whenever
+``spi_cs_n`` is high and follows the shift register while ``spi_cs_n`` is
+low. The line is never released, so a host that shares its MISO bus with
+other slaves needs a board buffer, as :doc:`integration` describes.
 
 Write frame
 ~~~~~~~~~~~

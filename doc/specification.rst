@@ -857,9 +857,26 @@ derived in :doc:`floorplan`.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit b550ac2, the last change to ``rtl/`` (the
-gated scan outputs). A later change to ``rtl/`` needs a reason from a
-report, a review or a failing test, and is recorded in the run table.
+The RTL is frozen at commit b550ac2, the last change to ``rtl/`` before
+the release run (the gated scan outputs). A later change to ``rtl/`` needs
+a reason from a report, a review or a failing test, and is recorded in the
+run table.
+
+Two changes came after the freeze, both in the change recorded in the run
+table:
+
+* ``u_pad_spi_miso`` became ``sg13g2_IOPadOut30mA``, and ``spi_miso`` is
+  driven low while ``spi_cs_n`` is high, with the enable signal removed.
+  The release sign-off found the tri-state pad at 10.35 pF against its
+  10 pF delay tables, and no tri-state or bidirectional pad of the kit has
+  tables beyond 10 pF (DR-14, revised, in :doc:`design_review`).
+* The stage line of ``fft_engine`` that carries a Doppler bin's upper bit
+  (``line_column_high``) became a packed shift register. As an unpacked
+  array it left Yosys with an undriven internal wire and a warning at
+  synthesis, although the netlist was right. The engine is proved
+  sequentially equal to its frozen version (``make freeze-equiv``), and the
+  bench and the gate-level simulation of the synthesized netlist show no
+  change.
 
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight

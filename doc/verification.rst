@@ -264,11 +264,25 @@ The SPI master works in mode 0. ``spi_cs_n`` falls 60 ns before the first
 rising edge and rises 70 ns after the last falling edge, ``spi_mosi``
 changes 10 ns after each falling edge, and ``spi_miso`` is sampled just
 before each rising edge. Every read checks that ``spi_miso`` is 0 during
-the command and dummy bytes. The line has a weak pull on the bench side.
-Before and after each frame the bench drives the pull low and then high and
-reads the line back, so a chip that drives ``spi_miso`` while ``spi_cs_n``
-is high fails the run. Verilator resolves the weak pull against the pad's
-strong driver, which makes this check work in a two-state simulation.
+the command and dummy bytes, and every sample is checked to come at least
+50 ns after ``spi_cs_n`` fell (``select_to_miso_check``), which is the
+condition under which the constraints time the select-to-MISO path as a
+two-period multicycle. The line has a weak pull-up on the bench side.
+Before and after each frame, and four times in idle, the bench reads the
+line with ``spi_cs_n`` high and fails the run unless it is 0, so a chip
+that releases ``spi_miso`` or drives it high while deselected is caught.
+Verilator resolves the weak pull against the pad's strong driver, which
+makes this check work in a two-state simulation.
+
+The check changed with the MISO pad. It used to require a released line
+while deselected, for the tri-state pad that the first design used so that
+other slaves could share the bus. The kit's tri-state pads have delay
+tables only to 10 pF, below the 10 pF board load plus the pad's own pin,
+so MISO moved to a push-pull pad that is gated low while ``spi_cs_n`` is
+high, and the check follows the new rule. It was seen to fail in every
+run on the earlier RTL, whose pad releases the line, and
+``select_to_miso_check`` was seen to fail in every run on a copy of the
+bench that samples 40 ns after the select falls.
 
 The ADC driver changes its inputs 4 ns after a rising edge of ``adc_clk``.
 An echo raises ``adc_gate`` for 4 cycles, with ``adc_burst`` high for the
@@ -348,7 +362,7 @@ the update gives ``D' = 0x1000 + 2.0 - 1024 / 4 / 256 = 0x1001``.
        raises ``CAPTURING``; a frame cut by ``rst_n`` mid-word in mid-burst
        and carried on to its end; a frame that ends inside ``rst_n``
        followed at once by another; ``spi_cs_n`` rising mid-byte in write
-       and read frames; a read frame of 7 bytes; ``spi_miso`` released in
+       and read frames; a read frame of 7 bytes; ``spi_miso`` low in
        idle; in test mode, a write of ``TRACK_GATE`` clocked by ``clk``
        alone, and gates 60 and 200 ``clk`` cycles after an echo's gate, of
        which only the first is ignored
@@ -412,8 +426,8 @@ resets, each followed by a burst gate 2 to 5 ``adc_clk`` edges after the
 release, and checks every captured word against the programmed offset
 and fine gain (SP-1). Its control run ties the settings reset to the ADC
 reset and must fail. The engine, stack and I/O unit benches are in
-``tests/unit/`` beside it. No make target or CI step runs the unit
-benches.
+``tests/unit/`` beside it. ``make unit`` runs every unit bench, and CI
+runs it at every landing.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,10 +436,11 @@ Four-state reset simulation
 Icarus Verilog on the kit's own models of the pads, cells and SRAM, with
 every register and memory word starting unknown. After ``rst_n`` has acted
 it checks at every ``clk`` cycle that the command and waveform ports,
-``irq`` and ``scan_out`` are 0 outside frames, that the forwarded clocks are
-known, that ``spi_miso`` is high impedance while ``spi_cs_n`` is high, and
-that no macro enable is unknown. After the stack clear every one of the
-4,096 stack words must be known. It was seen to fail on copies of the RTL in
-which the strobe or interrupt register lost its reset, MISO was enabled
-with the select high, the clear stopped half way, or a burst-memory enable
-lost its reset. It plays no burst, and it runs the RTL only.
+``irq`` and ``scan_out`` are 0 outside frames, that the forwarded clocks
+are known, that ``spi_miso`` is 0 (never unknown or high impedance) while
+``spi_cs_n`` is high, and that no macro enable is unknown. After the stack
+clear every one of the 4,096 stack words must be known. It was seen to fail
+on copies of the RTL in which the strobe or interrupt register lost its
+reset, MISO was released with the select high (the tri-state pad of the
+first design), the clear stopped half way, or a burst-memory enable lost
+its reset. It plays no burst, and it runs the RTL only.

@@ -10,7 +10,7 @@ read_db $build/$::env(ECO_IN).odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 suppress_message ODB 383
 set block [ord::get_db_block]
 
@@ -51,8 +51,8 @@ global_route -start_incremental
 # the estimate such a net had no parasitics at all (EST-0027): a fanout
 # buffer of the first release ECO met 330 fF on its route, and a select
 # path that the extraction had at +0.89 ns came out at -0.38 ns. The
-# global routes' estimate stops repair_design here (RSZ-0074 on the
-# spi_miso pad's enable net, whose route reaches one of its two pins).
+# global routes' estimate stopped repair_design here (RSZ-0074 on a pad
+# net whose route reached one of its two pins).
 # Each corner reads its own SPEF, scaled as sign-off scales the kit's
 # nominal extraction (flow/extract.tcl).
 estimate_parasitics -placement

@@ -45,7 +45,6 @@ module dda_chip (
     logic       core_spi_cs_n;
     logic       core_spi_mosi;
     logic       core_spi_miso;
-    logic       core_spi_miso_en;
     logic       core_irq;
 
     // North pads
@@ -109,7 +108,7 @@ module dda_chip (
     sg13g2_IOPadIn u_pad_spi_sclk (.pad(spi_sclk), .p2c(core_spi_sclk));
     sg13g2_IOPadIn u_pad_spi_cs_n (.pad(spi_cs_n), .p2c(core_spi_cs_n));
     sg13g2_IOPadIn u_pad_spi_mosi (.pad(spi_mosi), .p2c(core_spi_mosi));
-    sg13g2_IOPadTriOut30mA u_pad_spi_miso (.pad(spi_miso), .c2p(core_spi_miso), .c2p_en(core_spi_miso_en));
+    sg13g2_IOPadOut30mA u_pad_spi_miso (.pad(spi_miso), .c2p(core_spi_miso));
     sg13g2_IOPadOut30mA u_pad_irq (.pad(irq), .c2p(core_irq));
 
     // Supply pads, kept although they have no signal pins
@@ -160,7 +159,6 @@ module dda_chip (
         .spi_cs_n    (core_spi_cs_n),
         .spi_mosi    (core_spi_mosi),
         .spi_miso    (core_spi_miso),
-        .spi_miso_en (core_spi_miso_en),
         .irq         (core_irq)
     );
 

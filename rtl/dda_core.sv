@@ -21,7 +21,6 @@ module dda_core (
     input  logic       spi_cs_n,
     input  logic       spi_mosi,
     output logic       spi_miso,
-    output logic       spi_miso_en,
     output logic       irq
 );
 
@@ -255,7 +254,6 @@ module dda_core (
         .rst_n           (rst_n),
         .test_mode       (test_mode),
         .spi_miso        (spi_miso),
-        .spi_miso_en     (spi_miso_en),
         .rx_byte         (rx_byte),
         .rx_first        (rx_first),
         .rx_toggle       (rx_toggle),

@@ -76,7 +76,7 @@ module fft_engine #(
     logic [1:0]       line_bank_b [1:DEPTH];
     logic [9:0]       line_addr_b [1:DEPTH];
     logic             line_word_mode [1:DEPTH];
-    logic             line_column_high [1:DEPTH];
+    logic [DEPTH:1]   line_column_high;
     logic [15:0]      read_phase;
 
     // Head word of the FIFO
@@ -259,7 +259,7 @@ module fft_engine #(
         line_bank_b[1] <= bank_of(word_b_q, word_b_m);
         line_addr_b[1] <= {word_b_q[4:0], word_b_m[4:0]};
         line_word_mode[1] <= !doppler_pass && stage == 3'd6;
-        line_column_high[1] <= doppler_m[5];
+        line_column_high <= {line_column_high[DEPTH-1:1], doppler_m[5]};
         read_phase <= doppler_pass ? doppler_phase : range_phase;
         for (int step = 2; step <= DEPTH; step++) begin
             line_bank_a[step] <= line_bank_a[step-1];
@@ -267,7 +267,6 @@ module fft_engine #(
             line_bank_b[step] <= line_bank_b[step-1];
             line_addr_b[step] <= line_addr_b[step-1];
             line_word_mode[step] <= line_word_mode[step-1];
-            line_column_high[step] <= line_column_high[step-1];
         end
     end
 

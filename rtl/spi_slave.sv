@@ -10,7 +10,6 @@ module spi_slave (
     input  logic        rst_n,
     input  logic        test_mode,
     output logic        spi_miso,
-    output logic        spi_miso_en,
     output logic [7:0]  rx_byte,
     output logic        rx_first,
     output logic        rx_toggle,
@@ -94,7 +93,9 @@ module spi_slave (
         end
     end
 
-    assign spi_miso = shift_out[15];
-    assign spi_miso_en = ~spi_cs_n;
+    // The push-pull pad never releases MISO, so it is gated low while the
+    // select is high. The select's reset of shift_out alone would not do,
+    // because test mode ignores it.
+    assign spi_miso = shift_out[15] & ~spi_cs_n;
 
 endmodule

@@ -2,7 +2,7 @@
 
 // Four-state reset check of dda_chip: every flip-flop, latch and macro word
 // starts unknown, and once reset has acted no control output may be unknown,
-// and spi_miso must be released while spi_cs_n is high
+// and spi_miso must be driven low while spi_cs_n is high
 module dda_chip_x_tb;
 
     localparam real CLK_HALF = 5.0;
@@ -140,7 +140,7 @@ module dda_chip_x_tb;
             if (wf_data !== 8'h00) fail($sformatf("wf_data = %b", wf_data));
             if (irq !== 1'b0) fail($sformatf("irq = %b", irq));
             if (scan_out !== 4'h0) fail($sformatf("scan_out = %b", scan_out));
-            if (spi_cs_n === 1'b1 && spi_miso !== 1'bz) begin
+            if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
                 fail($sformatf("spi_miso = %b with spi_cs_n high", spi_miso));
             end
             if (spi_cs_n === 1'b0 && spi_miso !== 1'b0 && spi_miso !== 1'b1) begin

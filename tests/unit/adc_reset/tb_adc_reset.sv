@@ -26,7 +26,6 @@ module tb_adc_reset;
     logic       spi_cs_n;
     logic       spi_mosi = 1'b0;
     logic       spi_miso;
-    logic       spi_miso_en;
     logic       irq;
 
     // Clocks drift against each other
@@ -55,7 +54,6 @@ module tb_adc_reset;
         .spi_cs_n    (spi_cs_n),
         .spi_mosi    (spi_mosi),
         .spi_miso    (spi_miso),
-        .spi_miso_en (spi_miso_en),
         .irq         (irq)
     );
 

@@ -25,7 +25,6 @@ module tb_core_io;
     logic       spi_cs_n = 1'b1;
     logic       spi_mosi = 1'b0;
     logic       spi_miso;
-    logic       spi_miso_en;
     logic       irq;
 
     logic [7:0] tx_bytes [8];
@@ -60,7 +59,6 @@ module tb_core_io;
         .spi_cs_n    (spi_cs_n),
         .spi_mosi    (spi_mosi),
         .spi_miso    (spi_miso),
-        .spi_miso_en (spi_miso_en),
         .irq         (irq)
     );
 
@@ -124,10 +122,10 @@ module tb_core_io;
         end
     end
 
-    always @(spi_cs_n or spi_miso_en) begin
+    always @(spi_cs_n or spi_miso) begin
         #0.001;
-        if (spi_miso_en !== ~spi_cs_n) begin
-            $display("FAIL %0t: spi_miso_en %b with spi_cs_n %b", $time, spi_miso_en, spi_cs_n);
+        if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+            $display("FAIL %0t: spi_miso %b with spi_cs_n high", $time, spi_miso);
             errors++;
         end
     end

@@ -12,7 +12,6 @@ module tb_spi_reg;
     logic        spi_cs_n = 1'b1;
     logic        spi_mosi = 1'b0;
     logic        spi_miso;
-    logic        spi_miso_en;
     logic [7:0]  rx_byte;
     logic        rx_first;
     logic        rx_toggle;
@@ -80,7 +79,6 @@ module tb_spi_reg;
         .rst_n           (rst_n),
         .test_mode       (1'b0),
         .spi_miso        (spi_miso),
-        .spi_miso_en     (spi_miso_en),
         .rx_byte         (rx_byte),
         .rx_first        (rx_first),
         .rx_toggle       (rx_toggle),
@@ -159,11 +157,11 @@ module tb_spi_reg;
         gate_ignored_toggle = 1'b0;
     end
 
-    // MISO is driven exactly while the select is low
-    always @(spi_cs_n or spi_miso_en) begin
+    // MISO is held low while the select is high
+    always @(spi_cs_n or spi_miso) begin
         #0.001;
-        if (spi_miso_en !== ~spi_cs_n) begin
-            $display("FAIL %0t: spi_miso_en %b with spi_cs_n %b", $time, spi_miso_en, spi_cs_n);
+        if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) begin
+            $display("FAIL %0t: spi_miso %b with spi_cs_n high", $time, spi_miso);
             errors++;
         end
     end
