@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state unit ci signoff own-checks clean
+.PHONY: all cases model-test bench four-state unit proof freeze-equiv ci signoff own-checks clean
 
 all: place
 
@@ -56,9 +56,24 @@ unit:
 	done; \
 	if [ -n "$$failed" ]; then echo "UNIT BENCHES FAILED:$$failed"; false; else echo "UNIT BENCHES PASSED"; fi
 
+# Proof that every FIFO write of adc_capture carries the burst tag loaded at
+# its even sample, so the tag may also load at odd samples
+PROOF_OUT := build/formal
+
+proof:
+	@command -v sby > /dev/null || { echo "FAIL proof: sby is not installed"; false; }
+	mkdir -p $(PROOF_OUT)
+	sby -f -d $(PROOF_OUT)/adc_capture_reset formal/adc_capture_reset.sby > $(PROOF_OUT)/adc_capture_reset.log 2>&1; \
+	    status=$$?; grep "DONE\|failed assertion" $(PROOF_OUT)/adc_capture_reset.log; exit $$status
+
+# fft_engine against its version at the RTL freeze, after the change of
+# its stage line
+freeze-equiv: $(SRAM_LIBS)
+	formal/fft_engine_freeze.sh build/formal/fft_engine
+
 # What CI runs at every landing
 ci: model-test four-state unit
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

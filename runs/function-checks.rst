@@ -16,6 +16,25 @@ run and the floorplan check in 11 minutes at 8 threads, and passed.
 The ``lock`` check read N/A in that checkout because the locked limits sit
 outside the repository; it passes in the working tree.
 
+Coverage
+--------
+
+From RTL freeze on, ``make ci`` also runs the ``coverage`` check. At commit
+05ec0d0 it passed, with the two points left over both in the frame state
+machine of ``detect_stack``: ``FINISH`` never waited for an open frame, and
+the ``default`` arm cannot be reached.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 330 s
+   lines     99.881 % (at least 90), 1683 of 1685 covered
+   branches  99.804 % (at least 90), 1016 of 1018 covered
+
+The whole ``make ci`` took 23 minutes in that checkout at 4 threads, on a
+shared machine, and passed. The ``signoff run`` step took 11 minutes of it,
+against 8 minutes without the coverage check, because the coverage runs
+alongside the bench and the mutants.
+
 Mutants
 -------
 
@@ -59,12 +78,11 @@ bench:
      - The retracker updates the loop only with a valid best location, and
        that flag is cleared at every loop start and set only by its own
        divisions, so a coast always finds it clear.
-   * - ``adc_capture.sv``: ``!scaled_odd`` stuck at 0 in the load of the
-       burst tag
+   * - ``adc_capture.sv``: ``scaled_odd`` stuck at 0 in ``!scaled_odd``,
+       in the load of the burst tag
      - Samples always come in whole even and odd pairs, and the FIFO write
-       uses the value loaded at the even sample. A bounded proof with
-       SymbiYosys on ``adc_capture`` from reset passed, and failed on a
-       wrong variant at step 6.
+       uses the value loaded at the even sample. ``make proof`` shows this
+       from reset for every input sequence (see below).
    * - ``fft_engine.sv``: ``!capture_abort`` stuck at 1 in
        ``capture_ready``
      - The FIFO registers its read at the same edge as the abort, so the
@@ -72,8 +90,45 @@ bench:
        effect is one write into burst memory of the aborted burst, which the
        next burst overwrites before any pass reads it.
 
+Burst tag proof
+---------------
+
+``make proof`` runs SymbiYosys on ``adc_capture`` as written in
+``rtl/adc_capture.sv``. A checker bound into the module keeps a copy of the
+burst tag that loads at every valid sample, as in the mutant, and asserts at
+every FIFO write that the copy equals ``low_burst``. Neither register has a
+reset, so both start from the same value, and ``rst_n`` is assumed low in the
+first cycle only. On the RTL of commit 05ec0d0 the PDR engine proved the
+assertion for every depth in under a second:
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =     0.03 sec
+   DONE (PASS, rc=0)
+
+The proof was also run on patched copies, and each failed as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patched copy
+     - Result
+   * - the checker's copy loads at odd samples only
+     - FAIL, assertion at step 6
+   * - the checker without the reset in the first cycle
+     - FAIL, assertion at step 1
+   * - ``scaled_odd`` also set at the first sample of an echo, which splits
+       the pairs
+     - FAIL, assertion at step 6
+   * - ``sby`` not on the path
+     - ``make proof`` stops with ``FAIL proof: sby is not installed``
+
+Note that the proof covers the tag at FIFO writes only. ``fifo_word`` still
+differs between writes, which the FIFO never stores. ``make ci`` does not
+run the proof.
+
 Not run
 -------
 
-Coverage (it applies from RTL freeze on), gate-level simulation (no final
-netlist yet) and every layout, timing and deck check of a whole run.
+Gate-level simulation (no final netlist yet) and every layout, timing and
+deck check of a whole run.
