@@ -6,7 +6,7 @@ read_db $build/3_place.odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 
 # The spare cells are dont_touch and joined to the supplies already, and
 # global_connect would warn once for each of them

@@ -12,7 +12,7 @@ link_design $::env(DESIGN)
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/func.sdc
 
 # ABC buffers go now, and repair puts back only those that placement needs

@@ -13,7 +13,7 @@ run_stage = $(1) > $(LOGS)/$(2).log 2>&1 || (tail -n 25 $(LOGS)/$(2).log; false)
 SDC_FILES := constraints/func.sdc constraints/test.sdc constraints/shift.sdc constraints/capture.sdc
 SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
-STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl $(SRAM_LIBS)
+STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl flow/layer_rc.tcl $(SRAM_LIBS)
 
 .PHONY: synth floorplan pdn place cts grt route eco final early check-floorplan picture picture-routed flow-clean
 

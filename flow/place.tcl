@@ -6,7 +6,7 @@ read_db $build/2_pdn.odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc constraints/func.sdc
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
@@ -105,6 +105,58 @@ foreach strip [lsort -integer -index 0 $strips] {
     }
     incr lane
 }
+
+# Read registers at the macro pins
+# Placement by wire length left the burst banks' read registers about
+# 100 um from their pins (251 um at most), and such a wire loads A_DOUT
+# past its 64 fF limit. Each output's load, and the register behind it,
+# is therefore moved across the halo from its pin before repair, and
+# detailed placement legalizes them there.
+set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [$pin xCenter]
+        if {[$pin yCenter] - [$box yMin] < [$box yMax] - [$pin yCenter]} {
+            set y [expr {[$box yMin] - $halo - $row_height}]
+            set step [expr {-$row_height}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+            set step $row_height
+        }
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $macro} {
+                continue
+            }
+            $cell setLocation $x $y
+            incr moved
+            foreach output [$cell getITerms] {
+                set next [$output getNet]
+                if {![$output isOutputSignal] || $next eq "NULL"} {
+                    continue
+                }
+                set sinks [lsearch -all -inline -not [lmap sink [$next getITerms] {
+                    expr {[$sink getInst] eq $cell ? "" : [$sink getInst]}
+                }] ""]
+                if {[llength $sinks] == 1 && [string match *df* [[[lindex $sinks 0] getMaster] getName]]} {
+                    [lindex $sinks 0] setLocation $x [expr {$y + $step}]
+                    incr moved
+                }
+            }
+        }
+    }
+}
+puts "read registers moved to their macro pins: $moved cells"
 
 # global_connect skips dont_touch cells, so the spares are joined first
 global_connect

@@ -6,7 +6,7 @@ read_db $build/5_grt.odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 suppress_message ODB 383
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
