@@ -21,6 +21,15 @@ select -module $::env(DESIGN)
 setattr -set keep 1 t:sg13g2_IOPad*
 select -clear
 
+# A register whose output wire is marked keep is a deliberate copy, for
+# fanout, and must not be merged with its twins
+select -set copies w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+select -list @copies
+splitcells @copies
+select -set copies w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+setattr -set keep 1 @copies
+select -clear
+
 # Coarse, keeping the units apart for the count
 synth -top $::env(DESIGN) -run :fine
 foreach unit $::env(SYNTH_UNITS) {

@@ -121,7 +121,20 @@ module stack_lane (
         assign read_q[bank] = captured;
     end
 
-    assign stored = bank_2 ? read_q[1] : read_q[0];
+    // Read-data select, one register for every four bits
+    // One select register drove all 64 muxes across the macro's width
+    // through a chain of fanout buffers, which took 3.5 ns of the cycle on
+    // the routed chip. Each copy sits with its own four bits, and keep
+    // stops synthesis from merging the copies again.
+    (* keep *) logic [15:0] select_2;
+
+    always_ff @(posedge clk) begin
+        select_2 <= {16{bank_1}};
+    end
+
+    for (genvar index = 0; index < 64; index++) begin : g_select
+        assign stored[index] = select_2[index / 4] ? read_q[1][index] : read_q[0][index];
+    end
     assign read_data = stored;
 
     // A half that is written alone takes the bin that falls into it
