@@ -1,0 +1,71 @@
+# Late ECO: saturating stack accumulators
+
+After sign-off the stack accumulators must saturate at 2^32 - 1 instead of wrapping. `saturate.patch` holds the functional change for the ECO build: the RTL, the reference model, the bench cases and the detect_stack unit bench. The base design in the repository stays as it is.
+
+## RTL
+
+Only `stack_lane` changes. The 32-bit adds and `write_data` stay exactly as they are, because the path from `bank_2` through the read-data mux and the adds to `write_data` is the design's worst setup path. Instead, the carry out of each half is rebuilt one cycle after the add from bit 31 of both operands, registered beside `write_data`, and from the registered sum's bit 31:
+
+    overflow = (stored_31 & addend_31) | ((stored_31 | addend_31) & ~sum_31)
+
+A half that overflowed is forced to all ones by OR gates between `write_data` and the data input of both macros. The macros write `write_data` at the edge after it is registered, so the forced value goes into the same write, with over 7 ns of setup left at slow. The new registers load zero with `clear_valid`, so the clear after retire still writes zero.
+
+| Signal | Kind | Per lane | Function |
+|---|---|---|---|
+| `stored_top[1:0]` | flip-flop | 2 | bit 31 of `stored` per half, zero on a clear |
+| `addend_top[1:0]` | flip-flop | 2 | bit 31 of the addend per half, zero on a clear |
+| `overflow[1:0]` | logic | 2 | carry out of each half, from the registers above and `write_data[63]`, `write_data[31]` |
+| `write_word[63:0]` | logic | 64 OR2 | `write_data` with an overflowed half forced high, to `din` of both macros |
+
+The chip has two lanes, so the ECO adds 8 flip-flops, 4 overflow gates and 128 OR gates. The only old connections that change are the `din` pins of `g_bank[0].u_sram` and `g_bank[1].u_sram`, which took `write_data` and now take `write_word`. Nothing in the carry chain gets a new load. The flops that load `stored[31]` and `write_data[31]` each add one pin to a net that arrives early (`stored[31]`) or has the whole cycle (`write_data[31]`). No old cell loses its function: the read-data mux still drives `read_data`, and the clear decode still drives the other write registers. A stand-alone synthesis of one lane (typical corner, no flow constraints) goes from 3,889 to 3,951 cells with 4 more `sg13g2_dfrbpq_1`. ABC restructures the whole lane in such a run, so the ECO should take its new cells from the added logic alone.
+
+## Retracker on saturated gates
+
+The retracker RTL does not change. A look adds at most 2 x (2^15)^2 = 2^31, so a saturated gate stays saturated until its location is cleared. With a saturated peak P = 2^32 - 1 and the largest threshold of 255, the level is floor(255 P / 256) = 0xFEFFFFFF, which lies below the peak, so the search still ends at the first gate at or above the level. That gate is above the gate before it, so the slope term of the fraction is at least 1. The leading one of P is bit 31, so the loop sees a gain exponent of 31 and lowers the gain code by 8 x (31 - `TARGET_EXP`).
+
+## Model, cases and bench
+
+The reference model's `Chip` saturates by default, and `gen_cases.py --wrap` writes the base design's set. The bench (`tb/dda_chip_tb.sv`) does not change.
+
+| File | Change |
+|---|---|
+| `model/dda_model.py` | `Chip(saturate=True)` by default |
+| `model/gen_cases.py` | saturating cases by default, `--wrap` for the base design, new case `saturation` |
+| `model/test_model.py` | saturation and wrap of one gate, retracker on a saturated peak at thresholds 1, 128 and 255, the new case overflows a gate |
+| `tests/cases/geometry_reload/` | expected frames and register reads with saturation (the echoes are the same) |
+| `tests/cases/saturation/` | new case |
+| `design.json` | run `+case=saturation`, the twelfth and last run that the bench may have |
+| `tests/unit/detect_stack/run.sh` | reference written with `--saturate` |
+
+In `saturation`, a calm lead at full scale (a specular return in beam 0, with no steering) adds about 1.98 x 10^9 per burst to gate 96 of location 52, in lane 1 and the upper half of the word. The third burst overflows the gate, retires location 52 with threshold 255, and the frame carries 0xFFFFFFFF at gate 96 with position 24574 (gate 95 + 254/256). `GAIN` reads 0x47 afterwards, against 0x4F when the stack wraps. `geometry_reload` overflows gate 32 of location 10 (lane 0, lower half) in its third burst.
+
+## Applying the patch
+
+The ECO build copies `rtl/`, `model/`, `tests/`, `tb/` and `design.json` into `build/eco/src` and applies the patch at the root of that copy:
+
+    cd build/eco/src && patch -p1 --forward --batch < ../../../eco/saturate.patch
+
+The patch touches no file of the SPI or MISO path. When one of the patched files changes in the repository, the patch must be made again from the same files and checked with `patch -p1 --dry-run` on a fresh copy.
+
+## Results
+
+The runs below used a copy of the repository with the patch applied.
+
+| Check | Command | Result |
+|---|---|---|
+| Model tests | `make model-test` | 12 tests pass |
+| Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/` |
+| Bench | `signoff run signoff/dda_chip.toml --only design,bench -j 4 --out DIR` | design 14/14, bench 17/17 passed, `case=saturation` among them |
+| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass |
+| Four-state reset | `tests/four_state/run.sh rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
+
+The checks were also seen to fail on wrong RTL:
+
+| RTL | Check | Result |
+|---|---|---|
+| base `stack_lane.sv` (wrapping) | bench | `case=saturation` fails (gate 96 reads 0x61 for 0xFF) and so does `case=geometry_reload` (command frame 2, gain) |
+| base `stack_lane.sv` (wrapping) | unit bench | 1594 errors in the normal run |
+| overflow registers not cleared | unit bench | normal and four-state runs fail |
+| overflow applied one cycle late | unit bench | normal and four-state runs fail |
+
+The twelve runs took 38.3 s of simulation CPU time together (41.8 s wall clock on a loaded machine), of which `case=saturation` took 3.1 s, and the signoff command gave no note of runs over its 40 s. Another run added to the bench would pass the limit of twelve runs.
