@@ -862,8 +862,7 @@ the release run (the gated scan outputs). A later change to ``rtl/`` needs
 a reason from a report, a review or a failing test, and is recorded in the
 run table.
 
-Two changes came after the freeze, both in the change recorded in the run
-table:
+Three changes came after the freeze, each recorded in the run table:
 
 * ``u_pad_spi_miso`` became ``sg13g2_IOPadOut30mA``, and ``spi_miso`` is
   driven low while ``spi_cs_n`` is high, with the enable signal removed.
@@ -877,6 +876,13 @@ table:
   sequentially equal to its frozen version (``make freeze-equiv``), and the
   bench and the gate-level simulation of the synthesized netlist show no
   change.
+* Each stack lane registers its read-bank select in sixteen copies
+  (``select_2``), one for every four bits of the read-data mux, where one
+  register (``bank_2``) drove all 64. On the routed release chip the single
+  select reached its muxes through a chain of fanout buffers in 3.5 ns,
+  which left the read-modify-write path 0.023 ns short at slow. The copies
+  carry keep, and synthesis leaves them apart. The bench and the mutant
+  check pass on the change.
 
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight

@@ -218,3 +218,25 @@ runs are beside this table.
      - 1.094
      - 51.9% at start
      - :doc:`eco-rounds`
+   * - layer RC correlation of estimates against the per-corner extraction, release route
+     - e47d373 (table and generator)
+     - placement and global-route estimates read against extraction, no new layout
+     - select path: extraction +0.540, placement estimate +0.886 stock, +0.662 fitted
+     - not recorded
+     - not read
+     - not read
+     - not run
+     - not measured
+     - not measured
+     - :doc:`rc-correlation`
+   * - placement trials on the release netlist: buffer size 1 left out of repair, gain buffering, read registers at the macro pins, select copies
+     - 62327f7 (adopted: read registers at the pins, select copies)
+     - placement only
+     - select path +0.40 (one register), +3.37 (copies); gain buffering -0.52
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - 53%
+     - :doc:`closure`
