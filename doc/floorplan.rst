@@ -122,6 +122,17 @@ rows (23 rows) and the 60 um gap between pairs keeps none. The 30 um halo
 gives the router room to reach the macro pins from Metal2 and Metal3 and
 keeps the cells clear of the macros' Metal1 to Metal4 obstructions.
 
+Every SRAM output is registered in the channel right across the halo from
+its pin, because the read takes most of the cycle and the pin may drive at
+most 64 fF. Placement by wire length alone pulled the burst banks' read
+registers towards the crossbar, 100 um from their pins on average and
+254 um at worst, and one such wire reached 69 fF on the routed chip. After
+global placement the placement script therefore moves the cell on each
+``A_DOUT`` pin, and the register behind it where that cell is the enable
+mux, to the first row outside the halo at the pin's x position, and
+detailed placement legalizes them there. They then sit 38 um from their
+pins on average and 54 um at most.
+
 Each stack channel keeps a strip of five rows (18.9 um by 784 um) along
 its middle free of cells, under a hard placement blockage. That is room for
 about 2,000 gates in all, where the late ECO puts the saturation logic of
