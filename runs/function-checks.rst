@@ -90,6 +90,20 @@ bench:
        effect is one write into burst memory of the aborted burst, which the
        next burst overwrites before any pass reads it.
 
+A fifth survivor is a miss of the bench. On the netlist of the release run
+of 8e715dc (and on that of 62327f7), the draw of all modules also leaves
+survivor 29, ``detect_stack``'s ``fresh[61]`` stuck at 1 at an input of
+the OR in its next-state logic. The flag then sets again in the cycle after
+each Doppler start, so location 61's reference delay reloads at every
+burst instead of holding the first one since the location was cleared.
+That changes the stacked waveform of location 61 whenever the window moves
+while it is occupied, and no case moves the window then (``workload``
+moves it while locations 62, 63 and 0 are occupied). It needs a case, or a
+change of ``workload``, that moves the window under location 61. That
+case is not written yet. Adding a bench run would also take the last run
+that the late ECO's overflow case needs, so the change belongs in an
+existing case.
+
 Burst tag proof
 ---------------
 

@@ -240,3 +240,14 @@ runs are beside this table.
      - not measured
      - 53%
      - :doc:`closure`
+   * - release run, ``make signoff`` in a clean clone, whole report
+     - 8e715dc
+     - whole sign-off, SIGNOFF OPEN on the bond-pad tool item only
+     - +0.452 (sign-off)
+     - 0
+     - +0.061
+     - 0
+     - drc and lvs pass
+     - 1.100
+     - 52.0% at start, 54.9% routed
+     - :doc:`closure`
