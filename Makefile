@@ -12,6 +12,7 @@ all: place
 CONTENT_DATES := $(shell python3 scripts/content_mtimes.py)
 
 include flow/flow.mk
+include flow/late_eco.mk
 
 # Reference model and bench cases
 cases:

@@ -173,6 +173,29 @@ the ECO must clear the flag on each spare that it uses.
      - 1,807 um2
      - 3,614 um2
 
+The stack channels take the late ECO as the base layout leaves them. The
+two macros of a lane face each other across the channel, so ``A_DIN[i]``
+of bank 0 and of bank 1 lie at the same x, from 2,014.9 um for bit 0 to
+2,792.6 um for bit 63 in steps of about 11.2 um, 150 um apart. The ECO
+removes the lane's strip blockage and puts the forcing gate of each bit in
+the strip's middle row at that x, about 75 um from either pin, with one
+overflow buffer for up to eight gates in the row below (lower half) or
+above (upper half). The overflow registers of a half and their gates go
+into the strip's bottom or top row. Each register sits at the channel load
+of the bit it copies that lies nearest the write register of bit 31 or
+63, and its gates sit beside that write register.
+
+A new register takes its clock from the nearest leaf of the ``clk`` tree
+that drives only registers and dummy loads and has fewer than eight
+sinks, so the tree gets no new buffer. On the release database of 8e715dc
+the five leaves that the eight registers took had 5 to 7 sinks before and
+7 or 8 after, and the nearest scan-enable and clear nets had room as well.
+Scan chain 3 already holds the write registers of both lanes, so the new
+registers join it right after ``write_data[31]`` and ``write_data[63]`` of
+their lane. The chain grows by eight registers and keeps its order
+otherwise. The trial of the ECO on that database is in the run record
+"Late ECO trial on the release database".
+
 Keep-out
 --------
 

@@ -251,3 +251,14 @@ runs are beside this table.
      - 1.100
      - 52.0% at start, 54.9% routed
      - :doc:`closure`
+   * - late ECO trial (saturating accumulators) on the release database, two runs
+     - 8e715dc release build, flow of the late ECO
+     - routed ECO, sign-off ``slack,electrical,structure,equiv,frozen`` and ``rtl``
+     - +0.452 (sign-off); new paths +4.35
+     - 0
+     - +0.058
+     - 0
+     - decks not run; ``equiv`` fails on 99 untouched registers
+     - not counted
+     - not counted
+     - :doc:`late-eco-trial`

@@ -1,0 +1,94 @@
+# Late ECO of dda_chip on the signed-off database, included by the top-level Makefile
+
+ECO_PATCH := eco/saturate.patch
+ECO_SRC := build/eco/src
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SIGNOFF_CONFIG := signoff/dda_chip_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/late_eco
+
+eco_stage = $(1) > $(ECO_LOGS)/$(2).log 2>&1 || (tail -n 25 $(ECO_LOGS)/$(2).log; false)
+
+# The rounds, the final step and the stream-out are the base flow's
+# scripts run on the ECO's own folder
+eco_openroad = BUILD_DIR=$(ECO_DIR) $(OPENROAD)
+
+.PHONY: late-eco late-eco-source late-eco-synth late-eco-gds late-eco-scan late-eco-region late-eco-signoff late-eco-clean
+
+late-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
+late-eco-source: build/eco/design.json
+late-eco-synth: $(ECO_DIR)/synth.v
+late-eco-gds: $(ECO_DIR)/final.gds
+
+# Patched copy of the sources
+# The copy's design.json names its files from the project's root, so that
+# sign-off reads the patched RTL, model and cases.
+build/eco/design.json: $(ECO_PATCH) design.json $(RTL_FILES) $(shell git ls-files model tests tb)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -a rtl model tests tb design.json $(ECO_SRC)
+	cd $(ECO_SRC) && patch -p1 --forward --batch < $(CURDIR)/$(ECO_PATCH)
+	python3 -c 'import json, sys; \
+	    root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
+	    moved = lambda path: root + "/" + path; \
+	    design["files"] = [moved(path) for path in design["files"]]; \
+	    bench = design["bench"]; \
+	    bench["files"] = [moved(path) for path in bench["files"]]; \
+	    bench["data"] = [moved(path) for path in bench["data"]]; \
+	    design["model"] = moved(design["model"]); \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+
+$(ECO_DIR)/synth.v: build/eco/design.json flow/synth.tcl flow/settings.mk $(SRAM_LIBS)
+	mkdir -p $(ECO_LOGS)
+	$(call eco_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,synth)
+
+# New cells, placed and connected, with every base cell locked
+$(ECO_DIR)/6_patch.odb: $(BUILD_DIR)/final.odb flow/late_eco.tcl flow/late_eco_region.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(ECO_LOGS)
+	$(call eco_stage,BASE_DB=$(BUILD_DIR)/final.odb BASE_CHAINS=$(BUILD_DIR)/scan_chains.tsv \
+	    $(eco_openroad) flow/late_eco.tcl,late_eco)
+
+# Two rounds, each on the extraction of the routes before it
+$(ECO_DIR)/6_patch.slow.spef: $(ECO_DIR)/6_patch.odb flow/extract.tcl
+	$(call eco_stage,EXTRACT_DB=6_patch $(eco_openroad) flow/extract.tcl,extract)
+
+$(ECO_DIR)/7_eco.odb: $(ECO_DIR)/6_patch.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call eco_stage,ECO_IN=6_patch ECO_OUT=7_eco $(eco_openroad) flow/eco.tcl,eco)
+
+$(ECO_DIR)/7_eco.slow.spef: $(ECO_DIR)/7_eco.odb flow/extract.tcl
+	$(call eco_stage,EXTRACT_DB=7_eco $(eco_openroad) flow/extract.tcl,extract_eco)
+
+$(ECO_DIR)/8_eco.odb: $(ECO_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call eco_stage,ECO_IN=7_eco ECO_OUT=8_eco $(eco_openroad) flow/eco.tcl,eco2)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/8_eco.odb flow/final.tcl
+	$(call eco_stage,$(eco_openroad) flow/final.tcl,final)
+
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+
+# Stream-out, with the base run's seal ring
+$(ECO_DIR)/stream.json: $(ECO_DIR)/final.odb flow/gds.tcl
+	$(call eco_stage,$(eco_openroad) flow/gds.tcl,stream)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stream.json $(BUILD_DIR)/sealring.gds flow/gds.py flow/fill.py $(GDS_LIBRARIES)
+	$(call eco_stage,klayout -zz -r flow/gds.py \
+	    -rd def=$(ECO_DIR)/stream.def -rd facts=$< -rd seal=$(BUILD_DIR)/sealring.gds \
+	    -rd lyt=$(KLAYOUT_TECH)/tech/sg13g2.lyt -rd map=$(KLAYOUT_TECH)/tech/sg13g2.map \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
+	    -rd top=$(DESIGN) -rd workers=$(THREADS) -rd output=$@.partial,gds)
+	mv $@.partial $@
+
+# Shift simulation of the ECO netlist with the ECO's chains
+late-eco-scan: $(ECO_DIR)/final.odb
+	tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.tsv $(ECO_DIR)/scan
+
+late-eco-signoff: $(ECO_DIR)/final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+
+late-eco-clean:
+	rm -rf $(ECO_DIR) build/eco
+
+# New cells only in the stack channels
+late-eco-region: $(ECO_DIR)/final.odb
+	ECO_CHECK_DB=$(ECO_DIR)/final.odb BASE_DB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/late_eco_region.tcl

@@ -41,8 +41,12 @@ Still open beside the tool item:
   `detect_stack` stuck at 1, does and needs a case that moves the window
   while location 61 is occupied.
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
-- The late ECO's scripted flow and its trial on this run's database are
-  not in the repository yet.
+- The late ECO's trial on this run's database (`runs/late-eco-trial.rst`)
+  passed `slack`, `electrical`, `structure`, `frozen` and `rtl`, and
+  failed `equiv` on 99 registers that the patch does not touch, where the
+  patched synthesis merged or named equal registers differently from the
+  base synthesis. How the ECO's reference netlist is made is for the ECO's
+  own issue.
 
 The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
 `rtl/` came after the freeze, each for a reason that a report gave (the
@@ -54,8 +58,10 @@ specification's section "RTL freeze and outline"):
 | 5fcb3ba | `fft_engine`'s Doppler-bin stage line packed | Yosys warned of an undriven internal wire; the engine is proved sequentially equal to its frozen version (`make freeze-equiv`) |
 | 62327f7 | sixteen copies of each stack lane's read-bank select | the single select reached the 64-bit read mux through a fanout chain in 3.5 ns, which left setup 0.023 ns short |
 
-The late ECO (saturating stack accumulators) has its patch in `eco/`. It
-is not part of the base chip.
+The late ECO (saturating stack accumulators) has its patch in `eco/` and
+its scripted flow in `flow/late_eco.mk`. It was run once as a trial on the
+release database (`runs/late-eco-trial.rst`) and is not part of the base
+chip.
 
 ## Targets and results
 
@@ -130,6 +136,7 @@ on each layer (Metal2 to Metal5 only).
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make proof` | SymbiYosys proof that every FIFO write of `adc_capture` carries the burst tag of its even sample (a mutant survivor's reason); not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze |
+| `make late-eco`, `make late-eco-region`, `make late-eco-scan`, `make late-eco-signoff` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, its region check, its scan shift simulation and its sign-off |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage, into `build/dda_chip/` |
 | `make picture`, `make picture-routed` | the layout pictures in `runs/` |
 

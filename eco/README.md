@@ -69,3 +69,13 @@ The checks were also seen to fail on wrong RTL:
 | overflow applied one cycle late | unit bench | normal and four-state runs fail |
 
 The twelve runs took 38.3 s of simulation CPU time together (41.8 s wall clock on a loaded machine), of which `case=saturation` took 3.1 s, and the signoff command gave no note of runs over its 40 s. Another run added to the bench would pass the limit of twelve runs.
+
+The layout of the patch was tried on the release database of 8e715dc with the late ECO flow (`make late-eco`), as the run record "Late ECO trial on the release database" describes. The flow adds 178 cells to the stack channels and connects them to the macros' `din` pins and to the clock, scan, clear and bit nets that they tap, and the two ECO rounds add two more. No base cell moves or changes size.
+
+| Check | Command | Result |
+|---|---|---|
+| Sign-off subset | `signoff run signoff/dda_chip_eco.toml --only slack,electrical,structure,equiv,frozen` | `slack`, `electrical`, `structure` and `frozen` pass (setup +0.452 ns, hold +0.058 ns, the chip's worst paths as before); `equiv` fails on 99 registers outside the patch, where the patched synthesis merged or named equal registers other than the base did |
+| Netlist against the patched RTL | `signoff run signoff/dda_chip_eco.toml --only rtl` | passes; 313 of 26,212 points rest on random cycles, none of them a new register or macro input |
+| New paths | OpenROAD session on the sign-off extraction | worst setup +4.35 ns into the new registers and +6.88 ns from them to `A_DIN`; worst hold +0.11 ns at fast |
+| New cells in the stack channels | `make late-eco-region` | 180 new cells, all in the stack channels |
+| Scan shift | `make late-eco-scan` | SCAN PASS, 4 chains of 1953, 1953, 1953 and 1962 flip-flops (chain 3 with the 8 new registers), flush and random shift |
