@@ -197,8 +197,12 @@ on what it commands. All cases play at the minimum spacing of 256
      - 3
      - The sustained workload. The window delay moves with a nonzero rate
        and with the loop, so later bursts stack at a delay difference. The
-       bursts retire 0, 1 and 3 locations with steering and shifts set (the
-       last retires locations 62, 63 and 0), and the fine gain changes.
+       bursts retire 0, 3 and 3 locations with steering and shifts set. The
+       second burst retires locations 62, 63 and 0 (the slot wraps), each
+       stacked at two different delays. The last retires 62 and 63 again,
+       fresh after their clear, together with location 61, which has stacked
+       all three bursts and must keep the reference delay of the first
+       through the clear of the others. The fine gain changes.
        ``ID``, the configuration, ``WINDOW_DELAY`` and ``BURST_COUNT`` are
        read back
    * - ``min_spacing``

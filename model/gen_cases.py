@@ -241,7 +241,7 @@ def workload(saturate):
     case.write(STATUS, 0xFF)
 
     steps = [0x0A3C, 0x0A71, 0x0AA9]
-    retire = [(0, 0), (63, 1), (62, 3)]
+    retire = [(0, 0), (62, 3), (61, 3)]
     case.geometry(steps[0], 0, retire[0][0], retire[0][1], scene.shifts())
     case.idle(SETTLE)
 

@@ -90,19 +90,21 @@ bench:
        effect is one write into burst memory of the aborted burst, which the
        next burst overwrites before any pass reads it.
 
-A fifth survivor is a miss of the bench. On the netlist of the release run
-of 8e715dc (and on that of 62327f7), the draw of all modules also leaves
-survivor 29, ``detect_stack``'s ``fresh[61]`` stuck at 1 at an input of
-the OR in its next-state logic. The flag then sets again in the cycle after
-each Doppler start, so location 61's reference delay reloads at every
-burst instead of holding the first one since the location was cleared.
-That changes the stacked waveform of location 61 whenever the window moves
-while it is occupied, and no case moves the window then (``workload``
-moves it while locations 62, 63 and 0 are occupied). It needs a case, or a
-change of ``workload``, that moves the window under location 61. That
-case is not written yet. Adding a bench run would also take the last run
-that the late ECO's overflow case needs, so the change belongs in an
-existing case.
+On the netlists after 62327f7 the draw of all modules also left survivor
+29, ``detect_stack``'s ``fresh[61]`` stuck at 1 at an input of the OR in
+the next-state logic of ``fresh``. That OR forms the value loaded at the
+end of a retire erase, so the mutant sets ``fresh[61]`` whenever any
+location is cleared, and location 61 then reloads its reference delay at
+the next Doppler start. ``case=workload`` now catches it. Its second burst
+retires locations 62, 63 and 0 and its last burst retires 61 to 63, so
+location 61 stacks all three bursts at different delays across that clear,
+and its waveform frame differs under the mutant. The mutant check of a
+clone of cd01952 with the new case (4 jobs) then read 29 of 30 over all
+modules and 17 of 20 in control logic, with survivors 21, 92, 97 and 98,
+and the bench, coverage (lines 99.881%, branches 99.804%) and the model
+tests passed. The change moves the last burst's window delay from 9027 to
+9026, so the bench latency is 13,697 cycles where the release run of
+8e715dc read 13,699.
 
 Burst tag proof
 ---------------

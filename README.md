@@ -36,10 +36,11 @@ setup, the SRAM output load and the `spi_miso` pad are in
 
 Still open beside the tool item:
 
-- The mutant check passes with five survivors. Four change no output
-  (reasons in `runs/function-checks.rst`). Survivor 29, `fresh[61]` of
-  `detect_stack` stuck at 1, does and needs a case that moves the window
-  while location 61 is occupied.
+- The release run's mutant check passed with five survivors. Survivor 29
+  (`fresh[61]` of `detect_stack` stuck at 1) changes an output, and the
+  `workload` case changed after the release to catch it
+  (`runs/function-checks.rst`). The four left change no output. The
+  release run's power and latency figures come from the old `workload`.
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
 - The late ECO's trial on this run's database (`runs/late-eco-trial.rst`)
   passed `slack`, `electrical`, `structure`, `frozen` and `rtl`, and
@@ -76,14 +77,14 @@ Figures are from the release run of 8e715dc (`runs/closure.rst`,
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; `spi_miso` on a push-pull pad within its tables | sign-off | met |
 | electrical | slew, capacitance and fanout limits | 28 of 28 items; no SRAM output over 64 fF and none buffered | sign-off `electrical` | met |
 | modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,953, 1,953, 1,953 and 1,954 flip-flops with a lockup latch at each tree change; 0101 and random flushes pass on the final netlist | `tests/scan/run.sh`, sign-off | met |
-| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles | bench `case=workload`, sign-off `goals` | met |
+| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles; 13,697 with the `workload` case that catches mutant 29 (bench in a clone, `runs/function-checks.rst`) | bench `case=workload`, sign-off `goals` | met |
 | size | about 32,000 cells (planned), 64,000 ceiling | 54,951 logic cells with 288 spares, 7,813 scan flip-flops | `scripts/check_targets.py`, sign-off `size` | planned size corrected (`planned_size`) |
 | outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 54.9% routed | `scripts/check_targets.py`, sign-off `goals` | met |
 | keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear of cells, wires, vias and pins | `scripts/check_targets.py` | met |
 | layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2, Metal5 straps over the SRAMs | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | `scripts/check_targets.py`, sign-off `routing` | met by the own check; `routing:top_layer` open as a tool item |
 | power | static drop within 3% a rail, DC electromigration | 74.6 mW at typical on the workload; static drop 0.96% on VDD and 0.67% on VSS; worst segment or via at 0.933 of its DC current limit | sign-off `ir` and `power`, `scripts/check_em.py` | met |
 | seal ring, fill, GDS | included | DRC (main rules and density, without the kit's extra rules) and LVS pass | sign-off `drc` and `lvs` | met |
-| function | testbench, mutants | the 11 bench runs pass; mutants pass with five survivors, one of them a listed miss | sign-off `bench` and `mutants`; `make ci` | pass, one survivor open |
+| function | testbench, mutants | the 11 bench runs pass; mutants pass with five survivors in the release run, four after the `workload` change, none of which changes an output | sign-off `bench` and `mutants`; `make ci` | pass |
 | coverage | 90% of lines and branches | lines 99.9%, branches 99.8% (`runs/function-checks.rst`) | sign-off `coverage`, in `make ci` | met |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | `tests/four_state/run.sh` | pass |
 | gate-level simulation | every run on the synthesized and final netlists | all runs pass on both; the final netlist is proved equal to the synthesized one, and to the RTL with 312 of 26,188 points on 20,000 random cycles | sign-off `gatesim`, `equiv`, `rtl` | met |
