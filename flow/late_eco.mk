@@ -1,10 +1,12 @@
 # Late ECO of dda_chip on the signed-off database, included by the top-level Makefile
 
-ECO_PATCH := eco/saturate.patch
+ECO_RTL_PATCH := eco/saturate_rtl.patch
+ECO_MODEL_PATCH := eco/saturate_model.patch
+ECO_RTL := build/eco/rtl
 ECO_SRC := build/eco/src
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_LOGS := $(ECO_DIR)/logs
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix build/eco/,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/dda_chip_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/late_eco
 
@@ -21,14 +23,24 @@ late-eco-source: build/eco/design.json
 late-eco-synth: $(ECO_DIR)/synth.v
 late-eco-gds: $(ECO_DIR)/final.gds
 
-# Patched copy of the sources
-# The copy's design.json names its files from the project's root, so that
-# sign-off reads the patched RTL, model and cases.
-build/eco/design.json: $(ECO_PATCH) design.json $(RTL_FILES) $(shell git ls-files model tests tb)
+# Patched copies of the sources
+# The RTL has a copy of its own, so that a change to the model, cases or
+# bench does not resynthesize the ECO. The copy's design.json names its
+# files from the project's root, so that sign-off reads the patched RTL,
+# model and cases.
+$(ECO_RTL)/.patched: $(ECO_RTL_PATCH) $(RTL_FILES)
+	rm -rf $(ECO_RTL)
+	mkdir -p build/eco
+	cp -a rtl $(ECO_RTL)
+	cd build/eco && patch -p1 --forward --batch < $(CURDIR)/$(ECO_RTL_PATCH)
+	touch $@
+
+build/eco/design.json: $(ECO_RTL)/.patched $(ECO_MODEL_PATCH) design.json $(shell git ls-files model tests tb)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -a rtl model tests tb design.json $(ECO_SRC)
-	cd $(ECO_SRC) && patch -p1 --forward --batch < $(CURDIR)/$(ECO_PATCH)
+	cp -a model tests tb design.json $(ECO_SRC)
+	ln -s ../rtl $(ECO_SRC)/rtl
+	cd $(ECO_SRC) && patch -p1 --forward --batch < $(CURDIR)/$(ECO_MODEL_PATCH)
 	python3 -c 'import json, sys; \
 	    root = sys.argv[1]; design = json.load(open(root + "/design.json")); \
 	    moved = lambda path: root + "/" + path; \
@@ -39,7 +51,7 @@ build/eco/design.json: $(ECO_PATCH) design.json $(RTL_FILES) $(shell git ls-file
 	    design["model"] = moved(design["model"]); \
 	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 
-$(ECO_DIR)/synth.v: build/eco/design.json flow/synth.tcl flow/settings.mk $(SRAM_LIBS)
+$(ECO_DIR)/synth.v: $(ECO_RTL)/.patched flow/synth.tcl flow/settings.mk $(SRAM_LIBS)
 	mkdir -p $(ECO_LOGS)
 	$(call eco_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,synth)
 

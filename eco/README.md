@@ -1,6 +1,6 @@
 # Late ECO: saturating stack accumulators
 
-After sign-off the stack accumulators must saturate at 2^32 - 1 instead of wrapping. `saturate.patch` holds the functional change for the ECO build: the RTL, the reference model, the bench cases and the detect_stack unit bench. The base design in the repository stays as it is.
+After sign-off the stack accumulators must saturate at 2^32 - 1 instead of wrapping. Two patches hold the functional change for the ECO build: `saturate_rtl.patch` the RTL, and `saturate_model.patch` the reference model, the bench cases and the detect_stack unit bench. The base design in the repository stays as it is.
 
 ## RTL
 
@@ -39,13 +39,14 @@ The reference model's `Chip` saturates by default, and `gen_cases.py --wrap` wri
 
 In `saturation`, a calm lead at full scale (a specular return in beam 0, with no steering) adds about 1.98 x 10^9 per burst to gate 96 of location 52, in lane 1 and the upper half of the word. The third burst overflows the gate, retires location 52 with threshold 255, and the frame carries 0xFFFFFFFF at gate 96 with position 24574 (gate 95 + 254/256). `GAIN` reads 0x47 afterwards, against 0x4F when the stack wraps. `geometry_reload` overflows gate 32 of location 10 (lane 0, lower half) in its third burst.
 
-## Applying the patch
+## Applying the patches
 
-The ECO build copies `rtl/`, `model/`, `tests/`, `tb/` and `design.json` into `build/eco/src` and applies the patch at the root of that copy:
+The ECO build copies `rtl/` into `build/eco/rtl` and applies `saturate_rtl.patch` there, then copies `model/`, `tests/`, `tb/` and `design.json` into `build/eco/src` and applies `saturate_model.patch` (`flow/late_eco.mk`). The RTL has its own copy, so a change to the model or cases does not resynthesize the ECO.
 
-    cd build/eco/src && patch -p1 --forward --batch < ../../../eco/saturate.patch
+    cd build/eco && patch -p1 --forward --batch < ../../eco/saturate_rtl.patch
+    cd build/eco/src && patch -p1 --forward --batch < ../../../eco/saturate_model.patch
 
-The patch touches no file of the SPI or MISO path. When one of the patched files changes in the repository, the patch must be made again from the same files and checked with `patch -p1 --dry-run` on a fresh copy.
+The patches touch no file of the SPI or MISO path. When one of the patched files changes in the repository, its patch must be made again from the same files and checked with `patch -p1 --dry-run` on a fresh copy.
 
 ## Results
 
