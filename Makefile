@@ -75,34 +75,59 @@ freeze-equiv: $(SRAM_LIBS)
 # What CI runs at every landing
 ci: model-test four-state unit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) late-eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff/late_eco_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The whole sign-off: the chip from the sources to GDS, every check of the
-# signoff command, then the project's own checks. Each step runs even if
-# an earlier one fails, and the last line lists those that failed.
+# The whole sign-off of the base chip and of its late ECO: each from the
+# sources to GDS, every check of the signoff command, then the project's
+# own checks. The ECO's layout runs beside the base sign-off, and its
+# sign-off after it. Each step runs even if an earlier one fails, and the
+# last line gives both verdicts and lists what failed.
 SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
 OWN_OUT := build/signoff/own
 
-# The last line gives the signoff command's own verdict: only SIGNOFF PASS
-# is signed off, and SIGNOFF OPEN means every miss is on signoff/pending.
+.PHONY: signoff-base signoff-eco
+
+# Only SIGNOFF PASS is signed off, and SIGNOFF OPEN means every miss is
+# on signoff/pending.
 signoff:
-	$(MAKE) gds $(BUILD_DIR)/final.v
 	mkdir -p build/signoff
-	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
-	    echo $$? > build/signoff/signoff.status; } 2>&1 | tee build/signoff/signoff.log
-	$(MAKE) own-checks
-	@failed=""; \
-	verdict="$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/signoff.log | tail -n 1)"; \
-	[ "$$(cat build/signoff/signoff.status)" = 0 ] || failed="$$failed signoff"; \
-	[ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed signoff"; }; \
-	for check in scan four-state em targets; do \
-	    [ "$$(cat $(OWN_OUT)/$$check.status)" = 0 ] || failed="$$failed $$check"; \
+	rm -f build/signoff/*.status build/signoff/*.log
+	$(MAKE) $(BUILD_DIR)/final.v $(BUILD_DIR)/sealring.gds
+	$(MAKE) -j 2 signoff-base late-eco || true
+	$(MAKE) signoff-eco || true
+	@failed=""; verdicts=""; \
+	for run in base late_eco; do \
+	    verdict="$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$run.log 2>/dev/null | tail -n 1)"; \
+	    [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
+	    [ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed $$run"; }; \
+	    verdicts="$$verdicts, $$run $$verdict"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed ($$verdict)"; false; \
-	else echo "SIGNOFF RUN: $$verdict, own checks passed"; fi
+	for check in scan four-state em targets; do \
+	    [ "$$(cat $(OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed base:$$check"; \
+	done; \
+	for check in scan four-state em targets region; do \
+	    [ "$$(cat $(ECO_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed late_eco:$$check"; \
+	done; \
+	verdicts="$${verdicts#, }"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed ($$verdicts)"; false; \
+	else echo "SIGNOFF RUN: $$verdicts, own checks passed"; fi
+
+signoff-base:
+	$(MAKE) gds
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	    echo $$? > build/signoff/base.status; } 2>&1 | tee build/signoff/base.log
+	$(MAKE) own-checks
+
+signoff-eco:
+	$(MAKE) late-eco
+	{ signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT); \
+	    echo $$? > build/signoff/late_eco.status; } 2>&1 | tee build/signoff/late_eco.log
+	$(MAKE) late-eco-own-checks
 
 own-checks:
 	mkdir -p $(OWN_OUT)
@@ -116,4 +141,4 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/targets.status; tail -n 1 $(OWN_OUT)/targets.log
 
 clean:
-	rm -rf build/dda_chip build/signoff build/unit
+	rm -rf build/dda_chip build/eco build/signoff build/unit

@@ -1,10 +1,17 @@
 Integration notes
 =================
 
-These notes are for the board and payload teams that place ``dda_chip`` in
-the instrument. The port behaviour is specified in :doc:`interface`, and the
-pad ring and the pad-to-lead table of the 80-lead ceramic quad flat pack are
-in :doc:`floorplan`.
+These notes are for the board, payload and test teams that place
+``dda_chip`` in the instrument. The chip comes in an 80-lead ceramic quad
+flat pack. The port behaviour is specified in :doc:`interface`, and the pad
+ring and the pad-to-lead table are in :doc:`floorplan`. Lead numbers below
+are taken from that table.
+
+The chip exists in two builds from the same repository: the base chip, whose
+stack accumulators wrap, and the late-ECO chip, whose accumulators saturate.
+The ECO keeps the outline, the pads and their order, so both builds bond to
+the package in the same way and everything below applies to both, except
+the length of scan chain 3.
 
 Supplies and board
 ------------------
@@ -12,18 +19,15 @@ Supplies and board
 The core runs from 1.2 V (1.08 V to 1.32 V) on the six ``VDD`` and six
 ``VSS`` pads, and the I/O ring from 3.3 V on the six ``IOVDD`` and six
 ``IOVSS`` pads. Each edge has at least one pair of each. All inputs are
-3.3 V CMOS levels. The outputs are 30 mA pads and are timed into a board
-load of at most 10 pF. A larger load slows the forwarded ports beyond their
-budgets.
+3.3 V CMOS levels.
 
-``spi_miso`` is a push-pull output and is never released. While
-``spi_cs_n`` is high it is driven low. The chip therefore needs a MISO line
-of its own to the payload controller. Where the controller shares one MISO
-bus among several slaves, a board buffer with a tri-state output is placed
-between the chip and the bus and is enabled by this chip's ``spi_cs_n``.
-The kit's tri-state pads have delay tables only up to 10 pF, and the pad's
-own pin load comes on top of the 10 pF board load, so the chip cannot drive
-a shared line itself.
+Every output, ``spi_miso`` and the scan outputs included, is an
+``sg13g2_IOPadOut30mA`` pad, and every mode is timed with a load of 10 pF
+on each output. That is above the pad's Liberty pin limit of 2.6 pF at the
+slow corner, but within its delay tables, which reach 30 pF, so sign-off
+holds these pins to the tables (DR-12 in :doc:`design_review`). A board
+load above 10 pF has not been timed and can push the forwarded ports past
+their budgets.
 
 Clocks
 ------
@@ -32,32 +36,104 @@ Clocks
    :header-rows: 1
 
    * - Pin
+     - Lead
      - Frequency
      - Source
    * - ``clk``
+     - 70
      - 100 MHz
      - board oscillator, twice the ADC sample rate
    * - ``adc_clk``
+     - 11
      - 50 MHz
      - ADC, asynchronous to ``clk``
    * - ``spi_sclk``
+     - 59
      - 10 MHz at most
      - payload controller, only during frames
 
-``fe_clk`` and ``wf_clk`` run free at 50 MHz from the moment ``rst_n`` is
-released. Their data is launched on the chip's ``clk`` edge where the
-forwarded clock rises and must be captured on the next rising edge, which
-leaves the 8 ns (front end) and 10 ns (data handling unit) output delays
-of the specification.
+The chip forwards two clocks, ``fe_clk`` (lead 32) to the front end and
+``wf_clk`` (lead 55) to the data handling unit. Each is ``clk`` divided by
+two in a toggle flip-flop next to its pad. Both are low while the core is
+in reset and then run free at 50 MHz and in phase with each other. Each
+forwarded clock leaves the chip beside its own data group. ``fe_clk`` sits
+between ``fe_strobe`` (lead 31) and ``fe_data[4]`` (lead 33), and
+``wf_clk`` follows ``wf_valid`` (lead 54) at the end of the waveform group.
+
+A byte is launched at the ``clk`` edge at which the forwarded clock rises
+and is held for one forwarded period of 20 ns. The receiver captures it on
+the next rising edge of ``fe_clk`` or ``wf_clk``. The chip's timing
+guarantees two things at its pins:
+
+- The data is valid at least 8 ns (front end) or 10 ns (waveform port)
+  before that capturing edge, so the receiver's setup time and the skew
+  between the clock and data traces must fit in those margins.
+- The data does not change before the rising edge of the forwarded clock
+  at which it was launched (a hold margin of 0 ns). The board must cover
+  the receiver's hold time, for example with data traces that are longer
+  than the clock trace by at least that time.
+
+``fe_strobe`` and ``wf_valid`` are high for every byte of a frame, and the
+data lines are 0 between frames. The dividers are scan flip-flops, so
+while ``test_mode`` is high the forwarded clock pins follow the scan test,
+and the front end and the data handling unit must ignore them.
+
+SPI and MISO
+~~~~~~~~~~~~
+
+The SPI port works in mode 0 at up to 10 MHz. ``spi_cs_n`` (lead 58) must
+fall at least 50 ns before the first rising edge of ``spi_sclk`` and rise at
+least 50 ns after the last falling edge. ``spi_mosi`` (lead 57) is timed
+with 40 ns of input delay after the falling edge and sampled on the
+rising edge. ``spi_miso`` (lead 56) changes on the falling edge and is
+valid at the pin within 10 ns of it, which leaves the host the 40 ns of
+output delay before the next rising edge. The path from ``spi_cs_n`` to
+``spi_miso`` is timed over two ``spi_sclk`` periods, which relies on the
+50 ns lead of the select.
+
+``spi_miso`` is a push-pull output and is never released. The select gates
+it inside the chip, so it is driven low whenever ``spi_cs_n`` is high. The
+chip therefore needs a MISO line of its own to the payload controller.
+Where the controller shares one MISO bus among several slaves, a board
+buffer with a tri-state output is placed between the chip and the bus and
+is enabled by this chip's ``spi_cs_n``. The chip cannot drive a shared
+line itself, because the kit's tri-state pads have delay tables only up to
+10 pF, and the pad's own pin load comes on top of the 10 pF board load.
+
+Resets
+------
+
+``rst_n`` (lead 69) is the only reset pin. It is active low and asserted
+asynchronously, and its release reaches the ``clk`` and ``adc_clk``
+domains through two-stage reset synchronizers. Both clocks must therefore
+run for the release to take effect, so ``rst_n`` is held low until
+``clk`` and ``adc_clk`` are running. After the release:
+
+- The stack memory is cleared in 1,024 ``clk`` cycles (``STATUS.CLEARING``
+  is high), and burst starts are refused meanwhile.
+- The forwarded clocks start.
+- An SPI frame whose select falls at least 10 ns after ``rst_n`` rises is
+  accepted, and a frame that ``rst_n`` cut is discarded up to its end.
+
+A pulse of ``rst_n`` in operation returns every register to its reset
+value and clears the stack, so stacked waveforms and the loop state are
+lost.
+
+The ADC reset is a register bit, ``CTRL.ADC_RESET``, and not a pin. While
+it is set, the capture unit and the whole FIFO are held in reset, and a
+partial burst is aborted. The stack, the loop and the SPI port carry on.
+After the bit is cleared, the FIFO's read side is released once the ADC
+side's release has come back through a synchronizer, and
+``STATUS.ADC_RESET_DONE`` is then set. Echoes are captured normally once
+that flag is set. The ADC reset has no effect in test mode.
 
 Start-up
 --------
 
 1. Hold ``rst_n`` low until ``clk`` and ``adc_clk`` run, and keep
    ``test_mode`` and ``scan_en`` low.
-2. Release ``rst_n``. The stack memory is cleared in the next 1,024 ``clk``
-   cycles (``STATUS.CLEARING``), and burst starts are refused meanwhile.
-   SPI frames are accepted at once.
+2. Release ``rst_n`` and wait until ``STATUS.CLEARING`` reads 0. SPI frames
+   are accepted at once.
 3. Write the configuration: ``TRACK_GATE``, ``THRESHOLD``, ``LOOP_SHIFTS``,
    ``TARGET_EXP``, and the initial ``WINDOW_DELAY``, ``WINDOW_RATE`` and
    ``GAIN``.
@@ -91,16 +167,177 @@ A burst that loses echoes is ended by the next burst start, which aborts it
 and still streams the waveforms that its geometry retired, flagged
 ``ABORTED``. ``CTRL.ADC_RESET`` clears the capture path without touching the
 stack or the loop. ``rst_n`` returns everything to its reset state,
-including the stack, so stacked waveforms are lost.
+including the stack.
 
 Test
 ----
 
-In scan test ``test_mode`` is held high and ``scan_en`` selects shift. The
-ADC and SPI domains then run on ``clk``, and the four chains shift at up
-to 20 MHz from ``scan_in[n]`` to ``scan_out[n]``, 1,945 or 1,946 stages
-each. The tester drives the inputs and strobes the outputs 10 ns after
-the rising edge of ``clk``. ``rst_n`` resets every register directly in
-test mode and must be held high while the chains shift and capture. The
-chain order is written by the flow to ``scan_chains.tsv``. Outside test
-mode the ``scan_out`` pins are held low.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq``), and the clock
+gates are latch-based cells whose test enable is ``scan_en``. The test pins
+are on the north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Lead
+     - Function
+   * - ``test_mode``
+     - 71
+     - 1 in shift and capture, where the ADC and SPI domains run on
+       ``clk`` and ``rst_n`` resets every register directly
+   * - ``scan_en``
+     - 72
+     - 1 in shift, 0 in capture and in functional mode. It opens every
+       clock gate
+   * - ``scan_in[3:0]``
+     - 73 to 76 (``scan_in[3]`` at 73)
+     - chain inputs
+   * - ``scan_out[3:0]``
+     - 65 to 68 (``scan_out[3]`` at 65)
+     - chain outputs, held low while ``test_mode`` is 0
+   * - ``clk``
+     - 70
+     - shift and capture clock
+   * - ``rst_n``
+     - 69
+     - held high while the chains shift and during capture
+
+The modes and their constraints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Constraints
+   * - functional
+     - 0
+     - 0
+     - 100 MHz
+     - ``constraints/func.sdc``
+   * - shift
+     - 1
+     - 1
+     - 20 MHz
+     - ``constraints/test.sdc``, ``shift.sdc``
+   * - capture
+     - 1
+     - 0
+     - 20 MHz
+     - ``constraints/test.sdc``, ``capture.sdc``
+
+In shift and capture ``clk`` is the only clock, because the clock muxes put
+the ADC and SPI domains on it. The scan shift simulation holds ``adc_clk``
+and ``spi_sclk`` low and ``spi_cs_n`` high. ``test_mode`` may change only
+while ``clk``, ``adc_clk`` and ``spi_sclk`` are low. In test
+mode the reset synchronizers are bypassed, so ``rst_n`` reaches every
+register directly, and the register bit that resets the ADC domain is
+gated off. ``rst_n`` is therefore held high while the chains shift and
+during capture.
+
+The test constraints expect the tester to change the scan, ADC and SPI
+inputs within 10 ns after the rising edge of ``clk``, and they give it the
+outputs valid from 10 ns before the next rising edge up to that edge, with
+the same 10 pF loads as in functional mode. Capture is timed at 20 MHz like
+shift and has no clock-crossing exceptions, because in capture the ADC, SPI and
+core registers take the same ``clk`` edge through trees that are not
+balanced against each other. Hold is checked in both test modes at the slow
+and fast corners, and the release run of 8e715dc met it with +0.061 ns at
+worst, in shift and capture at the fast corner. At-speed capture at 100 MHz
+is not timed.
+
+There are four chains, from ``scan_in[n]`` to ``scan_out[n]``. Each takes an
+upright strip of the core with about a quarter of the registers. In a chain
+the registers of one clock tree stay together, the SPI and ADC trees ahead
+of the ``clk`` tree, and the registers on the falling edge come first. A
+lockup latch (``sg13g2_dllrq_1``) sits at each change of clock tree and adds
+no shift stage. Each ``scan_out`` pin is the AND of the chain's last
+register and ``test_mode``. The flow writes the order of every chain to
+``scan_chains.tsv`` in the build folder (``build/dda_chip/`` for the base
+chip, ``build/dda_chip/eco/`` for the late-ECO chip), with one row for each
+register and lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Base chip
+     - Late-ECO chip
+   * - 0
+     - 1,953
+     - 1,953
+   * - 1
+     - 1,953
+     - 1,953
+   * - 2
+     - 1,953
+     - 1,953
+   * - 3
+     - 1,954
+     - 1,962
+
+The base lengths are from the release run of 8e715dc (run record "Closure
+of the base chip"), and the late-ECO lengths from the ECO's trial on that
+database (run record "Late ECO trial on the release database"). The ECO
+puts its eight overflow registers into chain 3, right after bits 31 and 63
+of each stack lane's write register.
+
+``tests/scan/run.sh NETLIST CHAINS [OUTDIR]`` simulates the shift on a
+final netlist with its chain file. It flushes all four chains with 0101
+and then with random bits, and checks that each ``scan_out`` returns its
+``scan_in`` after exactly the chain's length. Both runs above passed it.
+The repository holds the chains, their order and the timing of shift and
+capture, but no test patterns.
+
+Rebuilding the ECO database
+---------------------------
+
+The ECO database is built from the same checkout as the base chip.
+Nothing under ``rtl/`` or in the flow scripts changes for it. Make copies
+the RTL into ``build/eco/rtl`` and applies ``eco/saturate_rtl.patch``
+there, and copies the model, tests, bench and ``design.json`` into
+``build/eco/src`` and applies ``eco/saturate_model.patch``, so that the
+ECO's sign-off runs the bench on the patched sources.
+
+::
+
+    make late-eco
+
+runs these steps into ``build/dda_chip/eco/``:
+
+1. Synthesis of the patched RTL, the reference for the ECO's equivalence
+   check.
+2. ``flow/late_eco.tcl`` on a copy of the base ``final.odb``. It locks
+   every base cell, places and connects the new cells in the stack
+   channels, and writes the new chain file.
+3. An extraction at each corner and the base flow's two ECO rounds, each
+   on the extraction of the routes before it.
+4. The base flow's final step, which writes ``final.odb`` and ``final.v``.
+
+``make late-eco-gds`` streams the result out to ``final.gds`` with the
+base run's seal ring and fill. The edit depends on
+``build/dda_chip/final.odb``, so make first rebuilds the base chip through
+its whole flow whenever one of the base's inputs has changed, and in a
+fresh checkout with an empty build folder. A base build of the same
+sources can be reused by copying the whole ``build`` folder of its
+checkout into the new clone with its dates (``cp -a``). The record
+``build/content_mtimes.tsv`` in it lets make give every unchanged source
+the date at which its content was first seen, so the base counts as
+current and only the ECO is built. The ECO's trial ran on a copy of the
+release build of 8e715dc. ``make late-eco-clean`` removes the ECO's folders
+alone (``build/dda_chip/eco`` and ``build/eco``) and leaves the base build.
+
+In the trial at 4 threads the patched synthesis took about 1 minute, the
+edit 22 s, the extraction 35 s, each ECO round about 20 minutes and the
+final step 10 s (run record "Late ECO trial on the release database").
+
+``make late-eco-signoff`` runs the ``signoff`` command with
+``signoff/dda_chip_eco.toml``, which has the base's locked limits, into
+``build/signoff/late_eco``. ``make signoff`` signs off both chips: it
+builds and signs off the base, builds and signs off the ECO, and runs the
+project's own checks on each, including the scan shift simulation with the
+ECO's chain file and the check that every new cell lies in the stack
+channels. Its last line gives both verdicts.

@@ -435,3 +435,73 @@ Requests that meet
        ``ADC_RESET_DONE`` is set
    * - ``spi_cs_n`` rising mid-byte
      - the partial byte is discarded; a completed byte pair has been written
+
+Late ECO
+--------
+
+The late-ECO chip is built from the ECO database and differs from the base
+chip only in how a stack gate behaves at full scale. Its pins, port timing,
+register map, frame formats and latency are those given above. ``ID``
+reads 0xDDA1 on both chips, so software cannot tell them apart by a
+register.
+
+On the late-ECO chip the stacked power of a gate saturates at 2^32 - 1
+instead of wrapping at 2^32. A saturated gate reads 0xFFFFFFFF (bytes ``FF
+FF FF FF``) in the waveform frame of its location. It stays saturated
+through every later burst that stacks into the location, until the location
+is retired, streamed and cleared or ``rst_n`` clears the stack, and the
+location then starts again from zero. A location retired after an aborted
+burst streams its saturated gates in the same way, with ``ABORTED`` set and
+position 0. On the base chip the same gate reads its sum modulo 2^32.
+
+The retracker treats a saturated location like any other. Its position in
+bytes 2 and 3 of the frame is the first gate at or above ``THRESHOLD`` / 256
+of the saturated peak, interpolated as usual, so it is the position of the
+clipped waveform. The loop takes a peak exponent of 31, so an update on a
+saturated location lowers ``GAIN`` by ``8 x (31 - TARGET_EXP)`` codes, down
+to 0 at most. ``WINDOW_DELAY`` and ``WINDOW_RATE`` follow the position as in
+any update, and the next command frame carries the new values. No register
+holds the peak or the position, and ``STATUS`` has no flag for an overflow,
+so over SPI the ECO shows only in ``GAIN``, ``WINDOW_DELAY`` and
+``WINDOW_RATE``.
+
+For example, the bench case ``saturation`` writes ``THRESHOLD`` = 255,
+``TARGET_EXP`` = 24 and ``GAIN`` = 0x7F, and plays three bursts in which a
+calm lead at full scale adds about 1.98 x 10^9 to gate 96 of location 52
+per look. The first two bursts retire nothing and the loop coasts. The
+third burst overflows the gate and retires location 52. The reference
+model gives these results for the two chips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Late-ECO chip
+     - Base chip
+   * - waveform frame, bytes 0 and 1
+     - ``34 02`` (location 52, sequence number 2)
+     - ``34 02``
+   * - bytes 2 and 3 (position)
+     - ``5F FE`` (24,574, gate 95 + 254/256)
+     - ``5F FE``
+   * - bytes 384 to 387 (gate 95)
+     - ``00 00 12 92``
+     - ``00 00 12 92``
+   * - bytes 388 to 391 (gate 96)
+     - ``FF FF FF FF``
+     - ``61 1C C2 71``
+   * - third command frame
+     - ``0A 00 04 02``
+     - ``0A 00 04 02``
+   * - ``GAIN`` read (command 0x8A, dummy byte, then MISO)
+     - ``00 47``
+     - ``00 4F``
+   * - ``WINDOW_DELAY`` read
+     - 0x0A1B
+     - 0x0A1B
+
+On the base chip the wrapped gate is still the largest of the location, so
+both chips give the same position. Its leading one is bit 30, however, so
+the base chip lowers the gain code by 48 codes where the late-ECO chip
+lowers it by 56. Both codes have the coarse gain 4, so the command frames
+are equal.

@@ -110,8 +110,8 @@ nothing else and no chain ends on it.
      - Lockup latches
    * - 0 to 3
      - ``scan_in[n]``, ``scan_out[n]``, north
-     - 1,945 or 1,946
-     - 1 each
+     - 1,953 or 1,954 in the release run of 8e715dc
+     - one at each change of clock tree
 
 Each ``scan_out`` pad is driven by an AND gate of the chain's last register
 and ``test_mode``, so the pins stay low in functional mode. The flow writes
@@ -252,7 +252,8 @@ Number formats
    * - power
      - 32-bit unsigned, I x I + Q x Q of a 16-bit value
    * - stack accumulator
-     - 32-bit unsigned, wrapping at 2^32 in the base design
+     - 32-bit unsigned, wrapping at 2^32 in the base design and saturating
+       at 2^32 - 1 after the late ECO
    * - window delay
      - 16-bit unsigned integer in samples (one sample is one range gate),
        plus an 8-bit fraction inside the loop filter
@@ -615,8 +616,9 @@ once and ``ref_delay`` is fixed, so a word is never read again before its
 write, and the pipeline needs no bypass.
 
 Accumulation wraps at 2^32 in the base design. The add is the module
-``stack_accumulate``, once per half and lane, so that the late ECO, which
-makes it saturate at 2^32 - 1, changes that module alone.
+``stack_accumulate``, once per half and lane. The late ECO leaves it as it
+is and forces an overflowed half after the write register instead, as the
+section "Late ECO" describes.
 
 The reset clear writes zeros to all four banks at one address a cycle, 1,024
 cycles, with ``stack_clearing`` high. No stack read is issued before it ends.
@@ -897,6 +899,180 @@ wiring lane. The floorplan stage measures 51.9%.
 The limits hold the outline as two goals: the die area ``die_area_um2``
 between 10,081,800 and 10,082,000 um2 (3,175.2 um square) and the core area
 ``core_area_um2`` between 5,852,400 and 5,852,600 um2 (2,419.2 um square).
+
+Late ECO
+--------
+
+The late ECO makes the stack accumulators saturate at full scale instead
+of wrapping, because specular returns from sea-ice leads overflow them.
+Each 32-bit half of a stack word, which is one gate of one location,
+saturates at 2^32 - 1. An add whose sum would reach 2^32 writes
+0xFFFFFFFF instead. Any nonzero addend overflows a saturated gate again, so
+the gate stays at 2^32 - 1 through later looks until the clear after its
+retire writes zero.
+
+The change goes in as an ECO on the base chip's routed database. ``rtl/``
+and the flow scripts stay as they are, so that make still rebuilds the base
+chip. The RTL change is ``eco/saturate_rtl.patch``, and the change to the
+reference model, the cases and the stack unit bench is
+``eco/saturate_model.patch``. Make applies both to copies of the sources.
+
+Saturation after the write register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base chip's worst setup path runs from a lane's read-bank select
+through the read-data mux and the 32-bit add into ``write_data``. A gate on
+the carry out of bit 31 that forced all 32 bits of that cycle would cost
+0.43 to 0.7 ns there, which the path does not have (EC-1 in
+:doc:`design_review`). We therefore leave the add alone and saturate one
+cycle later, between the write register and the macros.
+
+Each stack lane registers, beside ``write_data`` and in step with it,
+bit 31 of each half's stored value and of its addend. The carry out of
+half ``h`` is then rebuilt from those registers and the registered sum's
+top bit::
+
+    overflow[h] = (stored_top[h] & addend_top[h])
+                | ((stored_top[h] | addend_top[h]) & ~write_data[32h + 31])
+
+A half that overflowed is forced to all ones on the data input (``din``)
+of both macros of the lane. The macro writes ``write_data`` at the edge
+after it is registered, so the forced value goes into that same write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal in ``stack_lane``
+     - Kind
+     - Per lane
+     - Function
+   * - ``stored_top[1:0]``
+     - flip-flop
+     - 2
+     - bit 31 of ``stored`` for each half, zero on a clear
+   * - ``addend_top[1:0]``
+     - flip-flop
+     - 2
+     - bit 31 of ``addend_low`` and ``addend_high``, zero on a clear
+   * - ``overflow[1:0]``
+     - logic
+     - 2
+     - carry out of each half, from the registers above and bits 31 and 63
+       of ``write_data``
+   * - ``write_word[63:0]``
+     - logic
+     - 64
+     - ``write_data`` with an overflowed half forced to all ones, to ``din``
+       of both macros
+
+The new registers load zero with ``clear_valid``, as ``write_data`` does, so
+the reset clear and every retire clear still write zero. Like ``write_data``
+they have no reset, and the reset clear loads them together with it, so its
+first write is zero as well. They are scan flip-flops like every register of
+the chip. The patch also loads ``write_bank`` from ``select_2[14]`` in place
+of ``bank_2``. Both registers take ``bank_1`` at every edge, and the base
+synthesis had merged ``bank_2`` into that copy, so naming it keeps the
+patched synthesis on the same register.
+
+The ECO leaves the rest of the lane as it is. ``stack_accumulate``,
+``write_data`` and the carry chain are unchanged, and no new gate loads the
+carry chain or the sum. Bit 31 of each half's stored value and addend gains
+one register load, and bits 31 and 63 of ``write_data`` also feed the
+overflow terms. The read-modify-write keeps its timing: a word is read at
+one edge, added in the next cycle and written three edges after the read, so
+the bank alternation and the absence of a bypass hold as described under
+"Detect and stack". The reset clear, the retire reads, the waveform stream,
+every other unit, the pins, the register map and the frames do not change.
+No status flag reports an overflow.
+
+Retracker on a saturated location
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The retracker's RTL does not change. With a saturated peak of P = 2^32 - 1
+the level ``T = (P x THRESHOLD) >> 8`` is at most 0xFEFFFFFF (at
+``THRESHOLD`` = 255), which lies below the peak. The threshold pass
+therefore still stops at the first gate ``g`` with ``P[g] >= T``. For ``g``
+above 0, ``P[g - 1] < T``, so the divider's slope ``P[g] - P[g - 1]`` is at
+least 1. The position is that of the clipped waveform. The peak's leading
+one is bit 31, so the loop takes ``x`` = 31 and each update on that location
+moves the gain code by ``8 x (TARGET_EXP - 31)`` within 0 to 255, which is
+56 codes down at the reset value of ``TARGET_EXP``. When several retired
+locations saturate, their peaks are equal and the loop uses the first of
+them, as for any tie.
+
+The patched model saturates by default (``Chip(saturate=True)``), and
+``model/gen_cases.py --wrap`` writes the base chip's cases. The patched
+model tests cover one gate saturating and wrapping, and the retracker on a
+saturated peak at thresholds 1, 128 and 255. The new bench case
+``saturation`` overflows gate 96 of location 52 (lane 1, upper half) in its
+third look and retires the location at ``THRESHOLD`` = 255, and
+``geometry_reload`` overflows gate 32 of location 10 (lane 0, lower half)
+in its third burst. :doc:`interface` gives what the first one shows at the
+pins.
+
+Layout
+~~~~~~
+
+The base placement keeps a strip of five rows free in the middle of each
+stack channel, as :doc:`floorplan` describes. The ECO script starts from a
+copy of the base ``final.odb``, locks every base cell, removes the strip
+blockages and places the new cells there. The forcing gate of each bit sits
+at the x of its two ``A_DIN`` pins, and the overflow registers and their
+gates go into the strip's bottom or top row, near the write registers of
+bits 31 and 63. Each new register takes its clock from the nearest leaf of
+the ``clk`` tree that has fewer than eight sinks, so the tree gets no new
+buffer. The registers join scan chain 3 right after ``write_data[31]`` and
+``write_data[63]`` of their lane, which lengthens that chain by eight. No
+base cell is removed, moved or resized. Base pins change nets only at the
+macros' ``din`` inputs and at the scan inputs where the new registers join
+chain 3, and the other nets that the ECO touches only gain input pins of new
+cells. The base flow's two ECO rounds then repair and route the changed
+nets, each on a per-corner extraction of the routes before it, and the final
+step, fill and stream-out follow.
+
+Base and ECO databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both chips are built from the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Sources
+     - Make targets
+     - Database
+     - Sign-off configuration
+   * - base
+     - ``rtl/``, ``model/``, ``tests/`` as committed
+     - ``make gds``, ``make signoff``
+     - ``build/dda_chip/final.odb``, ``final.gds``
+     - ``signoff/dda_chip.toml``
+   * - late ECO
+     - patched copies in ``build/eco/rtl`` and ``build/eco/src``
+     - ``make late-eco``, ``make late-eco-gds``, ``make late-eco-signoff``
+     - ``build/dda_chip/eco/final.odb``, ``final.gds``
+     - ``signoff/dda_chip_eco.toml``
+
+The ECO's sign-off configuration has the same locked limits and runs the
+bench on the patched sources. Its ``[frozen]`` table holds the ECO database
+to the base ``final.odb`` (ports, pins, pin order, outline, placement and
+clock tree, with the overflow registers as the only new clock sinks), its
+``equiv`` check compares the ECO netlist with the patched RTL's synthesis,
+and its ``rtl`` check with the patched RTL. A further check of the project
+fails on any new cell outside the two stack channels. :doc:`integration`
+gives the build steps.
+
+The ECO flow ran once as a trial on the release database of 8e715dc (run
+record "Late ECO trial on the release database"). It added 180 cells, all
+in the stack channels, and moved or resized no base cell. The chip's worst
+setup (+0.452 ns) and hold (+0.058 ns) lay on paths that the ECO does not
+touch, and the new paths kept at least +4.354 ns of setup at slow and
++0.108 ns of hold at fast. ``slack``, ``electrical``, ``structure``,
+``frozen`` and ``rtl`` passed. ``equiv`` failed on 99 registers outside the
+patch, where the patched synthesis had merged or named equal registers
+differently from the base synthesis. The GDS, DRC and LVS were not run on
+the trial, so the ECO is not signed off.
 
 Units
 -----

@@ -9,25 +9,30 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_RTL_FILES := $(addprefix build/eco/,$(RTL_FILES))
 ECO_SIGNOFF_CONFIG := signoff/dda_chip_eco.toml
 ECO_SIGNOFF_OUT := build/signoff/late_eco
+ECO_OWN_OUT := build/signoff/late_eco_own
+
+# The ECO's layout runs beside the base sign-off, on a thread count of
+# its own, fixed so that its routes repeat
+ECO_THREADS := 6
 
 eco_stage = $(1) > $(ECO_LOGS)/$(2).log 2>&1 || (tail -n 25 $(ECO_LOGS)/$(2).log; false)
 
 # The rounds, the final step and the stream-out are the base flow's
 # scripts run on the ECO's own folder
-eco_openroad = BUILD_DIR=$(ECO_DIR) $(OPENROAD)
+eco_openroad = BUILD_DIR=$(ECO_DIR) openroad -exit -no_init -threads $(ECO_THREADS)
 
-.PHONY: late-eco late-eco-source late-eco-synth late-eco-gds late-eco-scan late-eco-region late-eco-signoff late-eco-clean
+.PHONY: late-eco late-eco-source late-eco-synth late-eco-gds late-eco-own-checks late-eco-signoff late-eco-clean
 
-late-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
+late-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v build/eco/design.json
 late-eco-source: build/eco/design.json
 late-eco-synth: $(ECO_DIR)/synth.v
 late-eco-gds: $(ECO_DIR)/final.gds
 
 # Patched copies of the sources
 # The RTL has a copy of its own, so that a change to the model, cases or
-# bench does not resynthesize the ECO. The copy's design.json names its
-# files from the project's root, so that sign-off reads the patched RTL,
-# model and cases.
+# bench does not resynthesize the ECO. The bench runs from the project's
+# root, so the copy's design.json and bench name their files from there,
+# and sign-off reads the patched RTL, model and cases.
 $(ECO_RTL)/.patched: $(ECO_RTL_PATCH) $(RTL_FILES)
 	rm -rf $(ECO_RTL)
 	mkdir -p build/eco
@@ -35,7 +40,7 @@ $(ECO_RTL)/.patched: $(ECO_RTL_PATCH) $(RTL_FILES)
 	cd build/eco && patch -p1 --forward --batch < $(CURDIR)/$(ECO_RTL_PATCH)
 	touch $@
 
-build/eco/design.json: $(ECO_RTL)/.patched $(ECO_MODEL_PATCH) design.json $(shell git ls-files model tests tb)
+build/eco/design.json: $(ECO_RTL)/.patched $(ECO_MODEL_PATCH) flow/late_eco.mk design.json $(shell git ls-files model tests tb)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -a model tests tb design.json $(ECO_SRC)
@@ -49,11 +54,21 @@ build/eco/design.json: $(ECO_RTL)/.patched $(ECO_MODEL_PATCH) design.json $(shel
 	    bench["files"] = [moved(path) for path in bench["files"]]; \
 	    bench["data"] = [moved(path) for path in bench["data"]]; \
 	    design["model"] = moved(design["model"]); \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	    json.dump(design, open(sys.argv[2], "w"), indent=2); \
+	    bench_path = root + "/tb/dda_chip_tb.sv"; text = open(bench_path).read(); \
+	    assert text.count("\"tests/cases/\"") == 1, "no single case folder in the bench"; \
+	    open(bench_path, "w").write(text.replace("\"tests/cases/\"", "\"" + moved("tests/cases/") + "\""))' \
+	    $(ECO_SRC) $@
 
-$(ECO_DIR)/synth.v: $(ECO_RTL)/.patched flow/synth.tcl flow/settings.mk $(SRAM_LIBS)
-	mkdir -p $(ECO_LOGS)
-	$(call eco_stage,BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,synth)
+# The base flow's synthesis of the patched RTL, with its numbered names
+# kept apart from the base netlist's
+$(ECO_DIR)/synth/synth.v: $(ECO_RTL)/.patched flow/synth.tcl flow/settings.mk $(SRAM_LIBS)
+	mkdir -p $(ECO_LOGS) $(ECO_DIR)/synth
+	$(call eco_stage,BUILD_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl,synth)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/synth.v scripts/eco_names.py
+	$(call eco_stage,python3 scripts/eco_names.py $(BUILD_DIR)/synth.v $< $@.partial,names)
+	mv $@.partial $@
 
 # New cells, placed and connected, with every base cell locked
 $(ECO_DIR)/6_patch.odb: $(BUILD_DIR)/final.odb flow/late_eco.tcl flow/late_eco_region.tcl $(STAGE_SCRIPTS)
@@ -88,19 +103,27 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/stream.json $(BUILD_DIR)/sealring.gds flow/gds.
 	    -rd def=$(ECO_DIR)/stream.def -rd facts=$< -rd seal=$(BUILD_DIR)/sealring.gds \
 	    -rd lyt=$(KLAYOUT_TECH)/tech/sg13g2.lyt -rd map=$(KLAYOUT_TECH)/tech/sg13g2.map \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(GDS_LIBRARIES)" \
-	    -rd top=$(DESIGN) -rd workers=$(THREADS) -rd output=$@.partial,gds)
+	    -rd top=$(DESIGN) -rd workers=$(ECO_THREADS) -rd output=$@.partial,gds)
 	mv $@.partial $@
 
-# Shift simulation of the ECO netlist with the ECO's chains
-late-eco-scan: $(ECO_DIR)/final.odb
-	tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.tsv $(ECO_DIR)/scan
+late-eco-signoff: late-eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
-late-eco-signoff: $(ECO_DIR)/final.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT)
+# The base's own checks on the ECO database and the patched RTL, and the
+# check that every new cell lies in the stack channels
+late-eco-own-checks:
+	mkdir -p $(ECO_OWN_OUT)
+	tests/scan/run.sh $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.tsv $(ECO_OWN_OUT)/scan > $(ECO_OWN_OUT)/scan.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/scan.status; tail -n 1 $(ECO_OWN_OUT)/scan.log
+	tests/four_state/run.sh $(ECO_RTL) $(ECO_OWN_OUT)/four_state > $(ECO_OWN_OUT)/four-state.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/four-state.status; tail -n 1 $(ECO_OWN_OUT)/four-state.log
+	openroad -exit -no_init -python scripts/check_em.py $(ECO_SIGNOFF_OUT)/ir $(ECO_DIR)/final.odb > $(ECO_OWN_OUT)/em.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/em.status; tail -n 1 $(ECO_OWN_OUT)/em.log
+	openroad -exit -no_init -python scripts/check_targets.py $(ECO_DIR)/final.odb > $(ECO_OWN_OUT)/targets.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/targets.status; tail -n 1 $(ECO_OWN_OUT)/targets.log
+	ECO_CHECK_DB=$(ECO_DIR)/final.odb BASE_DB=$(BUILD_DIR)/final.odb openroad -exit -no_init flow/late_eco_region.tcl \
+	    > $(ECO_OWN_OUT)/region.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/region.status; tail -n 1 $(ECO_OWN_OUT)/region.log
 
 late-eco-clean:
 	rm -rf $(ECO_DIR) build/eco
-
-# New cells only in the stack channels
-late-eco-region: $(ECO_DIR)/final.odb
-	ECO_CHECK_DB=$(ECO_DIR)/final.odb BASE_DB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/late_eco_region.tcl

@@ -1,4 +1,4 @@
-# Late ECO of dda_chip: eco/saturate.patch built into the signed-off database
+# Late ECO of dda_chip: the patched RTL built into the signed-off database
 
 # No tool computes a functional patch, so its cells are built here from
 # its logic, on nets that the routed database already has, and the base

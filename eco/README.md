@@ -19,6 +19,14 @@ A half that overflowed is forced to all ones by OR gates between `write_data` an
 
 The chip has two lanes, so the ECO adds 8 flip-flops, 4 overflow gates and 128 OR gates. The only old connections that change are the `din` pins of `g_bank[0].u_sram` and `g_bank[1].u_sram`, which took `write_data` and now take `write_word`. Nothing in the carry chain gets a new load. The flops that load `stored[31]` and `write_data[31]` each add one pin to a net that arrives early (`stored[31]`) or has the whole cycle (`write_data[31]`). No old cell loses its function: the read-data mux still drives `read_data`, and the clear decode still drives the other write registers. A stand-alone synthesis of one lane (typical corner, no flow constraints) goes from 3,889 to 3,951 cells with 4 more `sg13g2_dfrbpq_1`. ABC restructures the whole lane in such a run, so the ECO should take its new cells from the added logic alone.
 
+One more line changes without changing function. `write_bank` takes its bank from `select_2[14]` instead of `bank_2`. Both registers load `bank_1` at every edge and have no reset, and the base synthesis merged `bank_2` into that copy. Written this way, the patched synthesis uses the same register, and the equivalence check can match the two netlists from the same start state. Left to itself, it merged `bank_2` into `select_2[12]`, and `equiv` failed on `write_bank` in both lanes.
+
+## ECO synthesis
+
+The patched RTL goes through the base flow's own synthesis (`flow/synth.tcl`). Yosys numbers every cell and net that has no RTL name, and the patched netlist numbers them differently from the base, so a number such as `_89834_` names one cell in the base netlist and another in the ECO's. `scripts/eco_names.py` gives every numbered name of the ECO synthesis the prefix `eco_`, and gives each numbered register the base synthesis's name for the register of the same type, clock and data net. Four registers take base names this way, the read-bank selects of the burst memory's crossbar (`_89919_` to `_89922_` in the base synthesis of 8e715dc). The script fails when a numbered base register has no data net with a name, or none or two twins in the ECO netlist. It was seen to fail on a netlist in which two of those registers had the same data net.
+
+Before these two steps, `equiv` failed on 99 registers that the patch does not touch (`runs/late-eco-trial.rst`). With them, `equiv` passes on the trial's ECO database against the patched synthesis.
+
 ## Retracker on saturated gates
 
 The retracker RTL does not change. A look adds at most 2 x (2^15)^2 = 2^31, so a saturated gate stays saturated until its location is cleared. With a saturated peak P = 2^32 - 1 and the largest threshold of 255, the level is floor(255 P / 256) = 0xFEFFFFFF, which lies below the peak, so the search still ends at the first gate at or above the level. That gate is above the gate before it, so the slope term of the fraction is at least 1. The leading one of P is bit 31, so the loop sees a gain exponent of 31 and lowers the gain code by 8 x (31 - `TARGET_EXP`).
