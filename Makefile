@@ -13,6 +13,7 @@ CONTENT_DATES := $(shell python3 scripts/content_mtimes.py)
 
 include flow/flow.mk
 include flow/late_eco.mk
+include flow/handoff.mk
 
 # Reference model and bench cases
 cases:
@@ -141,4 +142,4 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/targets.status; tail -n 1 $(OWN_OUT)/targets.log
 
 clean:
-	rm -rf build/dda_chip build/eco build/signoff build/unit
+	rm -rf build/dda_chip build/eco build/signoff build/unit build/handoff
