@@ -137,9 +137,9 @@ own-checks:
 	tests/four_state/run.sh rtl $(OWN_OUT)/four_state > $(OWN_OUT)/four-state.log 2>&1; \
 	    echo $$? > $(OWN_OUT)/four-state.status; tail -n 1 $(OWN_OUT)/four-state.log
 	openroad -exit -no_init -python scripts/check_em.py $(SIGNOFF_OUT)/ir $(BUILD_DIR)/final.odb > $(OWN_OUT)/em.log 2>&1; \
-	    echo $$? > $(OWN_OUT)/em.status; tail -n 1 $(OWN_OUT)/em.log
+	    echo $$? > $(OWN_OUT)/em.status; grep -v '^swig' $(OWN_OUT)/em.log | tail -n 1
 	openroad -exit -no_init -python scripts/check_targets.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/targets.log 2>&1; \
-	    echo $$? > $(OWN_OUT)/targets.status; tail -n 1 $(OWN_OUT)/targets.log
+	    echo $$? > $(OWN_OUT)/targets.status; grep -v '^swig' $(OWN_OUT)/targets.log | tail -n 1
 
 clean:
 	rm -rf build/dda_chip build/eco build/signoff build/unit build/handoff

@@ -118,9 +118,10 @@ late-eco-own-checks:
 	tests/four_state/run.sh $(ECO_RTL) $(ECO_OWN_OUT)/four_state > $(ECO_OWN_OUT)/four-state.log 2>&1; \
 	    echo $$? > $(ECO_OWN_OUT)/four-state.status; tail -n 1 $(ECO_OWN_OUT)/four-state.log
 	openroad -exit -no_init -python scripts/check_em.py $(ECO_SIGNOFF_OUT)/ir $(ECO_DIR)/final.odb > $(ECO_OWN_OUT)/em.log 2>&1; \
-	    echo $$? > $(ECO_OWN_OUT)/em.status; tail -n 1 $(ECO_OWN_OUT)/em.log
-	openroad -exit -no_init -python scripts/check_targets.py $(ECO_DIR)/final.odb > $(ECO_OWN_OUT)/targets.log 2>&1; \
-	    echo $$? > $(ECO_OWN_OUT)/targets.status; tail -n 1 $(ECO_OWN_OUT)/targets.log
+	    echo $$? > $(ECO_OWN_OUT)/em.status; grep -v '^swig' $(ECO_OWN_OUT)/em.log | tail -n 1
+	openroad -exit -no_init -python scripts/check_targets.py $(ECO_DIR)/final.odb $(BUILD_DIR)/1_floorplan.odb \
+	    > $(ECO_OWN_OUT)/targets.log 2>&1; \
+	    echo $$? > $(ECO_OWN_OUT)/targets.status; grep -v '^swig' $(ECO_OWN_OUT)/targets.log | tail -n 1
 	ECO_CHECK_DB=$(ECO_DIR)/final.odb BASE_DB=$(BUILD_DIR)/final.odb openroad -exit -no_init flow/late_eco_region.tcl \
 	    > $(ECO_OWN_OUT)/region.log 2>&1; \
 	    echo $$? > $(ECO_OWN_OUT)/region.status; tail -n 1 $(ECO_OWN_OUT)/region.log
