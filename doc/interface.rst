@@ -466,11 +466,15 @@ so over SPI the ECO shows only in ``GAIN``, ``WINDOW_DELAY`` and
 ``WINDOW_RATE``.
 
 For example, the bench case ``saturation`` writes ``THRESHOLD`` = 255,
-``TARGET_EXP`` = 24 and ``GAIN`` = 0x7F, and plays three bursts in which a
-calm lead at full scale adds about 1.98 x 10^9 to gate 96 of location 52
-per look. The first two bursts retire nothing and the loop coasts. The
-third burst overflows the gate and retires location 52. The reference
-model gives these results for the two chips:
+``TARGET_EXP`` = 24 and ``GAIN`` = 0x7F, and plays eleven bursts with two
+calm leads at full scale in beam 0. They add about 0.99 x 10^9 a look to
+gates 63 and 127 of the set's location, the two halves of word 63.
+Location 31 (lane 0) overflows in its fifth look. The sixth burst retires
+it but is aborted after 16 echoes, so location 31 streams with ``ABORTED``
+and is cleared. Location 32 (lane 1) then overflows in its fifth look, and
+the last burst retires location 32 and location 31, which has stacked
+again from zero and reads normally. The reference model gives these
+results for the two chips:
 
 .. list-table::
    :header-rows: 1
@@ -478,30 +482,36 @@ model gives these results for the two chips:
    * - Item
      - Late-ECO chip
      - Base chip
-   * - waveform frame, bytes 0 and 1
-     - ``34 02`` (location 52, sequence number 2)
-     - ``34 02``
-   * - bytes 2 and 3 (position)
-     - ``5F FE`` (24,574, gate 95 + 254/256)
-     - ``5F FE``
-   * - bytes 384 to 387 (gate 95)
-     - ``00 00 12 92``
-     - ``00 00 12 92``
-   * - bytes 388 to 391 (gate 96)
+   * - aborted frame, bytes 0 to 3
+     - ``9F 05 00 00`` (location 31 with ``ABORTED``, sequence 5, position 0)
+     - ``9F 05 00 00``
+   * - aborted frame, gate 63 (bytes 256 to 259)
      - ``FF FF FF FF``
-     - ``61 1C C2 71``
-   * - third command frame
-     - ``0A 00 04 02``
-     - ``0A 00 04 02``
-   * - ``GAIN`` read (command 0x8A, dummy byte, then MISO)
-     - ``00 47``
-     - ``00 4F``
-   * - ``WINDOW_DELAY`` read
-     - 0x0A1B
-     - 0x0A1B
+     - ``25 D1 11 4D``
+   * - aborted frame, gate 127 (bytes 512 to 515)
+     - ``FF FF FF FF``
+     - ``25 A9 C9 75``
+   * - last frame of location 32, bytes 0 to 3
+     - ``20 0A 3E FE`` (sequence 10, position 16,126, gate 62 + 254/256)
+     - ``20 0A 3E FE``
+   * - last frame of location 32, gate 63
+     - ``FF FF FF FF``
+     - ``25 E5 8A B8``
+   * - last frame of location 31, bytes 2 and 3
+     - ``40 FE`` (16,638), the same on both chips
+     - ``40 FE``
+   * - last command frame
+     - ``0A 00 04 0A``
+     - ``0A 00 05 0A``
+   * - ``GAIN`` read
+     - 0x47
+     - 0x57
+   * - ``WINDOW_DELAY`` and ``WINDOW_RATE`` reads
+     - 0x0A0B and 0x02DF
+     - 0x0A0B and 0x02DF
 
-On the base chip the wrapped gate is still the largest of the location, so
-both chips give the same position. Its leading one is bit 30, however, so
-the base chip lowers the gain code by 48 codes where the late-ECO chip
-lowers it by 56. Both codes have the coarse gain 4, so the command frames
-are equal.
+On the base chip the wrapped gates of location 32 are still the largest of
+the location, so both chips give the same position. Their leading one is
+bit 29, however, so the base chip lowers the gain code by 40 codes where
+the late-ECO chip lowers it by 56, and the command frames differ in the
+coarse gain.

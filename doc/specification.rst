@@ -1004,11 +1004,12 @@ The patched model saturates by default (``Chip(saturate=True)``), and
 ``model/gen_cases.py --wrap`` writes the base chip's cases. The patched
 model tests cover one gate saturating and wrapping, and the retracker on a
 saturated peak at thresholds 1, 128 and 255. The new bench case
-``saturation`` overflows gate 96 of location 52 (lane 1, upper half) in its
-third look and retires the location at ``THRESHOLD`` = 255, and
-``geometry_reload`` overflows gate 32 of location 10 (lane 0, lower half)
-in its third burst. :doc:`interface` gives what the first one shows at the
-pins.
+``saturation`` overflows both halves of one word in each lane within five
+looks, streams one saturated location from an aborted burst, stacks that
+location again from zero after its clear, and retires a saturated peak at
+``THRESHOLD`` = 255. ``geometry_reload`` also overflows gate 32 of
+location 10 (lane 0, lower half) in its third burst. :doc:`interface`
+gives what the first case shows at the pins.
 
 Layout
 ~~~~~~

@@ -172,10 +172,13 @@ Cases
 
 ``make cases`` runs ``python3 model/gen_cases.py``, which rewrites every
 folder in ``tests/cases/`` from fixed seeds, so a rerun gives identical
-files. Each file begins with a comment line naming its generator. With
-``--saturate --out DIR`` the generator writes the expected frames for the
-late ECO, whose stack saturates instead of wrapping. Only
-``geometry_reload`` differs between the two sets.
+files. Each file begins with a comment line naming its generator. The
+late ECO's model patch (``eco/saturate_model.patch``) makes the stack
+saturate by default and adds the case ``saturation``. Its generator writes
+the base chip's set with ``--wrap``, in which the six cases above are
+unchanged. Of those six, only ``geometry_reload`` overflows a gate, so only
+its expected frames differ between the two sets. ``saturation`` is described
+in ``eco/README.md``.
 
 The echoes come from a simple scene. A surface with a leading edge and a
 decaying tail lies at an absolute range that drifts from burst to burst.
