@@ -309,35 +309,61 @@ ECO's sign-off runs the bench on the patched sources.
 runs these steps into ``build/dda_chip/eco/``:
 
 1. Synthesis of the patched RTL, the reference for the ECO's equivalence
-   check.
+   check, with its numbered names set apart from the base netlist's
+   (``scripts/eco_names.py``).
 2. ``flow/late_eco.tcl`` on a copy of the base ``final.odb``. It locks
    every base cell, places and connects the new cells in the stack
    channels, and writes the new chain file.
 3. An extraction at each corner and the base flow's two ECO rounds, each
    on the extraction of the routes before it.
-4. The base flow's final step, which writes ``final.odb`` and ``final.v``.
+4. The base flow's final step, which writes ``final.odb`` and ``final.v``,
+   and the stream-out to ``final.gds`` with the base run's seal ring and
+   fill.
 
-``make late-eco-gds`` streams the result out to ``final.gds`` with the
-base run's seal ring and fill. The edit depends on
-``build/dda_chip/final.odb``, so make first rebuilds the base chip through
-its whole flow whenever one of the base's inputs has changed, and in a
-fresh checkout with an empty build folder. A base build of the same
-sources can be reused by copying the whole ``build`` folder of its
-checkout into the new clone with its dates (``cp -a``). The record
-``build/content_mtimes.tsv`` in it lets make give every unchanged source
-the date at which its content was first seen, so the base counts as
-current and only the ECO is built. The ECO's trial ran on a copy of the
-release build of 8e715dc. ``make late-eco-clean`` removes the ECO's folders
-alone (``build/dda_chip/eco`` and ``build/eco``) and leaves the base build.
+The ECO's layout steps always run at six threads (``ECO_THREADS`` in
+``flow/late_eco.mk``), so that its routes repeat whatever ``THREADS`` the
+base used. The edit depends on ``build/dda_chip/final.odb``, so make first
+rebuilds the base chip through its whole flow whenever one of the base's
+inputs has changed, and in a fresh checkout with an empty build folder. A
+base build of the same sources can be reused by copying the whole
+``build`` folder of its checkout into the new clone with its dates
+(``cp -a``). The record ``build/content_mtimes.tsv`` in it lets make give
+every unchanged source the date at which its content was first seen, so
+the base counts as current and only the ECO is built. ``make
+late-eco-clean`` removes the ECO's folders alone (``build/dda_chip/eco``
+and ``build/eco``) and leaves the base build.
 
-In the trial at 4 threads the patched synthesis took about 1 minute, the
-edit 22 s, the extraction 35 s, each ECO round about 20 minutes and the
-final step 10 s (run record "Late ECO trial on the release database").
+On a copy of the release build of 8e715dc the ECO took 36 minutes from the
+patched synthesis to the GDS (run record "Late ECO on the release
+database").
 
 ``make late-eco-signoff`` runs the ``signoff`` command with
 ``signoff/dda_chip_eco.toml``, which has the base's locked limits, into
-``build/signoff/late_eco``. ``make signoff`` signs off both chips: it
-builds and signs off the base, builds and signs off the ECO, and runs the
-project's own checks on each, including the scan shift simulation with the
-ECO's chain file and the check that every new cell lies in the stack
-channels. Its last line gives both verdicts.
+``build/signoff/late_eco``, and ``make late-eco-own-checks`` runs the scan
+shift simulation with the ECO's chain file, the four-state simulation of
+the patched RTL, the electromigration and target checks on the ECO
+database, and the check that every new cell lies in the stack channels.
+``make signoff`` signs off both chips. It builds the base, runs the base's
+sign-off and own checks while the ECO is built, then runs the ECO's. Its
+last line gives both verdicts.
+
+``make handoff`` writes the views of both chips into ``build/handoff/base``
+and ``build/handoff/eco``: the GDS with seal ring and fill, the LEF
+abstract, the netlist, SPEF for the slow, typical and fast corners,
+Liberty timing models for the same corners in the functional mode, and the
+SDC of each mode.
+
+The timing models are written by OpenSTA's ``write_timing_model`` on the
+final netlist with each corner's SPEF, one session per corner, and need
+care in use:
+
+- They have no ``set_driving_cell`` of the ports, which the model would
+  otherwise fold into every arc from a port. The user adds the board's
+  drive.
+- ``fe_clk`` and ``wf_clk`` appear as outputs with arcs from ``clk``, not
+  as generated clocks, because the writer cannot express a generated clock
+  on an output port.
+- The model is of the functional mode, so ``scan_en``, ``test_mode`` and
+  ``scan_out[3:0]`` have no arcs, and ``rst_n`` has only setup arcs.
+- The supply pins are listed as plain inputs, and the writer leaves the
+  ``area`` line without its semicolon, which OpenSTA accepts.

@@ -262,3 +262,14 @@ runs are beside this table.
      - not counted
      - not counted
      - :doc:`late-eco-trial`
+   * - late ECO on the release database, ECO synthesis named after the base, whole sign-off of the ECO
+     - 8e715dc release build, flow of 3594ac4
+     - whole ECO sign-off, 29 checks pass, the bond-pad tool item fails (its ECO row came later)
+     - +0.452 (sign-off); new paths +4.354
+     - 0
+     - +0.058
+     - 0
+     - drc and lvs pass
+     - 1.102
+     - 54.9% routed
+     - :doc:`late-eco`

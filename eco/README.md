@@ -33,19 +33,30 @@ The retracker RTL does not change. A look adds at most 2 x (2^15)^2 = 2^31, so a
 
 ## Model, cases and bench
 
-The reference model's `Chip` saturates by default, and `gen_cases.py --wrap` writes the base design's set. The bench (`tb/dda_chip_tb.sv`) does not change.
+The reference model's `Chip` saturates by default, and `gen_cases.py --wrap` writes the base design's set, with `saturation` added. The bench (`tb/dda_chip_tb.sv`) does not change.
 
 | File | Change |
 |---|---|
 | `model/dda_model.py` | `Chip(saturate=True)` by default |
-| `model/gen_cases.py` | saturating cases by default, `--wrap` for the base design, new case `saturation` |
-| `model/test_model.py` | saturation and wrap of one gate, retracker on a saturated peak at thresholds 1, 128 and 255, the new case overflows a gate |
+| `model/gen_cases.py` | saturating cases by default, `--wrap` for the base design, several leads with their own phases in `Scene`, new case `saturation` |
+| `model/test_model.py` | saturation and wrap of one gate, retracker on a saturated peak at thresholds 1, 128 and 255, the new case's saturated gates against a wrapping stack |
 | `tests/cases/geometry_reload/` | expected frames and register reads with saturation (the echoes are the same) |
 | `tests/cases/saturation/` | new case |
 | `design.json` | run `+case=saturation`, the twelfth and last run that the bench may have |
 | `tests/unit/detect_stack/run.sh` | reference written with `--saturate` |
 
-In `saturation`, a calm lead at full scale (a specular return in beam 0, with no steering) adds about 1.98 x 10^9 per burst to gate 96 of location 52, in lane 1 and the upper half of the word. The third burst overflows the gate, retires location 52 with threshold 255, and the frame carries 0xFFFFFFFF at gate 96 with position 24574 (gate 95 + 254/256). `GAIN` reads 0x47 afterwards, against 0x4F when the stack wraps. `geometry_reload` overflows gate 32 of location 10 (lane 0, lower half) in its third burst.
+A burst can add at most about 2.0 x 10^9 to the whole stack. Both transforms halve at every stage, so the power summed over all beams and bins of a burst is at most the mean power of the captured samples, and a full-scale sample has 2 x (127 x 248)^2 = 1.98 x 10^9. A gate therefore takes more than two bursts of the chip's whole input to overflow, and the four halves of the two lanes take at least nine. `saturation` overflows all four in ten bursts.
+
+The case has two calm leads in beam 0 with no steering, at bins 32 and 96. Their phases are a quarter turn apart, so the clipped ADC input is a square wave with a period of four samples, and each lead gets half of the full-scale power. The shift of beam 0 is 31, which puts the leads at gates 63 and 127, the two halves of word 63. The loop settings are those of the earlier single-gate case (threshold 255, `TRACK_GATE` 40, `TARGET_EXP` 24, rate 0), and the loop only updates at the last burst.
+
+| Bursts | Set | Stack and outputs |
+|---|---|---|
+| 1 to 5 | base 31, nothing retired | location 31 (lane 0) gains about 0.986 x 10^9 a look at gates 63 and 127, 3,942,083,488 and 3,940,514,033 after four looks, and the fifth look overflows both |
+| 6 (16 echoes) | retires location 31 | the start of burst 7 aborts it and the loop coasts, and location 31 streams during burst 7's capture with `ABORTED`, position 0 and 0xFFFFFFFF at gates 63 and 127, then is cleared |
+| 7 to 11 | base 32, burst 11 retires locations 31 and 32 | location 32 (lane 1) overflows at gates 63 and 127 in the fifth look, while location 31 stacks again from zero |
+| 11 | | location 31 reads normally, with a peak of 0x4F5D at gate 65 and position 16638. Location 32 has the saturated peak, with level 0xFEFFFFFF and position 16126 (gate 62 + 254/256). The loop takes this peak with exponent 31, so `GAIN` reads 0x47 (0x57 when the stack wraps), `WINDOW_DELAY` 2571 and `WINDOW_RATE` 735 |
+
+The saturated gates are in word 63, the last word that a frame reads before the clear. If the overflow registers kept that word's top bits through the clear, the erase would write all ones into location 31, and its second frame would show them. `geometry_reload` also overflows gate 32 of location 10 (lane 0, lower half) in its third burst.
 
 ## Applying the patches
 
@@ -58,33 +69,44 @@ The patches touch no file of the SPI or MISO path. When one of the patched files
 
 ## Results
 
-The runs below used a copy of the repository with the patch applied.
+The runs below used the patched copy `build/eco/src` that `make late-eco-source` makes as the project's root, with the repository's `doc`, `flow`, `constraints` and limits file beside it, and a copy of `signoff/dda_chip_eco.toml` whose `design` is that copy's `design.json`.
 
 | Check | Command | Result |
 |---|---|---|
-| Model tests | `make model-test` | 12 tests pass |
-| Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/` |
-| Bench | `signoff run signoff/dda_chip.toml --only design,bench -j 4 --out DIR` | design 14/14, bench 17/17 passed, `case=saturation` among them |
-| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass |
-| Four-state reset | `tests/four_state/run.sh rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
+| Model tests | `python3 model/test_model.py` | 12 tests pass |
+| Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/`; with `--wrap`, the six base cases are identical to the repository's |
+| Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 1/1, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.882% and branches 99.804%, mutants 29 of 30 over all modules and 17 of 20 in control logic |
+| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (879 cycles from `doppler_done` to `cmd_send`) |
+| Four-state reset | `tests/four_state/run.sh build/eco/rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
 
-The checks were also seen to fail on wrong RTL:
+The mutant survivors are the four that the base design's draw also leaves (the clock of the reference-delay gate of location 48, `loop_coast`, `scaled_odd` and `capture_abort`), and none of them is in `stack_lane`. No mutant of that draw falls in the saturation logic, so the checks were also seen to fail on copies of the patched `rtl/` with one change each, run with `--only design,bench`:
 
-| RTL | Check | Result |
-|---|---|---|
-| base `stack_lane.sv` (wrapping) | bench | `case=saturation` fails (gate 96 reads 0x61 for 0xFF) and so does `case=geometry_reload` (command frame 2, gain) |
-| base `stack_lane.sv` (wrapping) | unit bench | 1594 errors in the normal run |
-| overflow registers not cleared | unit bench | normal and four-state runs fail |
-| overflow applied one cycle late | unit bench | normal and four-state runs fail |
+| RTL | Runs that fail |
+|---|---|
+| `write_word = write_data` (no OR) | `case=saturation` (18 checks, first gate 63 of the aborted frame, 0x25 for 0xFF) and `case=geometry_reload` |
+| `overflow[0]` tied low | `case=saturation` (11 checks) and `case=geometry_reload` |
+| `overflow[1]` tied low | `case=saturation` (8 checks, first gate 127 of the aborted frame) |
+| `overflow[0]` tied low in lane 0 only | `case=saturation` (4 checks) and `case=geometry_reload` |
+| `overflow[1]` tied low in lane 0 only | `case=saturation` (4 checks) |
+| `overflow[0]` tied low in lane 1 only | `case=saturation` (7 checks, first the position of location 32, which moves to gate 127) |
+| `overflow[1]` tied low in lane 1 only | `case=saturation` (4 checks) |
+| overflow registers not cleared by `clear_valid` | `case=saturation` (518 checks, first the window delay of the last command frame) |
+| overflow registers loaded as usual during `clear_valid` | `case=saturation` (518 checks) |
+| base `stack_lane.sv` (wrapping) | `case=saturation` (18 checks) and `case=geometry_reload` (6 checks, command frame 2) |
 
-The twelve runs took 38.3 s of simulation CPU time together (41.8 s wall clock on a loaded machine), of which `case=saturation` took 3.1 s, and the signoff command gave no note of runs over its 40 s. Another run added to the bench would pass the limit of twelve runs.
+The unit bench also fails on the wrapping `stack_lane.sv` (1594 errors in the normal run) and on overflow registers that are not cleared (4155 errors), both in the normal and the four-state run.
 
-The layout of the patch was tried on the release database of 8e715dc with the late ECO flow (`make late-eco`), as the run record "Late ECO trial on the release database" describes. The flow adds 178 cells to the stack channels and connects them to the macros' `din` pins and to the clock, scan, clear and bit nets that they tap, and the two ECO rounds add two more. No base cell moves or changes size.
+The saturation run simulates 4.88 ms. In the function sign-off above, on a machine with a load average of 13, it took 7.7 s of CPU time and the twelve runs 38.5 s together, just under the 40 s that the sign-off asks of all runs together. The bench has room for no further run.
 
-| Check | Command | Result |
-|---|---|---|
-| Sign-off subset | `signoff run signoff/dda_chip_eco.toml --only slack,electrical,structure,equiv,frozen` | `slack`, `electrical`, `structure` and `frozen` pass (setup +0.452 ns, hold +0.058 ns, the chip's worst paths as before); `equiv` fails on 99 registers outside the patch, where the patched synthesis merged or named equal registers other than the base did |
-| Netlist against the patched RTL | `signoff run signoff/dda_chip_eco.toml --only rtl` | passes; 313 of 26,212 points rest on random cycles, none of them a new register or macro input |
-| New paths | OpenROAD session on the sign-off extraction | worst setup +4.35 ns into the new registers and +6.88 ns from them to `A_DIN`; worst hold +0.11 ns at fast |
-| New cells in the stack channels | `make late-eco-region` | 180 new cells, all in the stack channels |
-| Scan shift | `make late-eco-scan` | SCAN PASS, 4 chains of 1953, 1953, 1953 and 1962 flip-flops (chain 3 with the 8 new registers), flush and random shift |
+Two changes of the saturation logic go unseen. An overflow taken from the stored top bit alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it, and no case streams such a gate, because reaching one costs bursts that the bench time does not have. `addend_top` stuck at 0 changes no output at all, because a look adds at most 2^31.
+
+## Layout
+
+`make late-eco` builds the change into a copy of the base `final.odb` (`flow/late_eco.tcl`) and runs the base flow's two ECO rounds, final step and stream-out on it. The edit adds 178 cells to the two stack channels and connects them to the macros' `din` pins and to the clock, scan, clear and bit nets that they tap, and the two ECO rounds add one repeater and one hold buffer. No base cell moves or changes size. The run record "Late ECO on the release database" has the full sign-off of the ECO on the release build of 8e715dc:
+
+| Check | Result |
+|---|---|
+| `signoff run signoff/dda_chip_eco.toml` | 29 checks pass, `routing:top_layer` is the base's bond-pad tool item; setup +0.452 ns, hold +0.058 ns, `equiv`, `rtl`, `frozen`, DRC and LVS pass |
+| counts (`goals`) | 180 cells added, 0 resized, 0 moved, 412 nets rerouted |
+| new paths | setup +4.354 ns into the overflow registers and +6.884 ns from them to `A_DIN`; hold +0.108 ns at fast |
+| `make late-eco-own-checks` | scan shift (chain 3 of 1962 flip-flops with the 8 new registers), four-state reset, electromigration (0.929 of the limit), targets, and all 180 new cells in the stack channels |
