@@ -78,6 +78,7 @@ ci: model-test four-state unit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 	$(MAKE) late-eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff/late_eco_function
+	$(MAKE) late-eco-mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -142,4 +143,4 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/targets.status; grep -v '^swig' $(OWN_OUT)/targets.log | tail -n 1
 
 clean:
-	rm -rf build/dda_chip build/eco build/signoff build/unit build/handoff
+	rm -rf build/dda_chip build/eco build/eco_mutants build/signoff build/unit build/handoff

@@ -21,7 +21,7 @@ eco_stage = $(1) > $(ECO_LOGS)/$(2).log 2>&1 || (tail -n 25 $(ECO_LOGS)/$(2).log
 # scripts run on the ECO's own folder
 eco_openroad = BUILD_DIR=$(ECO_DIR) openroad -exit -no_init -threads $(ECO_THREADS)
 
-.PHONY: late-eco late-eco-source late-eco-synth late-eco-gds late-eco-own-checks late-eco-signoff late-eco-picture late-eco-clean
+.PHONY: late-eco late-eco-source late-eco-synth late-eco-gds late-eco-own-checks late-eco-signoff late-eco-mutants late-eco-picture late-eco-clean
 
 late-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v build/eco/design.json
 late-eco-source: build/eco/design.json
@@ -125,6 +125,11 @@ late-eco-own-checks:
 	ECO_CHECK_DB=$(ECO_DIR)/final.odb BASE_DB=$(BUILD_DIR)/final.odb openroad -exit -no_init flow/late_eco_region.tcl \
 	    > $(ECO_OWN_OUT)/region.log 2>&1; \
 	    echo $$? > $(ECO_OWN_OUT)/region.status; tail -n 1 $(ECO_OWN_OUT)/region.log
+
+# The bench on deliberate bugs of the saturation logic, which the
+# signoff command's own mutant draw does not reach
+late-eco-mutants: build/eco/design.json
+	tests/eco_mutants/run.sh build/eco_mutants
 
 # The chip, and lane 0's stack channel with the new cells highlighted
 late-eco-picture: $(ECO_DIR)/final.odb

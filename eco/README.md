@@ -94,6 +94,8 @@ The mutant survivors are the four that the base design's draw also leaves (the c
 | overflow registers loaded as usual during `clear_valid` | `case=saturation` (518 checks) |
 | base `stack_lane.sv` (wrapping) | `case=saturation` (18 checks) and `case=geometry_reload` (6 checks, command frame 2) |
 
+`make late-eco-mutants` (in `make ci`) runs the first eight of these through `tests/eco_mutants/run.sh`, which applies each bug from `tests/eco_mutants/` to a copy of the patched RTL and fails unless the bench fails on every one. It caught all eight in the repository, and it was seen to fail on a patch that changes a comment only.
+
 The unit bench also fails on the wrapping `stack_lane.sv` (1594 errors in the normal run) and on overflow registers that are not cleared (4155 errors), both in the normal and the four-state run.
 
 The saturation run simulates 4.88 ms. In the function sign-off above, on a machine with a load average of 13, it took 7.7 s of CPU time and the twelve runs 38.5 s together, just under the 40 s that the sign-off asks of all runs together. The bench has room for no further run.
