@@ -451,3 +451,28 @@ on copies of the RTL in which the strobe or interrupt register lost its
 reset, MISO was released with the select high (the tri-state pad of the
 first design), the clear stopped half way, or a burst-memory enable lost
 its reset. It plays no burst, and it runs the RTL only.
+
+Late ECO
+~~~~~~~~
+
+The late-ECO chip is verified with the same bench, run on the patched
+sources that ``make late-eco-source`` writes into ``build/eco/``. Its
+sign-off (``signoff/dda_chip_eco.toml``) runs every run of the bench,
+coverage, the mutant draw and the gate-level simulations on the patched RTL
+and the ECO netlist. The bench has the twelve runs of the base with
+``case=saturation`` as the twelfth, and ``geometry_reload`` expects the
+saturated gate of its third burst. ``eco/README.md`` lists what the case
+covers.
+
+The signoff command's mutant draw does not fall in the saturation logic.
+``make late-eco-mutants`` (``tests/eco_mutants/run.sh``, in CI) therefore
+applies eight deliberate bugs to copies of the patched RTL and requires the
+bench to fail on each: the OR onto the macros' data inputs removed, the
+overflow of either half tied low in both lanes or in one lane only, and the
+overflow registers kept through ``clear_valid``. Two changes are not caught
+and are listed in ``eco/README.md``. The scan shift simulation, the
+four-state simulation of the patched RTL and the electromigration and
+target checks run on the ECO database in ``make signoff``, together with
+a check that every new cell lies in the stack channels
+(``flow/late_eco_region.tcl``), which was seen to fail on a copy of the
+database with one new gate moved out.
