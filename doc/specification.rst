@@ -1064,16 +1064,31 @@ and its ``rtl`` check with the patched RTL. A further check of the project
 fails on any new cell outside the two stack channels. :doc:`integration`
 gives the build steps.
 
-The ECO flow ran once as a trial on the release database of 8e715dc (run
-record "Late ECO trial on the release database"). It added 180 cells, all
-in the stack channels, and moved or resized no base cell. The chip's worst
-setup (+0.452 ns) and hold (+0.058 ns) lay on paths that the ECO does not
-touch, and the new paths kept at least +4.354 ns of setup at slow and
-+0.108 ns of hold at fast. ``slack``, ``electrical``, ``structure``,
-``frozen`` and ``rtl`` passed. ``equiv`` failed on 99 registers outside the
-patch, where the patched synthesis had merged or named equal registers
-differently from the base synthesis. The GDS, DRC and LVS were not run on
-the trial, so the ECO is not signed off.
+On the release database of 8e715dc the ECO added 180 cells, all in the
+stack channels, and moved or resized no base cell (run record "Late ECO on
+the release database"). The chip's worst setup (+0.452 ns) and hold
+(+0.058 ns) lie on paths that the ECO does not touch, and the new paths
+keep at least +4.354 ns of setup at slow and +0.108 ns of hold at fast.
+The equivalence check needs the patched synthesis to keep the base's
+register names and merges. The RTL patch loads ``write_bank`` from
+``select_2[14]`` for that reason, and ``scripts/eco_names.py`` names the
+ECO synthesis's numbered registers after their twins in the base synthesis
+and sets its other numbered names apart. Without them, ``equiv`` failed on
+99 registers outside the patch in the ECO's first trial (run record "Late
+ECO trial on the release database").
+
+Release
+-------
+
+Release 1.0 is commit fe9bb82. Both chips are built from it: the base
+chip from the sources as they stand, and the late-ECO chip from the base's
+routed database with the patches of ``eco/``. The release run (run record
+"Release 1.0") built and signed off both from a clean checkout. Each ended
+``SIGNOFF OPEN`` with one open item, ``routing:top_layer``, which the
+``signoff`` command reports for the 56 signal ports on the TopMetal2 bond
+pads and which the project's target check stands in for. Neither chip is
+therefore signed off in the sense of ``SIGNOFF PASS``. Every other check and
+every project check passed on both.
 
 Units
 -----

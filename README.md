@@ -9,45 +9,48 @@ location's multilooked waveform when the burst geometry retires it, and
 closes the range and gain loop to the front end within 24,000 core cycles.
 The core runs at 100 MHz with eight 1024x64 SRAMs.
 
-![Routed dda_chip](runs/layout.png)
+The chip comes in two versions built from this repository. The base chip
+is the design as frozen. The late-ECO chip adds saturating stack
+accumulators as an ECO on the base chip's signed-off database: 180 cells
+in the stack channels, with every base cell, pin and clock-tree branch
+where it was.
 
-The picture is the release database of 8e715dc (`runs/closure.rst`). It hides the supply nets and the top metals.
+![Routed late-ECO dda_chip](runs/layout-eco.png)
 
-The flow runs from the RTL to GDS: scan chains stitched by location,
-clock trees, global and detailed routing, two ECO rounds on per-corner
-extractions of the routed database, seal ring, metal fill and GDS, and
-`make signoff` runs every check of the `signoff` command and the
-project's own checks after it. Every stage before routing times its nets
-with a layer RC table fitted to the extraction of a routed release
-database (`flow/layer_rc.tcl`, `runs/rc-correlation.rst`).
+The picture is the late-ECO database of the release run of fe9bb82
+(`runs/release-1.0.rst`). It hides the supply nets and the top metals.
+`runs/late-eco-channel.png` shows lane 0's stack channel with the new cells
+highlighted.
 
 ## Status
 
-The release run of 8e715dc, `make signoff SIGNOFF_ARGS=--record` in a
-clean clone with an empty build folder, took 3 hours 21 minutes at 8
-threads and ended **SIGNOFF OPEN** with 28 checks passed and one open:
-`routing:top_layer`, a tool item (see Tools). Setup is met by +0.452 ns
-and hold by +0.061 ns in every mode and corner, every electrical limit is
-met, and DRC and LVS pass. The project's own checks (scan shift, four-state
-reset, electromigration, targets) pass. Because one item is open, the chip
-is not signed off: only SIGNOFF PASS is. The causes and fixes that closed
-setup, the SRAM output load and the `spi_miso` pad are in
-`runs/closure.rst`.
+**Release 1.0 is fe9bb82.** Its release run, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone beside the project's folder with
+an empty build folder and nothing pulled in, built the base chip from the
+sources to GDS, signed it off, built the late ECO on its database and
+signed that off, in 4 hours 37 minutes at 8 threads (`runs/release-1.0.rst`). Its
+last line was:
 
-Still open beside the tool item:
+    SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, own checks passed
 
-- The release run's mutant check passed with five survivors. Survivor 29
-  (`fresh[61]` of `detect_stack` stuck at 1) changes an output, and the
-  `workload` case changed after the release to catch it
-  (`runs/function-checks.rst`). The four left change no output. The
-  release run's power and latency figures come from the old `workload`.
+Both chips end **SIGNOFF OPEN** with one item open, `routing:top_layer`,
+a tool item (see Tools). Every other check of the `signoff` command
+passes on both, and so do the project's own checks (scan shift,
+four-state reset, electromigration, targets, and for the ECO the check
+that every new cell lies in the stack channels). Because one item is
+open, neither chip is signed off: only SIGNOFF PASS is. `make handoff`
+built every hand-off view of both chips in the same clone (24 files in 3 minutes: GDS, LEF, netlist, three SPEF, three Liberty models and three SDC for each chip).
+
+Also open, beside the tool item:
+
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
-- The late ECO's trial on this run's database (`runs/late-eco-trial.rst`)
-  passed `slack`, `electrical`, `structure`, `frozen` and `rtl`, and
-  failed `equiv` on 99 registers that the patch does not touch, where the
-  patched synthesis merged or named equal registers differently from the
-  base synthesis. How the ECO's reference netlist is made is for the ECO's
-  own issue.
+- Four mutant survivors of the base draw change no output
+  (`runs/function-checks.rst`). In the ECO's saturation logic an overflow
+  taken from the stored top bit alone would not be caught, and
+  `addend_top` stuck at 0 changes no output (`eco/README.md`).
+- The late-ECO chip reads the same `ID` (0xDDA1) as the base chip, so
+  software can tell them apart only by what a saturated gate reads
+  (`doc/interface.rst`, section "Late ECO").
 
 The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
 `rtl/` came after the freeze, each for a reason that a report gave (the
@@ -59,39 +62,41 @@ specification's section "RTL freeze and outline"):
 | 5fcb3ba | `fft_engine`'s Doppler-bin stage line packed | Yosys warned of an undriven internal wire; the engine is proved sequentially equal to its frozen version (`make freeze-equiv`) |
 | 62327f7 | sixteen copies of each stack lane's read-bank select | the single select reached the 64-bit read mux through a fanout chain in 3.5 ns, which left setup 0.023 ns short |
 
-The late ECO (saturating stack accumulators) has its patch in `eco/` and
-its scripted flow in `flow/late_eco.mk`. It was run once as a trial on the
-release database (`runs/late-eco-trial.rst`) and is not part of the base
-chip.
+The late ECO's change is in `eco/` as two patches, one for the RTL and
+one for the model, cases and unit bench, which make applies to copies of
+the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
 
 ## Targets and results
 
-Figures are from the release run of 8e715dc (`runs/closure.rst`,
-`runs/signoff.csv`) unless a row names another run.
+Every figure is from the release run of fe9bb82 (`runs/release-1.0.rst`,
+`runs/signoff.csv`), the base chip's from its sign-off
+(`signoff/dda_chip.toml`) and the late-ECO chip's from its own
+(`signoff/dda_chip_eco.toml`), unless a row names another run.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.452 ns worst over `func`, `shift` and `capture` at all three corners | sign-off `slack` | met |
-| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.061 ns worst (scan shift and capture at fast) | sign-off `slack` | met |
-| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | sign-off `crossings` | met |
-| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; `spi_miso` on a push-pull pad within its tables | sign-off | met |
-| electrical | slew, capacitance and fanout limits | 28 of 28 items; no SRAM output over 64 fF and none buffered | sign-off `electrical` | met |
-| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,953, 1,953, 1,953 and 1,954 flip-flops with a lockup latch at each tree change; 0101 and random flushes pass on the final netlist | `tests/scan/run.sh`, sign-off | met |
-| latency | at most 24,000 cycles, last sample to command at the pins | 13,699 cycles; 13,697 with the `workload` case that catches mutant 29 (bench in a clone, `runs/function-checks.rst`) | bench `case=workload`, sign-off `goals` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 54,951 logic cells with 288 spares, 7,813 scan flip-flops | `scripts/check_targets.py`, sign-off `size` | planned size corrected (`planned_size`) |
-| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 54.9% routed | `scripts/check_targets.py`, sign-off `goals` | met |
-| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear of cells, wires, vias and pins | `scripts/check_targets.py` | met |
-| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2, Metal5 straps over the SRAMs | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | `scripts/check_targets.py`, sign-off `routing` | met by the own check; `routing:top_layer` open as a tool item |
-| power | static drop within 3% a rail, DC electromigration | 74.6 mW at typical on the workload; static drop 0.96% on VDD and 0.67% on VSS; worst segment or via at 0.933 of its DC current limit | sign-off `ir` and `power`, `scripts/check_em.py` | met |
-| seal ring, fill, GDS | included | DRC (main rules and density, without the kit's extra rules) and LVS pass | sign-off `drc` and `lvs` | met |
-| function | testbench, mutants | the 11 bench runs pass; mutants pass with five survivors in the release run, four after the `workload` change, none of which changes an output | sign-off `bench` and `mutants`; `make ci` | pass |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.8% (`runs/function-checks.rst`) | sign-off `coverage`, in `make ci` | met |
-| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | `tests/four_state/run.sh` | pass |
-| gate-level simulation | every run on the synthesized and final netlists | all runs pass on both; the final netlist is proved equal to the synthesized one, and to the RTL with 312 of 26,188 points on 20,000 random cycles | sign-off `gatesim`, `equiv`, `rtl` | met |
+| Target | Specification | Base chip | Late-ECO chip | Check | State |
+|---|---|---|---|---|---|
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.452 ns worst over `func`, `shift` and `capture` at all three corners | +0.452 ns; new paths +4.354 ns (run record "Late ECO on the release database") | `slack` | met |
+| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.061 ns worst | +0.058 ns; new paths +0.108 ns | `slack` | met |
+| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | the same | `crossings` | met |
+| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; `spi_miso` on a push-pull pad within its tables | the same | sign-off | met |
+| electrical | slew, capacitance and fanout limits | 28 of 28 items; no SRAM output buffered | 28 of 28 items | `electrical` | met |
+| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,953, 1,953, 1,953 and 1,954 flip-flops; 0101 and random flushes pass | chains of 1,953, 1,953, 1,953 and 1,962 (the 8 new registers in chain 3); flushes pass | `tests/scan/run.sh`, sign-off | met |
+| latency | at most 24,000 cycles, last sample to command at the pins | 13,697 cycles | 13,697 cycles | bench `case=workload`, `goals` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 57,905 synthesized cells; 54,951 logic cells in the layout, 288 of them spares | 57,937 synthesized cells; 55,108 logic cells in the layout | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
+| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 54.9% routed | the same outline, 54.9% routed | `goals`, `scripts/check_targets.py` | met |
+| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | `scripts/check_targets.py` | met |
+| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
+| power | static drop within 3% a rail, DC electromigration | 74.3 mW at typical on the workload; drop 0.95% on VDD; worst EM 0.928 of the limit | 74.4 mW; drop 0.95%; worst EM 0.929 | `power`, `ir`, `scripts/check_em.py` | met |
+| seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | `drc`, `lvs` | met |
+| function | testbench, mutants | 11 bench runs pass; mutants 29 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them; mutants 29 of 30, 17 of 20 in control logic; 8 of 8 saturation bugs caught | `bench`, `mutants`, `make late-eco-mutants` | pass |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.8% | lines 99.9%, branches 99.8% | `coverage` | met |
+| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | `tests/four_state/run.sh` | pass |
+| equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass (`rtl` with 312 of 26,188 points on random cycles) | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles, none of the patch) | `equiv`, `rtl`, `gatesim` | met |
+| late ECO | new cells beside the stack macros, base frozen | none | 180 cells added, 0 resized, 0 moved, 412 nets rerouted; all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
-and `runs/signoff.csv` holds the release run's figures, written by
-`signoff run --record` (`make signoff SIGNOFF_ARGS=--record`).
+and `runs/signoff.csv` holds the release run's main figures for both
+chips, written by `signoff run --record`.
 
 ## Layout of the repository
 
@@ -104,11 +109,13 @@ and `runs/signoff.csv` holds the release run's figures, written by
 | `tests/scan/` | scan shift simulation of the final netlist |
 | `tests/four_state/` | four-state reset simulation |
 | `tests/unit/` | unit and directed testbenches |
+| `tests/eco_mutants/` | deliberate bugs of the late ECO's saturation logic, which its bench must catch |
+| `eco/` | the late ECO as patches to the RTL and to the model, cases and unit bench |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, and their settings |
-| `scripts/` | the project's own checks: floorplan, targets, electromigration |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, floorplan, integration notes, verification plan, design review |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, the late ECO's and the hand-off's, and their settings |
+| `scripts/` | the project's own checks (floorplan, targets, electromigration) and the ECO synthesis's names |
+| `signoff/` | sign-off configurations of the base and the ECO, locked limits and open items |
+| `doc/` | specification, interface, floorplan with the pad-to-lead table, integration notes, verification plan, design review |
 | `runs/` | table of runs, run records, report excerpts and the layout pictures |
 
 ## Tools
@@ -121,24 +128,27 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys (for
 
 Sign-off's `routing:top_layer` counts the 56 signal ports, whose pins lie
 on the kit's TopMetal2 bond pads, as nets above Metal5. That item stays
-open as a tool item in `signoff/pending`, and `scripts/check_targets.py`
-stands in for it in `make signoff` by counting the routed signal wires
-on each layer (Metal2 to Metal5 only).
+open as a tool item in `signoff/pending`, for the base and the ECO, and
+`scripts/check_targets.py` stands in for it in `make signoff` by counting
+the routed signal wires on each layer (Metal2 to Metal5 only).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make signoff` | the chip from the sources to GDS, `signoff run signoff/dda_chip.toml` with every check, then the scan shift simulation, the four-state simulation, the electromigration check and the target check; the last line names what failed |
+| `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the late ECO's bench and its deliberate bugs, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make signoff` | both chips from the sources to GDS and through every check of the `signoff` command and the project's own checks; the late ECO is built beside the base's sign-off, and the last line gives both verdicts and names what failed |
+| `make handoff` | the hand-off views of both chips into `build/handoff/base` and `build/handoff/eco`: GDS, LEF abstract, netlist, SPEF and Liberty timing models at the slow, typical and fast corners, SDC of each mode |
+| `make late-eco` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, from the patched synthesis to the GDS |
+| `make late-eco-signoff`, `make late-eco-own-checks` | the ECO's sign-off, and the project's own checks on the ECO database |
+| `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/` |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
-| `make unit` | the unit and directed benches of `tests/unit/` (ADC reset, detect-and-stack, FFT engine, I/O units), each also run once on a broken design, reference or stimulus that it must catch |
+| `make unit` | the unit and directed benches of `tests/unit/`, each also run once on a broken design, reference or stimulus that it must catch |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make proof` | SymbiYosys proof that every FIFO write of `adc_capture` carries the burst tag of its even sample (a mutant survivor's reason); not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze |
-| `make late-eco`, `make late-eco-region`, `make late-eco-scan`, `make late-eco-signoff` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, its region check, its scan shift simulation and its sign-off |
-| `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow up to each stage, into `build/dda_chip/` |
-| `make picture`, `make picture-routed` | the layout pictures in `runs/` |
+| `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
+| `make picture`, `make picture-routed`, `make late-eco-picture` | the layout pictures in `runs/` |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
