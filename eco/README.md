@@ -98,7 +98,7 @@ The mutant survivors are the four that the base design's draw also leaves (the c
 
 The unit bench also fails on the wrapping `stack_lane.sv` (1594 errors in the normal run) and on overflow registers that are not cleared (4155 errors), both in the normal and the four-state run.
 
-The saturation run simulates 4.88 ms. In the function sign-off above, on a machine with a load average of 13, it took 7.7 s of CPU time and the twelve runs 38.5 s together, just under the 40 s that the sign-off asks of all runs together. The bench has room for no further run.
+The saturation run simulates 4.88 ms. In the function sign-off above, on a machine with a load average of 13, it took 7.7 s of CPU time and the twelve runs 38.5 s together, just under the 40 s that the sign-off asks of all runs together. In the release run of fe9bb82 the ECO's sign-off noted that the runs took 45 s in all, over that budget (the base's took 30.5 s). The bench passed, but the `saturation` case should be made shorter, and the bench has room for no further run.
 
 Two changes of the saturation logic go unseen. An overflow taken from the stored top bit alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it, and no case streams such a gate, because reaching one costs bursts that the bench time does not have. `addend_top` stuck at 0 changes no output at all, because a look adds at most 2^31.
 
