@@ -85,8 +85,8 @@ ci: model-test four-state unit
 
 # The whole sign-off of the base chip and of its late ECO: each from the
 # sources to GDS, every check of the signoff command, then the project's
-# own checks. The ECO's layout runs beside the base sign-off, and its
-# sign-off after it. Each step runs even if an earlier one fails, and the
+# own checks. The ECO's layout and then its sign-off run beside the base
+# sign-off. Each step runs even if an earlier one fails, and the
 # last line gives both verdicts and lists what failed.
 SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
@@ -100,8 +100,7 @@ signoff:
 	mkdir -p build/signoff
 	rm -f build/signoff/*.status build/signoff/*.log
 	$(MAKE) $(BUILD_DIR)/final.v $(BUILD_DIR)/sealring.gds
-	$(MAKE) -j 2 signoff-base late-eco || true
-	$(MAKE) signoff-eco || true
+	$(MAKE) -j 2 signoff-base signoff-eco || true
 	@failed=""; verdicts=""; \
 	for run in base late_eco; do \
 	    verdict="$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$run.log 2>/dev/null | tail -n 1)"; \
@@ -109,10 +108,10 @@ signoff:
 	    [ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed $$run"; }; \
 	    verdicts="$$verdicts, $$run $$verdict"; \
 	done; \
-	for check in scan four-state em targets; do \
+	for check in scan four-state em targets clock-tree; do \
 	    [ "$$(cat $(OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed base:$$check"; \
 	done; \
-	for check in scan four-state em targets region; do \
+	for check in scan four-state em targets region clock-tree; do \
 	    [ "$$(cat $(ECO_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed late_eco:$$check"; \
 	done; \
 	verdicts="$${verdicts#, }"; \
@@ -131,6 +130,18 @@ signoff-eco:
 	    echo $$? > build/signoff/late_eco.status; } 2>&1 | tee build/signoff/late_eco.log
 	$(MAKE) late-eco-own-checks
 
+# Clock insertion delay at slow and at fast, one corner a session, on
+# sign-off's extraction. Arguments: database, sign-off folder, log folder.
+clock_tree_corner = DATABASE=$(1) LIBERTY="$(4)" SDC_FILE=constraints/func.sdc \
+	SPEF=$(2)/parasitics/$(5).spef CORNER=$(5) $(OPENROAD) scripts/clock_tree.tcl \
+	> $(3)/clock-tree-$(5).log 2>&1
+clock_tree = \
+	status=0; \
+	$(call clock_tree_corner,$(1),$(2),$(3),$(SLOW_LIBS),slow_1p08V_125C) || status=1; \
+	$(call clock_tree_corner,$(1),$(2),$(3),$(FAST_LIBS),fast_1p32V_m40C) || status=1; \
+	tail -q -n 1 $(3)/clock-tree-*.log; \
+	echo $$status > $(3)/clock-tree.status
+
 own-checks:
 	mkdir -p $(OWN_OUT)
 	tests/scan/run.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.tsv $(OWN_OUT)/scan > $(OWN_OUT)/scan.log 2>&1; \
@@ -141,6 +152,7 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/em.status; grep -v '^swig' $(OWN_OUT)/em.log | tail -n 1
 	openroad -exit -no_init -python scripts/check_targets.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/targets.log 2>&1; \
 	    echo $$? > $(OWN_OUT)/targets.status; grep -v '^swig' $(OWN_OUT)/targets.log | tail -n 1
+	$(call clock_tree,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
 
 clean:
 	rm -rf build/dda_chip build/eco build/eco_mutants build/signoff build/unit build/handoff

@@ -455,6 +455,85 @@ pad to the first north lead.
      - 80
      - IOVDD (west)
 
+Clock trees
+-----------
+
+Each of ``clk``, ``adc_clk`` and ``spi_sclk`` gets a tree from OpenROAD's
+builder, with a ``sg13g2_buf_16`` root, ``sg13g2_buf_8`` elsewhere, leaf
+clusters of at most eight sinks (the kit's fanout limit holds on clock
+nets too) and 60 um across, and a buffer every 200 um of trunk. The
+``adc_clk`` and ``spi_sclk`` trees start at their clock muxes. The eight
+SRAM clock pins are taken off ``clk`` while the register tree is built,
+then hang on a trunk of their own from the clock pad, one buffer for each
+facing pair of macros, with delay buffers ahead of the pairs nearer the
+pad. That trunk places every macro clock pin 0.8 ns ahead of the
+registers' mean at slow (``MACRO_CLOCK_LEAD``), which covers the macros'
+hold time on data and mask (1.05 ns at slow) and adds to the read margin.
+The tree builder does not balance the branches behind clock gates against
+the free-running ones; it balances each gate's own subtree and treats the
+gate's clock pin like a sink of the main tree.
+
+``scripts/clock_tree.tcl`` reads the final database with sign-off's
+extraction, one corner a session, and prints the insertion delay (the late
+rising arrival at each clock pin, from the clock port) by clock and kind of
+sink. It runs among ``make signoff``'s own checks for both chips and fails
+when a register, clock gate or macro has no clock or no arrival, when a
+clock has no sink, or when an extraction is missing. It was seen to fail on
+constraints without ``clk`` (6,669 sinks without a clock) and on a missing
+extraction. The figures below are from the database of the release run of
+fe9bb82 (release 1.0).
+
+.. list-table:: Insertion delay on ``clk`` in ns (min / mean / max)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - registers, free-running
+     - 4,226
+     - 2.818 / 3.086 / 3.805
+     - 1.174 / 1.280 / 1.589
+   * - registers behind a clock gate
+     - 2,334
+     - 2.121 / 2.533 / 3.585
+     - 0.894 / 1.066 / 1.558
+   * - clock gates
+     - 101
+     - 1.618 / 1.862 / 2.754
+     - 0.678 / 0.775 / 1.205
+   * - SRAM clock pins
+     - 8
+     - 2.068 / 2.219 / 2.518
+     - 0.883 / 0.965 / 1.141
+   * - all
+     - 6,669
+     - 1.618 / 2.873 / 3.805 (spread 2.187)
+     - 0.678 / 1.197 / 1.589 (spread 0.912)
+
+The ``clk`` registers spread over 1.68 ns at slow. Three causes account
+for it:
+
+- Gated branches arrive 0.55 ns earlier on average. A gate with a small
+  group, such as one of detect_stack's reference registers (about ten
+  registers), has its clock pin at 1.83 ns and two ``buf_16`` levels below
+  it, so its registers see the clock at 2.12 ns. A gate with a large group,
+  such as a stack lane's read gate over 64 ``captured`` registers, sits
+  deeper at 2.97 ns and has four levels below it, so its registers see
+  3.58 ns.
+- A few free leaves lie far from their tree node. The latest registers
+  are the ``clk`` side of the ADC FIFO (91 registers, mean 3.54 ns): their
+  leaf lies about 570 um from its level-7 node, and the two long-wire
+  buffers that repair placed on that wire add 0.67 ns.
+- Most free registers sit at 17 to 19 levels from the pad and arrive
+  between 2.8 and 3.2 ns.
+
+The SRAMs sit earlier on purpose, at the macro lead above. The ``adc_clk``
+registers spread 0.44 ns at slow, from the free ones (2.16 to 2.23 ns) to
+the FIFO's gated write side (2.53 to 2.59 ns). The ``spi_sclk`` registers
+spread 0.77 ns, because the 16 falling-edge registers behind the clock
+inverter arrive that much after the others.
+
 Routing layers
 --------------
 
