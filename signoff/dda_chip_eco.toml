@@ -21,15 +21,29 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core.u_detect_stack.g_lane*.u_lane.stored_top*", "u_core.u_detect_stack.g_lane*.u_lane.addend_top*"]
 reason = "the overflow registers of the late ECO join existing clock leaves beside the stack lanes"
 
-# The ECO's size, recorded with its figures
+# The ECO's size
+# The plan removes, resizes and moves no base cell. The patch places 178 cells
+# (8 overflow registers, the overflow logic, 129 forcing gates and the
+# overflow fan-out buffers), and each of the two repair rounds may add a
+# few buffers, so 200 cells leave room for ten in each round. The nets
+# rerouted are the 151 base nets that gain or lose a pin and the new
+# cells' own nets, 412 in release 1.0.
 [[goal]]
 figure = "cells_added"
+max = 200
 
 [[goal]]
 figure = "cells_resized"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+max = 450
