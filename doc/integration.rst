@@ -365,5 +365,13 @@ care in use:
   on an output port.
 - The model is of the functional mode, so ``scan_en``, ``test_mode`` and
   ``scan_out[3:0]`` have no arcs, and ``rst_n`` has only setup arcs.
-- The supply pins are listed as plain inputs, and the writer leaves the
-  ``area`` line without its semicolon, which OpenSTA accepts.
+- The supply pins are listed as plain inputs.
+
+The writer ends the cell's ``area`` line without its semicolon, which
+OpenSTA and Yosys both accept but the Liberty syntax does not, so
+``flow/handoff_lib.tcl`` adds it to the written file. ``make handoff``
+and ``make handoff-check`` end by reading every timing model of both chips
+back with Yosys (``read_liberty -lib``), and by looking for statements
+left without a semicolon, which neither reader reports
+(``scripts/check_liberty.py``). Any message from Yosys fails the check,
+with the file named.

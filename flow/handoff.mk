@@ -35,13 +35,16 @@ handoff_run = mkdir -p $(@D)/logs && \
     $(handoff_keep)
 handoff_copy = mkdir -p $(@D) && cp $< $@.partial && $(handoff_keep)
 
-# Lists every view of both designs and fails if one is missing or empty
+# Lists every view of both designs and fails if one is missing or empty,
+# or if a timing model does not read back cleanly in Yosys
 handoff_check = missing=0; \
     for file in $(HANDOFF_FILES); do \
         if [ -s $$file ]; then echo "$$(du -k $$file | cut -f 1) KB  $$file"; \
         else echo "MISSING OR EMPTY  $$file"; missing=$$((missing + 1)); fi; \
     done; \
+    python3 scripts/check_liberty.py $(filter %.lib,$(HANDOFF_FILES)); liberty=$$?; \
     if [ $$missing != 0 ]; then echo "HANDOFF INCOMPLETE: $$missing of $(words $(HANDOFF_FILES)) files missing or empty"; false; \
+    elif [ $$liberty != 0 ]; then echo "HANDOFF INCOMPLETE: a timing model failed the Liberty check"; false; \
     else echo "HANDOFF COMPLETE: $(words $(HANDOFF_FILES)) files"; fi
 
 .PHONY: handoff handoff-check handoff-clean

@@ -34,3 +34,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_timing_model -library_name dda_chip_$::env(CORNER) -cell_name dda_chip $::env(OUTPUT)
+
+# write_timing_model ends the cell's area line without its semicolon and
+# has no option for it, so the line is mended in the written file.
+set model [open $::env(OUTPUT)]
+set text [read $model]
+close $model
+if {![regsub -line {^(\s*area\s*:\s*[-+.0-9eE]+)[ \t]*$} $text {\1;} text]} {
+    if {![regexp -line {^\s*area\s*:\s*[-+.0-9eE]+\s*;\s*$} $text]} {
+        error "no area statement in $::env(OUTPUT)"
+    }
+}
+set model [open $::env(OUTPUT) w]
+puts -nonewline $model $text
+close $model
