@@ -108,10 +108,10 @@ signoff:
 	    [ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed $$run"; }; \
 	    verdicts="$$verdicts, $$run $$verdict"; \
 	done; \
-	for check in scan four-state em targets clock-tree; do \
+	for check in scan four-state em targets clock-tree power-groups; do \
 	    [ "$$(cat $(OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed base:$$check"; \
 	done; \
-	for check in scan four-state em targets region clock-tree; do \
+	for check in scan four-state em targets region clock-tree power-groups; do \
 	    [ "$$(cat $(ECO_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed late_eco:$$check"; \
 	done; \
 	verdicts="$${verdicts#, }"; \
@@ -142,6 +142,13 @@ clock_tree = \
 	tail -q -n 1 $(3)/clock-tree-*.log; \
 	echo $$status > $(3)/clock-tree.status
 
+# Workload power by group, from sign-off's table of instances.
+# Arguments: database, sign-off folder, log folder.
+power_groups = \
+	openroad -exit -no_init -python scripts/power_groups.py $(1) $(2)/power/instances.tsv \
+	    > $(3)/power-groups.log 2>&1; \
+	    echo $$? > $(3)/power-groups.status; grep -v '^swig' $(3)/power-groups.log | grep '^all'
+
 own-checks:
 	mkdir -p $(OWN_OUT)
 	tests/scan/run.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.tsv $(OWN_OUT)/scan > $(OWN_OUT)/scan.log 2>&1; \
@@ -153,6 +160,7 @@ own-checks:
 	openroad -exit -no_init -python scripts/check_targets.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/targets.log 2>&1; \
 	    echo $$? > $(OWN_OUT)/targets.status; grep -v '^swig' $(OWN_OUT)/targets.log | tail -n 1
 	$(call clock_tree,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
+	$(call power_groups,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
 
 clean:
 	rm -rf build/dda_chip build/eco build/eco_mutants build/signoff build/unit build/handoff

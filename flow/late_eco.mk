@@ -126,6 +126,7 @@ late-eco-own-checks:
 	    > $(ECO_OWN_OUT)/region.log 2>&1; \
 	    echo $$? > $(ECO_OWN_OUT)/region.status; tail -n 1 $(ECO_OWN_OUT)/region.log
 	$(call clock_tree,$(ECO_DIR)/final.odb,$(ECO_SIGNOFF_OUT),$(ECO_OWN_OUT))
+	$(call power_groups,$(ECO_DIR)/final.odb,$(ECO_SIGNOFF_OUT),$(ECO_OWN_OUT))
 
 # The bench on deliberate bugs of the saturation logic, which the
 # signoff command's own mutant draw does not reach
