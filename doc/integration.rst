@@ -347,31 +347,130 @@ database, and the check that every new cell lies in the stack channels.
 sign-off and own checks while the ECO is built, then runs the ECO's. Its
 last line gives both verdicts.
 
+Hand-off views
+--------------
+
 ``make handoff`` writes the views of both chips into ``build/handoff/base``
 and ``build/handoff/eco``: the GDS with seal ring and fill, the LEF
 abstract, the netlist, SPEF for the slow, typical and fast corners,
 Liberty timing models for the same corners in the functional mode, and the
-SDC of each mode.
+SDC of each mode. It ends with the check that ``make handoff-check`` also
+runs. The check lists the 24 files and fails if one is missing or empty.
+It also reads every timing model of both chips back with Yosys
+(``read_liberty -lib``) and looks for statements left without a semicolon,
+which neither Yosys nor OpenSTA reports (``scripts/check_liberty.py``).
+Any message from Yosys fails the check, with the file named.
 
-The timing models are written by OpenSTA's ``write_timing_model`` on the
-final netlist with each corner's SPEF, one session per corner, and need
-care in use:
+Timing models
+~~~~~~~~~~~~~
 
-- They have no ``set_driving_cell`` of the ports, which the model would
-  otherwise fold into every arc from a port. The user adds the board's
-  drive.
-- ``fe_clk`` and ``wf_clk`` appear as outputs with arcs from ``clk``, not
-  as generated clocks, because the writer cannot express a generated clock
-  on an output port.
-- The model is of the functional mode, so ``scan_en``, ``test_mode`` and
-  ``scan_out[3:0]`` have no arcs, and ``rst_n`` has only setup arcs.
-- The supply pins are listed as plain inputs.
+Each model is written by OpenSTA's ``write_timing_model`` in a session of
+its own, on the final netlist with that corner's SPEF and the cell, pad and
+SRAM Liberty of the corner (the SRAM's only fast view is
+``fast_1p32V_m55C``). The library is named after the
+corner (``dda_chip_slow_1p08V_125C``) and the cell is ``dda_chip`` in both
+chips, so the base and ECO models cannot be read into one session. The
+writer ends the cell's ``area`` line without its semicolon, and
+``flow/handoff_lib.tcl`` adds it. The area it gives (6,478,784 um2 for
+the base and 6,508,415 um2 for the ECO in the release run of fe9bb82) is
+not the die's, whose outline is in the LEF.
 
-The writer ends the cell's ``area`` line without its semicolon, which
-OpenSTA and Yosys both accept but the Liberty syntax does not, so
-``flow/handoff_lib.tcl`` adds it to the written file. ``make handoff``
-and ``make handoff-check`` end by reading every timing model of both chips
-back with Yosys (``read_liberty -lib``), and by looking for statements
-left without a semicolon, which neither reader reports
-(``scripts/check_liberty.py``). Any message from Yosys fails the check,
-with the file named.
+The models are timed with ``constraints/func.sdc`` less its
+``set_driving_cell``. What they hold is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In the model
+   * - Mode
+     - Functional only, with ``test_mode`` and ``scan_en`` at 0
+   * - ``clk``, ``adc_clk``, ``spi_sclk``
+     - Clock pins with their minimum and maximum insertion delay
+       (``min_clock_tree_path``, ``max_clock_tree_path``)
+   * - ``adc_i``, ``adc_q``, ``adc_gate``, ``adc_burst``
+     - Setup and hold to the rising edge of ``adc_clk``
+   * - ``spi_mosi``, ``spi_cs_n``
+     - Setup and hold to ``spi_sclk``
+   * - ``rst_n``
+     - Setup to ``clk``, ``adc_clk`` and ``spi_sclk``, no hold, since the
+       SDC bounds it like a crossing
+   * - ``scan_in[3:0]``
+     - Setup and hold to the first register of each chain, against the
+       functional clocks. This is not the shift timing, where every
+       register runs on ``clk``
+   * - ``scan_en``, ``test_mode``, ``scan_out[3:0]``
+     - Pins without arcs
+   * - ``fe_data``, ``fe_strobe``, ``wf_data``, ``wf_valid``, ``irq``
+     - Delay and transition from the rising edge of ``clk``, by load
+   * - ``fe_clk``, ``wf_clk``
+     - Plain outputs with the same arcs from ``clk``, not generated
+       clocks, because the writer cannot express a generated clock on an
+       output port
+   * - ``spi_miso``
+     - Delay from the falling edge of ``spi_sclk`` and from ``spi_cs_n``
+   * - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+     - Plain inputs without arcs, no ``pg_pin`` or voltage map
+   * - Driving cells
+     - None. Every input arc is a single value for an ideal edge at the
+       pin, since the writer would otherwise fold the driving cell into
+       every arc from the port, the clocks' included
+   * - Output load
+     - Tables over 2 pF to 30 pF of board load. Output pins show no
+       capacitance and no limits
+   * - Power
+     - None
+
+With a model, an integrator can time the board's paths at each corner: the
+input budgets against the three clocks, the output delays at the board's
+load, the skew between ``clk`` and the forwarded clocks, and the insertion
+delay of each clock. To time the front-end and waveform ports against
+their own clocks, the integrator declares ``fe_clk`` and ``wf_clk`` as
+clocks divided by two from ``clk`` on the model's pins. The board's drive
+and input edge must be added, because the arcs assume an ideal one. A
+model cannot check the scan modes, for which the netlist, SPEF and the
+shift and capture SDC are handed off, nor power, supplies, noise or the
+paths inside the chip, which sign-off covers.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF of each corner holds a ``*D_NET`` for every routed net. When it is
+read onto the netlist, OpenSTA still reports 966 driver pins without
+parasitics (``report_parasitic_annotation`` in the model logs), and none of
+them has a wire to extract. ``make handoff-parasitics`` lists them by kind
+with ``scripts/spef_unannotated.py``, which reads the final database and
+the SPEF, and fails if a loaded, routed net has no ``*D_NET``. On the
+hand-off views of the release run of fe9bb82 it gave the same pins for the
+base and the ECO at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Driver pins
+     - Cells
+     - Why there is no net to extract
+   * - Clock-tree dummy loads (``clkload*``)
+     - 614
+     - 203 ``inv_1``, 113 ``inv_2``, 164 ``inv_4``, 134 ``buf_8``
+     - The tree builder adds them only as load on a branch, so their
+       outputs are left unconnected
+   * - Spare cells (``spare_lane*``)
+     - 296
+     - 32 each of the nine gate kinds, 8 ``buf_2``
+     - Outputs stay open until an ECO connects them
+   * - Pad pins joined by abutment
+     - 56
+     - 30 input ports, 26 ``pad`` pins of ``sg13g2_IOPadOut30mA``
+     - The port's pin lies on the bond pad, whose edge touches the pad
+       cell's ``pad`` pin, so the net has no routed wire
+   * - Total
+     - 966
+     -
+     -
+
+The pad cell's own capacitance at ``pad`` is in its Liberty, and what lies
+outside the bond pad is the board's load, so no parasitics are added for
+the pad nets. All 1,241 tie-cell nets of the base (1,245 of the ECO) have
+their ``*D_NET``.

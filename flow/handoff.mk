@@ -47,13 +47,27 @@ handoff_check = missing=0; \
     elif [ $$liberty != 0 ]; then echo "HANDOFF INCOMPLETE: a timing model failed the Liberty check"; false; \
     else echo "HANDOFF COMPLETE: $(words $(HANDOFF_FILES)) files"; fi
 
-.PHONY: handoff handoff-check handoff-clean
+# Drivers that a hand-off SPEF leaves without parasitics, by kind
+handoff_database_base := $(BUILD_DIR)/final.odb
+handoff_database_eco := $(ECO_DIR)/final.odb
+handoff_unannotated = log=$(HANDOFF_DIR)/$(1)/logs/dda_chip_$(2).unannotated.log; \
+    mkdir -p $$(dirname $$log); \
+    openroad -exit -no_init -threads 1 -python scripts/spef_unannotated.py $(handoff_database_$(1)) \
+        $(HANDOFF_DIR)/$(1)/dda_chip_$(2).spef $(HANDOFF_DIR)/$(1)/logs/dda_chip_$(2).unannotated.tsv > $$log 2>&1 \
+        && sed -n '/^database /,$$p' $$log || { status=1; tail -n 20 $$log; }; echo;
+
+.PHONY: handoff handoff-check handoff-clean handoff-parasitics
 
 handoff: $(HANDOFF_FILES)
 	@$(handoff_check)
 
 handoff-check:
 	@$(handoff_check)
+
+handoff-parasitics:
+	@status=0; \
+	$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_unannotated,$(design),$(corner)))) \
+	exit $$status
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

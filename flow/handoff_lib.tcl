@@ -40,10 +40,9 @@ write_timing_model -library_name dda_chip_$::env(CORNER) -cell_name dda_chip $::
 set model [open $::env(OUTPUT)]
 set text [read $model]
 close $model
-if {![regsub -line {^(\s*area\s*:\s*[-+.0-9eE]+)[ \t]*$} $text {\1;} text]} {
-    if {![regexp -line {^\s*area\s*:\s*[-+.0-9eE]+\s*;\s*$} $text]} {
-        error "no area statement in $::env(OUTPUT)"
-    }
+regsub -line {^([ \t]*area : [-+.0-9eE]+)[ \t]*$} $text {\1;} text
+if {![regexp -line {^[ \t]*area : [-+.0-9eE]+;$} $text]} {
+    error "$::env(OUTPUT) has no area statement"
 }
 set model [open $::env(OUTPUT) w]
 puts -nonewline $model $text

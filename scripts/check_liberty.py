@@ -1,6 +1,5 @@
-#!/usr/bin/env python3
-"""Read Liberty files back with Yosys and check that every statement is closed."""
-
+# Reads Liberty files back with Yosys and checks that every statement is closed.
+# Run: python3 scripts/check_liberty.py LIB...
 import re
 import subprocess
 import sys

@@ -138,7 +138,8 @@ the routed signal wires on each layer (Metal2 to Metal5 only).
 |---|---|
 | `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the late ECO's bench and its deliberate bugs, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make signoff` | both chips from the sources to GDS and through every check of the `signoff` command and the project's own checks; the late ECO is built beside the base's sign-off, and the last line gives both verdicts and names what failed |
-| `make handoff` | the hand-off views of both chips into `build/handoff/base` and `build/handoff/eco`: GDS, LEF abstract, netlist, SPEF and Liberty timing models at the slow, typical and fast corners, SDC of each mode |
+| `make handoff` | the hand-off views of both chips into `build/handoff/base` and `build/handoff/eco`: GDS, LEF abstract, netlist, SPEF and Liberty timing models at the slow, typical and fast corners, SDC of each mode; it ends by checking that all 24 files are there and that Yosys reads every timing model cleanly (`make handoff-check` alone) |
+| `make handoff-parasitics` | lists by kind the drivers that each hand-off SPEF leaves without parasitics, and fails on a loaded, routed net without a `*D_NET` |
 | `make late-eco` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, from the patched synthesis to the GDS |
 | `make late-eco-signoff`, `make late-eco-own-checks` | the ECO's sign-off, and the project's own checks on the ECO database |
 | `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/` |
