@@ -86,8 +86,9 @@ ci: model-test four-state unit
 # The whole sign-off of the base chip and of its late ECO: each from the
 # sources to GDS, every check of the signoff command, then the project's
 # own checks. The ECO's layout and then its sign-off run beside the base
-# sign-off. Each step runs even if an earlier one fails, and the
-# last line gives both verdicts and lists what failed.
+# sign-off, at ECO_THREADS so that both together stay within the cores.
+# Each step runs even if an earlier one fails, and the last line gives
+# both verdicts and lists what failed.
 SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
 OWN_OUT := build/signoff/own
@@ -126,7 +127,7 @@ signoff-base:
 
 signoff-eco:
 	$(MAKE) late-eco
-	{ signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT); \
+	{ signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT); \
 	    echo $$? > build/signoff/late_eco.status; } 2>&1 | tee build/signoff/late_eco.log
 	$(MAKE) late-eco-own-checks
 
