@@ -466,15 +466,16 @@ so over SPI the ECO shows only in ``GAIN``, ``WINDOW_DELAY`` and
 ``WINDOW_RATE``.
 
 For example, the bench case ``saturation`` writes ``THRESHOLD`` = 255,
-``TARGET_EXP`` = 24 and ``GAIN`` = 0x7F, and plays eleven bursts with two
-calm leads at full scale in beam 0. They add about 0.99 x 10^9 a look to
-gates 63 and 127 of the set's location, the two halves of word 63.
-Location 31 (lane 0) overflows in its fifth look. The sixth burst retires
-it but is aborted after 16 echoes, so location 31 streams with ``ABORTED``
-and is cleared. Location 32 (lane 1) then overflows in its fifth look, and
-the last burst retires location 32 and location 31, which has stacked
-again from zero and reads normally. The reference model gives these
-results for the two chips:
+``TARGET_EXP`` = 24 and ``GAIN`` = 0x7F, and plays nine full bursts with
+two calm leads at full scale, and two aborted bursts of one echo. The leads
+add about 0.99 x 10^9 a look to gates 63 and 127, the two halves of word
+63, of location 31 (lane 0, beam 0 of base 31) or of location 63 (lane 1,
+beam 32). Location 31 overflows in its fifth look, in which the leads are
+split evenly between the two beams. A burst of one echo then retires it
+and is aborted, so location 31 streams with ``ABORTED`` and is cleared. Location 63
+then overflows in its fifth look, while location 31 stacks again from zero
+and streams from a second aborted burst. The last burst retires location
+63. The reference model gives these results for the two chips:
 
 .. list-table::
    :header-rows: 1
@@ -482,36 +483,36 @@ results for the two chips:
    * - Item
      - Late-ECO chip
      - Base chip
-   * - aborted frame, bytes 0 to 3
+   * - first aborted frame, bytes 0 to 3
      - ``9F 05 00 00`` (location 31 with ``ABORTED``, sequence 5, position 0)
      - ``9F 05 00 00``
-   * - aborted frame, gate 63 (bytes 256 to 259)
+   * - first aborted frame, gate 63 (bytes 256 to 259)
      - ``FF FF FF FF``
-     - ``25 D1 11 4D``
-   * - aborted frame, gate 127 (bytes 512 to 515)
+     - ``08 53 F8 70``
+   * - first aborted frame, gate 127 (bytes 512 to 515)
      - ``FF FF FF FF``
-     - ``25 A9 C9 75``
-   * - last frame of location 32, bytes 0 to 3
-     - ``20 0A 3E FE`` (sequence 10, position 16,126, gate 62 + 254/256)
-     - ``20 0A 3E FE``
-   * - last frame of location 32, gate 63
+     - ``08 43 AE DB``
+   * - second aborted frame, gate 127
+     - ``00 00 0A A5``, the same on both chips
+     - ``00 00 0A A5``
+   * - frame of location 63, bytes 0 to 3
+     - ``3F 0A 3E FE`` (sequence 10, position 16,126, gate 62 + 254/256)
+     - ``3F 0A 3E FE``
+   * - frame of location 63, gate 63
      - ``FF FF FF FF``
-     - ``25 E5 8A B8``
-   * - last frame of location 31, bytes 2 and 3
-     - ``40 FE`` (16,638), the same on both chips
-     - ``40 FE``
+     - ``08 4C 48 FF``
    * - last command frame
      - ``0A 00 04 0A``
-     - ``0A 00 05 0A``
+     - ``0A 00 06 0A``
    * - ``GAIN`` read
      - 0x47
-     - 0x57
+     - 0x67
    * - ``WINDOW_DELAY`` and ``WINDOW_RATE`` reads
      - 0x0A0B and 0x02DF
      - 0x0A0B and 0x02DF
 
-On the base chip the wrapped gates of location 32 are still the largest of
+On the base chip the wrapped gates of location 63 are still the largest of
 the location, so both chips give the same position. Their leading one is
-bit 29, however, so the base chip lowers the gain code by 40 codes where
+bit 27, however, so the base chip lowers the gain code by 24 codes where
 the late-ECO chip lowers it by 56, and the command frames differ in the
 coarse gain.

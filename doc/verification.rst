@@ -466,13 +466,20 @@ covers.
 
 The signoff command's mutant draw does not fall in the saturation logic.
 ``make late-eco-mutants`` (``tests/eco_mutants/run.sh``, in CI) therefore
-applies eight deliberate bugs to copies of the patched RTL and requires the
+applies nine deliberate bugs to copies of the patched RTL and requires a
 bench to fail on each: the OR onto the macros' data inputs removed, the
-overflow of either half tied low in both lanes or in one lane only, and the
-overflow registers kept through ``clear_valid``. Two changes are not caught
-and are listed in ``eco/README.md``. The scan shift simulation, the
-four-state simulation of the patched RTL and the electromigration and
-target checks run on the ECO database in ``make signoff``, together with
+overflow of either half tied low in both lanes or in one lane only, the
+overflow registers kept through ``clear_valid``, and the overflow taken
+from the operands' top bits alone. The last one changes only a gate that
+holds between 2^31 and 2^32 before a look that does not overflow it, and no
+case of the chip bench streams such a gate. When the chip bench passes on a
+bug, the script runs the ECO's detect_stack unit bench on it, which has a
+directed test: two full looks take a location above 2^31 without an
+overflow, and a faint third look must add to it. ``addend_top`` stuck at 0
+changes no output and is not among the bugs (``eco/README.md``). The scan
+shift simulation, the four-state simulation of the patched RTL and the
+electromigration and target checks run on the ECO database in ``make
+signoff``, together with
 a check that every new cell lies in the stack channels
 (``flow/late_eco_region.tcl``), which was seen to fail on a copy of the
 database with one new gate moved out.

@@ -128,7 +128,7 @@ late-eco-own-checks:
 	$(call clock_tree,$(ECO_DIR)/final.odb,$(ECO_SIGNOFF_OUT),$(ECO_OWN_OUT))
 	$(call power_groups,$(ECO_DIR)/final.odb,$(ECO_SIGNOFF_OUT),$(ECO_OWN_OUT))
 
-# The bench on deliberate bugs of the saturation logic, which the
+# The benches on deliberate bugs of the saturation logic, which the
 # signoff command's own mutant draw does not reach
 late-eco-mutants: build/eco/design.json
 	tests/eco_mutants/run.sh build/eco_mutants

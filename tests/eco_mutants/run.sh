@@ -1,5 +1,5 @@
 #!/bin/bash
-# Late ECO bench on deliberate bugs of the saturation logic, each of which must fail it.
+# Late ECO benches on deliberate bugs of the saturation logic, each of which must fail one of them.
 # Usage: tests/eco_mutants/run.sh [output folder [patch ...]], after make late-eco-source
 set -uo pipefail
 
@@ -40,12 +40,29 @@ PYTHON
     sed "s#^design = \"build/eco/design.json\"#design = \"$tree/design.json\"#" signoff/dda_chip_eco.toml > "$tree/eco.toml"
     grep -q "^design = \"$tree/design.json\"" "$tree/eco.toml" || { echo "ECO MUTANTS FAIL no design line in the configuration"; exit 1; }
 
+    bug="$(head -n 1 "$patch" | sed 's/^Deliberate bug in the late ECO.s RTL: //')"
     signoff run "$tree/eco.toml" --only design,bench -j 4 --out "$tree/signoff" > "$tree/signoff.log" 2>&1
-    if grep -q "^PASS  design" "$tree/signoff.log" && grep -q "^FAIL  bench" "$tree/signoff.log"; then
-        failing="$(grep -c '^        fail run' "$tree/signoff.log")"
-        echo "caught $name ($(head -n 1 "$patch" | sed 's/^Deliberate bug in the late ECO.s RTL: //')): failing runs $failing"
-    else
+    if ! grep -q "^PASS  design" "$tree/signoff.log"; then
         echo "MISSED $name: $(grep -E '^(PASS|FAIL)  (design|bench)' "$tree/signoff.log" | tr '\n' ' ')"
+        missed="$missed $name"
+        continue
+    fi
+    if grep -q "^FAIL  bench" "$tree/signoff.log"; then
+        failing="$(grep -c '^        fail run' "$tree/signoff.log")"
+        echo "caught $name ($bug): failing runs $failing"
+        continue
+    fi
+
+    # The chip bench passed, so the ECO's detect_stack unit bench gets the bug.
+    # It runs from a root that holds the patched copy's tests and model and
+    # the bug's RTL.
+    ln -sfn "$root/build/eco/src/tests" "$tree/tests"
+    ln -sfn "$root/build/eco/src/model" "$tree/model"
+    "$tree/tests/unit/detect_stack/run.sh" "$tree/unit" > "$tree/unit.log" 2>&1
+    if grep -q "^FAIL normal" "$tree/unit.log"; then
+        echo "caught $name ($bug): chip bench passes, detect_stack unit bench fails ($(grep -c '^FAIL' "$tree/unit.log") of its runs)"
+    else
+        echo "MISSED $name: chip bench passes, detect_stack unit bench: $(grep -E '^(PASS|FAIL) ' "$tree/unit.log" | tr '\n' ' ')"
         missed="$missed $name"
     fi
 done

@@ -45,8 +45,7 @@ Also open, beside the tool item:
 
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
 - Four mutant survivors of the base draw change no output
-  (`runs/function-checks.rst`). In the ECO's saturation logic an overflow
-  taken from the stored top bit alone would not be caught, and
+  (`runs/function-checks.rst`). In the ECO's saturation logic
   `addend_top` stuck at 0 changes no output (`eco/README.md`).
 - The late-ECO chip reads the same `ID` (0xDDA1) as the base chip, so
   software can tell them apart only by what a saturated gate reads
@@ -109,7 +108,7 @@ chips, written by `signoff run --record`.
 | `tests/scan/` | scan shift simulation of the final netlist |
 | `tests/four_state/` | four-state reset simulation |
 | `tests/unit/` | unit and directed testbenches |
-| `tests/eco_mutants/` | deliberate bugs of the late ECO's saturation logic, which its bench must catch |
+| `tests/eco_mutants/` | deliberate bugs of the late ECO's saturation logic, which its benches must catch |
 | `eco/` | the late ECO as patches to the RTL and to the model, cases and unit bench |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, the late ECO's and the hand-off's, and their settings |
@@ -142,7 +141,7 @@ the routed signal wires on each layer (Metal2 to Metal5 only).
 | `make handoff-parasitics` | lists by kind the drivers that each hand-off SPEF leaves without parasitics, and fails on a loaded, routed net without a `*D_NET` |
 | `make late-eco` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, from the patched synthesis to the GDS |
 | `make late-eco-signoff`, `make late-eco-own-checks` | the ECO's sign-off, and the project's own checks on the ECO database |
-| `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/` |
+| `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/`, and its detect_stack unit bench on those that the bench lets pass |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make unit` | the unit and directed benches of `tests/unit/`, each also run once on a broken design, reference or stimulus that it must catch |

@@ -38,23 +38,28 @@ The reference model's `Chip` saturates by default, and `gen_cases.py --wrap` wri
 | File | Change |
 |---|---|
 | `model/dda_model.py` | `Chip(saturate=True)` by default |
-| `model/gen_cases.py` | saturating cases by default, `--wrap` for the base design, several leads with their own phases in `Scene`, new case `saturation` |
+| `model/gen_cases.py` | saturating cases by default, `--wrap` for the base design, several leads with their own phases in `Scene` and a lead that can be split over several beams, new case `saturation` |
 | `model/test_model.py` | saturation and wrap of one gate, retracker on a saturated peak at thresholds 1, 128 and 255, the new case's saturated gates against a wrapping stack |
 | `tests/cases/geometry_reload/` | expected frames and register reads with saturation (the echoes are the same) |
 | `tests/cases/saturation/` | new case |
 | `design.json` | run `+case=saturation`, the twelfth and last run that the bench may have |
+| `tests/unit/detect_stack/reference.py` | a directed test at the end: two full looks take location 14 above 2^31 without an overflow, and a faint third look must add to it |
 | `tests/unit/detect_stack/run.sh` | reference written with `--saturate` |
 
-A burst can add at most about 2.0 x 10^9 to the whole stack. Both transforms halve at every stage, so the power summed over all beams and bins of a burst is at most the mean power of the captured samples, and a full-scale sample has 2 x (127 x 248)^2 = 1.98 x 10^9. A gate therefore takes more than two bursts of the chip's whole input to overflow, and the four halves of the two lanes take at least nine. `saturation` overflows all four in ten bursts.
+A burst can add at most about 2.0 x 10^9 to the whole stack. Both transforms halve at every stage, so the power summed over all beams and bins of a burst is at most the mean power of the captured samples, and a full-scale sample has 2 x (127 x 248)^2 = 1.98 x 10^9. A gate therefore takes more than two bursts of the chip's whole input to overflow, and the four halves of the two lanes take at least nine. `saturation` overflows all four in nine. A burst is 64 echoes at the minimum spacing of 512 cycles, and the next start must wait for the Doppler pass, so each full burst costs about 45,600 cycles of simulation and nine of them make up almost all of the case.
 
-The case has two calm leads in beam 0 with no steering, at bins 32 and 96. Their phases are a quarter turn apart, so the clipped ADC input is a square wave with a period of four samples, and each lead gets half of the full-scale power. The shift of beam 0 is 31, which puts the leads at gates 63 and 127, the two halves of word 63. The loop settings are those of the earlier single-gate case (threshold 255, `TRACK_GATE` 40, `TARGET_EXP` 24, rate 0), and the loop only updates at the last burst.
+The case has two calm leads with no steering, at bins 32 and 96. Their phases are a quarter turn apart, so the clipped ADC input is a square wave with a period of four samples, and each lead gets half of the full-scale power. The set keeps base 31 throughout, so beam 0 stacks into location 31 (lane 0) and beam 32 into location 63 (lane 1). Both beams have a shift of 31, which puts the leads at gates 63 and 127, the two halves of word 63, and the other shifts are left at zero. The loop settings are those of the earlier single-gate case (threshold 255, `TRACK_GATE` 40, `TARGET_EXP` 24, rate 0), and the loop only updates at the last burst.
+
+Two adjacent locations cannot share a burst evenly, because a sequence of quarter turns over the echoes puts at most a third of the power into each of two neighbouring beams. Beams 0 and 32 can share it: burst 5 alternates the echoes between no turn and a quarter turn, which gives each beam exactly half. That burst completes location 31 and starts location 63, and it saves the tenth burst.
 
 | Bursts | Set | Stack and outputs |
 |---|---|---|
-| 1 to 5 | base 31, nothing retired | location 31 (lane 0) gains about 0.986 x 10^9 a look at gates 63 and 127, 3,942,083,488 and 3,940,514,033 after four looks, and the fifth look overflows both |
-| 6 (16 echoes) | retires location 31 | the start of burst 7 aborts it and the loop coasts, and location 31 streams during burst 7's capture with `ABORTED`, position 0 and 0xFFFFFFFF at gates 63 and 127, then is cleared |
-| 7 to 11 | base 32, burst 11 retires locations 31 and 32 | location 32 (lane 1) overflows at gates 63 and 127 in the fifth look, while location 31 stacks again from zero |
-| 11 | | location 31 reads normally, with a peak of 0x4F5D at gate 65 and position 16638. Location 32 has the saturated peak, with level 0xFEFFFFFF and position 16126 (gate 62 + 254/256). The loop takes this peak with exponent 31, so `GAIN` reads 0x47 (0x57 when the stack wraps), `WINDOW_DELAY` 2571 and `WINDOW_RATE` 735 |
+| 1 to 4 | base 31, nothing retired, leads in beam 0 | location 31 gains about 0.986 x 10^9 a look at gates 63 and 127, 3,942,083,488 and 3,940,514,033 after four looks |
+| 5 | leads split over beams 0 and 32 | both locations gain about 0.49 x 10^9 a gate, which overflows both halves of location 31 |
+| 6 (1 echo) | retires location 31 | the start of burst 7 aborts it and the loop coasts, and location 31 streams during burst 7's capture with `ABORTED`, position 0 and 0xFFFFFFFF at gates 63 and 127, then is cleared |
+| 7 to 9 | nothing retired, leads in beam 32 | location 63 gains about 0.986 x 10^9 a look, while location 31 stacks again from zero (beam 0 holds only the surface) |
+| 10 (1 echo) | retires location 31 | the start of burst 11 aborts it, and location 31 streams with `ABORTED` and its new stack (0xBF and 0xAA5 at gates 63 and 127) |
+| 11 | retires location 63 | the fifth look overflows both halves of location 63. Its saturated peak gives level 0xFEFFFFFF and position 16126 (gate 62 + 254/256). The loop takes this peak with exponent 31, so `GAIN` reads 0x47 (0x67 when the stack wraps), `WINDOW_DELAY` 2571 and `WINDOW_RATE` 735 |
 
 The saturated gates are in word 63, the last word that a frame reads before the clear. If the overflow registers kept that word's top bits through the clear, the erase would write all ones into location 31, and its second frame would show them. `geometry_reload` also overflows gate 32 of location 10 (lane 0, lower half) in its third burst.
 
@@ -69,38 +74,46 @@ The patches touch no file of the SPI or MISO path. When one of the patched files
 
 ## Results
 
-The runs below used the patched copy `build/eco/src` that `make late-eco-source` makes as the project's root, with the repository's `doc`, `flow`, `constraints` and limits file beside it, and a copy of `signoff/dda_chip_eco.toml` whose `design` is that copy's `design.json`.
+The runs below were made from the root of a clone after `make late-eco-source`, with a copy of `signoff/dda_chip_eco.toml` as `CONFIG` (its `design` is the patched copy's `build/eco/design.json`).
 
 | Check | Command | Result |
 |---|---|---|
 | Model tests | `python3 model/test_model.py` | 12 tests pass |
 | Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/`; with `--wrap`, the six base cases are identical to the repository's |
-| Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 1/1, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.882% and branches 99.804%, mutants 29 of 30 over all modules and 17 of 20 in control logic |
-| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (879 cycles from `doppler_done` to `cmd_send`) |
+| Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 2/2, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.882% and branches 99.804%, mutants 29 of 30 over all modules and 17 of 20 in control logic |
+| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (15 commands, 16 frames, 879 cycles from `doppler_done` to `cmd_send`) |
 | Four-state reset | `tests/four_state/run.sh build/eco/rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
 
 The mutant survivors are the four that the base design's draw also leaves (the clock of the reference-delay gate of location 48, `loop_coast`, `scaled_odd` and `capture_abort`), and none of them is in `stack_lane`. No mutant of that draw falls in the saturation logic, so the checks were also seen to fail on copies of the patched `rtl/` with one change each, run with `--only design,bench`:
 
 | RTL | Runs that fail |
 |---|---|
-| `write_word = write_data` (no OR) | `case=saturation` (18 checks, first gate 63 of the aborted frame, 0x25 for 0xFF) and `case=geometry_reload` |
-| `overflow[0]` tied low | `case=saturation` (11 checks) and `case=geometry_reload` |
+| `write_word = write_data` (no OR) | `case=saturation` (17 checks, first gate 63 of the aborted frame, 0x08 for 0xFF) and `case=geometry_reload` (6 checks, command frame 2) |
+| `overflow[0]` tied low | `case=saturation` (10 checks) and `case=geometry_reload` |
 | `overflow[1]` tied low | `case=saturation` (8 checks, first gate 127 of the aborted frame) |
 | `overflow[0]` tied low in lane 0 only | `case=saturation` (4 checks) and `case=geometry_reload` |
 | `overflow[1]` tied low in lane 0 only | `case=saturation` (4 checks) |
-| `overflow[0]` tied low in lane 1 only | `case=saturation` (7 checks, first the position of location 32, which moves to gate 127) |
-| `overflow[1]` tied low in lane 1 only | `case=saturation` (4 checks) |
-| overflow registers not cleared by `clear_valid` | `case=saturation` (518 checks, first the window delay of the last command frame) |
-| overflow registers loaded as usual during `clear_valid` | `case=saturation` (518 checks) |
-| base `stack_lane.sv` (wrapping) | `case=saturation` (18 checks) and `case=geometry_reload` (6 checks, command frame 2) |
+| `overflow[0]` tied low in lane 1 only | `case=saturation` (6 checks, first the position of location 63, which moves to gate 127) |
+| `overflow[1]` tied low in lane 1 only | `case=saturation` (4 checks, first gate 127 of the last frame) |
+| overflow registers not cleared by `clear_valid` | `case=saturation` (511 checks, first gate 0 of location 31's second frame, 0xFF for 0x00) |
+| overflow registers loaded as usual during `clear_valid` | `case=saturation` (511 checks) |
+| base `stack_lane.sv` (wrapping) | `case=saturation` (17 checks) and `case=geometry_reload` (6 checks, command frame 2) |
+| overflow from the operands' top bits alone (`!sum_top` stuck at 1) | no run of the chip bench; the detect_stack unit bench fails (454 errors in the normal run) |
 
-`make late-eco-mutants` (in `make ci`) runs the first eight of these through `tests/eco_mutants/run.sh`, which applies each bug from `tests/eco_mutants/` to a copy of the patched RTL and fails unless the bench fails on every one. It caught all eight in the repository, and it was seen to fail on a patch that changes a comment only.
+`make late-eco-mutants` (in `make ci`) runs the first eight of these and the last through `tests/eco_mutants/run.sh`, which applies each bug from `tests/eco_mutants/` to a copy of the patched RTL and runs the chip bench on it. When the chip bench passes, the script runs the ECO's detect_stack unit bench on the same RTL, and it fails unless one of the two fails on every bug. It caught all nine with the nine-burst case (the last one in the unit bench), and it was seen to fail on a patch that changes a comment only.
 
-The unit bench also fails on the wrapping `stack_lane.sv` (1594 errors in the normal run) and on overflow registers that are not cleared (4155 errors), both in the normal and the four-state run.
+The unit bench also fails on the wrapping `stack_lane.sv` (1594 errors in the normal run) and on overflow registers that are not cleared (4542 errors), both in the normal and the four-state run.
 
-The saturation run simulates 4.88 ms. In the function sign-off above, on a machine with a load average of 13, it took 7.7 s of CPU time and the twelve runs 38.5 s together, just under the 40 s that the sign-off asks of all runs together. In the release run of fe9bb82 the ECO's sign-off noted that the runs took 45 s in all, over that budget (the base's took 30.5 s). The bench passed, but the `saturation` case should be made shorter, and the bench has room for no further run.
+The saturation run simulates 4.23 ms, against 4.87 ms for the earlier case with ten full bursts and a partial one of 16 echoes. The two cases were run back to back with `signoff run CONFIG --only design,bench -j 4 --out DIR`, on a machine with a load average of 2 to 4 from other work:
 
-Two changes of the saturation logic go unseen. An overflow taken from the stored top bit alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it, and no case streams such a gate, because reaching one costs bursts that the bench time does not have. `addend_top` stuck at 0 changes no output at all, because a look adds at most 2^31.
+| Case | Simulated | `case=saturation` | All twelve runs |
+|---|---|---|---|
+| ten bursts | 4.87 ms | 8.1 s | 36.2 s |
+| nine bursts | 4.23 ms | 7.7 s | 37.4 s |
+
+The same run varies by up to half its time from one sign-off to the next with the machine's load (the simulator ran at 605 and 553 us of simulated time a second in the two saturation runs), and this hides most of the gain. At equal speed the new case takes 13% less time, about 1 s. The other eleven runs take 28 to 31 s together, so the twelve stay close to the 40 s that the sign-off asks of all runs together, and the release run of fe9bb82 noted 45 s on a busy machine. Nine bursts are the fewest that can overflow the four halves, so a bench well under 40 s needs shorter runs elsewhere as well.
+
+An overflow taken from the operands' top bits alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it. No chip case streams such a gate, because reaching one costs bursts that the bench time does not have, so the ECO's detect_stack unit bench has a directed test for it. Its samples go straight to the stack, so two full looks of 2 x 32767^2 = 2,147,352,578 take every gate of location 14 to 4,294,705,156 without an overflow, and a third look of 512 must leave 4,294,705,668, which the retire then streams. With the bug, all 128 gates read 0xFFFFFFFF. The unit bench's loud bursts already failed on this bug (70 errors), because their samples of exactly 2^31 set `addend_top` as well, but only the directed test checks the stored top bit alone. `addend_top` stuck at 0 changes no output at all, because a look adds at most 2^31.
 
 ## Layout
 
