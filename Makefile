@@ -58,15 +58,32 @@ unit:
 	done; \
 	if [ -n "$$failed" ]; then echo "UNIT BENCHES FAILED:$$failed"; false; else echo "UNIT BENCHES PASSED"; fi
 
-# Proof that every FIFO write of adc_capture carries the burst tag loaded at
-# its even sample, so the tag may also load at odd samples
+# SymbiYosys proofs that four survivors of the mutant draw change no output,
+# and that the late ECO's overflow needs no addend_top. The ECO proofs read
+# the patched copy of the RTL, and the fft_engine proof a mutant made here.
+# Every proof runs even if an earlier one fails, and one that fails, ends
+# undecided or cannot run fails the target.
 PROOF_OUT := build/formal
+PROOFS := adc_capture_reset fifo_abort fft_engine_capture_abort ref_gate_timing stack_lane_overflow power_square_limit
+CORE_PROOFS := loop_coast ref_gate capture_abort
 
-proof:
+proof: $(ECO_RTL)/.patched
 	@command -v sby > /dev/null || { echo "FAIL proof: sby is not installed"; false; }
 	mkdir -p $(PROOF_OUT)
-	sby -f -d $(PROOF_OUT)/adc_capture_reset formal/adc_capture_reset.sby > $(PROOF_OUT)/adc_capture_reset.log 2>&1; \
-	    status=$$?; grep "DONE\|failed assertion" $(PROOF_OUT)/adc_capture_reset.log; exit $$status
+	sed -e 's/^module fft_engine #(/module fft_engine_capture_abort #(/' \
+	    -e 's/ && word_wanted && !capture_abort;/ \&\& word_wanted;/' rtl/fft_engine.sv > $(PROOF_OUT)/fft_engine_capture_abort.sv
+	@test "$$(diff rtl/fft_engine.sv $(PROOF_OUT)/fft_engine_capture_abort.sv | grep -c '^>')" = 2 \
+	    || { echo "FAIL proof: the capture_abort mutant of fft_engine was not made"; false; }
+	@failed=""; \
+	for proof in $(PROOFS) $(addprefix core_control_,$(CORE_PROOFS)); do \
+	    case $$proof in \
+	        core_control_*) sby -f -d $(PROOF_OUT)/$$proof formal/core_control.sby $${proof#core_control_} ;; \
+	        *) sby -f -d $(PROOF_OUT)/$$proof formal/$$proof.sby ;; \
+	    esac > $(PROOF_OUT)/$$proof.log 2>&1 || failed="$$failed $$proof"; \
+	    grep -h "Property proved\|successful proof\|failed assertion\|Elapsed clock\|DONE" $(PROOF_OUT)/$$proof.log \
+	        || echo "$$proof: no result in $(PROOF_OUT)/$$proof.log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PROOFS FAILED:$$failed"; false; else echo "PROOFS PASSED"; fi
 
 # fft_engine against its version at the RTL freeze, after the change of
 # its stage line

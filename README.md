@@ -121,8 +121,8 @@ chips, written by `signoff run --record`.
 
 The project needs the installed `signoff` command (version 1.6d), which is
 the project's sign-off, together with Yosys (with `read_slang`), OpenROAD,
-OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys (for
-`make proof`), Python 3 with NumPy, and the IHP SG13G2 kit under
+OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys and Yices
+(for `make proof`), Python 3 with NumPy, and the IHP SG13G2 kit under
 `$PDK_ROOT`.
 
 Sign-off's `routing:top_layer` counts the 56 signal ports, whose pins lie
@@ -146,7 +146,7 @@ the routed signal wires on each layer (Metal2 to Metal5 only).
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make unit` | the unit and directed benches of `tests/unit/`, each also run once on a broken design, reference or stimulus that it must catch |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make proof` | SymbiYosys proof that every FIFO write of `adc_capture` carries the burst tag of its even sample (a mutant survivor's reason); not in CI |
+| `make proof` | SymbiYosys proofs that the four mutant survivors change no output and that the late ECO's overflow needs no `addend_top` (`runs/function-checks.rst`); not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
 | `make picture`, `make picture-routed`, `make late-eco-picture` | the layout pictures in `runs/` |

@@ -113,7 +113,9 @@ The saturation run simulates 4.23 ms, against 4.87 ms for the earlier case with 
 
 The same run varies by up to half its time from one sign-off to the next with the machine's load (the simulator ran at 605 and 553 us of simulated time a second in the two saturation runs), and this hides most of the gain. At equal speed the new case takes 13% less time, about 1 s. The other eleven runs take 28 to 31 s together, so the twelve stay close to the 40 s that the sign-off asks of all runs together, and the release run of fe9bb82 noted 45 s on a busy machine. Nine bursts are the fewest that can overflow the four halves, so a bench well under 40 s needs shorter runs elsewhere as well.
 
-An overflow taken from the operands' top bits alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it. No chip case streams such a gate, because reaching one costs bursts that the bench time does not have, so the ECO's detect_stack unit bench has a directed test for it. Its samples go straight to the stack, so two full looks of 2 x 32767^2 = 2,147,352,578 take every gate of location 14 to 4,294,705,156 without an overflow, and a third look of 512 must leave 4,294,705,668, which the retire then streams. With the bug, all 128 gates read 0xFFFFFFFF. The unit bench's loud bursts already failed on this bug (70 errors), because their samples of exactly 2^31 set `addend_top` as well, but only the directed test checks the stored top bit alone. `addend_top` stuck at 0 changes no output at all, because a look adds at most 2^31.
+An overflow taken from the operands' top bits alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it. No chip case streams such a gate, because reaching one costs bursts that the bench time does not have, so the ECO's detect_stack unit bench has a directed test for it. Its samples go straight to the stack, so two full looks of 2 x 32767^2 = 2,147,352,578 take every gate of location 14 to 4,294,705,156 without an overflow, and a third look of 512 must leave 4,294,705,668, which the retire then streams. With the bug, all 128 gates read 0xFFFFFFFF. The unit bench's loud bursts already failed on this bug (70 errors), because their samples of exactly 2^31 set `addend_top` as well, but only the directed test checks the stored top bit alone.
+
+`addend_top` stuck at 0 changes no output at all. A look adds at most 2^31, so a set `addend_top` means an addend of exactly 2^31, which flips bit 31 of the sum and leaves the lower bits as they are, and both forms of the overflow then reduce to `stored_top`. `make proof` proves this on the patched copy `build/eco/rtl` (`formal/stack_lane_overflow.sby`). The squares and the read data are cut, every addend is assumed to be at most 2^31, and after the first edge the data input of both macros with `addend_top` tied low must equal the full one. In the run under Proofs in the run record "Function checks at the trial netlist", the PDR engine proved it in 0.04 s. With the limit raised to 2^31 + 1 the proof fails at step 1, on a stored half of 0xFFFFFFFF and an addend of 0x80000001, whose carry only the `addend_top` term sees. A second proof, `power_square_limit`, shows the limit on `power_square` itself (PDR, proved in 0.82 s). It fails with a limit of 2^31 - 1, at step 2 with both parts of the sample at -32768.
 
 ## Layout
 
