@@ -6,8 +6,9 @@ the cases below were worked through it step by step. The table keeps each
 finding with its failing case, its severity, the fix that the design carries,
 and the test or run that covers it. Findings DR-1 to DR-14 come from the first
 review of the plan, RV-1 to RV-6 from a second reading of the plan, SP-n
-from writing the specification, and EC-1 to EC-4 from the reading of the
-late ECO plan and of the MISO pad change.
+from writing the specification, EC-1 to EC-4 from the reading of the
+late ECO plan and of the MISO pad change, and PW-1 to PW-3 from the reading
+of the power recovery plan for release 1.1.
 
 Findings of the first review
 ----------------------------
@@ -302,3 +303,74 @@ with about 4 ns to spare.
        saturated gates is specified and tested instead
      - the new overflow case of the bench against the patched reference
        model
+
+Power recovery (release 1.1)
+----------------------------
+
+The plan for release 1.1 brings both chips from 74.3 mW to at most 65 mW
+on the workload by clock gating idle register groups, a clock tree built
+for power as well as skew, and possibly a lower-drive pad on the forwarded
+groups. It was read with the released RTL, constraints and clock-tree
+script, and three faults were worked through. The plan carries the fix for
+each. Release 1.1 is not built yet, so none of the checks in the last
+column has run on a gated design; its run record will say where each ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PW-1
+     - The tree builder does not balance gated branches against free ones.
+       In release 1.0 the 2,334 gated ``clk`` registers arrive 0.54 ns ahead
+       of the free ones at slow. If lane 0's ``write_data[31]`` goes behind a
+       new gate while its launch register (``bank_2``, merged into
+       ``select_2[14]``) stays free, the capture edge comes about 0.54 ns
+       earlier and the worst path (+0.452 ns) falls to about -0.09 ns. The
+       same early branch cuts the write registers' lead over the stack
+       macros' early clock from about 0.96 to 0.42 ns, against 1.05 ns of
+       data and mask hold, so hold buffers return on every ``A_DIN`` and
+       ``A_BM``
+     - serious
+     - a scripted step after the tree puts delay ahead of each gate's clock
+       pin until its registers' mean arrival at slow is within 50 ps of the
+       free registers'. The stage fails when a gated group is more than
+       0.1 ns off. The stack read-modify-write loop (read-bank selects, read
+       registers, ``write_data``) stays on one kind of branch
+     - the stage check, seen to fail once on a gate left unbalanced; sign-off
+       ``slack`` in every mode and corner
+   * - PW-2
+     - The sequential equivalence used at the freeze (``equiv_simple -seq``,
+       ``equiv_induct -seq``) treats every flip-flop as loading on each
+       cycle and never reads its clock pin. A wrong enable passes it (the
+       retracker's ``peak`` gated without the gate-0 term keeps the previous
+       location's peak, and the next gain command is wrong), and a right
+       gate with a now redundant ``if`` removed fails it. The script has no
+       model of ``sg13g2_slgcp_1`` either
+     - serious
+     - both versions are compared in SymbiYosys with ``multiclock on`` (or
+       after ``clk2fflogic``) with a behavioural gate: a latch transparent
+       while ``clk`` is low, ANDed with ``clk``. Macro data and mask inputs
+       are compared only while a write is enabled, the address only while
+       the macro is enabled
+     - the proof of each gated module against its release-1.0 version, each
+       seen to fail on a seeded wrong enable; the locked bench
+   * - PW-3
+     - ``sg13g2_IOPadOut4mA`` passes a test of "inside the delay tables and
+       the port budgets" at 10 pF, since its tables end there. Its rise into
+       10 pF at slow is 14.2 ns (fall 13.3 ns) against the forwarded clocks'
+       10 ns half period, so each edge turns back at about 55% of IOVDD. No
+       sign-off check sees this, because board-facing pad pins are held only
+       to their tables
+     - serious
+     - a third condition for a pad change: the transition into 10 pF at
+       slow below 4 ns. It rules out the 4 mA pad and admits the 16 mA pad
+       (rise 3.75 ns, fall 3.54 ns), about 1.7 mW less a clock pad at
+       typical. The data pads' delay chain is sized again in single-corner
+       sessions
+     - the pads' table values at slow in the integration notes; sign-off
+       ``slack`` on the forwarded ports

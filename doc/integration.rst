@@ -29,6 +29,36 @@ holds these pins to the tables (DR-12 in :doc:`design_review`). A board
 load above 10 pF has not been timed and can push the forwarded ports past
 their budgets.
 
+A weaker output pad would save power on the forwarded clocks, which
+toggle every cycle, but only if its edge into 10 pF stays sharp. Any pad
+change must keep the transition into 10 pF at slow below 4 ns, besides
+its delay tables and the port budgets. The kit's slow tables (1.08 V core,
+3.0 V I/O, 125 C, fastest input edge) give these values at 10 pF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - Table ends at
+     - Delay rise / fall
+     - Transition rise / fall
+     - Usable at 10 pF
+   * - ``sg13g2_IOPadOut4mA``
+     - 10 pF
+     - 8.61 / 8.60 ns
+     - 14.17 / 13.33 ns
+     - no, the edge is slower than the clocks' 10 ns half period
+   * - ``sg13g2_IOPadOut16mA``
+     - 15 pF
+     - 4.24 / 4.05 ns
+     - 3.75 / 3.55 ns
+     - yes
+   * - ``sg13g2_IOPadOut30mA``
+     - 30 pF
+     - 4.08 / 3.91 ns
+     - 2.44 / 2.54 ns
+     - yes, the pad of releases 1.0 and 1.0.1
+
 Clocks
 ------
 
