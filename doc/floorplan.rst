@@ -481,7 +481,8 @@ when a register, clock gate or macro has no clock or no arrival, when a
 clock has no sink, or when an extraction is missing. It was seen to fail on
 constraints without ``clk`` (6,669 sinks without a clock) and on a missing
 extraction. The figures below are from the database of the release run of
-fe9bb82 (release 1.0).
+fe9bb82 (release 1.0). The release run of 6115816 (release 1.0.1) read the
+same figures on its rebuilt database.
 
 .. list-table:: Insertion delay on ``clk`` in ns (min / mean / max)
    :header-rows: 1

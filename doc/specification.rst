@@ -1090,6 +1090,19 @@ pads and which the project's target check stands in for. Neither chip is
 therefore signed off in the sense of ``SIGNOFF PASS``. Every other check and
 every project check passed on both.
 
+Release 1.0.1 is commit 6115816. It has the RTL, constraints and flow of
+release 1.0, and its release run (run record "Release 1.0.1") rebuilt both
+chips with the same layouts and figures. It adds well-formed hand-off
+Liberty with a second reader, the clock-tree and power-by-group figures
+among the project's checks, bounds on the late ECO's goals, a shorter
+saturation case with a directed test of the overflow from the operands'
+top bits, and proofs that the mutant survivors and ``addend_top`` stuck at
+0 change no output. Each chip ended ``SIGNOFF OPEN`` with two open items:
+``routing:top_layer`` as before, and ``goals:power_mw``. The limits gained
+the goal of at most 65 mW on the workload at typical after release 1.0,
+and both chips draw 74.3 mW (run record "Release 1.0.1", section "Power
+by group"). Release 1.1 is to meet it.
+
 Units
 -----
 

@@ -284,3 +284,14 @@ runs are beside this table.
      - 1.100 base, 1.102 ECO
      - 52.0% at start, 54.9% and 54.9% routed
      - :doc:`release-1.0`
+   * - release 1.0.1, ``make signoff`` in a clean clone: the base chip and the late ECO on it, whole reports, with the clock-tree and power-group checks
+     - 6115816
+     - whole sign-off of both, SIGNOFF OPEN on the bond-pad tool item and the power goal, for each
+     - +0.452 base, +0.452 ECO (sign-off)
+     - 0
+     - +0.061 base, +0.058 ECO
+     - 0
+     - drc and lvs pass on both
+     - 1.100 base, 1.102 ECO
+     - 52.0% at start, 54.9% and 54.9% routed
+     - :doc:`release-1.0.1`

@@ -18,35 +18,53 @@ where it was.
 ![Routed late-ECO dda_chip](runs/layout-eco.png)
 
 The picture is the late-ECO database of the release run of fe9bb82
-(`runs/release-1.0.rst`). It hides the supply nets and the top metals.
-`runs/late-eco-channel.png` shows lane 0's stack channel with the new cells
-highlighted.
+(`runs/release-1.0.rst`); release 1.0.1 rebuilt the same layout. It hides
+the supply nets and the top metals. `runs/late-eco-channel.png` shows lane
+0's stack channel with the new cells highlighted.
 
 ## Status
 
-**Release 1.0 is fe9bb82.** Its release run, `make signoff
+**Release 1.0.1 is 6115816.** Its release run, `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone beside the project's folder with
 an empty build folder and nothing pulled in, built the base chip from the
 sources to GDS, signed it off, built the late ECO on its database and
-signed that off, in 4 hours 37 minutes at 8 threads (`runs/release-1.0.rst`). Its
-last line was:
+signed that off, in 1 hour 44 minutes at 8 threads
+(`runs/release-1.0.1.rst`). Its last line was:
 
     SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, own checks passed
 
-Both chips end **SIGNOFF OPEN** with one item open, `routing:top_layer`,
-a tool item (see Tools). Every other check of the `signoff` command
-passes on both, and so do the project's own checks (scan shift,
-four-state reset, electromigration, targets, and for the ECO the check
-that every new cell lies in the stack channels). Because one item is
-open, neither chip is signed off: only SIGNOFF PASS is. `make handoff`
-built every hand-off view of both chips in the same clone (24 files in 3 minutes: GDS, LEF, netlist, three SPEF, three Liberty models and three SDC for each chip).
+Both chips end **SIGNOFF OPEN** with two items open, both on
+`signoff/pending`:
 
-Also open, beside the tool item:
+- `routing:top_layer`, a tool item (see Tools).
+- `goals:power_mw`: 74.33 mW (base) and 74.37 mW (ECO) on the workload at
+  typical, against the specification's goal of at most 65 mW. The power
+  recovery of release 1.1 (clock gating of idle registers, a clock tree
+  built for power, perhaps a lower-drive pad on the forwarded clocks) is
+  in progress and not yet in any release.
+
+Every other check of the `signoff` command passes on both, and so do the
+project's own checks (scan shift, four-state reset, electromigration,
+targets, clock-tree insertion delay at slow and fast, power by group, and
+for the ECO the check that every new cell lies in the stack channels).
+Because items are open, neither chip is signed off: only SIGNOFF PASS is.
+`make handoff` built every hand-off view of both chips in the same clone
+(24 files: GDS, LEF, netlist, three SPEF, three Liberty models and three
+SDC for each chip), and Yosys read back all six Liberty models.
+
+Release 1.0.1 has the RTL, constraints and flow of release 1.0 (fe9bb82),
+and its run repeated that release's layouts and figures exactly. It adds
+the hand-off fixes and checks, the clock-tree and power figures, bounds on
+the ECO's goals, a shorter saturation case with a directed test, and proofs
+that the four mutant survivors of the base draw and the ECO's `addend_top`
+stuck at 0 change no output (`make proof`, `runs/function-checks.rst`).
+Both releases build from their commits. The commits after 6115816 add the
+design review of the power plan, the pad tables and the records of this
+release, and change nothing that is built.
+
+Also open:
 
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
-- Four mutant survivors of the base draw change no output
-  (`runs/function-checks.rst`). In the ECO's saturation logic
-  `addend_top` stuck at 0 changes no output (`eco/README.md`).
 - The late-ECO chip reads the same `ID` (0xDDA1) as the base chip, so
   software can tell them apart only by what a saturated gate reads
   (`doc/interface.rst`, section "Late ECO").
@@ -67,8 +85,8 @@ the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
 
 ## Targets and results
 
-Every figure is from the release run of fe9bb82 (`runs/release-1.0.rst`,
-`runs/signoff.csv`), the base chip's from its sign-off
+Every figure is from the release run of 6115816 (release 1.0.1,
+`runs/release-1.0.1.rst`, `runs/signoff.csv`), the base chip's from its sign-off
 (`signoff/dda_chip.toml`) and the late-ECO chip's from its own
 (`signoff/dda_chip_eco.toml`), unless a row names another run.
 
@@ -85,13 +103,14 @@ Every figure is from the release run of fe9bb82 (`runs/release-1.0.rst`,
 | outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 54.9% routed | the same outline, 54.9% routed | `goals`, `scripts/check_targets.py` | met |
 | keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | `scripts/check_targets.py` | met |
 | layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
-| power | static drop within 3% a rail, DC electromigration | 74.3 mW at typical on the workload; drop 0.95% on VDD; worst EM 0.928 of the limit | 74.4 mW; drop 0.95%; worst EM 0.929 | `power`, `ir`, `scripts/check_em.py` | met |
+| power | static drop within 3% a rail, DC electromigration | drop 0.95% on VDD; worst EM 0.928 of the limit | drop 0.95%; worst EM 0.929 | `ir`, `scripts/check_em.py` | met |
+| power goal | at most 65 mW on the workload at typical | 74.33 mW (`runs/release-1.0.1.rst` gives it by group) | 74.37 mW | `power`, `goals` | open until release 1.1 (`signoff/pending`) |
 | seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | `drc`, `lvs` | met |
-| function | testbench, mutants | 11 bench runs pass; mutants 29 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them; mutants 29 of 30, 17 of 20 in control logic; 8 of 8 saturation bugs caught | `bench`, `mutants`, `make late-eco-mutants` | pass |
+| function | testbench, mutants | 11 bench runs pass, 17.8 s of simulation in all; mutants 29 of 30, 17 of 20 in control logic, the survivors proved to change no output | 12 runs pass, `saturation` among them, 18.5 s in all (at most 40 s); mutants 29 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
 | coverage | 90% of lines and branches | lines 99.9%, branches 99.8% | lines 99.9%, branches 99.8% | `coverage` | met |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | `tests/four_state/run.sh` | pass |
 | equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass (`rtl` with 312 of 26,188 points on random cycles) | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles, none of the patch) | `equiv`, `rtl`, `gatesim` | met |
-| late ECO | new cells beside the stack macros, base frozen | none | 180 cells added, 0 resized, 0 moved, 412 nets rerouted; all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
+| late ECO | new cells beside the stack macros, base frozen | none | 180 cells added (at most 200), none removed, resized or moved, 412 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
 and `runs/signoff.csv` holds the release run's main figures for both

@@ -111,7 +111,7 @@ The saturation run simulates 4.23 ms, against 4.87 ms for the earlier case with 
 | ten bursts | 4.87 ms | 8.1 s | 36.2 s |
 | nine bursts | 4.23 ms | 7.7 s | 37.4 s |
 
-The same run varies by up to half its time from one sign-off to the next with the machine's load (the simulator ran at 605 and 553 us of simulated time a second in the two saturation runs), and this hides most of the gain. At equal speed the new case takes 13% less time, about 1 s. The other eleven runs take 28 to 31 s together, so the twelve stay close to the 40 s that the sign-off asks of all runs together, and the release run of fe9bb82 noted 45 s on a busy machine. Nine bursts are the fewest that can overflow the four halves, so a bench well under 40 s needs shorter runs elsewhere as well.
+The same run varies by up to half its time from one sign-off to the next with the machine's load (the simulator ran at 605 and 553 us of simulated time a second in the two saturation runs), and this hides most of the gain. At equal speed the new case takes 13% less time, about 1 s. The other eleven runs take 28 to 31 s together, so the twelve stay close to the 40 s that the sign-off asks of all runs together, and the release run of fe9bb82 noted 45 s on a busy machine. Nine bursts are the fewest that can overflow the four halves, so a bench well under 40 s needs shorter runs elsewhere as well. The release run of 6115816 (release 1.0.1) read 18.5 s for the twelve runs, 4.2 s of it for `saturation`, on a faster machine on which the base's eleven runs took 17.8 s, and sign-off printed no note on the time.
 
 An overflow taken from the operands' top bits alone (the term `!sum_top` stuck at 1) changes only a gate that holds between 2^31 and 2^32 before a look that does not overflow it. No chip case streams such a gate, because reaching one costs bursts that the bench time does not have, so the ECO's detect_stack unit bench has a directed test for it. Its samples go straight to the stack, so two full looks of 2 x 32767^2 = 2,147,352,578 take every gate of location 14 to 4,294,705,156 without an overflow, and a third look of 512 must leave 4,294,705,668, which the retire then streams. With the bug, all 128 gates read 0xFFFFFFFF. The unit bench's loud bursts already failed on this bug (70 errors), because their samples of exactly 2^31 set `addend_top` as well, but only the directed test checks the stored top bit alone.
 
