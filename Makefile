@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state unit proof freeze-equiv ci signoff own-checks clean
+.PHONY: all cases model-test bench four-state unit proof freeze-equiv gating-proof ci signoff own-checks clean
 
 all: place
 
@@ -86,9 +86,16 @@ proof: $(ECO_RTL)/.patched
 	if [ -n "$$failed" ]; then echo "PROOFS FAILED:$$failed"; false; else echo "PROOFS PASSED"; fi
 
 # fft_engine against its version at the RTL freeze, after the change of
-# its stage line
-freeze-equiv: $(SRAM_LIBS)
+# its stage line and the clock gate of its Doppler output
+freeze-equiv:
 	formal/fft_engine_freeze.sh build/formal/fft_engine
+
+# Each clock-gated module against its release-1.0 version, with the gate
+# modelled, and each seen to fail on a seeded wrong enable
+GATING_OUT := build/formal/gating
+
+gating-proof:
+	formal/gating_proof.sh $(GATING_OUT)
 
 # What CI runs at every landing
 ci: model-test four-state unit

@@ -82,6 +82,7 @@ module core_control (
     fft_engine u_fft_engine (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop),
@@ -148,6 +149,7 @@ module core_control (
     retracker u_retracker (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .threshold    (threshold),
         .track_gate   (track_gate),
         .alpha_shift  (alpha_shift),

@@ -28,6 +28,7 @@ module fft_engine_capture_abort_miter (
     fft_engine u_design (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop[0]),
@@ -53,6 +54,7 @@ module fft_engine_capture_abort_miter (
     fft_engine_capture_abort u_mutant (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop[1]),

@@ -312,6 +312,7 @@ module dda_core (
     fft_engine u_fft_engine (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop),
@@ -379,6 +380,7 @@ module dda_core (
     retracker u_retracker (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .threshold    (threshold),
         .track_gate   (track_gate),
         .alpha_shift  (alpha_shift),
@@ -423,6 +425,7 @@ module dda_core (
     wf_out u_wf_out (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .fwd_phase     (fwd_phase),
         .word_valid    (wf_word_valid),
         .word_data     (wf_word_data),

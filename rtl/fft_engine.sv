@@ -9,6 +9,7 @@ module fft_engine #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         fifo_valid,
     input  logic [65:0]  fifo_data,
@@ -502,7 +503,16 @@ module fft_engine #(
     end
 
     // Doppler output
-    always_ff @(posedge clk) begin
+    logic output_gclk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (line_output[DEPTH]),
+        .test_enable (scan_en),
+        .gated_clk   (output_gclk)
+    );
+
+    always_ff @(posedge output_gclk) begin
         if (line_output[DEPTH]) begin
             dop_beam <= line_addr_a[DEPTH][9:5];
             dop_bin <= {line_column_high[DEPTH], line_addr_a[DEPTH][4:0]};

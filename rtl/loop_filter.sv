@@ -2,6 +2,7 @@
 module loop_filter (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        update,
     input  logic        track,
     input  logic [27:0] error,
@@ -39,6 +40,7 @@ module loop_filter (
     logic [23:0]        delay_next;
     logic signed [15:0] rate_next;
     logic [7:0]         gain_next;
+    logic               state_gclk;
 
     // Filter terms, zero when coasting
     assign alpha_term = track ? ($signed(error) >>> alpha_shift) : 28'sd0;
@@ -99,11 +101,26 @@ module loop_filter (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            cmd_send <= 1'b0;
+        end else begin
+            cmd_send <= update;
+        end
+    end
+
+    // Filter state and command, clocked only on an update or a register write
+    clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (update | wr_delay | wr_rate | wr_gain),
+        .test_enable (scan_en),
+        .gated_clk   (state_gclk)
+    );
+
+    always_ff @(posedge state_gclk or negedge rst_n) begin
+        if (!rst_n) begin
             delay <= 24'd0;
             rate <= 16'sd0;
             gain <= 8'h40;
             seq <= 8'd0;
-            cmd_send <= 1'b0;
             cmd_delay <= 16'd0;
             cmd_gain <= 8'd0;
             cmd_seq <= 8'd0;
@@ -111,7 +128,6 @@ module loop_filter (
             delay <= delay_next;
             rate <= rate_next;
             gain <= gain_next;
-            cmd_send <= update;
             if (update) begin
                 cmd_delay <= delay_next[23:8];
                 cmd_gain <= gain_next;

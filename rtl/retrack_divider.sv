@@ -2,6 +2,7 @@
 module retrack_divider (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [31:0] numerator,
     input  logic [31:0] denominator,
@@ -16,6 +17,7 @@ module retrack_divider (
     logic [32:0] shifted;
     logic [32:0] reduced;
     logic        fits;
+    logic        step_gclk;
 
     // The numerator never exceeds the denominator, so the remainder stays
     // within 32 bits and equal operands give 255
@@ -42,7 +44,15 @@ module retrack_divider (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Datapath, clocked on the start and the eight steps
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (start | busy),
+        .test_enable (scan_en),
+        .gated_clk   (step_gclk)
+    );
+
+    always_ff @(posedge step_gclk) begin
         if (start) begin
             divisor <= denominator;
             remainder <= numerator;

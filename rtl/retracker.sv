@@ -5,6 +5,7 @@
 module retracker (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [7:0]  threshold,
     input  logic [6:0]  track_gate,
@@ -56,9 +57,19 @@ module retracker (
     logic [31:0] best_peak;
     logic [27:0] best_error;
     logic [4:0]  best_exponent;
+    logic        peak_gclk;
+    logic        pass_gclk;
+    logic        result_gclk;
 
-    // Peak pass
-    always_ff @(posedge clk) begin
+    // Peak pass and threshold level, behind one gate
+    clock_gate u_peak_gate (
+        .clk         (clk),
+        .enable      ((trk_valid & !trk_pass) | level_busy),
+        .test_enable (scan_en),
+        .gated_clk   (peak_gclk)
+    );
+
+    always_ff @(posedge peak_gclk) begin
         if (trk_valid & !trk_pass) begin
             if (trk_gate == 7'd0 || trk_power > peak) begin
                 peak <= trk_power;
@@ -80,7 +91,7 @@ module retracker (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_gclk) begin
         if (trk_valid & !trk_pass & (trk_gate == 7'd127)) begin
             level_product <= 40'd0;
         end else if (level_busy) begin
@@ -91,7 +102,14 @@ module retracker (
     assign level = level_product[39:8];
 
     // Threshold pass
-    always_ff @(posedge clk) begin
+    clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (trk_valid & trk_pass),
+        .test_enable (scan_en),
+        .gated_clk   (pass_gclk)
+    );
+
+    always_ff @(posedge pass_gclk) begin
         if (trk_valid & trk_pass) begin
             previous <= trk_power;
             if (trk_gate == 7'd0) begin
@@ -117,6 +135,7 @@ module retracker (
     retrack_divider u_divider (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .start       (divide_start),
         .numerator   (level - cross_previous),
         .denominator (cross_power - cross_previous),
@@ -154,7 +173,15 @@ module retracker (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Location result
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (divide_done),
+        .test_enable (scan_en),
+        .gated_clk   (result_gclk)
+    );
+
+    always_ff @(posedge result_gclk) begin
         if (divide_done) begin
             trk_pos <= position;
             if (!best_valid || peak > best_peak) begin
@@ -168,6 +195,7 @@ module retracker (
     loop_filter u_loop (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .update      (loop_start),
         .track       (!loop_coast & best_valid),
         .error       (best_error),

@@ -2,6 +2,7 @@
 module wf_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        fwd_phase,
     input  logic        word_valid,
     input  logic [31:0] word_data,
@@ -16,6 +17,7 @@ module wf_out (
     logic [1:0]  remaining;
     logic        last;
     logic        gap;
+    logic        rest_gclk;
 
     assign word_ready = fwd_phase & !gap & (remaining == 2'd0);
 
@@ -24,7 +26,6 @@ module wf_out (
         if (!rst_n) begin
             wf_data <= 8'd0;
             wf_valid <= 1'b0;
-            rest <= 24'd0;
             remaining <= 2'd0;
             last <= 1'b0;
             gap <= 1'b0;
@@ -35,7 +36,6 @@ module wf_out (
                 if (remaining != 2'd0) begin
                     wf_valid <= 1'b1;
                     wf_data <= rest[23:16];
-                    rest <= {rest[15:0], 8'd0};
                     remaining <= remaining - 2'd1;
                     gap <= last & (remaining == 2'd1);
                 end else if (gap) begin
@@ -46,13 +46,32 @@ module wf_out (
                 end else if (word_valid) begin
                     wf_valid <= 1'b1;
                     wf_data <= word_data[31:24];
-                    rest <= word_data[23:0];
                     remaining <= 2'd3;
                     last <= word_last;
                 end else begin
                     wf_valid <= 1'b0;
                     wf_data <= 8'd0;
                 end
+            end
+        end
+    end
+
+    // Low bytes of the word, clocked only while a word loads or shifts
+    clock_gate u_rest_gate (
+        .clk         (clk),
+        .enable      (fwd_phase & ((remaining != 2'd0) | (!gap & word_valid))),
+        .test_enable (scan_en),
+        .gated_clk   (rest_gclk)
+    );
+
+    always_ff @(posedge rest_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            rest <= 24'd0;
+        end else if (fwd_phase) begin
+            if (remaining != 2'd0) begin
+                rest <= {rest[15:0], 8'd0};
+            end else if (!gap && word_valid) begin
+                rest <= word_data[23:0];
             end
         end
     end

@@ -7,7 +7,7 @@ module tb_detect_stack;
     localparam int MAX_FRAME_BYTES = 64 * 516;
 
     logic         clk = 1'b0;
-    logic         rst_n = 1'b0;
+    logic         rst_n = 1'b1;
     logic         fwd_phase = 1'b0;
 
     logic         dop_valid = 1'b0;
@@ -109,6 +109,7 @@ module tb_detect_stack;
     retracker u_retracker (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .threshold   (threshold),
         .track_gate  (track_gate),
         .alpha_shift (alpha_shift),
@@ -342,7 +343,9 @@ module tb_detect_stack;
             shift_table[beam] = 8'd0;
         end
 
-        // Reset and stack clear
+        // Reset and stack clear. The reset falls after time 0, so that
+        // registers whose gated clock is stopped in reset see its edge.
+        rst_n <= 1'b0;
         repeat (3) @(negedge clk);
         rst_n <= 1'b1;
         @(negedge clk);

@@ -17,11 +17,12 @@ import engine_schedule  # noqa: E402
 import reference  # noqa: E402
 
 PDK = pathlib.Path(os.environ.get("PDK_ROOT", "/foss/pdks")) / "ihp-sg13g2"
-RTL = ["sram_1024x64.sv", "twiddle_rom.sv", "twiddle_gen.sv", "butterfly_lane.sv", "burst_mem.sv", "fft_engine.sv"]
+RTL = ["sram_1024x64.sv", "clock_gate.sv", "twiddle_rom.sv", "twiddle_gen.sv", "butterfly_lane.sv", "burst_mem.sv", "fft_engine.sv"]
 SRAM_MODELS = [
     PDK / "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     PDK / "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
 ]
+CELL_MODELS = HERE.parent / "io" / "cell_models.sv"
 LATENCY = 6
 SPACING = 512
 
@@ -166,7 +167,7 @@ def reset_case(seed):
 
 def build(work, rtl, top, files):
     folder = work / ("obj_" + top)
-    sources = [str(HERE / f"{top}.sv")] + [str(rtl / name) for name in files] + [str(p) for p in SRAM_MODELS]
+    sources = [str(HERE / f"{top}.sv"), str(CELL_MODELS)] + [str(rtl / name) for name in files] + [str(p) for p in SRAM_MODELS]
     command = ["verilator", "--binary", "--timing", "-j", "4", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "--Mdir", str(folder)] + sources
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)

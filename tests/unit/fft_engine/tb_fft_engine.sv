@@ -31,6 +31,7 @@ module tb_fft_engine;
     fft_engine u_dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop),

@@ -1,0 +1,78 @@
+#!/bin/bash
+# Clock-gated modules against their release-1.0 versions, each proof then run
+# again on its seeded wrong enable (formal/gating/seeds.txt), where it must fail
+# usage: formal/gating_proof.sh OUT_DIR
+set -uo pipefail
+
+out=$1
+release=fe9bb82
+mkdir -p "$out/reference"
+out="$(cd "$out" && pwd)"
+
+# Release-1.0 modules, renamed so that both versions elaborate together
+export GATING_REFERENCE="$out/reference"
+renamed='\b\(fft_engine\|retracker\|retrack_divider\|loop_filter\|wf_out\)\b'
+for module in fft_engine retracker retrack_divider loop_filter wf_out; do
+    git show "$release:rtl/$module.sv" | sed "s/$renamed/\1_reference/g" > "$GATING_REFERENCE/${module}_reference.sv"
+    if ! grep -q "^module ${module}_reference" "$GATING_REFERENCE/${module}_reference.sv"; then
+        echo "GATING PROOFS FAILED: no release-1.0 $module"
+        exit 1
+    fi
+done
+
+# Runs one proof on the RTL in $2 and prints its result
+run_proof() {
+    local name=$1 work=$2
+    GATING_RTL=$3 nice -n 19 sby -f -d "$work" "formal/gating/$name.sby" > "$work.log" 2>&1
+    local status
+    status=$(grep -ho "DONE (.*)" "$work.log" | tail -n 1)
+    echo "$name: ${status:-no result} ($(grep -ho "Elapsed clock time.*" "$work.log" | tail -n 1))"
+    grep -q "DONE (PASS, rc=0)" "$work.log"
+}
+
+failed=""
+pids=()
+names=()
+for sby in formal/gating/*.sby; do
+    name=$(basename "$sby" .sby)
+    while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+        wait -n
+    done
+    run_proof "$name" "$out/$name" rtl > "$out/$name.result" &
+    pids+=($!)
+    names+=("$name")
+done
+for index in "${!pids[@]}"; do
+    wait "${pids[$index]}" || failed="$failed ${names[$index]}"
+    cat "$out/${names[$index]}.result"
+done
+
+# Seeded wrong enables, one line each: proof name, file, sed expression
+seed=0
+while read -r name file expression; do
+    [ -n "$name" ] && [ "${name:0:1}" != "#" ] || continue
+    seed=$((seed + 1))
+    rtl="$out/seed_$seed/rtl"
+    rm -rf "$out/seed_$seed"
+    mkdir -p "$rtl"
+    cp rtl/*.sv "$rtl"
+    sed -i "$expression" "$rtl/$(basename "$file")"
+    if cmp -s "$file" "$rtl/$(basename "$file")"; then
+        echo "seed $seed ($name): the sed expression changed nothing in $file"
+        failed="$failed seed_$seed"
+        continue
+    fi
+    result=$(run_proof "$name" "$out/seed_$seed/$name" "$rtl")
+    if grep -q "DONE (FAIL" "$out/seed_$seed/$name.log"; then
+        echo "seed $seed ($name, $file): fails as it must, $result"
+    else
+        echo "seed $seed ($name, $file): not caught, $result"
+        failed="$failed seed_$seed"
+    fi
+done < formal/gating/seeds.txt
+
+if [ -n "$failed" ]; then
+    echo "GATING PROOFS FAILED:$failed"
+    exit 1
+fi
+echo "GATING PROOFS PASSED"
