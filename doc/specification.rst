@@ -886,6 +886,48 @@ Three changes came after the freeze, each recorded in the run table:
   carry keep, and synthesis leaves them apart. The bench and the mutant
   check pass on the change.
 
+Release 1.1 puts idle register groups behind clock gates, because the
+power table of release 1.0 gave 4,383 flops on free clocks and 20.8 mW of
+clock-pin power against the 65 mW goal. Each enable is high whenever the
+release-1.0 register would load, and the register keeps its ``if``, so it
+holds the release-1.0 value on every cycle. Each changed module is proved
+sequentially equal to its release-1.0 version with the gate modelled
+(``make gating-proof``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 50 24
+
+   * - Commit
+     - Module
+     - Change
+     - Proof
+   * - c40a039
+     - ``fft_engine``
+     - ``dop_beam``, ``dop_bin`` and ``dop_data`` (139 flops) behind
+       ``u_output_gate``, enabled by ``line_output[DEPTH]``
+     - ``formal/gating/fft_engine.sby``, and ``make freeze-equiv``
+       against the frozen version
+   * - c40a039
+     - ``retracker``
+     - peak and threshold level (72 flops), threshold pass (104) and
+       location result (80) behind three gates
+     - ``formal/gating/retracker.sby``
+   * - c40a039
+     - ``retrack_divider``
+     - divisor, remainder and quotient (72 flops), enabled by
+       ``start | busy``
+     - ``formal/gating/retrack_divider.sby``
+   * - c40a039
+     - ``loop_filter``
+     - delay, rate, gain, sequence and command registers (88 flops),
+       enabled by an update or a write of delay, rate or gain
+     - ``formal/gating/loop_filter.sby``
+   * - c40a039
+     - ``wf_out``
+     - ``rest`` (24 flops), enabled while a word loads or shifts
+     - ``formal/gating/wf_out.sby``
+
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight
 macros 2.112 mm2, so a starting utilization of 52% asks for a core of

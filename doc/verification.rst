@@ -436,6 +436,53 @@ reset and must fail. The engine, stack and I/O unit benches are in
 ``tests/unit/`` beside it. ``make unit`` runs every unit bench, and CI
 runs it at every landing.
 
+Clock-gating proofs
+~~~~~~~~~~~~~~~~~~~
+
+``make gating-proof`` proves each module that gained a clock gate in
+release 1.1 sequentially equal to its release-1.0 version, which the
+script takes from git at proof time. A miter per module drives both
+copies from the same inputs, with ``scan_en`` free, assumes that they
+power up alike and asserts every register and output equal on every step.
+SymbiYosys runs it with ``multiclock on`` and ``formal/clock_gate_model.sv``
+in place of the kit's gate cell, so a register behind a gate loads only on
+an edge of the gated clock, and k-induction closes at depth 4. In the
+``fft_engine`` miter the macros are black boxes whose read data is one free
+input to both copies, sound because their commands are asserted equal, and
+the reference copy takes the lane results of the gated copy, because the
+twiddle generator and lanes are unchanged pipelines whose inputs are
+asserted equal. Each line of ``formal/gating/seeds.txt`` makes one enable
+wrong in a copy of the RTL, and the script requires its proof to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Proof
+     - Time
+     - Seeded wrong enable, which fails it
+   * - ``fft_engine``
+     - 38 s
+     - ``line_output[DEPTH-1]`` instead of ``line_output[DEPTH]``
+   * - ``retracker``
+     - 21 s
+     - peak pass without the gate-0 term (the peak of the previous
+       location stays); result gate only while ``best_valid`` is low
+   * - ``retrack_divider``
+     - 1 s
+     - ``busy`` without ``start``
+   * - ``loop_filter``
+     - 1 s
+     - no ``wr_gain`` term
+   * - ``wf_out``
+     - 1 s
+     - no term for a word that loads
+
+``make freeze-equiv`` runs the ``fft_engine`` miter once more with the
+version at the RTL freeze as reference. It replaces the earlier
+``equiv_induct`` check, which ignores clock pins and did not finish in 30
+minutes on the design after ``clk2fflogic``.
+
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
