@@ -478,6 +478,13 @@ wrong in a copy of the RTL, and the script requires its proof to fail.
      - 1 s
      - no term for a word that loads
 
+The proofs of ``make proof`` run without ``multiclock``, in which Yosys
+rejects a register clocked by a gate's output. They read
+``formal/clock_gate_open.sv``, which passes ``clk`` straight through as the
+gate does in scan shift. That is sound because the gating proofs, with
+``scan_en`` free, show that every gated register holds its release-1.0
+value on every cycle whether its gate is open or follows its enable.
+
 ``make freeze-equiv`` runs the ``fft_engine`` miter once more with the
 version at the RTL freeze as reference. It replaces the earlier
 ``equiv_induct`` check, which ignores clock pins and did not finish in 30
