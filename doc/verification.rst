@@ -469,13 +469,13 @@ wrong in a copy of the RTL, and the script requires its proof to fail.
      - peak pass without the gate-0 term (the peak of the previous
        location stays); result gate only while ``best_valid`` is low
    * - ``retrack_divider``
-     - 1 s
+     - under 1 s
      - ``busy`` without ``start``
    * - ``loop_filter``
-     - 1 s
+     - under 1 s
      - no ``wr_gain`` term
    * - ``wf_out``
-     - 1 s
+     - under 1 s
      - no term for a word that loads
 
 The proofs of ``make proof`` run without ``multiclock``, in which Yosys
