@@ -88,7 +88,10 @@ module detect_stack (
     logic [7:0]   pending_seq;
 
     logic [15:0]  burst_delay;
+    logic         delay_gclk;
     logic [63:0]  fresh;
+    logic         fresh_load;
+    logic         fresh_gclk;
     logic [15:0]  ref_delay [64];
     logic         ref_gclk [64];
 
@@ -96,12 +99,14 @@ module detect_stack (
     logic [4:0]   beam_0;
     logic [5:0]   bin_0;
     logic [127:0] data_0;
+    logic         input_gclk;
     logic [5:0]   loc_0;
     logic         valid_1;
     logic [5:0]   bin_1;
     logic [5:0]   loc_1;
     logic [7:0]   shift_1 [2];
     logic [127:0] data_1;
+    logic         steer_gclk;
 
     logic         lane_stack [2];
     logic [9:0]   lane_stack_addr [2];
@@ -115,6 +120,7 @@ module detect_stack (
     logic         req_mask_low [2];
     logic         req_mask_high [2];
     logic [63:0]  req_sample [2];
+    logic         sample_gclk [2];
     logic         clear_valid [2];
     logic         clear_both;
     logic         clear_bank;
@@ -128,12 +134,20 @@ module detect_stack (
     logic [6:0]   tag_gate [3];
     logic [63:0]  tag_word;
     logic [31:0]  tag_power;
+    logic         word_load;
+    logic         word_gclk;
+    logic         position_gclk;
 
     // Burst delay and location references
-    always_ff @(posedge clk) begin
-        if (burst_accept) begin
-            burst_delay <= loop_delay;
-        end
+    clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      (burst_accept),
+        .test_enable (scan_en),
+        .gated_clk   (delay_gclk)
+    );
+
+    always_ff @(posedge delay_gclk) begin
+        burst_delay <= loop_delay;
     end
 
     // Each reference loads only at the Doppler start that finds its location fresh
@@ -154,12 +168,21 @@ module detect_stack (
         assign ref_delay[entry] = value;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign fresh_load = doppler_start | ((state == ERASE) & (gate[5:0] == 6'd63));
+
+    clock_gate u_fresh_gate (
+        .clk         (clk),
+        .enable      (fresh_load),
+        .test_enable (scan_en),
+        .gated_clk   (fresh_gclk)
+    );
+
+    always_ff @(posedge fresh_gclk or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= {64{1'b1}};
         end else if (doppler_start) begin
             fresh <= 64'd0;
-        end else if (state == ERASE && gate[5:0] == 6'd63) begin
+        end else begin
             fresh[location] <= 1'b1;
         end
     end
@@ -178,6 +201,19 @@ module detect_stack (
     always_ff @(posedge clk) begin
         beam_0 <= dop_beam;
         bin_0 <= dop_bin;
+    end
+
+    // Beam data loads only with a valid beam, and each later stage only
+    // with the valid bit of the stage before. Nothing reads a stage's data
+    // while its valid bit is low.
+    clock_gate u_input_gate (
+        .clk         (clk),
+        .enable      (dop_valid),
+        .test_enable (scan_en),
+        .gated_clk   (input_gclk)
+    );
+
+    always_ff @(posedge input_gclk) begin
         data_0 <= dop_data;
     end
 
@@ -196,10 +232,23 @@ module detect_stack (
         if (loc_0[5]) begin
             shift_1[0] <= shift_b;
             shift_1[1] <= shift_a;
-            data_1 <= {data_0[63:0], data_0[127:64]};
         end else begin
             shift_1[0] <= shift_a;
             shift_1[1] <= shift_b;
+        end
+    end
+
+    clock_gate u_steer_gate (
+        .clk         (clk),
+        .enable      (valid_0),
+        .test_enable (scan_en),
+        .gated_clk   (steer_gclk)
+    );
+
+    always_ff @(posedge steer_gclk) begin
+        if (loc_0[5]) begin
+            data_1 <= {data_0[63:0], data_0[127:64]};
+        end else begin
             data_1 <= data_0;
         end
     end
@@ -257,8 +306,20 @@ module detect_stack (
             req_mask_low[lane] <= lane_mask_low[lane];
             req_mask_high[lane] <= lane_mask_high[lane];
         end
-        req_sample[0] <= data_1[63:0];
-        req_sample[1] <= data_1[127:64];
+    end
+
+    // The lanes square a sample only with req_add, which needs valid_1
+    for (genvar lane = 0; lane < 2; lane++) begin : g_sample
+        clock_gate u_sample_gate (
+            .clk         (clk),
+            .enable      (valid_1),
+            .test_enable (scan_en),
+            .gated_clk   (sample_gclk[lane])
+        );
+
+        always_ff @(posedge sample_gclk[lane]) begin
+            req_sample[lane] <= data_1[64 * lane +: 64];
+        end
     end
 
     // Clears: every bank after reset, one location after its frame
@@ -337,17 +398,33 @@ module detect_stack (
         if (!rst_n) begin
             wf_word_valid <= 1'b0;
             wf_word_last <= 1'b0;
-            wf_word_data <= 32'd0;
         end else if (state == HEADER) begin
             wf_word_valid <= 1'b1;
             wf_word_last <= 1'b0;
-            wf_word_data <= {aborted, 1'b0, location, frame_seq, 1'b0, aborted ? 15'd0 : position[index]};
         end else if (tag_valid[2] & tag_frame[2]) begin
             wf_word_valid <= 1'b1;
             wf_word_last <= (tag_gate[2] == 7'd127);
-            wf_word_data <= tag_power;
         end else if (wf_word_ready) begin
             wf_word_valid <= 1'b0;
+        end
+    end
+
+    assign word_load = (state == HEADER) | (tag_valid[2] & tag_frame[2]);
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_gclk)
+    );
+
+    always_ff @(posedge word_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            wf_word_data <= 32'd0;
+        end else if (state == HEADER) begin
+            wf_word_data <= {aborted, 1'b0, location, frame_seq, 1'b0, aborted ? 15'd0 : position[index]};
+        end else begin
+            wf_word_data <= tag_power;
         end
     end
 
@@ -401,10 +478,15 @@ module detect_stack (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state == RESULT && trk_done) begin
-            position[index] <= trk_pos;
-        end
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      ((state == RESULT) & trk_done),
+        .test_enable (scan_en),
+        .gated_clk   (position_gclk)
+    );
+
+    always_ff @(posedge position_gclk) begin
+        position[index] <= trk_pos;
     end
 
     // Sequencer

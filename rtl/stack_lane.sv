@@ -37,6 +37,7 @@ module stack_lane (
     logic [63:0] read_q [2];
     logic [63:0] macro_dout [2];
     logic        read_gclk [2];
+    logic        square_gclk;
     logic [63:0] stored;
     logic [31:0] addend_low;
     logic [31:0] addend_high;
@@ -52,13 +53,13 @@ module stack_lane (
 
     // Squared magnitudes of bins m and m+64, ready with the read data
     power_square u_square_low (
-        .clk    (clk),
+        .clk    (square_gclk),
         .sample (req_sample[31:0]),
         .power  (power_low)
     );
 
     power_square u_square_high (
-        .clk    (clk),
+        .clk    (square_gclk),
         .sample (req_sample[63:32]),
         .power  (power_high)
     );
@@ -78,10 +79,24 @@ module stack_lane (
 
     always_ff @(posedge clk) begin
         bank_1 <= req_bank;
+        bank_2 <= bank_1;
+    end
+
+    // The squares and the add's address and masks are read only at the
+    // write that add_2 starts, so they load only in the two cycles of an add.
+    // bank_1 and bank_2 stay on the free clock with the rest of the
+    // read-modify-write loop.
+    clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      ((req_read & req_add) | add_1),
+        .test_enable (scan_en),
+        .gated_clk   (square_gclk)
+    );
+
+    always_ff @(posedge square_gclk) begin
         addr_1 <= req_addr;
         mask_low_1 <= req_mask_low;
         mask_high_1 <= req_mask_high;
-        bank_2 <= bank_1;
         addr_2 <= addr_1;
         mask_low_2 <= mask_low_1;
         mask_high_2 <= mask_high_1;

@@ -7,7 +7,7 @@ module tb_detect_stack;
     localparam int MAX_FRAME_BYTES = 64 * 516;
 
     logic         clk = 1'b0;
-    logic         rst_n = 1'b0;
+    logic         rst_n = 1'b1;
     logic         fwd_phase = 1'b0;
 
     logic         dop_valid = 1'b0;
@@ -343,6 +343,9 @@ module tb_detect_stack;
         end
 
         // Reset and stack clear
+        // rst_n falls rather than starts low, so that the registers behind
+        // stopped clock gates see its edge
+        rst_n <= 1'b0;
         repeat (3) @(negedge clk);
         rst_n <= 1'b1;
         @(negedge clk);
