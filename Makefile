@@ -90,6 +90,13 @@ proof: $(ECO_RTL)/.patched
 freeze-equiv: $(SRAM_LIBS)
 	formal/fft_engine_freeze.sh build/formal/fft_engine
 
+# Each clock-gated module against its release-1.0 version, with the gate
+# modelled, and each seen to fail on a seeded wrong enable
+GATING_OUT := build/formal/gating
+
+gating-proof:
+	formal/gating_proof.sh $(GATING_OUT)
+
 # What CI runs at every landing
 ci: model-test four-state unit
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
