@@ -10,7 +10,7 @@
  module stack_lane (
      input  logic        clk,
      input  logic        rst_n,
-@@ -49,6 +50,10 @@
+@@ -50,6 +51,10 @@
      logic        write_mask_low;
      logic        write_mask_high;
      logic [63:0] write_data;
@@ -21,7 +21,7 @@
  
      // Squared magnitudes of bins m and m+64, ready with the read data
      power_square u_square_low (
-@@ -102,7 +107,7 @@
+@@ -117,7 +122,7 @@
              .wen      (bank_write),
              .ren      (bank_read),
              .addr     (bank_write ? write_addr : req_addr),
@@ -30,7 +30,7 @@
              .bit_mask ({{32{write_mask_high}}, {32{write_mask_low}}}),
              .dout     (macro_dout[bank])
          );
-@@ -171,13 +176,35 @@
+@@ -186,13 +191,35 @@
              write_mask_low <= 1'b1;
              write_mask_high <= 1'b1;
              write_data <= 64'd0;
