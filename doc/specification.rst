@@ -886,6 +886,42 @@ Three changes came after the freeze, each recorded in the run table:
   carry keep, and synthesis leaves them apart. The bench and the mutant
   check pass on the change.
 
+Release 1.1 recovers power with clock gates on idle register groups. In
+release 1.0's workload power table, the 4,383 flip-flops on free-running
+clocks take 20.8 mW, about 4.7 uW each, almost all of it at their clock
+pins. Each gated module is proved sequentially equal at its outputs to its
+release-1.0 version with the gate modelled (``make gating-proof``), and
+each proof fails on a seeded wrong enable.
+
+.. list-table:: Changes of release 1.1
+   :header-rows: 1
+
+   * - Commit
+     - Module
+     - Change
+     - Reason
+     - Proof
+   * - 1e70b57
+     - ``detect_stack``
+     - 541 flip-flops behind eight gates: ``burst_delay``, ``fresh``,
+       ``position`` and ``wf_word_data`` load only when release 1.0 loads
+       them, and ``data_0``, ``data_1`` and ``req_sample`` only with the
+       valid bit of their stage.
+     - 541 flip-flops on the free clock, about 2.5 mW, with enables high on
+       at most 3.7% of the workload's cycles
+     - ``detect_stack`` in ``make gating-proof``, k-induction, lanes cut at
+       their ports
+   * - 1e70b57
+     - ``stack_lane``
+     - 152 flip-flops of each lane behind one gate that opens in the two
+       cycles of an add: both squarers and the add's address and masks.
+       ``bank_1``, ``bank_2``, ``select_2``, the read registers and the
+       write registers stay on the free clock.
+     - 304 flip-flops on the free clock, about 1.4 mW, with the enable
+       high on 3.8% of the workload's cycles
+     - ``stack_lane`` in ``make gating-proof``, k-induction, macros cut at
+       their pins
+
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight
 macros 2.112 mm2, so a starting utilization of 52% asks for a core of

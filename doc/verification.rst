@@ -452,6 +452,49 @@ reset, MISO was released with the select high (the tri-state pad of the
 first design), the clear stopped half way, or a burst-memory enable lost
 its reset. It plays no burst, and it runs the RTL only.
 
+Clock-gating proofs
+~~~~~~~~~~~~~~~~~~~
+
+``make gating-proof`` (``formal/gating_proof.sh``) proves each clock-gated
+module sequentially equal at its outputs to its release-1.0 version, which
+it takes from fe9bb82 with ``git show`` and renames. SymbiYosys runs both
+copies with ``multiclock on`` and a behavioural model of
+``sg13g2_slgcp_1`` (``formal/clock_gate_model.sv``), so a register loads
+only at an edge of its own gated clock. Both copies start with equal
+registers, and k-induction proves register-by-register equality. A
+register behind a valid bit is held equal only while that bit is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Cut points
+     - What is proved
+   * - ``stack_lane``
+     - Macro outputs, equal in both copies. Each squarer's adder tree, as a
+       value that is equal whenever the magnitudes are equal.
+     - ``read_data`` always, the macro enables always, the address while
+       enabled and data and mask while writing. The two copies get samples
+       that agree only under ``req_read & req_add``.
+   * - ``detect_stack``
+     - The lanes at their ports, with equal read data. The 64 location
+       references, equal in both copies. Each lane's offset and first gate,
+       as values that are equal whenever their operands are.
+     - Every output always, and every lane input, with ``req_sample`` only
+       under ``req_read & req_add``. ``scan_en`` is held low, since with
+       every gate open the registers whose enable replaced their load
+       condition load where release 1.0 holds.
+
+The cut points keep the solver off two copies of the same arithmetic. The
+location references are unchanged, and the proof holds their inputs
+(``burst_delay``, ``fresh`` and ``doppler_start``) equal, but their 128
+modelled gates made the base case stall, so their loads are not compared.
+Each proof must fail on every seeded wrong enable of
+``formal/gating/seeds.txt``, which the script applies with sed to a copy
+of the RTL: the add's second cycle dropped from the squarer gate, the erase
+term dropped from ``fresh``'s gate, and ``data_1`` gated by ``valid_1``.
+Both proofs pass in under half a minute.
+
 Late ECO
 ~~~~~~~~
 
