@@ -58,13 +58,14 @@ unit:
 	done; \
 	if [ -n "$$failed" ]; then echo "UNIT BENCHES FAILED:$$failed"; false; else echo "UNIT BENCHES PASSED"; fi
 
-# SymbiYosys proofs that four survivors of the mutant draw change no output,
+# SymbiYosys proofs that five survivors of the mutant draw change no output,
 # and that the late ECO's overflow needs no addend_top. The ECO proofs read
-# the patched copy of the RTL, and the fft_engine proof a mutant made here.
+# the patched copy of the RTL, and the fft_engine and detect_stack proofs
+# a mutant made here.
 # Every proof runs even if an earlier one fails, and one that fails, ends
 # undecided or cannot run fails the target.
 PROOF_OUT := build/formal
-PROOFS := adc_capture_reset fifo_abort fft_engine_capture_abort ref_gate_timing stack_lane_overflow power_square_limit
+PROOFS := adc_capture_reset fifo_abort fft_engine_capture_abort ref_gate_timing stack_lane_overflow power_square_limit detect_stack_steer_open
 CORE_PROOFS := loop_coast ref_gate capture_abort
 
 proof: $(ECO_RTL)/.patched
@@ -74,6 +75,10 @@ proof: $(ECO_RTL)/.patched
 	    -e 's/ && word_wanted && !capture_abort;/ \&\& word_wanted;/' rtl/fft_engine.sv > $(PROOF_OUT)/fft_engine_capture_abort.sv
 	@test "$$(diff rtl/fft_engine.sv $(PROOF_OUT)/fft_engine_capture_abort.sv | grep -c '^>')" = 2 \
 	    || { echo "FAIL proof: the capture_abort mutant of fft_engine was not made"; false; }
+	sed -e 's/^module detect_stack (/module detect_stack_release (/' \
+	    -e "s/\.enable      (valid_0),/.enable      (1'b1),/" rtl/detect_stack.sv > $(PROOF_OUT)/detect_stack_steer_open.sv
+	@test "$$(diff rtl/detect_stack.sv $(PROOF_OUT)/detect_stack_steer_open.sv | grep -c '^>')" = 2 \
+	    || { echo "FAIL proof: the open data_1 gate mutant of detect_stack was not made"; false; }
 	@failed=""; \
 	for proof in $(PROOFS) $(addprefix core_control_,$(CORE_PROOFS)); do \
 	    case $$proof in \
