@@ -485,8 +485,14 @@ module detect_stack (
         .gated_clk   (position_gclk)
     );
 
+    // One write port for each entry, since Yosys fails on a memory whose
+    // only write port has no enable
     always_ff @(posedge position_gclk) begin
-        position[index] <= trk_pos;
+        for (int entry = 0; entry < 3; entry++) begin
+            if (index == entry) begin
+                position[entry] <= trk_pos;
+            end
+        end
     end
 
     // Sequencer
