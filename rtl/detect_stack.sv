@@ -310,6 +310,8 @@ module detect_stack (
 
     // The lanes square a sample only with req_add, which needs valid_1
     for (genvar lane = 0; lane < 2; lane++) begin : g_sample
+        logic [63:0] sample;
+
         clock_gate u_sample_gate (
             .clk         (clk),
             .enable      (valid_1),
@@ -318,8 +320,10 @@ module detect_stack (
         );
 
         always_ff @(posedge sample_gclk[lane]) begin
-            req_sample[lane] <= data_1[64 * lane +: 64];
+            sample <= data_1[64 * lane +: 64];
         end
+
+        assign req_sample[lane] = sample;
     end
 
     // Clears: every bank after reset, one location after its frame
@@ -485,14 +489,8 @@ module detect_stack (
         .gated_clk   (position_gclk)
     );
 
-    // One write port for each entry, since Yosys fails on a memory whose
-    // only write port has no enable
     always_ff @(posedge position_gclk) begin
-        for (int entry = 0; entry < 3; entry++) begin
-            if (index == entry) begin
-                position[entry] <= trk_pos;
-            end
-        end
+        position[index] <= trk_pos;
     end
 
     // Sequencer
