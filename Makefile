@@ -58,7 +58,8 @@ unit:
 	done; \
 	if [ -n "$$failed" ]; then echo "UNIT BENCHES FAILED:$$failed"; false; else echo "UNIT BENCHES PASSED"; fi
 
-# SymbiYosys proofs that five survivors of the mutant draw change no output,
+# SymbiYosys proofs that four survivors of the mutant draw, and one mutant
+# that it sets aside without proof, change no output,
 # and that the late ECO's overflow needs no addend_top. The ECO proofs read
 # the patched copy of the RTL, and the fft_engine and detect_stack proofs
 # a mutant made here.

@@ -495,11 +495,11 @@ of the RTL: the add's second cycle dropped from the squarer gate, the erase
 term dropped from ``fresh``'s gate, and ``data_1`` gated by ``valid_1``.
 Both proofs pass in under half a minute.
 
-The mutant draw of release 1.1 leaves ``data_1``'s gate enable stuck at 1
-as a survivor, which is release 1.0's load at every edge. ``make proof``
-runs the same miter on ``detect_stack`` against that mutant
-(``detect_stack_steer_open``) and proves that it changes no output. The
-proof fails when the enable is stuck at 0 instead.
+The mutant draw of release 1.1 picks ``data_1``'s gate enable stuck at 1,
+which is release 1.0's load at every edge. Sign-off sets it aside by rule,
+without a proof, so ``make proof`` runs the same miter on ``detect_stack``
+against that mutant (``detect_stack_steer_open``) and proves that it
+changes no output. The proof fails when the enable is stuck at 0 instead.
 
 Late ECO
 ~~~~~~~~
