@@ -901,7 +901,7 @@ each proof fails on a seeded wrong enable.
      - Change
      - Reason
      - Proof
-   * - 1e70b57
+   * - 1e70b57, 7c0252f
      - ``detect_stack``
      - 541 flip-flops behind eight gates: ``burst_delay``, ``fresh``,
        ``position`` and ``wf_word_data`` load only when release 1.0 loads
