@@ -886,47 +886,80 @@ Three changes came after the freeze, each recorded in the run table:
   carry keep, and synthesis leaves them apart. The bench and the mutant
   check pass on the change.
 
-Release 1.1 puts idle register groups behind clock gates, because the
-power table of release 1.0 gave 4,383 flops on free clocks and 20.8 mW of
-clock-pin power against the 65 mW goal. Each enable is high whenever the
-release-1.0 register would load, and the register keeps its ``if``, so it
-holds the release-1.0 value on every cycle. Each changed module is proved
-sequentially equal to its release-1.0 version with the gate modelled
-(``make gating-proof``).
+Release 1.1 recovers power with clock gates on idle register groups. In
+release 1.0's workload power table, the 4,383 flip-flops on free-running
+clocks take 20.8 mW, about 4.7 uW each, almost all of it at their clock
+pins. Each gated module is proved sequentially equal at its outputs to its
+release-1.0 version with the gate modelled (``make gating-proof``), and
+each proof fails on a seeded wrong enable. The saving in the Reason column
+is the flip-flops' share of 4.7 uW for the cycles on which their enable is
+low in the workload, less about 12 uW a gate.
 
-.. list-table::
+.. list-table:: Changes of release 1.1
    :header-rows: 1
-   :widths: 10 16 50 24
 
    * - Commit
      - Module
      - Change
+     - Reason
      - Proof
+   * - 1e70b57, 7c0252f
+     - ``detect_stack``
+     - 541 flip-flops behind eight gates: ``burst_delay``, ``fresh``,
+       ``position`` and ``wf_word_data`` load only when release 1.0 loads
+       them, and ``data_0``, ``data_1`` and ``req_sample`` only with the
+       valid bit of their stage.
+     - 541 flip-flops on the free clock, about 2.4 mW, with enables high on
+       at most 3.7% of the workload's cycles
+     - ``detect_stack`` in ``make gating-proof``, k-induction, lanes cut at
+       their ports
+   * - 1e70b57
+     - ``stack_lane``
+     - 152 flip-flops of each lane behind one gate that opens in the two
+       cycles of an add: both squarers and the add's address and masks.
+       ``bank_1``, ``bank_2``, ``select_2``, the read registers and the
+       write registers stay on the free clock.
+     - 304 flip-flops on the free clock, about 1.4 mW, with the enable
+       high on 3.8% of the workload's cycles
+     - ``stack_lane`` in ``make gating-proof``, k-induction, macros cut at
+       their pins
    * - c40a039
      - ``fft_engine``
-     - ``dop_beam``, ``dop_bin`` and ``dop_data`` (139 flops) behind
+     - ``dop_beam``, ``dop_bin`` and ``dop_data`` (139 flip-flops) behind
        ``u_output_gate``, enabled by ``line_output[DEPTH]``
-     - ``formal/gating/fft_engine.sby``, and ``make freeze-equiv``
+     - 139 flip-flops, about 0.6 mW, enable high on 3.7% of the cycles
+     - ``fft_engine`` in ``make gating-proof``, and ``make freeze-equiv``
        against the frozen version
    * - c40a039
      - ``retracker``
-     - peak and threshold level (72 flops), threshold pass (104) and
-       location result (80) behind three gates
-     - ``formal/gating/retracker.sby``
+     - peak and threshold level (72 flip-flops), threshold pass (104) and
+       location result (79) behind three gates
+     - 255 flip-flops, about 1.2 mW, enables high on at most 0.5% of the
+       cycles
+     - ``retracker`` in ``make gating-proof``
    * - c40a039
      - ``retrack_divider``
-     - divisor, remainder and quotient (72 flops), enabled by
+     - divisor, remainder and quotient (72 flip-flops), enabled by
        ``start | busy``
-     - ``formal/gating/retrack_divider.sby``
+     - 72 flip-flops, about 0.3 mW, enable high on 0.03% of the cycles
+     - ``retrack_divider`` in ``make gating-proof``
    * - c40a039
      - ``loop_filter``
-     - delay, rate, gain, sequence and command registers (88 flops),
+     - delay, rate, gain, sequence and command registers (78 flip-flops),
        enabled by an update or a write of delay, rate or gain
-     - ``formal/gating/loop_filter.sby``
+     - 78 flip-flops, about 0.4 mW, enable high on 0.004% of the cycles
+     - ``loop_filter`` in ``make gating-proof``
    * - c40a039
      - ``wf_out``
-     - ``rest`` (24 flops), enabled while a word loads or shifts
-     - ``formal/gating/wf_out.sby``
+     - ``rest`` (24 flip-flops), enabled while a word loads or shifts
+     - 24 flip-flops, about 0.1 mW, enable high on 1.9% of the cycles
+     - ``wf_out`` in ``make gating-proof``
+   * - c40a039
+     - ``dda_core``
+     - ``scan_en`` to ``fft_engine``, ``retracker`` and ``wf_out`` for
+       their gates' test enable
+     - every gate open in shift
+     - the scan shift simulation
 
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight

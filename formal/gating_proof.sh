@@ -20,6 +20,15 @@ for module in fft_engine retracker retrack_divider loop_filter wf_out; do
     fi
 done
 
+for module in stack_lane detect_stack; do
+    git show "$release:rtl/$module.sv" | sed "s/^module $module (/module ${module}_release (/" \
+        > "$GATING_REFERENCE/${module}_release.sv"
+    if ! grep -q "^module ${module}_release (" "$GATING_REFERENCE/${module}_release.sv"; then
+        echo "GATING PROOFS FAILED: no release-1.0 $module"
+        exit 1
+    fi
+done
+
 # Runs one proof on the RTL in $2 and prints its result
 run_proof() {
     local name=$1 work=$2
