@@ -21,11 +21,14 @@ The core runs from 1.2 V (1.08 V to 1.32 V) on the six ``VDD`` and six
 ``IOVSS`` pads. Each edge has at least one pair of each. All inputs are
 3.3 V CMOS levels.
 
-Every output, ``spi_miso`` and the scan outputs included, is an
-``sg13g2_IOPadOut30mA`` pad, and every mode is timed with a load of 10 pF
-on each output. That is above the pad's Liberty pin limit of 2.6 pF at the
-slow corner, but within its delay tables, which reach 30 pF, so sign-off
-holds these pins to the tables (DR-12 in :doc:`design_review`). A board
+The forwarded groups (``fe_clk``, ``fe_data``, ``fe_strobe``, ``wf_clk``,
+``wf_data`` and ``wf_valid``) leave on ``sg13g2_IOPadOut16mA`` pads from
+release 1.1, and every other output, ``spi_miso`` and the scan outputs
+included, on an ``sg13g2_IOPadOut30mA`` pad. Every mode is timed with a
+load of 10 pF on each output. That is above the pads' Liberty pin limits
+at the slow corner, but within their delay tables, which reach 15 pF for
+the 16 mA pad and 30 pF for the 30 mA pad, so sign-off holds these pins to
+the tables (DR-12 in :doc:`design_review`). A board
 load above 10 pF has not been timed and can push the forwarded ports past
 their budgets.
 
@@ -52,12 +55,12 @@ its delay tables and the port budgets. The kit's slow tables (1.08 V core,
      - 15 pF
      - 4.24 / 4.05 ns
      - 3.75 / 3.55 ns
-     - yes
+     - yes, the forwarded groups' pad from release 1.1
    * - ``sg13g2_IOPadOut30mA``
      - 30 pF
      - 4.08 / 3.91 ns
      - 2.44 / 2.54 ns
-     - yes, the pad of releases 1.0 and 1.0.1
+     - yes, the pad of every output in releases 1.0 and 1.0.1
 
 Clocks
 ------

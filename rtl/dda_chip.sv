@@ -83,28 +83,28 @@ module dda_chip (
     sg13g2_IOPadIn u_pad_adc_burst (.pad(adc_burst), .p2c(core_adc_burst));
 
     // South pads
-    sg13g2_IOPadOut30mA u_pad_fe_clk (.pad(fe_clk), .c2p(core_fe_clk));
-    sg13g2_IOPadOut30mA u_pad_fe_data0 (.pad(fe_data[0]), .c2p(core_fe_data[0]));
-    sg13g2_IOPadOut30mA u_pad_fe_data1 (.pad(fe_data[1]), .c2p(core_fe_data[1]));
-    sg13g2_IOPadOut30mA u_pad_fe_data2 (.pad(fe_data[2]), .c2p(core_fe_data[2]));
-    sg13g2_IOPadOut30mA u_pad_fe_data3 (.pad(fe_data[3]), .c2p(core_fe_data[3]));
-    sg13g2_IOPadOut30mA u_pad_fe_data4 (.pad(fe_data[4]), .c2p(core_fe_data[4]));
-    sg13g2_IOPadOut30mA u_pad_fe_data5 (.pad(fe_data[5]), .c2p(core_fe_data[5]));
-    sg13g2_IOPadOut30mA u_pad_fe_data6 (.pad(fe_data[6]), .c2p(core_fe_data[6]));
-    sg13g2_IOPadOut30mA u_pad_fe_data7 (.pad(fe_data[7]), .c2p(core_fe_data[7]));
-    sg13g2_IOPadOut30mA u_pad_fe_strobe (.pad(fe_strobe), .c2p(core_fe_strobe));
+    sg13g2_IOPadOut16mA u_pad_fe_clk (.pad(fe_clk), .c2p(core_fe_clk));
+    sg13g2_IOPadOut16mA u_pad_fe_data0 (.pad(fe_data[0]), .c2p(core_fe_data[0]));
+    sg13g2_IOPadOut16mA u_pad_fe_data1 (.pad(fe_data[1]), .c2p(core_fe_data[1]));
+    sg13g2_IOPadOut16mA u_pad_fe_data2 (.pad(fe_data[2]), .c2p(core_fe_data[2]));
+    sg13g2_IOPadOut16mA u_pad_fe_data3 (.pad(fe_data[3]), .c2p(core_fe_data[3]));
+    sg13g2_IOPadOut16mA u_pad_fe_data4 (.pad(fe_data[4]), .c2p(core_fe_data[4]));
+    sg13g2_IOPadOut16mA u_pad_fe_data5 (.pad(fe_data[5]), .c2p(core_fe_data[5]));
+    sg13g2_IOPadOut16mA u_pad_fe_data6 (.pad(fe_data[6]), .c2p(core_fe_data[6]));
+    sg13g2_IOPadOut16mA u_pad_fe_data7 (.pad(fe_data[7]), .c2p(core_fe_data[7]));
+    sg13g2_IOPadOut16mA u_pad_fe_strobe (.pad(fe_strobe), .c2p(core_fe_strobe));
 
     // East pads
-    sg13g2_IOPadOut30mA u_pad_wf_clk (.pad(wf_clk), .c2p(core_wf_clk));
-    sg13g2_IOPadOut30mA u_pad_wf_data0 (.pad(wf_data[0]), .c2p(core_wf_data[0]));
-    sg13g2_IOPadOut30mA u_pad_wf_data1 (.pad(wf_data[1]), .c2p(core_wf_data[1]));
-    sg13g2_IOPadOut30mA u_pad_wf_data2 (.pad(wf_data[2]), .c2p(core_wf_data[2]));
-    sg13g2_IOPadOut30mA u_pad_wf_data3 (.pad(wf_data[3]), .c2p(core_wf_data[3]));
-    sg13g2_IOPadOut30mA u_pad_wf_data4 (.pad(wf_data[4]), .c2p(core_wf_data[4]));
-    sg13g2_IOPadOut30mA u_pad_wf_data5 (.pad(wf_data[5]), .c2p(core_wf_data[5]));
-    sg13g2_IOPadOut30mA u_pad_wf_data6 (.pad(wf_data[6]), .c2p(core_wf_data[6]));
-    sg13g2_IOPadOut30mA u_pad_wf_data7 (.pad(wf_data[7]), .c2p(core_wf_data[7]));
-    sg13g2_IOPadOut30mA u_pad_wf_valid (.pad(wf_valid), .c2p(core_wf_valid));
+    sg13g2_IOPadOut16mA u_pad_wf_clk (.pad(wf_clk), .c2p(core_wf_clk));
+    sg13g2_IOPadOut16mA u_pad_wf_data0 (.pad(wf_data[0]), .c2p(core_wf_data[0]));
+    sg13g2_IOPadOut16mA u_pad_wf_data1 (.pad(wf_data[1]), .c2p(core_wf_data[1]));
+    sg13g2_IOPadOut16mA u_pad_wf_data2 (.pad(wf_data[2]), .c2p(core_wf_data[2]));
+    sg13g2_IOPadOut16mA u_pad_wf_data3 (.pad(wf_data[3]), .c2p(core_wf_data[3]));
+    sg13g2_IOPadOut16mA u_pad_wf_data4 (.pad(wf_data[4]), .c2p(core_wf_data[4]));
+    sg13g2_IOPadOut16mA u_pad_wf_data5 (.pad(wf_data[5]), .c2p(core_wf_data[5]));
+    sg13g2_IOPadOut16mA u_pad_wf_data6 (.pad(wf_data[6]), .c2p(core_wf_data[6]));
+    sg13g2_IOPadOut16mA u_pad_wf_data7 (.pad(wf_data[7]), .c2p(core_wf_data[7]));
+    sg13g2_IOPadOut16mA u_pad_wf_valid (.pad(wf_valid), .c2p(core_wf_valid));
     sg13g2_IOPadIn u_pad_spi_sclk (.pad(spi_sclk), .p2c(core_spi_sclk));
     sg13g2_IOPadIn u_pad_spi_cs_n (.pad(spi_cs_n), .p2c(core_spi_cs_n));
     sg13g2_IOPadIn u_pad_spi_mosi (.pad(spi_mosi), .p2c(core_spi_mosi));
