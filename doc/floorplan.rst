@@ -473,6 +473,34 @@ The tree builder does not balance the branches behind clock gates against
 the free-running ones; it balances each gate's own subtree and treats the
 gate's clock pin like a sink of the main tree.
 
+From release 1.1 the tree is built for power as well as skew. Without a
+tree buffer the builder used the root's ``buf_16`` on every level of every
+tree, and it put a ``buf_8`` on each leaf cluster. In release 1.0 that was
+885 ``buf_16`` and 1,331 ``buf_8``, 15.2 mW in all, of which the 667 leaf
+buffers of ``clk`` took 8.2 mW (4.9 mW of it internal). The levels now use
+``buf_8`` (``CTS_TREE_BUFFER``) and the leaves ``buf_4``
+(``CTS_LEAF_BUFFER``), which drives a cluster of eight flip-flops within
+60 um. The builder's 614 dummy loads (134 ``buf_8`` and 480 inverters,
+about 1 mW) are left out (``CTS_DUMMY_LOADS``), since the gated branches
+are balanced after the tree in any case.
+
+The gated branches are balanced by a step of ``flow/cts.tcl`` after the
+tree. It finds the registers behind each ``clk`` gate by tracing the
+gate's output through the tree, and compares their mean arrival at slow
+with the free registers' mean. An early gate gets a delay cell ahead of
+its clock pin, placed beside it (``sg13g2_dlygate4sd1_1`` while it is more
+than 0.3 ns early, ``sg13g2_buf_1`` after that). A late gate takes its
+clock from one buffer further up its branch. Each pass treats every gate
+and times the tree again, until every group lies within 50 ps
+(``GATE_BALANCE_WINDOW``). The step runs once after the tree and once more
+after the repairs, which move the free registers' mean by about 50 ps.
+The stage then fails if any gated group lies more than 0.1 ns from the
+free registers (``GATE_BALANCE_LIMIT``) and writes the groups to
+``reports/cts_gates.txt``. The stack read-modify-write loop stays on
+free branches: the read-bank selects, ``bank_2`` and the write registers
+are free, and the read registers keep their gates, which the step now
+aligns with the free registers.
+
 ``scripts/clock_tree.tcl`` reads the final database with sign-off's
 extraction, one corner a session, and prints the insertion delay (the late
 rising arrival at each clock pin, from the clock port) by clock and kind of

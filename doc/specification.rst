@@ -954,6 +954,14 @@ low in the workload, less about 12 uW a gate.
      - ``rest`` (24 flip-flops), enabled while a word loads or shifts
      - 24 flip-flops, about 0.1 mW, enable high on 1.9% of the cycles
      - ``wf_out`` in ``make gating-proof``
+   * - a9da65c
+     - ``dda_chip``
+     - the pads of ``fe_clk``, ``fe_data``, ``fe_strobe``, ``wf_clk``,
+       ``wf_data`` and ``wf_valid`` become ``sg13g2_IOPadOut16mA``
+     - the two forwarded-clock pads took 15.8 mW in release 1.0.1, and the
+       16 mA pad saves about 1.7 mW each with its edge into 10 pF at slow
+       below 4 ns (3.75 ns rise), which the 4 mA pad misses (PW-3)
+     - sign-off ``slack`` on the forwarded ports, the bench
    * - c40a039
      - ``dda_core``
      - ``scan_en`` to ``fft_engine``, ``retracker`` and ``wf_out`` for

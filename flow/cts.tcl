@@ -30,12 +30,19 @@ foreach inst [$block getInsts] {
 # Register trees
 # The kit's fanout limit of eight holds on clock nets too, so clusters
 # are eight sinks at most. The adc_clk and spi_sclk trees start at their
-# clock muxes.
+# clock muxes. Without -tree_buf every level of every tree took the root
+# buffer (buf_16), and the leaves took buf_8 for clusters of eight flops
+# within 60 um, which a buf_4 drives at a fraction of the internal power.
+set tree_options {}
+if {!$::env(CTS_DUMMY_LOADS)} {
+    lappend tree_options -dont_use_dummy_load
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -repair_clock_nets -apply_ndr none
+    -repair_clock_nets -apply_ndr none {*}$tree_options
 
 # Port budgets and exceptions follow the built tree
 set ::clock_tree_built 1
@@ -80,6 +87,142 @@ proc clock_sinks {clock} {
     }
     return $sinks
 }
+
+# Gated branches
+# The tree builder balances each gated net on its own, so the registers
+# behind a clock gate arrive about 0.5 ns ahead of the free ones at slow.
+# Delay cells go in front of each gate's clock pin, all gates in one pass
+# and the tree timed again after each, until every gated group's mean
+# arrival lies within GATE_BALANCE_WINDOW of the free registers' mean.
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } else {
+                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
+                    lappend registers $pin
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival {pins clock scene} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin $clock $scene]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+proc gate_groups {} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+            && [clock_arrival [sta::find_pin [$inst getName]/CLK] clk slow] ne ""} {
+            dict set groups [$inst getName] [gated_registers $inst]
+        }
+    }
+    return $groups
+}
+
+proc free_mean {groups} {
+    set gated [dict create]
+    foreach registers [dict values $groups] {
+        foreach pin $registers {
+            dict set gated [get_full_name $pin] 1
+        }
+    }
+    set free {}
+    foreach pin [dict get [clock_sinks clk] registers] {
+        if {![dict exists $gated [get_full_name $pin]]} {
+            lappend free $pin
+        }
+    }
+    return [mean_arrival $free clk slow]
+}
+
+# Each pass puts one delay cell ahead of each early gate, beside the gate
+# so that the legalizer keeps it there, and moves each late gate's clock
+# pin one buffer up its branch
+proc balance_gates {groups passes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set target [free_mean $groups]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set inserted 0
+        set offsets {}
+        dict for {gate registers} $groups {
+            dict set offsets $gate [expr {$target - [mean_arrival $registers clk slow]}]
+        }
+        dict for {gate early} $offsets {
+            if {$early <= $::env(GATE_BALANCE_WINDOW)} {
+                continue
+            }
+            set cell [expr {$early > $::env(GATE_DELAY_STEP) ? $::env(GATE_DELAY_CELL) : $::env(GATE_TRIM_CELL)}]
+            lassign [[$block findInst $gate] getLocation] x y
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $gate/CLK] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay]]
+            [[$buffer findITerm A] getNet] setSigType CLOCK
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr inserted
+        }
+
+        # A late gate takes its clock from one buffer further up. The
+        # moves come after the insertions, which time the nets they make.
+        dict for {gate early} $offsets {
+            if {$early >= -$::env(GATE_BALANCE_WINDOW)} {
+                continue
+            }
+            set clock_pin [[$block findInst $gate] findITerm CLK]
+            set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] {
+                expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+            if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
+                && [[$driver findITerm A] getNet] ne "NULL"} {
+                set pin [get_pins $gate/CLK]
+                disconnect_pin [get_nets -of_objects $pin] $pin
+                connect_pin [get_nets -of_objects [get_pins [$driver getName]/A]] $pin
+                incr inserted
+            }
+        }
+        if {$inserted == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set target [free_mean $groups]
+        puts [format "gate balance: %d gates moved, free registers at %.3f ns" $inserted $target]
+    }
+}
+
+sta::worst_slack_cmd max
+set gate_groups [gate_groups]
+puts [format "clk free registers: mean arrival %.3f ns at slow, %d gates" [free_mean $gate_groups] [dict size $gate_groups]]
+balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
+detailed_placement
+estimate_parasitics -placement
 
 # Macro branch
 # The macro clock pins hang on a trunk of their own from the clock pad,
@@ -235,6 +378,39 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     > $reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+
+# The repairs and the legalizer move cells on the gated branches, so the
+# gates are balanced once more before the check
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
+
+# Gated branch check
+# A gated group more than GATE_BALANCE_LIMIT off the free registers' mean
+# at slow stops the stage. It runs in functional mode, before the test
+# modes' constraints are read.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_target [free_mean $gate_groups]
+set report [open $reports/cts_gates.txt w]
+puts $report [format "clk free registers: mean arrival %.3f ns at slow" $free_target]
+puts $report [format "%-70s %9s %8s %8s" gate registers mean offset]
+set off {}
+dict for {gate registers} $gate_groups {
+    set mean [mean_arrival $registers clk slow]
+    set offset [expr {$mean - $free_target}]
+    puts $report [format "%-70s %9d %8.3f %+8.3f" $gate [llength $registers] $mean $offset]
+    if {abs($offset) > $::env(GATE_BALANCE_LIMIT)} {
+        lappend off $gate
+    }
+}
+close $report
+if {[llength $off] > 0} {
+    puts [exec cat $reports/cts_gates.txt]
+    error "[llength $off] gated groups more than $::env(GATE_BALANCE_LIMIT) ns off the free registers: [lrange $off 0 4]"
+}
+puts "gated groups: [dict size $gate_groups] within $::env(GATE_BALANCE_LIMIT) ns of the free registers"
+
 
 # Test modes
 # OpenROAD stops once a second mode's scenes get parasitics, so the shift

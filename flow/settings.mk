@@ -75,6 +75,9 @@ export MAX_LAYER := Metal5
 # Clock tree
 export CTS_ROOT_BUFFER := sg13g2_buf_16
 export CTS_BUFFERS := sg13g2_buf_8
+export CTS_TREE_BUFFER := sg13g2_buf_8
+export CTS_LEAF_BUFFER := sg13g2_buf_4
+export CTS_DUMMY_LOADS := 0
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUFFER_DISTANCE := 200
@@ -84,6 +87,12 @@ export MACRO_TRUNK_WIRE := 400
 export MACRO_DELAY_BUFFER := sg13g2_buf_1
 export FORWARD_DELAY_CELL := sg13g2_dlygate4sd3_1
 export FORWARD_DELAY_CELLS := 4
+export GATE_BALANCE_PASSES := 8
+export GATE_BALANCE_WINDOW := 0.05
+export GATE_BALANCE_LIMIT := 0.1
+export GATE_DELAY_STEP := 0.3
+export GATE_DELAY_CELL := sg13g2_dlygate4sd1_1
+export GATE_TRIM_CELL := sg13g2_buf_1
 export HOLD_MARGIN := 0.05
 
 # Global routing
