@@ -506,17 +506,9 @@ reset, MISO was released with the select high (the tri-state pad of the
 first design), the clear stopped half way, or a burst-memory enable lost
 its reset. It plays no burst, and it runs the RTL only.
 
-Clock-gating proofs
-~~~~~~~~~~~~~~~~~~~
-
-``make gating-proof`` (``formal/gating_proof.sh``) proves each clock-gated
-module sequentially equal at its outputs to its release-1.0 version, which
-it takes from fe9bb82 with ``git show`` and renames. SymbiYosys runs both
-copies with ``multiclock on`` and a behavioural model of
-``sg13g2_slgcp_1`` (``formal/clock_gate_model.sv``), so a register loads
-only at an edge of its own gated clock. Both copies start with equal
-registers, and k-induction proves register-by-register equality. A
-register behind a valid bit is held equal only while that bit is high.
+The stack modules' proofs start from equal registers too, and hold a
+register behind a valid bit equal only while that bit is high. They cut
+the design as follows.
 
 .. list-table::
    :header-rows: 1
