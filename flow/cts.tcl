@@ -163,8 +163,8 @@ proc free_mean {groups} {
 }
 
 # Each pass puts one delay cell ahead of each early gate, beside the gate
-# so that the legalizer keeps it there, and moves each late gate's clock
-# pin one buffer up its branch
+# so that the legalizer keeps it there, and takes delay away from each
+# late gate
 proc balance_gates {groups passes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -189,8 +189,10 @@ proc balance_gates {groups passes} {
             incr inserted
         }
 
-        # A late gate takes its clock from one buffer further up. The
-        # moves come after the insertions, which time the nets they make.
+        # A late gate behind one of these delay cells gets a smaller cell,
+        # or loses a trim buffer, and any other late gate takes its clock
+        # from one tree buffer further up. The moves come after the
+        # insertions, which time the nets they make.
         dict for {gate early} $offsets {
             if {$early >= -$::env(GATE_BALANCE_WINDOW)} {
                 continue
@@ -198,13 +200,28 @@ proc balance_gates {groups passes} {
             set clock_pin [[$block findInst $gate] findITerm CLK]
             set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] {
                 expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-            if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]
-                && [[$driver findITerm A] getNet] ne "NULL"} {
-                set pin [get_pins $gate/CLK]
-                disconnect_pin [get_nets -of_objects $pin] $pin
-                connect_pin [get_nets -of_objects [get_pins [$driver getName]/A]] $pin
-                incr inserted
+            if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} {
+                continue
             }
+            set pin [get_pins $gate/CLK]
+            set driver_name [$driver getName]
+            set driver_master [[$driver getMaster] getName]
+            if {[string match clkbuf_gate_delay* $driver_name] && $driver_master eq $::env(GATE_DELAY_CELL)} {
+                replace_cell [get_cells $driver_name] $::env(GATE_TRIM_CELL)
+            } elseif {[string match clkbuf_gate_delay* $driver_name]} {
+                set lower [get_nets -of_objects $pin]
+                set upper [get_nets -of_objects [get_pins $driver_name/A]]
+                disconnect_pin $lower $pin
+                delete_instance [get_cells $driver_name]
+                delete_net $lower
+                connect_pin $upper $pin
+            } elseif {[string match sg13g2_buf_* $driver_master]} {
+                disconnect_pin [get_nets -of_objects $pin] $pin
+                connect_pin [get_nets -of_objects [get_pins $driver_name/A]] $pin
+            } else {
+                continue
+            }
+            incr inserted
         }
         if {$inserted == 0} {
             break
