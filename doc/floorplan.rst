@@ -489,10 +489,11 @@ tree. It finds the registers behind each ``clk`` gate by tracing the
 gate's output through the tree, and compares their mean arrival at slow
 with the free registers' mean. An early gate gets a delay cell ahead of
 its clock pin, placed beside it (``sg13g2_dlygate4sd1_1`` while it is more
-than 0.3 ns early, ``sg13g2_buf_1`` after that). A late gate takes its
-clock from one buffer further up its branch. Each pass treats every gate
-and times the tree again, until every group lies within 50 ps
-(``GATE_BALANCE_WINDOW``). The step runs once after the tree and once more
+than 0.3 ns early, ``sg13g2_buf_1`` after that). A late gate behind such
+a delay cell gets a ``buf_1`` in its place, or loses its ``buf_1``, and
+any other late gate takes its clock from one tree buffer further up its
+branch. Each pass treats every gate and times the tree again, until every
+group lies within 50 ps (``GATE_BALANCE_WINDOW``). The step runs once after the tree and once more
 after the repairs, which move the free registers' mean by about 50 ps.
 The stage then fails if any gated group lies more than 0.1 ns from the
 free registers (``GATE_BALANCE_LIMIT``) and writes the groups to
