@@ -312,8 +312,11 @@ on the workload by clock gating idle register groups, a clock tree built
 for power as well as skew, and possibly a lower-drive pad on the forwarded
 groups. It was read with the released RTL, constraints and clock-tree
 script, and three faults were worked through. The plan carries the fix for
-each. Release 1.1 is not built yet, so none of the checks in the last
-column has run on a gated design; its run record will say where each ran.
+each. The run record "First runs of release 1.1" says where each check
+of the last column ran on the gated design: the PW-1 stage check stopped
+the first run and passed in the second, the PW-2 proofs pass with their
+seeded failures, and the forwarded ports met their budgets on the 16 mA
+pad in the second run's sign-off. Release 1.1 is not yet released.
 
 .. list-table::
    :header-rows: 1

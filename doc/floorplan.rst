@@ -497,7 +497,9 @@ group lies within 50 ps (``GATE_BALANCE_WINDOW``). The step runs once after the 
 after the repairs, which move the free registers' mean by about 50 ps.
 The stage then fails if any gated group lies more than 0.1 ns from the
 free registers (``GATE_BALANCE_LIMIT``) and writes the groups to
-``reports/cts_gates.txt``. The stack read-modify-write loop stays on
+``reports/cts_gates.txt``. The check was seen to fail with the step turned
+off (``GATE_BALANCE_PASSES=0``: 107 of 108 groups off) and in the first
+run of release 1.1, where 14 groups ended late behind their delay cells. The stack read-modify-write loop stays on
 free branches: the read-bank selects, ``bank_2`` and the write registers
 are free, and the read registers keep their gates, which the step now
 aligns with the free registers.

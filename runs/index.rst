@@ -295,3 +295,25 @@ runs are beside this table.
      - 1.100 base, 1.102 ECO
      - 52.0% at start, 54.9% and 54.9% routed
      - :doc:`release-1.0.1`
+   * - release 1.1, first run: clock gates, power tree, 16 mA forwarded pads
+     - 044ddd8
+     - clock tree stage, stopped by its gated-branch check (14 groups 0.10 to 0.20 ns late)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+     - not reached
+     - :doc:`release-1.1-first-runs`
+   * - release 1.1, second run: late gates no longer stranded behind their delay cells
+     - 4971ac2
+     - whole sign-off of both, SIGNOFF FAIL on electrical fanout (9 clock buffers) for each and the ECO's region check (2 hold cells); power 61.18 mW base, 61.22 mW ECO
+     - +0.158 base, +0.158 ECO (sign-off)
+     - 0
+     - +0.040 base, +0.068 ECO
+     - 0
+     - drc and lvs pass on both
+     - 1.102 base, 1.104 ECO
+     - 54.9% routed
+     - :doc:`release-1.1-first-runs`

@@ -34,7 +34,7 @@ signed that off, in 1 hour 44 minutes at 8 threads
     SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, own checks passed
 
 Both chips end **SIGNOFF OPEN** with two items open, both on
-`signoff/pending`:
+`signoff/pending` at 6115816:
 
 - `routing:top_layer`, a tool item (see Tools).
 - `goals:power_mw`: 74.33 mW (base) and 74.37 mW (ECO) on the workload at
@@ -58,9 +58,23 @@ the hand-off fixes and checks, the clock-tree and power figures, bounds on
 the ECO's goals, a shorter saturation case with a directed test, and proofs
 that the four mutant survivors of the base draw and the ECO's `addend_top`
 stuck at 0 change no output (`make proof`, `runs/function-checks.rst`).
-Both releases build from their commits. The commits after 6115816 add the
-design review of the power plan, the pad tables and the records of this
-release, and change nothing that is built.
+Both releases build from their commits.
+
+**Release 1.1 is in progress on main and not released.** The commits
+after 412023b put 1,413 idle flip-flops behind 17 new clock gates (each
+gated module proved equal to release 1.0 by `make gating-proof`), build
+the clock tree for power with the gated branches balanced against the free
+ones, and move the forwarded groups to the 16 mA pad. The second run of
+4971ac2 (`runs/release-1.1-first-runs.rst`) read 61.18 mW on the base chip
+and 61.22 mW on the late-ECO chip against the goal of at most 65 mW, with
+setup +0.158 ns and hold +0.040 ns on the base, but both chips end
+**SIGNOFF FAIL** on `electrical`: nine clock buffers drive 10 to 32 loads
+against the fanout limit of 8 (the roots of the largest gated trees, and
+trunk buffers onto which the balance step moved late gates), and on the
+late-ECO chip two hold cells of its repair rounds lie outside the stack
+channels (the project's region check). The power
+goal's pending rows are gone from `signoff/pending`, since that run meets
+the goal. The targets table below is still that of release 1.0.1.
 
 Also open:
 
@@ -70,8 +84,9 @@ Also open:
   (`doc/interface.rst`, section "Late ECO").
 
 The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
-`rtl/` came after the freeze, each for a reason that a report gave (the
-specification's section "RTL freeze and outline"):
+`rtl/` came after the freeze up to release 1.0.1, each for a reason that a
+report gave, and the clock gates and pads of release 1.1 follow them in
+the specification's section "RTL freeze and outline":
 
 | Commit | Change | Reason |
 |---|---|---|
