@@ -130,7 +130,7 @@ OWN_OUT := build/signoff/own
 signoff:
 	mkdir -p build/signoff
 	rm -f build/signoff/*.status build/signoff/*.log
-	$(MAKE) $(BUILD_DIR)/final.v $(BUILD_DIR)/sealring.gds
+	$(MAKE) $(BUILD_DIR)/final.v $(BUILD_DIR)/sealring.gds forwarded
 	$(MAKE) -j 2 signoff-base signoff-eco || true
 	@failed=""; verdicts=""; \
 	for run in base late_eco; do \

@@ -484,6 +484,17 @@ buffers of ``clk`` took 8.2 mW (4.9 mW of it internal). The levels now use
 about 1 mW) are left out (``CTS_DUMMY_LOADS``), since the gated branches
 are balanced after the tree in any case.
 
+Where a gated net's sinks lie close together, the builder's H-tree
+branches are shorter than the buffer distance and it puts no buffer at
+them, so the root drives every leaf buffer: in the second run of release
+1.1 the roots of ``input_gclk`` and ``steer_gclk`` drove 32 leaves and
+four other gated roots 16, against the fanout limit of 8. After the tree
+the stage gives every clock driver with more than eight loads
+(``CLOCK_FANOUT_LIMIT``) a level of ``buf_8``, one for each group of at
+most eight loads, the groups halved across their longer side and each
+buffer at its group's centre. The balance step below then treats those
+branches like any other.
+
 The gated branches are balanced by a step of ``flow/cts.tcl`` after the
 tree. It finds the registers behind each ``clk`` gate by tracing the
 gate's output through the tree, and compares their mean arrival at slow
@@ -492,7 +503,9 @@ its clock pin, placed beside it (``sg13g2_dlygate4sd1_1`` while it is more
 than 0.3 ns early, ``sg13g2_buf_1`` after that). A late gate behind such
 a delay cell gets a ``buf_1`` in its place, or loses its ``buf_1``, and
 any other late gate takes its clock from one tree buffer further up its
-branch. Each pass treats every gate and times the tree again, until every
+branch, provided that buffer's input net has room under the fanout limit.
+Without that proviso the step hung up to seven late gates on one trunk
+net of the free tree. Each pass treats every gate and times the tree again, until every
 group lies within 50 ps (``GATE_BALANCE_WINDOW``). The step runs once after the tree and once more
 after the repairs, which move the free registers' mean by about 50 ps.
 The stage then fails if any gated group lies more than 0.1 ns from the

@@ -48,6 +48,66 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Clock fanout
+# On a gated net whose sinks lie close together the H-tree's branches are
+# shorter than the buffer distance, so the builder hangs all leaf buffers
+# on the root: 16 or 32 loads on a buf_16 where the kit allows eight. Each
+# such driver gets a level of tree buffers, one for each group of at most
+# eight loads, the groups split in halves across their longer side.
+proc load_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $index $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [load_groups [lrange $loads 0 [expr {$half - 1}]] $limit] \
+                [load_groups [lrange $loads $half end] $limit]]
+}
+
+proc split_clock_fanout {limit cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set index 0
+        foreach group [load_groups $loads $limit] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell \
+                -load_pins [lmap load $group {sta::find_pin [lindex $load 0]}] -location [list $x $y] \
+                -buffer_name clkbuf_split -net_name clknet_split]]
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            incr index
+        }
+        puts [format "clock fanout: %s split from %d loads into %d groups" [$net getName] [llength $loads] $index]
+        incr split
+    }
+    return $split
+}
+
+split_clock_fanout $::env(CLOCK_FANOUT_LIMIT) $::env(CTS_TREE_BUFFER)
+detailed_placement
 estimate_parasitics -placement
 
 # Latest rising arrival of a clock at a pin in one scene, in ns
@@ -146,7 +206,7 @@ proc gate_groups {} {
     return $groups
 }
 
-proc free_mean {groups} {
+proc free_mean {groups {scene slow}} {
     set gated [dict create]
     foreach registers [dict values $groups] {
         foreach pin $registers {
@@ -159,7 +219,7 @@ proc free_mean {groups} {
             lappend free $pin
         }
     }
-    return [mean_arrival $free clk slow]
+    return [mean_arrival $free clk $scene]
 }
 
 # Each pass puts one delay cell ahead of each early gate, beside the gate
@@ -191,8 +251,9 @@ proc balance_gates {groups passes} {
 
         # A late gate behind one of these delay cells gets a smaller cell,
         # or loses a trim buffer, and any other late gate takes its clock
-        # from one tree buffer further up. The moves come after the
-        # insertions, which time the nets they make.
+        # from one tree buffer further up where that net has room under
+        # the fanout limit. The moves come after the insertions, which
+        # time the nets they make.
         dict for {gate early} $offsets {
             if {$early >= -$::env(GATE_BALANCE_WINDOW)} {
                 continue
@@ -215,7 +276,8 @@ proc balance_gates {groups passes} {
                 delete_instance [get_cells $driver_name]
                 delete_net $lower
                 connect_pin $upper $pin
-            } elseif {[string match sg13g2_buf_* $driver_master]} {
+            } elseif {[string match sg13g2_buf_* $driver_master]
+                      && [llength [[[$driver findITerm A] getNet] getITerms]] <= $::env(CLOCK_FANOUT_LIMIT)} {
                 disconnect_pin [get_nets -of_objects $pin] $pin
                 connect_pin [get_nets -of_objects [get_pins $driver_name/A]] $pin
             } else {
@@ -358,11 +420,10 @@ file mkdir $reports
 set report [open $reports/cts_slack.txt w]
 foreach scene {slow fast} {
     foreach side {max min} {
-        set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-        set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
-        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [expr {$worst * 1e9}]]
+        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [worst_slack $side $scene]]
     }
 }
+puts $report "fe_clk and wf_clk groups left out: reports/4_cts_forwarded.txt times them one corner a session"
 close $report
 puts [exec cat $reports/cts_slack.txt]
 set report [open $reports/cts_clocks.txt w]
@@ -392,8 +453,7 @@ puts [exec cat $reports/cts_clocks.txt]
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $reports/cts_hold.txt
+report_groups $reports/cts_hold.txt -path_delay min -group_path_count 5 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
 # The repairs and the legalizer move cells on the gated branches, so the
@@ -409,14 +469,17 @@ balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set free_target [free_mean $gate_groups]
+set free_fast [free_mean $gate_groups fast]
 set report [open $reports/cts_gates.txt w]
-puts $report [format "clk free registers: mean arrival %.3f ns at slow" $free_target]
-puts $report [format "%-70s %9s %8s %8s" gate registers mean offset]
+puts $report [format "clk free registers: mean arrival %.3f ns at slow, %.3f ns at fast" $free_target $free_fast]
+puts $report "Offsets from the free registers' mean; the check reads the slow one"
+puts $report [format "%-70s %9s %8s %8s %8s" gate registers mean offset fast]
 set off {}
 dict for {gate registers} $gate_groups {
     set mean [mean_arrival $registers clk slow]
     set offset [expr {$mean - $free_target}]
-    puts $report [format "%-70s %9d %8.3f %+8.3f" $gate [llength $registers] $mean $offset]
+    set fast_offset [expr {[mean_arrival $registers clk fast] - $free_fast}]
+    puts $report [format "%-70s %9d %8.3f %+8.3f %+8.3f" $gate [llength $registers] $mean $offset $fast_offset]
     if {abs($offset) > $::env(GATE_BALANCE_LIMIT)} {
         lappend off $gate
     }
@@ -449,9 +512,7 @@ global_connect
 estimate_parasitics -placement
 set report [open $reports/cts_slack.txt a]
 foreach scene {slow fast} {
-    set ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
-    set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
-    puts $report [format "%-5s min worst slack %.3f ns in capture" $scene [expr {$worst * 1e9}]]
+    puts $report [format "%-5s min worst slack %.3f ns in capture" $scene [worst_slack min $scene]]
 }
 close $report
 puts [exec cat $reports/cts_slack.txt]

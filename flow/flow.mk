@@ -15,7 +15,7 @@ SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib 
              $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl flow/layer_rc.tcl $(SRAM_LIBS)
 
-.PHONY: synth floorplan pdn place cts grt route eco final early check-floorplan picture picture-routed flow-clean
+.PHONY: synth floorplan pdn place cts grt route eco final forwarded early check-floorplan picture picture-routed flow-clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -65,6 +65,19 @@ $(BUILD_DIR)/7_eco.slow.spef: $(BUILD_DIR)/7_eco.odb flow/extract.tcl
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,ECO_IN=7_eco ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl,eco2)
+
+# Forwarded ports of the stages, one corner a session
+FORWARDED_REPORTS := $(foreach stage,4_cts 5_grt 6_route 7_eco,$(BUILD_DIR)/reports/$(stage)_forwarded.txt)
+
+forwarded: $(FORWARDED_REPORTS)
+
+$(BUILD_DIR)/reports/%_forwarded.txt: $(BUILD_DIR)/%.odb flow/forwarded.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(call run_stage,STAGE_DB=$* CORNER=slow $(OPENROAD) flow/forwarded.tcl,$*_forwarded_slow)
+	$(call run_stage,STAGE_DB=$* CORNER=fast $(OPENROAD) flow/forwarded.tcl,$*_forwarded_fast)
+	cat $(BUILD_DIR)/reports/$*_forwarded_slow.txt $(BUILD_DIR)/reports/$*_forwarded_fast.txt > $@
+
+$(BUILD_DIR)/reports/6_route_forwarded.txt: $(BUILD_DIR)/6_route.slow.spef
+$(BUILD_DIR)/reports/7_eco_forwarded.txt: $(BUILD_DIR)/7_eco.slow.spef
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_eco.odb flow/final.tcl
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)

@@ -75,18 +75,16 @@ estimate_parasitics -global_routing
 set report [open $reports/grt_slack.txt w]
 foreach scene {slow fast} {
     foreach side {max min} {
-        set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-        set worst [tcl::mathfunc::min {*}[lmap end $ends {$end slack}]]
-        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [expr {$worst * 1e9}]]
+        puts $report [format "%-5s %s worst slack %.3f ns" $scene $side [worst_slack $side $scene]]
     }
 }
+puts $report "fe_clk and wf_clk groups left out: reports/5_grt_forwarded.txt times them one corner a session"
 close $report
 puts [exec cat $reports/grt_slack.txt]
 report_tns -max
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     > $reports/grt_setup.txt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
-    > $reports/grt_hold.txt
+report_groups $reports/grt_hold.txt -path_delay min -group_path_count 5 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 
 write_db $build/5_grt.odb
