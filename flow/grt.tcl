@@ -51,6 +51,14 @@ mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt
 # Hold in the test modes
 # The ADC tree runs ahead of the clk tree in shift and capture, and the
 # synchronizers' first stages lose about 0.15 ns of hold on the routes.
+# A test mode's repair cannot see the functional setup of the paths it
+# lengthens. From scan_in0 to the ADC FIFO's first scan register the
+# window between shift hold at fast and the functional crossing bound at
+# slow is narrower than one dlygate4sd3_1 (0.3 ns at fast, 0.7 ns at
+# slow): on the placed database of 57bdc6a the eighth such cell met hold
+# at +0.24 ns and left setup at -0.16 ns. These repairs therefore use the
+# finer cells only.
+set_dont_use [get_lib_cells */$::env(TEST_HOLD_COARSE_CELL)]
 foreach mode {shift capture} {
     read_sdc constraints/test.sdc
     read_sdc constraints/$mode.sdc
@@ -59,6 +67,7 @@ foreach mode {shift capture} {
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
     mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt_$mode
 }
+unset_dont_use [get_lib_cells */$::env(TEST_HOLD_COARSE_CELL)]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_dont_touch $forwarded_nets

@@ -103,6 +103,7 @@ export GRT_ADJUST_UPPER := 0.15
 export GRT_ITERATIONS := 50
 export GRT_HOLD_MARGIN := 0.1
 export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
+export TEST_HOLD_COARSE_CELL := sg13g2_dlygate4sd3_1
 export MEND_SETUP_RESERVE := 1.0
 
 # Detailed routing
