@@ -118,14 +118,24 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
 set_dont_touch $forwarded_nets
 source flow/hold.tcl
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco 0
+
+# A late ECO names the pattern of its own cells in ECO_HOLD_CELLS, and its
+# rounds then repair hold only on paths through those cells
+proc repair_hold {prefix} {
+    if {[info exists ::env(ECO_HOLD_CELLS)]} {
+        mend_eco_hold $::env(ECO_HOLD_CELLS) $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) \
+            $::env(HOLD_DELAY_CELL) $prefix
+        return
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) $prefix 0
+}
+repair_hold hold_eco
 foreach mode {shift capture} {
     read_sdc constraints/test.sdc
     read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    mend_hold $::env(ECO_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_eco_$mode 0
+    repair_hold hold_eco_$mode
 }
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]

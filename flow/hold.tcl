@@ -45,3 +45,84 @@ proc mend_hold {margin setup_reserve cell prefix {estimate 1}} {
     puts "hold mending: $mended delay cells"
 }
 set ::hold_mend_count 0
+
+# Hold repair of a late ECO
+# The ECO's rounds may add cells only beside its own, and repair_timing
+# -hold buffers wherever it likes, so it does not run there. An endpoint
+# below the margin whose worst path passes a cell that matches pattern
+# gets a delay cell ahead of that cell's input pin on the path, the one
+# nearest the endpoint, placed on the cell. Every other endpoint is left
+# as the base signed it off, and one below zero is listed, for sign-off's
+# hold check to fail on.
+proc mend_eco_hold {pattern margin setup_reserve cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mended 0
+    for {set round 0} {$round < 4} {incr round} {
+        set targets {}
+        set left 0
+
+        # The slack limit is in the user's time unit (ns)
+        foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                         -slack_max $margin] {
+            set name [get_full_name [$end pin]]
+            set slack [expr {[$end slack] * 1e9}]
+
+            # Data pins from the endpoint back to the launch clock
+            set target ""
+            foreach pin [[$end path] pins] {
+                if {[sta::is_clock $pin]} {
+                    break
+                }
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+                    continue
+                }
+                if {[string match $pattern [get_full_name [$pin instance]]]} {
+                    set target [get_full_name $pin]
+                    break
+                }
+            }
+
+            if {$target eq ""} {
+                incr left
+                if {$round > 0} {
+                    continue
+                }
+                if {$slack < 0.0} {
+                    puts [format "hold violated: %s at %.3f ns, no ECO cell on its path, left" $name $slack]
+                } else {
+                    puts [format "hold: %s at %.3f ns, no ECO cell on its path, left as signed off" $name $slack]
+                }
+                continue
+            }
+            puts [format "hold: %s at %.3f ns through %s" $name $slack $target]
+            if {$target ni $targets} {
+                lappend targets $target
+            }
+        }
+
+        set inserted 0
+        foreach target $targets {
+            set pin [get_pins $target]
+            set setup [lindex [find_timing_paths -path_delay max -through $pin] 0]
+            if {$setup ne "" && [$setup slack] < $setup_reserve * 1e-9} {
+                puts [format "hold mending: %s left, setup through it %.3f ns" $target [expr {[$setup slack] * 1e9}]]
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [[$iterm getInst] getLocation] x y
+            # insert_buffer numbers the names itself
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name ${prefix}_ -net_name ${prefix}_net_
+            set delay [[[$iterm getNet] getFirstOutput] getInst]
+            puts "hold mending: [$delay getName] ([[$delay getMaster] getName]) ahead of $target"
+            incr inserted
+        }
+        if {$inserted == 0} {
+            break
+        }
+        incr mended $inserted
+    }
+    puts "hold mending: $mended delay cells beside ECO cells, $left endpoints below the margin left"
+}

@@ -76,18 +76,22 @@ $(ECO_DIR)/6_patch.odb: $(BUILD_DIR)/final.odb flow/late_eco.tcl flow/late_eco_r
 	$(call eco_stage,BASE_DB=$(BUILD_DIR)/final.odb BASE_CHAINS=$(BUILD_DIR)/scan_chains.tsv \
 	    $(eco_openroad) flow/late_eco.tcl,late_eco)
 
+# Hold is repaired only on paths through the ECO's own cells, beside them,
+# so that no base cell changes and the new cells stay in the stack channels.
+ECO_CELLS := late_eco_*
+
 # Two rounds, each on the extraction of the routes before it
 $(ECO_DIR)/6_patch.slow.spef: $(ECO_DIR)/6_patch.odb flow/extract.tcl
 	$(call eco_stage,EXTRACT_DB=6_patch $(eco_openroad) flow/extract.tcl,extract)
 
 $(ECO_DIR)/7_eco.odb: $(ECO_DIR)/6_patch.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	$(call eco_stage,ECO_IN=6_patch ECO_OUT=7_eco $(eco_openroad) flow/eco.tcl,eco)
+	$(call eco_stage,ECO_IN=6_patch ECO_OUT=7_eco ECO_HOLD_CELLS='$(ECO_CELLS)' $(eco_openroad) flow/eco.tcl,eco)
 
 $(ECO_DIR)/7_eco.slow.spef: $(ECO_DIR)/7_eco.odb flow/extract.tcl
 	$(call eco_stage,EXTRACT_DB=7_eco $(eco_openroad) flow/extract.tcl,extract_eco)
 
 $(ECO_DIR)/8_eco.odb: $(ECO_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	$(call eco_stage,ECO_IN=7_eco ECO_OUT=8_eco $(eco_openroad) flow/eco.tcl,eco2)
+	$(call eco_stage,ECO_IN=7_eco ECO_OUT=8_eco ECO_HOLD_CELLS='$(ECO_CELLS)' $(eco_openroad) flow/eco.tcl,eco2)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/8_eco.odb flow/final.tcl
 	$(call eco_stage,$(eco_openroad) flow/final.tcl,final)
