@@ -142,7 +142,8 @@ set_propagated_clock [all_clocks]
 unset_dont_touch $forwarded_nets
 puts "ECO: timing after the repairs, functional mode"
 report_checks -path_delay max -format end -group_path_count 5 -corner slow
-report_checks -path_delay min -format end -group_path_count 5 -corner fast
+# fe_clk and wf_clk left out, as in the stage reports
+report_groups "" -path_delay min -format end -group_path_count 5 -scenes fast
 
 # Only new and changed cells move while they are legalized
 set changed {}

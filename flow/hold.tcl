@@ -65,6 +65,9 @@ proc mend_eco_hold {pattern margin setup_reserve cell prefix} {
         # The slack limit is in the user's time unit (ns)
         foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                          -slack_max $margin] {
+            if {[get_name [$end target_clk]] in $::forwarded_clocks} {
+                continue
+            }
             set name [get_full_name [$end pin]]
             set slack [expr {[$end slack] * 1e9}]
 

@@ -27,12 +27,16 @@ proc worst_slack {side scene} {
 }
 
 proc report_groups {file args} {
-    sta::redirect_file_begin $file
+    if {$file ne ""} {
+        sta::redirect_file_begin $file
+    }
     foreach clock [all_clocks] {
         if {[get_name $clock] ni $::forwarded_clocks} {
             report_checks -path_group [get_name $clock] {*}$args
         }
     }
     report_checks -path_group asynchronous {*}$args
-    sta::redirect_file_end
+    if {$file ne ""} {
+        sta::redirect_file_end
+    }
 }
