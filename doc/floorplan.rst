@@ -579,6 +579,31 @@ the FIFO's gated write side (2.53 to 2.59 ns). The ``spi_sclk`` registers
 spread 0.77 ns, because the 16 falling-edge registers behind the clock
 inverter arrive that much after the others.
 
+The forwarded clocks ``fe_clk`` and ``wf_clk`` are generated clocks on
+output ports. With both corners loaded, OpenSTA gives them the slow
+corner's latency at the fast corner as well, so a stage session reads the
+fast hold at their data ports as about -4.5 ns where a session with the
+fast corner alone reads +0.5 ns. From release 1.1 the stage figures
+(``cts_slack.txt``, ``grt_slack.txt``, the hold reports and the ECO
+rounds' printout) leave those two path groups out, and
+``flow/forwarded.tcl`` times the ports one corner a session on the clock
+tree and global route databases (placement estimate) and on both
+extractions (``reports/*_forwarded.txt``, ``make forwarded``, part of
+``make signoff``), as sign-off does. The ports stay out of hold repair in
+every stage, and their data pads' delay chain is sized in such sessions.
+
+Hold repair in the test modes cannot see the functional timing of the
+paths it lengthens. The scan input of chain 0 reaches the ADC FIFO's
+first scan register, which is bound in functional mode by the crossing
+limit of 10 ns from ``clk`` to ``adc_clk``, and which in shift sees the ADC
+tree behind the ``clk`` trunk and the clock mux, 4.8 ns late at slow. The
+window between that hold at fast and that bound at slow is narrower than
+one ``dlygate4sd3_1`` (about 0.7 ns at slow): on the clock-tree database
+of 57bdc6a the global-route repair's eighth such cell met hold with
+0.24 ns to spare and left setup at -0.16 ns. From release 1.1 the
+test-mode repairs at global route leave that cell out
+(``TEST_HOLD_COARSE_CELL``) and take the finer delay cells.
+
 Routing layers
 --------------
 
