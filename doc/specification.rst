@@ -1114,6 +1114,16 @@ cells. The base flow's two ECO rounds then repair and route the changed
 nets, each on a per-corner extraction of the routes before it, and the final
 step, fill and stream-out follow.
 
+In the ECO's rounds, hold is repaired only where it is the ECO's doing. An
+endpoint below the 0.08 ns margin whose worst path passes a ``late_eco_``
+gate gets a delay cell ahead of that gate's input pin on the path, placed
+beside the gate, so it stays in the channel and no base cell changes. Every
+other endpoint keeps the slack at which the base signed off. The resizer's
+own hold repair does not run there, since it may buffer any net of a path.
+On the release-1.1 base it put two delay cells outside the stack channels,
+on base paths at positive slack. A path below zero that passes no ECO gate is
+listed in the round's log and left for sign-off's hold check to fail on.
+
 Base and ECO databases
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -317,3 +317,14 @@ runs are beside this table.
      - 1.102 base, 1.104 ECO
      - 54.9% routed
      - :doc:`release-1.1-first-runs`
+   * - release 1.1, late ECO rounds with hold repaired only beside the ECO's gates
+     - 2025c16
+     - ECO rounds 1 and 2 and the region check (pass, 181 cells); sign-off slack, frozen and the ECO's cell goals pass
+     - +0.158 (sign-off)
+     - 0
+     - +0.040 (base path, sign-off)
+     - not run
+     - 0 after each round's routing, drc not run
+     - not counted
+     - 54.9% routed
+     - :doc:`late-eco-hold`

@@ -72,7 +72,11 @@ setup +0.158 ns and hold +0.040 ns on the base, but both chips end
 against the fanout limit of 8 (the roots of the largest gated trees, and
 trunk buffers onto which the balance step moved late gates), and on the
 late-ECO chip two hold cells of its repair rounds lie outside the stack
-channels (the project's region check). The power
+channels (the project's region check). Since 2025c16 the ECO's rounds
+repair hold only on paths through the ECO's own gates, with delay cells
+beside them, and on that run's patch the region check passes with 181 new
+cells and sign-off's `slack` and `frozen` pass (`runs/late-eco-hold.rst`);
+the whole ECO sign-off has not been run again. The power
 goal's pending rows are gone from `signoff/pending`, since that run meets
 the goal. The targets table below is still that of release 1.0.1.
 
