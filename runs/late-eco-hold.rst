@@ -121,6 +121,12 @@ the base signed it off:
 Not run
 -------
 
+The base's round 1 ran again on the release-1.1 ``6_route`` database, at 4
+threads instead of 8, as far as its repairs. Its log up to the cell count
+matches the release run's line for line, from the electrical repair (49
+resized, 53 buffers) and the one hold buffer to ``ECO: 124 cells new, resized
+or moved, 232 nets to route again``. It was stopped in detailed routing, and
+the base's round 2 was not run.
+
 The stream-out, fill, DRC, LVS and the rest of the ECO's sign-off were not
-run on this database. The base's rounds were not run either, because their
-commands did not change.
+run on this database.
