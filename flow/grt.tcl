@@ -37,7 +37,7 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) \
 # are routed again.
 estimate_parasitics -global_routing
 set_max_transition $::env(MAX_SLEW) [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_max_transition 1000 [current_design]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -101,6 +101,10 @@ export GRT_ADJUST_METAL2 := 0.65
 export GRT_ADJUST_METAL3 := 0.5
 export GRT_ADJUST_UPPER := 0.15
 export GRT_ITERATIONS := 50
+# The repair on the global routes takes every net over 65% of MAX_SLEW,
+# because long bus nets between neighbours extract about 25% above the
+# estimate and the routed ECO repairs each net over 80%.
+export GRT_SLEW_MARGIN := 35
 export GRT_HOLD_MARGIN := 0.1
 export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 export TEST_HOLD_COARSE_CELL := sg13g2_dlygate4sd3_1
