@@ -312,11 +312,13 @@ on the workload by clock gating idle register groups, a clock tree built
 for power as well as skew, and possibly a lower-drive pad on the forwarded
 groups. It was read with the released RTL, constraints and clock-tree
 script, and three faults were worked through. The plan carries the fix for
-each. The run record "First runs of release 1.1" says where each check
-of the last column ran on the gated design: the PW-1 stage check stopped
-the first run and passed in the second, the PW-2 proofs pass with their
-seeded failures, and the forwarded ports met their budgets on the 16 mA
-pad in the second run's sign-off. Release 1.1 is not yet released.
+each. The run records "First runs of release 1.1" and "Release 1.1" say
+where each check of the last column ran on the gated design: the PW-1
+stage check stopped the first run and passed in the later ones (every
+gated group within 0.088 ns of the free registers at slow in the release
+run), the PW-2 proofs pass with their seeded failures, and the forwarded
+ports met their budgets on the 16 mA pad in the release run's sign-off.
+Release 1.1 is a17c0dd.
 
 .. list-table::
    :header-rows: 1

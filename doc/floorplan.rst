@@ -505,7 +505,8 @@ a delay cell gets a ``buf_1`` in its place, or loses its ``buf_1``, and
 any other late gate takes its clock from one tree buffer further up its
 branch, provided that buffer's input net has room under the fanout limit.
 Without that proviso the step hung up to seven late gates on one trunk
-net of the free tree. Each pass treats every gate and times the tree again, until every
+net of the free tree. A leaf buffer whose loads all move up stays in
+place and drives nothing; release 1.1 has six such ``buf_4``. Each pass treats every gate and times the tree again, until every
 group lies within 50 ps (``GATE_BALANCE_WINDOW``). The step runs once after the tree and once more
 after the repairs, which move the free registers' mean by about 50 ps.
 The stage then fails if any gated group lies more than 0.1 ns from the

@@ -469,13 +469,13 @@ Parasitics
 ~~~~~~~~~~
 
 The SPEF of each corner holds a ``*D_NET`` for every routed net. When it is
-read onto the netlist, OpenSTA still reports 966 driver pins without
+read onto the netlist, OpenSTA still reports 358 driver pins without
 parasitics (``report_parasitic_annotation`` in the model logs), and none of
 them has a wire to extract. ``make handoff-parasitics`` lists them by kind
 with ``scripts/spef_unannotated.py``, which reads the final database and
 the SPEF, and fails if a loaded, routed net has no ``*D_NET``. On the
-hand-off views of the release run of fe9bb82 it gave the same pins for the
-base and the ECO at all three corners:
+hand-off views of the release run of a17c0dd (release 1.1) it gave the
+same pins for the base and the ECO at all three corners:
 
 .. list-table::
    :header-rows: 1
@@ -484,24 +484,28 @@ base and the ECO at all three corners:
      - Driver pins
      - Cells
      - Why there is no net to extract
-   * - Clock-tree dummy loads (``clkload*``)
-     - 614
-     - 203 ``inv_1``, 113 ``inv_2``, 164 ``inv_4``, 134 ``buf_8``
-     - The tree builder adds them only as load on a branch, so their
-       outputs are left unconnected
    * - Spare cells (``spare_lane*``)
      - 296
      - 32 each of the nine gate kinds, 8 ``buf_2``
      - Outputs stay open until an ECO connects them
    * - Pad pins joined by abutment
      - 56
-     - 30 input ports, 26 ``pad`` pins of ``sg13g2_IOPadOut30mA``
+     - 30 input ports, 20 ``pad`` pins of ``sg13g2_IOPadOut16mA``, 6 of
+       ``sg13g2_IOPadOut30mA``
      - The port's pin lies on the bond pad, whose edge touches the pad
        cell's ``pad`` pin, so the net has no routed wire
+   * - Leaf buffers without a load
+     - 6
+     - ``buf_4`` of the ``clk`` tree
+     - The clock-tree stage moved all their loads, clock gates, one
+       level up and left them driving an empty net
    * - Total
-     - 966
+     - 358
      -
      -
+
+Release 1.0.1 had 966 such pins, 614 of them the tree builder's dummy
+loads, which release 1.1 leaves out.
 
 The pad cell's own capacitance at ``pad`` is in its Liberty, and what lies
 outside the bond pad is the board's load, so no parasitics are added for

@@ -1196,6 +1196,17 @@ the goal of at most 65 mW on the workload at typical after release 1.0,
 and both chips draw 74.3 mW (run record "Release 1.0.1", section "Power
 by group"). Release 1.1 is to meet it.
 
+Release 1.1 is commit a17c0dd. It puts 1,413 idle flip-flops behind 17
+new clock gates (the changes listed in "RTL freeze and outline", each
+proved equal to its release-1.0 version with the gate modelled), builds
+the clock tree for power with the gated branches balanced against the
+free ones, and moves the forwarded groups to the 16 mA pad. Its release
+run (run record "Release 1.1") built and signed off both chips from a
+clean checkout. Each ended ``SIGNOFF OPEN`` with one open item,
+``routing:top_layer``, and met the power goal: 61.20 mW on the base chip
+and 61.24 mW on the late-ECO chip. Every other check and every project
+check passed on both. Releases 1.0 and 1.0.1 build from their commits.
+
 Units
 -----
 

@@ -328,3 +328,36 @@ runs are beside this table.
      - not counted
      - 54.9% routed
      - :doc:`late-eco-hold`
+   * - release 1.1, global-route slew margin traced and tried on copies of the second run's clock-tree database
+     - a17c0dd (the margin), on 4971ac2's databases
+     - global route at 10, 20, 30 and 35%; the 35% database routed, extracted and taken through ECO round 1's repairs (17 slew violations where 101)
+     - +0.111 at global route, +0.075 after extraction
+     - 0
+     - not read
+     - not read
+     - 0 after routing
+     - cell area +0.38% at 35%
+     - not counted
+     - :doc:`release-1.1-slew`
+   * - release 1.1, fanout level, test-mode hold cell, forwarded ports timed apart, ECO hold beside its gates
+     - 66eedb7
+     - whole sign-off of both, SIGNOFF OPEN on the bond-pad tool item alone for each, own checks passed; power 61.05 mW base, 61.09 mW ECO
+     - +0.162 base, +0.162 ECO (sign-off)
+     - 0
+     - +0.081 base, +0.079 ECO
+     - 0
+     - drc and lvs pass on both
+     - 1.102 base, 1.104 ECO
+     - 54.9% routed
+     - :doc:`release-1.1`
+   * - release 1.1, ``make signoff`` in a clean clone: the base chip and the late ECO on it, whole reports
+     - a17c0dd
+     - whole sign-off of both, SIGNOFF OPEN on the bond-pad tool item alone for each, own checks passed; power 61.20 mW base, 61.24 mW ECO
+     - +0.152 base, +0.152 ECO (sign-off)
+     - 0
+     - +0.081 base, +0.078 ECO
+     - 0
+     - drc and lvs pass on both
+     - 1.105 base, 1.107 ECO
+     - 55.0% routed
+     - :doc:`release-1.1`

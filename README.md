@@ -17,68 +17,53 @@ where it was.
 
 ![Routed late-ECO dda_chip](runs/layout-eco.png)
 
-The picture is the late-ECO database of the release run of fe9bb82
-(`runs/release-1.0.rst`); release 1.0.1 rebuilt the same layout. It hides
-the supply nets and the top metals. `runs/late-eco-channel.png` shows lane
-0's stack channel with the new cells highlighted.
+The picture is the late-ECO database of the release run of a17c0dd
+(`runs/release-1.1.rst`). It hides the supply nets and the top metals.
+`runs/late-eco-channel.png` shows lane 0's stack channel with the new
+cells highlighted, and `runs/layout.png` the base chip of the same run.
 
 ## Status
 
-**Release 1.0.1 is 6115816.** Its release run, `make signoff
+**Release 1.1 is a17c0dd.** Its release run, `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone beside the project's folder with
 an empty build folder and nothing pulled in, built the base chip from the
 sources to GDS, signed it off, built the late ECO on its database and
-signed that off, in 1 hour 44 minutes at 8 threads
-(`runs/release-1.0.1.rst`). Its last line was:
+signed that off, in 1 hour 50 minutes at 8 threads
+(`runs/release-1.1.rst`). Its last line was:
 
     SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, own checks passed
 
-Both chips end **SIGNOFF OPEN** with two items open, both on
-`signoff/pending` at 6115816:
+Both chips end **SIGNOFF OPEN** with one item open, `routing:top_layer`,
+a tool item on `signoff/pending` (see Tools). Every other check of the
+`signoff` command passes on both, the power goal among them: 61.20 mW on
+the base chip and 61.24 mW on the late-ECO chip on the workload at
+typical, against the specification's goal of at most 65 mW (74.33 and
+74.37 mW in release 1.0.1). The project's own checks pass on both (scan
+shift, four-state reset, electromigration, targets, clock-tree insertion
+delay at slow and fast, power by group, and for the ECO the check that
+every new cell lies in the stack channels). Because an item is open,
+neither chip is signed off: only SIGNOFF PASS is. `make handoff` built
+every hand-off view of both chips in the same clone (24 files: GDS, LEF,
+netlist, three SPEF, three Liberty models and three SDC for each chip),
+and Yosys read back all six Liberty models.
 
-- `routing:top_layer`, a tool item (see Tools).
-- `goals:power_mw`: 74.33 mW (base) and 74.37 mW (ECO) on the workload at
-  typical, against the specification's goal of at most 65 mW. The power
-  recovery of release 1.1 (clock gating of idle registers, a clock tree
-  built for power, perhaps a lower-drive pad on the forwarded clocks) is
-  in progress and not yet in any release.
+Release 1.1 recovers the power with three changes: 1,413 idle flip-flops
+behind 17 new clock gates, each gated module proved sequentially equal to
+its release-1.0 version with the gate modelled (`make gating-proof`); a
+clock tree built for power (`buf_8` levels, `buf_4` leaves, no dummy
+loads, a level of `buf_8` under any clock driver over the fanout limit)
+with the gated branches balanced against the free ones after the tree;
+and the 16 mA pad on the forwarded groups. It also times the forwarded
+ports one corner a session in the stage reports (`make forwarded`), lets
+the global-route repair take the nets that the routed ECO used to repair
+(`runs/release-1.1-slew.rst`), and repairs the late ECO's hold only beside
+its own gates (`runs/late-eco-hold.rst`). The runs that led to it are in
+`runs/release-1.1-first-runs.rst`. The records after a17c0dd change no
+build input.
 
-Every other check of the `signoff` command passes on both, and so do the
-project's own checks (scan shift, four-state reset, electromigration,
-targets, clock-tree insertion delay at slow and fast, power by group, and
-for the ECO the check that every new cell lies in the stack channels).
-Because items are open, neither chip is signed off: only SIGNOFF PASS is.
-`make handoff` built every hand-off view of both chips in the same clone
-(24 files: GDS, LEF, netlist, three SPEF, three Liberty models and three
-SDC for each chip), and Yosys read back all six Liberty models.
-
-Release 1.0.1 has the RTL, constraints and flow of release 1.0 (fe9bb82),
-and its run repeated that release's layouts and figures exactly. It adds
-the hand-off fixes and checks, the clock-tree and power figures, bounds on
-the ECO's goals, a shorter saturation case with a directed test, and proofs
-that the four mutant survivors of the base draw and the ECO's `addend_top`
-stuck at 0 change no output (`make proof`, `runs/function-checks.rst`).
-Both releases build from their commits.
-
-**Release 1.1 is in progress on main and not released.** The commits
-after 412023b put 1,413 idle flip-flops behind 17 new clock gates (each
-gated module proved equal to release 1.0 by `make gating-proof`), build
-the clock tree for power with the gated branches balanced against the free
-ones, and move the forwarded groups to the 16 mA pad. The second run of
-4971ac2 (`runs/release-1.1-first-runs.rst`) read 61.18 mW on the base chip
-and 61.22 mW on the late-ECO chip against the goal of at most 65 mW, with
-setup +0.158 ns and hold +0.040 ns on the base, but both chips end
-**SIGNOFF FAIL** on `electrical`: nine clock buffers drive 10 to 32 loads
-against the fanout limit of 8 (the roots of the largest gated trees, and
-trunk buffers onto which the balance step moved late gates), and on the
-late-ECO chip two hold cells of its repair rounds lie outside the stack
-channels (the project's region check). Since 2025c16 the ECO's rounds
-repair hold only on paths through the ECO's own gates, with delay cells
-beside them, and on that run's patch the region check passes with 181 new
-cells and sign-off's `slack` and `frozen` pass (`runs/late-eco-hold.rst`);
-the whole ECO sign-off has not been run again. The power
-goal's pending rows are gone from `signoff/pending`, since that run meets
-the goal. The targets table below is still that of release 1.0.1.
+Release 1.0 (fe9bb82) and release 1.0.1 (6115816) build from their
+commits with `make signoff` as before; their records are
+`runs/release-1.0.rst` and `runs/release-1.0.1.rst`.
 
 Also open:
 
@@ -86,6 +71,14 @@ Also open:
 - The late-ECO chip reads the same `ID` (0xDDA1) as the base chip, so
   software can tell them apart only by what a saturated gate reads
   (`doc/interface.rst`, section "Late ECO").
+- Weaknesses of release 1.1, each in its run record: six leaf buffers of
+  the `clk` tree drive nothing after the balance step moved all their
+  gates up a level; `mend_hold` in `flow/hold.tcl` only mends endpoints
+  below zero, because it passes its margin in seconds where the command
+  takes nanoseconds; the late ECO's hold walk reads only each endpoint's
+  worst path; the gated branches are balanced at slow only (within
+  0.045 ns at fast in the release run); the tree's 1,214 `buf_16` were not
+  sized down; branch coverage fell to 99.2% (8 else arms not reached).
 
 The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
 `rtl/` came after the freeze up to release 1.0.1, each for a reason that a
@@ -104,32 +97,32 @@ the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
 
 ## Targets and results
 
-Every figure is from the release run of 6115816 (release 1.0.1,
-`runs/release-1.0.1.rst`, `runs/signoff.csv`), the base chip's from its sign-off
-(`signoff/dda_chip.toml`) and the late-ECO chip's from its own
-(`signoff/dda_chip_eco.toml`), unless a row names another run.
+Every figure is from the release run of a17c0dd (release 1.1,
+`runs/release-1.1.rst`, `runs/signoff.csv`), the base chip's from its
+sign-off (`signoff/dda_chip.toml`) and the late-ECO chip's from its own
+(`signoff/dda_chip_eco.toml`).
 
 | Target | Specification | Base chip | Late-ECO chip | Check | State |
 |---|---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.452 ns worst over `func`, `shift` and `capture` at all three corners | +0.452 ns; new paths +4.354 ns (run record "Late ECO on the release database") | `slack` | met |
-| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.061 ns worst | +0.058 ns; new paths +0.108 ns | `slack` | met |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.152 ns worst over `func`, `shift` and `capture` at all three corners | +0.152 ns | `slack` | met |
+| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.081 ns worst | +0.078 ns | `slack` | met |
 | ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | the same | `crossings` | met |
-| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; `spi_miso` on a push-pull pad within its tables | the same | sign-off | met |
-| electrical | slew, capacitance and fanout limits | 28 of 28 items; no SRAM output buffered | 28 of 28 items | `electrical` | met |
-| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,953, 1,953, 1,953 and 1,954 flip-flops; 0101 and random flushes pass | chains of 1,953, 1,953, 1,953 and 1,962 (the 8 new registers in chain 3); flushes pass | `tests/scan/run.sh`, sign-off | met |
+| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; forwarded groups on the 16 mA pad and `spi_miso` on a push-pull pad, each within its tables | the same | sign-off | met |
+| electrical | slew, capacitance and fanout limits | 28 of 28 items; no clock driver over eight loads | 28 of 28 items | `electrical` | met |
+| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,955, 1,955, 1,955 and 1,956 flip-flops; 0101 and random flushes pass | chains of 1,955, 1,955, 1,955 and 1,964 (the 8 new registers in chain 3); flushes pass | `tests/scan/run.sh`, sign-off | met |
 | latency | at most 24,000 cycles, last sample to command at the pins | 13,697 cycles | 13,697 cycles | bench `case=workload`, `goals` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 57,905 synthesized cells; 54,951 logic cells in the layout, 288 of them spares | 57,937 synthesized cells; 55,108 logic cells in the layout | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
-| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 54.9% routed | the same outline, 54.9% routed | `goals`, `scripts/check_targets.py` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 57,899 synthesized cells; 54,480 logic cells in the layout, 288 of them spares | 58,382 synthesized cells; 54,642 logic cells in the layout | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
+| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 55.0% routed | the same outline, 55.0% routed | `goals`, `scripts/check_targets.py` | met |
 | keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | `scripts/check_targets.py` | met |
 | layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
-| power | static drop within 3% a rail, DC electromigration | drop 0.95% on VDD; worst EM 0.928 of the limit | drop 0.95%; worst EM 0.929 | `ir`, `scripts/check_em.py` | met |
-| power goal | at most 65 mW on the workload at typical | 74.33 mW (`runs/release-1.0.1.rst` gives it by group) | 74.37 mW | `power`, `goals` | open until release 1.1 (`signoff/pending`) |
+| power | static drop within 3% a rail, DC electromigration | drop 0.82% on VDD; worst EM 0.684 of the limit | drop 0.82%; worst EM 0.685 | `ir`, `scripts/check_em.py` | met |
+| power goal | at most 65 mW on the workload at typical | 61.20 mW (74.33 in release 1.0.1; `runs/release-1.1.rst` gives both by group) | 61.24 mW | `power`, `goals` | met |
 | seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | `drc`, `lvs` | met |
-| function | testbench, mutants | 11 bench runs pass, 17.8 s of simulation in all; mutants 29 of 30, 17 of 20 in control logic, the survivors proved to change no output | 12 runs pass, `saturation` among them, 18.5 s in all (at most 40 s); mutants 29 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.8% | lines 99.9%, branches 99.8% | `coverage` | met |
+| function | testbench, mutants | 11 bench runs pass, 15.0 s of simulation in all; mutants 30 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 20.2 s in all (at most 40 s); mutants 30 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.2% | lines 99.9%, branches 99.2% | `coverage` | met |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | `tests/four_state/run.sh` | pass |
-| equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` and `rtl` pass (`rtl` with 312 of 26,188 points on random cycles) | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles, none of the patch) | `equiv`, `rtl`, `gatesim` | met |
-| late ECO | new cells beside the stack macros, base frozen | none | 180 cells added (at most 200), none removed, resized or moved, 412 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 314 of 26,188 points on random cycles); `make gating-proof` passed before the release runs | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles) | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met |
+| late ECO | new cells beside the stack macros, base frozen | none | 190 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
 and `runs/signoff.csv` holds the release run's main figures for both
@@ -188,6 +181,7 @@ the routed signal wires on each layer (Metal2 to Metal5 only).
 | `make gating-proof` | each clock-gated module proved sequentially equal at its outputs to its release-1.0 version with the gate modelled, then each seeded wrong enable of `formal/gating/seeds.txt`, which must fail; not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze, with its clock gate modelled |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
+| `make forwarded` | the forwarded ports of the clock-tree, global-route and both extracted databases, timed one corner a session into `build/dda_chip/reports/*_forwarded.txt`; part of `make signoff` |
 | `make picture`, `make picture-routed`, `make late-eco-picture` | the layout pictures in `runs/` |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
