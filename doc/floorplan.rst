@@ -527,7 +527,9 @@ clock has no sink, or when an extraction is missing. It was seen to fail on
 constraints without ``clk`` (6,669 sinks without a clock) and on a missing
 extraction. The figures below are from the database of the release run of
 fe9bb82 (release 1.0). The release run of 6115816 (release 1.0.1) read the
-same figures on its rebuilt database.
+same figures on its rebuilt database. Release 1.1's tree, with the gated branches
+balanced, is in the run record "Release 1.1", section "Clock tree": the
+``clk`` sinks spread over 1.63 ns at slow there, against 2.19 ns here.
 
 .. list-table:: Insertion delay on ``clk`` in ns (min / mean / max)
    :header-rows: 1
