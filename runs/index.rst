@@ -361,3 +361,14 @@ runs are beside this table.
      - 1.105 base, 1.107 ECO
      - 55.0% routed
      - :doc:`release-1.1`
+   * - release 1.1 and 1.0.1, worst setup paths named and the fall traced on the release runs' routed databases and sign-off's extraction
+     - a17c0dd and 6115816 release builds, ``scripts/worst_paths.tcl``
+     - timing only, no layout run
+     - +0.152 (1.1), +0.452 (1.0.1), as sign-off reads
+     - 0
+     - not traced
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - :doc:`release-1.1-setup`
