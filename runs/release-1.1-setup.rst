@@ -354,13 +354,33 @@ branch does not, and ends in a ``buf_4`` leaf where 1.0.1 had a
 
 Below ``clkbuf_0_core_clk_regs`` the launching branch has 12 buffers and
 1.981 ns in release 1.1 against 11 and 1.744 ns in release 1.0.1. The
-wire-length repeater ``max_length7034`` (one of 16 ``max_length`` buffers
-on clock nets in this database) and its wire add 0.21 ns, the ``buf_4``
-leaf 0.03 ns, and the root, which is faster, gives back 0.045 ns. The
-registers' mean latency hardly changed (3.09 and 3.07 ns on free branches,
-:doc:`release-1.1`). These two groups simply sit at opposite ends of the
-spread. Launch minus capture on the worst path is 0.518 ns, where it was
-0.206 ns on release 1.0.1's worst path.
+wire-length repeater ``max_length7034`` and its wire add 0.21 ns, the
+``buf_4`` leaf 0.03 ns, and the root, which is faster, gives back
+0.045 ns. The registers' mean latency hardly changed (3.09 and 3.07 ns on
+free branches, :doc:`release-1.1`). These two groups simply sit at
+opposite ends of the spread. Launch minus capture on the worst path is
+0.518 ns, where it was 0.206 ns on release 1.0.1's worst path.
+
+The clock-tree stage log has one wire-length repair of clock nets, the
+``repair_clock_nets -max_wire_length`` of the macro trunk
+(``MACRO_TRUNK_WIRE``, 400 um). It acts on every clock net, and in release
+1.1 it runs after the tree builder and the first gate balance:
+
+::
+
+    release 1.1
+    [WARNING RSZ-0065] max wire length less than 1780u increases wire delays.
+    [INFO RSZ-0047] Found 43 long wires.
+    [INFO RSZ-0048] Inserted 96 buffers in 43 nets.
+    release 1.0.1
+    [INFO RSZ-0047] Found 22 long wires.
+    [INFO RSZ-0048] Inserted 46 buffers in 22 nets.
+
+The databases hold 16 ``max_length`` buffers in release 1.1 and 6 in
+release 1.0.1. In release 1.0.1 the one on this path's clock sits on the
+root trunk and is shared by every register. The tree builder never saw these buffers, and
+the second gate balance moves only the gated groups, so a free branch that
+gets one stays about 0.2 ns late.
 
 **Capture latency did not shrink as a rule.** ``bank_data[1]`` captures
 0.070 ns later than in release 1.0.1 and ``bank_data[0]`` 0.077 ns
@@ -445,11 +465,12 @@ The path has about 8 ns of setup slack on the far side of ``bank_data``
 (``bank_data[0][26]`` to the macro's ``A_DIN[26]`` reads +7.994 ns), so the
 time can be taken from the clock, from the data path, or both:
 
-- Clock. Put lane 0's output registers and the bank write registers under
-  one branch of equal depth, or remove the wire-length repeater from the
-  launching branch by placing the level-2 buffers nearer their parent.
-  That wins back up to the 0.31 ns of launch-to-capture skew that the
-  rebuild added. Delaying the ``bank_data`` clocks on purpose would also
+- Clock. Keep the 400 um wire-length repair to the macro trunk's own nets,
+  or balance the free branches again after it, so that no register branch
+  carries a repeater that its neighbours lack. Putting lane 0's output
+  registers and the bank write registers under one branch of equal depth
+  does the same for this path. Either wins back up to the 0.31 ns of
+  launch-to-capture skew that the rebuild added. Delaying the ``bank_data`` clocks on purpose would also
   work, because their macro side has the slack, but at fast their hold
   margins are +0.354 ns on ``D`` (functional) and +0.107 ns on ``SCD``
   (shift), so a delay of more than about 0.05 ns at fast needs hold cells
@@ -475,9 +496,10 @@ and the clock tree, which a metal revision keeps.
 Not established
 ---------------
 
-- Which repair step put ``max_length7034`` on this branch in release 1.1,
-  and why the matching branch of 1.0.1 had none, was not traced. The
-  clock-tree stage logs were not read for it.
+- That ``max_length7034`` comes from the macro trunk's clock-net repair
+  rests on its name and on that repair being the only one in the stage
+  log that reports long wires. Its insertion was not seen on its own, and
+  where the other 80 of the 96 buffers went was not traced.
 - The fanout net at the end of the carry chain was taken from the path
   reports (eight loads on each ``buf_1``). Which RTL signal it is (the
   halving saturation's select is likely) was not checked in the netlist.
