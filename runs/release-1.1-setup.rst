@@ -470,7 +470,8 @@ time can be taken from the clock, from the data path, or both:
   carries a repeater that its neighbours lack. Putting lane 0's output
   registers and the bank write registers under one branch of equal depth
   does the same for this path. Either wins back up to the 0.31 ns of
-  launch-to-capture skew that the rebuild added. Delaying the ``bank_data`` clocks on purpose would also
+  launch-to-capture skew that the rebuild added.
+- Useful skew. Delaying the ``bank_data`` clocks on purpose would also
   work, because their macro side has the slack, but at fast their hold
   margins are +0.354 ns on ``D`` (functional) and +0.107 ns on ``SCD``
   (shift), so a delay of more than about 0.05 ns at fast needs hold cells
