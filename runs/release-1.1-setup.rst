@@ -378,9 +378,9 @@ The clock-tree stage log has one wire-length repair of clock nets, the
 
 The databases hold 16 ``max_length`` buffers in release 1.1 and 6 in
 release 1.0.1. In release 1.0.1 the one on this path's clock sits on the
-root trunk and is shared by every register. The tree builder never saw these buffers, and
-the second gate balance moves only the gated groups, so a free branch that
-gets one stays about 0.2 ns late.
+root trunk and is shared by every register. The tree builder never saw
+these buffers, and the second gate balance moves only the gated groups, so
+a free branch that gets one stays about 0.2 ns late.
 
 **Capture latency did not shrink as a rule.** ``bank_data[1]`` captures
 0.070 ns later than in release 1.0.1 and ``bank_data[0]`` 0.077 ns
