@@ -142,9 +142,10 @@ Lane 0's path to ``bank_data[0]``, which release 1.0.1 read at +0.882 ns
 through the reference-delay table and the gate sum to the stack requests
 (``req_read``, ``req_add``). In release 1.1 ``loc_1[2]`` and ``req_read[0]``
 are 510 um apart, where they were 135 um apart in release 1.0.1, and that
-path lost 1.28 ns, nearly all of it in the data path. The stack's
-read-modify-write loop itself is not among the first 32 families in
-either release.
+path lost 1.28 ns, nearly all of it in the data path. The stack lanes'
+read-modify-write registers (``write_data``) first appear 22nd in release
+1.1, at +1.433 ns from lane 1's ``mask_low_2``, and are not among the
+first 32 families of release 1.0.1 (all within +1.663 ns).
 
 The worst paths in detail, in ns and um. The slack is the period plus the
 capture latency and the reconvergence credit, less the uncertainty, the
