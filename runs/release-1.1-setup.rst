@@ -145,7 +145,7 @@ are 510 um apart, where they were 135 um apart in release 1.0.1, and that
 path lost 1.28 ns, nearly all of it in the data path. The stack lanes'
 read-modify-write registers (``write_data``) first appear 22nd in release
 1.1, at +1.433 ns from lane 1's ``mask_low_2``, and are not among the
-first 32 families of release 1.0.1 (all within +1.663 ns).
+first 32 families of release 1.0.1, so they had more than +1.663 ns.
 
 The worst paths in detail, in ns and um. The slack is the period plus the
 capture latency and the reconvergence credit, less the uncertainty, the
