@@ -1,6 +1,7 @@
 #!/bin/bash
 # Clock-gated modules against their release-1.0 versions, each proof then run
-# again on its seeded wrong enable (formal/gating/seeds.txt), where it must fail
+# again on each seeded wrong enable or load condition (formal/gating/seeds.txt),
+# where it must fail
 # usage: formal/gating_proof.sh OUT_DIR
 set -uo pipefail
 
@@ -56,7 +57,8 @@ for index in "${!pids[@]}"; do
     cat "$out/${names[$index]}.result"
 done
 
-# Seeded wrong enables, one line each: proof name, file, sed expression
+# Seeded wrong enables and load conditions, one line each: proof name, file,
+# sed expression
 seed=0
 while read -r name file expression; do
     [ -n "$name" ] && [ "${name:0:1}" != "#" ] || continue

@@ -69,6 +69,13 @@ run() {
 
 run normal case PASS
 
+# Retracker and waveform registers on their own load conditions, with every
+# gate of those units held open by the test enable
+run gates_open case PASS +gates_open
+
+# Waveform port stalled past the erase, so FINISH waits for waveform_done
+run finish_wait case PASS +hold_phase=100
+
 # A corrupted expected byte and a stream that breaks the beam parity rule must fail
 run broken_expect broken FAIL
 run broken_parity case FAIL +break=parity

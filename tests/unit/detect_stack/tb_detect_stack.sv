@@ -9,6 +9,7 @@ module tb_detect_stack;
     logic         clk = 1'b0;
     logic         rst_n = 1'b1;
     logic         fwd_phase = 1'b0;
+    logic         gates_open = 1'b0;
 
     logic         dop_valid = 1'b0;
     logic [4:0]   dop_beam = 5'd0;
@@ -109,7 +110,7 @@ module tb_detect_stack;
     retracker u_retracker (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_en     (1'b0),
+        .scan_en     (gates_open),
         .threshold   (threshold),
         .track_gate  (track_gate),
         .alpha_shift (alpha_shift),
@@ -140,6 +141,7 @@ module tb_detect_stack;
     wf_out u_wf_out (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (gates_open),
         .fwd_phase     (fwd_phase),
         .word_valid    (wf_word_valid),
         .word_data     (wf_word_data),
@@ -161,6 +163,9 @@ module tb_detect_stack;
     logic [7:0]   expect_frames [MAX_FRAME_BYTES];
 
     int errors = 0;
+    int hold_cycles = 0;
+    int hold_left = 0;
+    int finish_waits = 0;
     int commands_seen = 0;
     int frames_seen = 0;
     int frame_bytes = 0;
@@ -173,6 +178,7 @@ module tb_detect_stack;
     int latency_worst = 0;
     logic latency_running = 1'b0;
     logic launched = 1'b0;
+    logic last_word_taken = 1'b0;
     logic [7:0] held_data = 8'd0;
     logic held_valid = 1'b0;
     logic retire_busy_before = 1'b0;
@@ -187,13 +193,30 @@ module tb_detect_stack;
         end
     endtask
 
-    // Forwarded clock phase: high in the cycle before each wf_clk rise
-    always @(negedge clk) begin
-        fwd_phase <= !fwd_phase;
-    end
-
+    // Forwarded clock phase: high in the cycle before each wf_clk rise.
+    // With +hold_phase=N it stays low for N cycles after every last word,
+    // so that waveform_done comes after the sequencer's 64 erase cycles.
     always @(posedge clk) begin
         launched <= fwd_phase;
+        last_word_taken <= wf_word_valid & wf_word_ready & wf_word_last;
+    end
+
+    always @(negedge clk) begin
+        if (hold_left > 0) begin
+            hold_left--;
+        end else begin
+            fwd_phase <= !fwd_phase;
+            if (last_word_taken) begin
+                hold_left = hold_cycles;
+            end
+        end
+    end
+
+    // Sequencer in FINISH (encoding 12) while the last frame still streams
+    always @(negedge clk) begin
+        if (rst_n && u_stack.state == 4'd12 && u_stack.frame_open) begin
+            finish_waits++;
+        end
     end
 
     // Bank access check: a read and a write never meet in one macro, and
@@ -339,6 +362,13 @@ module tb_detect_stack;
         if ($test$plusargs("break=parity")) begin
             break_parity = 1;
         end
+        if ($value$plusargs("hold_phase=%d", hold_cycles)) begin
+            $display("fwd_phase held low for %0d cycles after each last word", hold_cycles);
+        end
+        if ($test$plusargs("gates_open")) begin
+            gates_open = 1'b1;
+            $display("retracker and wf_out gates held open by their test enable");
+        end
         for (int beam = 0; beam < 64; beam++) begin
             shift_table[beam] = 8'd0;
         end
@@ -354,6 +384,19 @@ module tb_detect_stack;
         if (!stack_clearing) fail("stack clear shorter than 1,024 cycles");
         while (stack_clearing) @(negedge clk);
         repeat (5) @(negedge clk);
+
+        // Unused sequencer encoding, as after an upset, must fall back to
+        // IDLE. Icarus has no cast to the sequencer's enum from here, so the
+        // four-state run leaves this step out.
+`ifdef VERILATOR
+        force u_stack.state = type(u_stack.state)'(4'd13);
+        #1;
+        release u_stack.state;
+        if (!retire_busy) fail("sequencer encoding 13 not taken");
+        @(negedge clk);
+        if (u_stack.state !== 4'd1 || retire_busy) fail("sequencer stays in unused encoding 13");
+        repeat (4) @(negedge clk);
+`endif
 
         pc = 0;
         forever begin
@@ -433,9 +476,10 @@ module tb_detect_stack;
                     repeat (100) @(negedge clk);
                     if (commands_seen != counts[2]) fail($sformatf("%0d commands, expected %0d", commands_seen, counts[2]));
                     if (frames_seen != counts[3]) fail($sformatf("%0d frames, expected %0d", frames_seen, counts[3]));
+                    if (hold_cycles > 0 && finish_waits == 0) fail("FINISH never waited for an open frame");
                     if (errors == 0) begin
-                        $display("PASS tb_detect_stack: %0d commands, %0d frames, worst doppler_done to cmd_send %0d cycles",
-                                 commands_seen, frames_seen, latency_worst);
+                        $display("PASS tb_detect_stack: %0d commands, %0d frames, worst doppler_done to cmd_send %0d cycles, %0d FINISH cycles with a frame open",
+                                 commands_seen, frames_seen, latency_worst, finish_waits);
                     end else begin
                         $display("FAIL tb_detect_stack: %0d errors", errors);
                     end

@@ -299,10 +299,14 @@ def main():
              (reset_case(args.seed + 3), None)]
     if args.fault == "data":
         cases[0][0].words[1000] ^= 1 << 20
+    # The first burst case once more with the Doppler output gate held open
+    # by its test enable, where the output registers load on their own condition
+    cases.append((burst_case("gates_open", args.seed, SPACING), engine_schedule.burst_schedule(SPACING, trace=True)))
     for case, schedule in cases:
         folder = args.work / case.name
         case.write(folder, retire_tail=2000)
-        simulation = subprocess.run([str(binary), f"+case={folder}"], capture_output=True, text=True)
+        plusargs = ["+gates_open"] if case.name == "gates_open" else []
+        simulation = subprocess.run([str(binary), f"+case={folder}"] + plusargs, capture_output=True, text=True)
         if simulation.returncode != 0:
             print(f"{case.name}: FAIL simulation stopped: {simulation.stdout.strip().splitlines()[0]}")
             failed = True

@@ -27,11 +27,12 @@ module tb_fft_engine;
     logic [4:0]   dop_beam;
     logic [5:0]   dop_bin;
     logic [127:0] dop_data;
+    logic         gates_open = 1'b0;
 
     fft_engine u_dut (
         .clk               (clk),
         .rst_n             (rst_n),
-        .scan_en           (1'b0),
+        .scan_en           (gates_open),
         .fifo_valid        (fifo_valid),
         .fifo_data         (fifo_data),
         .fifo_pop          (fifo_pop),
@@ -69,6 +70,7 @@ module tb_fft_engine;
         if (!$value$plusargs("case=%s", folder)) begin
             $fatal(1, "no +case folder");
         end
+        gates_open = $test$plusargs("gates_open");
         $readmemh({folder, "/counts.hex"}, counts);
         $readmemh({folder, "/words.hex"}, words);
         $readmemh({folder, "/arrivals.hex"}, arrivals);
