@@ -436,6 +436,18 @@ reset and must fail. The engine, stack and I/O unit benches are in
 ``tests/unit/`` beside it. ``make unit`` runs every unit bench, and CI
 runs it at every landing.
 
+The stack and engine benches also reach branches that the chip testbench
+cannot. Their ``gates_open`` runs hold the gates of retracker, wf_out and
+fft_engine open by the test enable, so each register behind those gates
+loads on its own condition, and the outputs must still match the
+reference. The stack
+bench's ``finish_wait`` run holds ``fwd_phase`` low for 100 cycles after
+every last word, so the sequencer waits in ``FINISH`` for
+``waveform_done``. Every Verilator run of the stack bench forces the
+unused sequencer encoding 13 once and requires ``IDLE`` in the next
+cycle. The run record "Branch coverage of release 1.1" gives the branches
+and the faults that each of these catches.
+
 Clock-gating proofs
 ~~~~~~~~~~~~~~~~~~~
 
@@ -452,7 +464,10 @@ input to both copies, sound because their commands are asserted equal, and
 the reference copy takes the lane results of the gated copy, because the
 twiddle generator and lanes are unchanged pipelines whose inputs are
 asserted equal. Each line of ``formal/gating/seeds.txt`` makes one enable
-wrong in a copy of the RTL, and the script requires its proof to fail.
+wrong, or drops the load condition of one register behind a gate, in a copy
+of the RTL, and the script requires its proof to fail. A dropped condition
+changes nothing while ``scan_en`` is low, so only the free ``scan_en``
+lets the proof see it.
 
 .. list-table::
    :header-rows: 1
@@ -460,23 +475,26 @@ wrong in a copy of the RTL, and the script requires its proof to fail.
 
    * - Proof
      - Time
-     - Seeded wrong enable, which fails it
+     - Seeded change, which fails it
    * - ``fft_engine``
      - 38 s
-     - ``line_output[DEPTH-1]`` instead of ``line_output[DEPTH]``
+     - ``line_output[DEPTH-1]`` instead of ``line_output[DEPTH]``; Doppler
+       output registers without their condition
    * - ``retracker``
      - 21 s
      - peak pass without the gate-0 term (the peak of the previous
-       location stays); result gate only while ``best_valid`` is low
+       location stays); result gate only while ``best_valid`` is low;
+       threshold-pass and result registers without their conditions
    * - ``retrack_divider``
      - under 1 s
-     - ``busy`` without ``start``
+     - ``busy`` without ``start``; datapath loads when idle
    * - ``loop_filter``
      - under 1 s
      - no ``wr_gain`` term
    * - ``wf_out``
      - under 1 s
-     - no term for a word that loads
+     - no term for a word that loads; ``rest`` shifts without
+       ``fwd_phase``; ``rest`` loads without a word
 
 The proofs of ``make proof`` run without ``multiclock``, in which Yosys
 rejects a register clocked by a gate's output. They read

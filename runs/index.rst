@@ -372,3 +372,14 @@ runs are beside this table.
      - not counted
      - not counted
      - :doc:`release-1.1-setup`
+   * - release 1.1, branch coverage: the eight arms that the chip testbench does not reach, traced and reached in the unit benches and gating proofs
+     - RTL of a17c0dd, tests of cb5f660
+     - RTL simulation and gating proofs only, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1.1-coverage`

@@ -147,9 +147,10 @@ Figures
 Branch coverage fell from 99.8% to 99.2%: 8 of 1,026 branches are not
 reached (``coverage/uncovered.txt`` of the run), two in detect_stack and
 six fall-through ``else`` arms in fft_engine, retrack_divider, retracker
-and wf_out. The two of wf_out are on lines that its clock gate changed;
-why the other four are no longer reached was not traced. The
-requirement is 90%.
+and wf_out. The two of detect_stack were not reached in release 1.0.1
+either. The six belong to registers behind the new clock gates, whose
+enables stop the clock in every cycle where the arm would be taken
+(:doc:`release-1.1-coverage`). The requirement is 90%.
 
 Power by group
 --------------
