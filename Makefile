@@ -13,6 +13,7 @@ CONTENT_DATES := $(shell python3 scripts/content_mtimes.py)
 
 include flow/flow.mk
 include flow/late_eco.mk
+include flow/metal.mk
 include flow/handoff.mk
 
 # Reference model and bench cases
@@ -109,21 +110,25 @@ ci: model-test four-state unit
 	$(MAKE) late-eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff/late_eco_function
 	$(MAKE) late-eco-mutants
+	$(MAKE) metal-source
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff/metal_function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# The whole sign-off of the base chip and of its late ECO: each from the
-# sources to GDS, every check of the signoff command, then the project's
-# own checks. The ECO's layout and then its sign-off run beside the base
-# sign-off, at ECO_THREADS so that both together stay within the cores.
-# Each step runs even if an earlier one fails, and the last line gives
-# both verdicts and lists what failed.
+# The whole sign-off of the base chip, of its late ECO and of the late
+# ECO's metal revision: each from the sources to GDS, every check of the
+# signoff command, then the project's own checks. The ECO's layout and
+# then its sign-off run beside the base sign-off, at ECO_THREADS so that
+# both together stay within the cores; the metal revision is built from
+# the ECO's database beside the ECO's sign-off. Each step runs even if an
+# earlier one fails, and the last line gives the three verdicts and lists
+# what failed.
 SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
 OWN_OUT := build/signoff/own
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-eco signoff-eco-run signoff-metal
 
 # Only SIGNOFF PASS is signed off, and SIGNOFF OPEN means every miss is
 # on signoff/pending.
@@ -133,7 +138,7 @@ signoff:
 	$(MAKE) $(BUILD_DIR)/final.v $(BUILD_DIR)/sealring.gds forwarded
 	$(MAKE) -j 2 signoff-base signoff-eco || true
 	@failed=""; verdicts=""; \
-	for run in base late_eco; do \
+	for run in base late_eco metal; do \
 	    verdict="$$(grep -o '^SIGNOFF [A-Z]*' build/signoff/$$run.log 2>/dev/null | tail -n 1)"; \
 	    [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	    [ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed $$run"; }; \
@@ -144,6 +149,9 @@ signoff:
 	done; \
 	for check in scan four-state em targets region clock-tree power-groups; do \
 	    [ "$$(cat $(ECO_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed late_eco:$$check"; \
+	done; \
+	for check in scan four-state em targets clock-tree power-groups digest timing xor; do \
+	    [ "$$(cat $(METAL_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed metal:$$check"; \
 	done; \
 	verdicts="$${verdicts#, }"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF RUN FAILED:$$failed ($$verdicts)"; false; \
@@ -157,9 +165,18 @@ signoff-base:
 
 signoff-eco:
 	$(MAKE) late-eco
+	$(MAKE) -j 2 signoff-eco-run signoff-metal
+
+signoff-eco-run:
 	{ signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT); \
 	    echo $$? > build/signoff/late_eco.status; } 2>&1 | tee build/signoff/late_eco.log
 	$(MAKE) late-eco-own-checks
+
+signoff-metal:
+	$(MAKE) -j 2 metal
+	{ signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT); \
+	    echo $$? > build/signoff/metal.status; } 2>&1 | tee build/signoff/metal.log
+	$(MAKE) metal-own-checks
 
 # Clock insertion delay at slow and at fast, one corner a session, on
 # sign-off's extraction. Arguments: database, sign-off folder, log folder.
@@ -194,4 +211,4 @@ own-checks:
 	$(call power_groups,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
 
 clean:
-	rm -rf build/dda_chip build/eco build/eco_mutants build/signoff build/unit build/handoff
+	rm -rf build/dda_chip build/eco build/metal build/eco_mutants build/signoff build/unit build/handoff

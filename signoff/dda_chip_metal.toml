@@ -1,0 +1,49 @@
+include = ["signoff/dda_chip.limits.toml", "signoff/dda_chip.common.toml"]
+design = "build/metal/design.json"
+
+# A full-size chip: every tool gets four times its usual time-out
+patience = 4
+
+# The metal revision of the late-ECO chip: the twice-patched RTL's
+# synthesis, and the late-ECO database with its ID change in metal
+[files]
+synth = "build/dda_chip/metal/synth.v"
+odb = "build/dda_chip/metal/final.odb"
+gds = "build/dda_chip/metal/final.gds"
+
+# Against the late-ECO database of the same run. Only Metal1 to Metal5,
+# their vias and the fill on them change: every cell keeps its master,
+# place and orientation, the clock tree and every pin stay.
+[frozen]
+start = "build/dda_chip/eco/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "a metal-only change: spare gates take the ID term and only the changed nets are routed again"
+
+# The change's size
+# No cell is added, removed, resized or moved, and the nets rerouted are
+# exactly the changed nets that flow/metal_eco.py lists in its report.
+[[goal]]
+figure = "cells_added"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5
+max = 5
