@@ -1,7 +1,8 @@
-# Hand-off views of the base and the late ECO, included by the top-level Makefile after flow/late_eco.mk
+# Hand-off views of the base, the late ECO and its metal revision, included
+# by the top-level Makefile after flow/late_eco.mk and flow/metal.mk
 
 HANDOFF_DIR := build/handoff
-HANDOFF_DESIGNS := base eco
+HANDOFF_DESIGNS := base eco metal
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 
@@ -23,7 +24,10 @@ HANDOFF_SDC_capture := constraints/test.sdc constraints/capture.sdc
 HANDOFF_VIEWS := dda_chip.gds dda_chip.lef dda_chip.v \
                  $(HANDOFF_CORNERS:%=dda_chip_%.spef) $(HANDOFF_CORNERS:%=dda_chip_%.lib) \
                  $(HANDOFF_MODES:%=dda_chip_%.sdc)
-HANDOFF_FILES := $(foreach design,$(HANDOFF_DESIGNS),$(addprefix $(HANDOFF_DIR)/$(design)/,$(HANDOFF_VIEWS)))
+# The metal revision adds its database; its LEF and constraints are the
+# late ECO's, copied
+HANDOFF_VIEWS_metal := $(HANDOFF_VIEWS) dda_chip.odb
+HANDOFF_FILES := $(foreach design,$(HANDOFF_DESIGNS),$(addprefix $(HANDOFF_DIR)/$(design)/,$(or $(HANDOFF_VIEWS_$(design)),$(HANDOFF_VIEWS))))
 
 # Each view is written to a partial file with a log of its own, and kept
 # only if it is there and not empty, so that a failed session never
@@ -50,6 +54,7 @@ handoff_check = missing=0; \
 # Drivers that a hand-off SPEF leaves without parasitics, by kind
 handoff_database_base := $(BUILD_DIR)/final.odb
 handoff_database_eco := $(ECO_DIR)/final.odb
+handoff_database_metal := $(METAL_DIR)/final.odb
 handoff_unannotated = log=$(HANDOFF_DIR)/$(1)/logs/dda_chip_$(2).unannotated.log; \
     mkdir -p $$(dirname $$log); \
     openroad -exit -no_init -threads 1 -python scripts/spef_unannotated.py $(handoff_database_$(1)) \
@@ -74,17 +79,39 @@ handoff-clean:
 
 # Views of one design, from its folder: $(1) is base or eco, $(2) the folder
 define handoff_design
+$(call handoff_layout,$(1),$(2))
+
+$(HANDOFF_DIR)/$(1)/dda_chip.lef: $(2)/final.odb flow/handoff_lef.tcl
+	$$(call handoff_run,DATABASE=$$< $$(OPENROAD) flow/handoff_lef.tcl)
+
+$(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(2),$(mode)))
+endef
+
+# GDS, netlist, parasitics and timing models of one design
+define handoff_layout
 $(HANDOFF_DIR)/$(1)/dda_chip.gds: $(2)/final.gds
 	$$(handoff_copy)
 
 $(HANDOFF_DIR)/$(1)/dda_chip.v: $(2)/final.v
 	$$(handoff_copy)
 
-$(HANDOFF_DIR)/$(1)/dda_chip.lef: $(2)/final.odb flow/handoff_lef.tcl
-	$$(call handoff_run,DATABASE=$$< $$(OPENROAD) flow/handoff_lef.tcl)
-
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(corner)))
-$(foreach mode,$(HANDOFF_MODES),$(call handoff_mode,$(1),$(2),$(mode)))
+endef
+
+# The metal revision keeps the late ECO's abstract and constraints
+define handoff_metal
+$(call handoff_layout,metal,$(METAL_DIR))
+
+$(HANDOFF_DIR)/metal/dda_chip.odb: $(METAL_DIR)/final.odb
+	$$(handoff_copy)
+
+$(foreach view,dda_chip.lef $(HANDOFF_MODES:%=dda_chip_%.sdc),$(call handoff_same,$(view)))
+endef
+
+define handoff_same
+$(HANDOFF_DIR)/metal/$(1): $(HANDOFF_DIR)/eco/$(1)
+	$$(handoff_copy)
+
 endef
 
 # Extraction and timing model of one corner
@@ -110,3 +137,4 @@ endef
 
 $(eval $(call handoff_design,base,$(BUILD_DIR)))
 $(eval $(call handoff_design,eco,$(ECO_DIR)))
+$(eval $(handoff_metal))
