@@ -99,6 +99,7 @@ $(METAL_DIR)/wires.json: $(METAL_DIR)/digest.ok $(METAL_REPORTS)/timing_before_s
 
 $(METAL_DIR)/final.odb: $(METAL_DIR)/wires.json flow/metal_splice.py flow/metal_final.tcl
 	$(call metal_stage,METAL_PATCH=$(METAL_DIR)/patch.odb METAL_WIRES=$< METAL_OUT=$(METAL_DIR)/splice.odb \
+	    METAL_WIRE_REPORT=$(METAL_REPORTS)/metal_wires.tsv \
 	    $(metal_openroad) -python flow/metal_splice.py,splice)
 	$(call metal_stage,$(metal_openroad) flow/metal_final.tcl,final)
 
