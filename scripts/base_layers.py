@@ -19,6 +19,8 @@ import klayout.db as db
 
 THREADS = 4
 XOR_TILE = 500.0
+BAND = 100.0
+BANDS_PER_JOB = 4
 EXAMPLES = 3
 
 # What a metal-only revision may change: Metal1 to Metal5 drawing (0) and
@@ -112,20 +114,33 @@ def layers_in_use(layout, top):
     return pairs
 
 
-def polygon_iterator(top, index):
-    iterator = top.begin_shapes_rec(index)
+def polygon_iterator(top, index, box=None):
+    if box is None:
+        iterator = top.begin_shapes_rec(index)
+    else:
+        iterator = top.begin_shapes_rec_touching(index, box)
     iterator.shape_flags = POLYGON_FLAGS
     return iterator
 
 
-def text_keys(top, index):
-    iterator = top.begin_shapes_rec(index)
+# The walk through the hierarchy is skipped where no cell holds a text on
+# the layer, since the iterator cannot prune by shape type and a walk costs
+# seconds on the full chip
+def has_texts(top, index):
+    layout = top.layout()
+    cells = [top.cell_index()] + list(top.called_cells())
+    return any(next(iter(layout.cell(cell).shapes(index).each(db.Shapes.STexts)), None) for cell in cells)
+
+
+def text_keys(top, index, band):
+    iterator = top.begin_shapes_rec_touching(index, band)
     iterator.shape_flags = db.Shapes.STexts
-    keys = set()
-    for text in db.Texts(iterator).each():
-        mirror = 1 if text.trans.is_mirror() else 0
-        keys.add(f"{text.x},{text.y},{text.trans.rot},{mirror} {json.dumps(text.string)}")
-    return keys
+    return {(text.x, text.y, text.trans.rot, int(text.trans.is_mirror()), text.string)
+            for text in db.Texts(iterator).each() if band.bottom <= text.y < band.top}
+
+
+def text_line(key):
+    return f"{key[0]},{key[1]},{key[2]},{key[3]} {json.dumps(key[4])}"
 
 
 # Canonical polygons
@@ -148,54 +163,92 @@ def polygon_key(polygon):
     return "/".join([contour_key(list(polygon.each_point_hull()))] + holes)
 
 
-def digest_layer(layout, top, pair, index, names):
-    merged = db.Region(polygon_iterator(top, index)).merged()
-    digest = hashlib.sha256()
-    for key in sorted(polygon_key(polygon) for polygon in merged.each()):
-        digest.update(f"P {key}\n".encode())
-    texts = sorted(text_keys(top, index))
-    for key in texts:
-        digest.update(f"T {key}\n".encode())
-    return [layer_name(names, *pair), pair[0], pair[1], merged.count(), len(texts), merged.area(),
-            digest.hexdigest()]
+# Bands
+# The chip is cut into bands of fixed height from y = 0, and each band's
+# shapes are merged and clipped on their own, so that the work splits
+# among the workers. A band is half open (bottom in, top out) for texts.
+def bands(dbu, extent):
+    height = int(round(BAND / dbu))
+    return [(number, db.Box(extent.left - 1, number * height, extent.right + 1, (number + 1) * height))
+            for number in range(extent.bottom // height, extent.top // height + 1)]
 
 
-# Each layer is digested in a child process of its own, at most THREADS at
-# a time. The children share the layout that was read before the fork, and
-# each passes its row back in a file.
-def digest_rows(layout, top, names):
-    pairs = layers_in_use(layout, top)
-    if not pairs:
-        raise CheckError("no base layer holds a shape under the top cell")
-    rows = {}
+def band_jobs(pairs, all_bands):
+    chunks = [all_bands[first:first + BANDS_PER_JOB] for first in range(0, len(all_bands), BANDS_PER_JOB)]
+    return [(pair, chunk) for chunk in range(len(chunks)) for pair in pairs], chunks
+
+
+def digest_bands(top, index, with_texts, chunk):
+    entries = []
+    for number, band in chunk:
+        # The AND with a box only clips, so the pieces are merged afterwards
+        pieces = (db.Region(polygon_iterator(top, index, band)) & db.Region(band)).merged()
+        keys = sorted(polygon_key(polygon) for polygon in pieces.each())
+        texts = sorted(text_keys(top, index, band)) if with_texts else []
+        if not keys and not texts:
+            continue
+        digest = hashlib.sha256()
+        for key in keys:
+            digest.update(f"P {key}\n".encode())
+        for key in texts:
+            digest.update(f"T {text_line(key)}\n".encode())
+        entries.append((number, len(keys), len(texts), pieces.area(), digest.hexdigest()))
+    return entries
+
+
+# Work in child processes, at most THREADS at a time. The children share
+# the layouts that were read before the fork, and each passes its result
+# back in a file.
+def in_workers(jobs, work, what):
+    results = {}
     running = {}
-    waiting = sorted(pairs)
+    waiting = list(enumerate(jobs))
     with tempfile.TemporaryDirectory() as folder:
         while waiting or running:
             while waiting and len(running) < THREADS:
-                pair = waiting.pop(0)
-                path = os.path.join(folder, f"{pair[0]}_{pair[1]}")
+                number, job = waiting.pop(0)
+                path = os.path.join(folder, str(number))
                 sys.stdout.flush()
                 process = os.fork()
                 if process == 0:
                     status = 0
                     try:
-                        row = digest_layer(layout, top, pair, pairs[pair], names)
+                        result = work(job)
                         with open(path, "wb") as file:
-                            pickle.dump(row, file)
+                            pickle.dump(result, file)
                     except BaseException:
                         traceback.print_exc()
                         status = 1
                     os._exit(status)
-                running[process] = (pair, path)
+                running[process] = (job, path)
             process, status = os.wait()
             if process not in running:
                 continue
-            pair, path = running.pop(process)
+            job, path = running.pop(process)
             if status != 0:
-                raise CheckError(f"the digest of {pair[0]}/{pair[1]} failed (status {status})")
+                raise CheckError(f"the {what} of {job[0][0]}/{job[0][1]} failed (status {status})")
             with open(path, "rb") as file:
-                rows[pair] = pickle.load(file)
+                results[job] = pickle.load(file)
+    return results
+
+
+# A layer's row adds up its bands, and its hash is taken over the bands'
+def digest_rows(layout, top, names):
+    pairs = layers_in_use(layout, top)
+    if not pairs:
+        raise CheckError("no base layer holds a shape under the top cell")
+    with_texts = {pair: has_texts(top, index) for pair, index in pairs.items()}
+    jobs, chunks = band_jobs(sorted(pairs), bands(layout.dbu, top.bbox()))
+    results = in_workers(jobs, lambda job: digest_bands(top, pairs[job[0]], with_texts[job[0]], chunks[job[1]]),
+                         "digest")
+    rows = {}
+    for pair in sorted(pairs):
+        entries = sorted(entry for job in jobs if job[0] == pair for entry in results[job])
+        digest = hashlib.sha256()
+        for entry in entries:
+            digest.update((" ".join(str(value) for value in entry) + "\n").encode())
+        rows[pair] = [layer_name(names, *pair), pair[0], pair[1], sum(entry[1] for entry in entries),
+                      sum(entry[2] for entry in entries), sum(entry[3] for entry in entries), digest.hexdigest()]
     return rows
 
 
@@ -325,12 +378,35 @@ def xor_command(arguments):
     processor.execute("base layer XOR")
     print(f"XOR of {len(pairs)} layers in {time.time() - start:.0f} s")
 
+    # Texts as sets, band by band
+    with_texts = {pair: has_texts(top_a, layout_a.layer(*pair)) or has_texts(top_b, layout_b.layer(*pair))
+                  for pair in pairs}
+    jobs, chunks = band_jobs([pair for pair in pairs if with_texts[pair]], bands(layout_a.dbu, top_a.bbox() + top_b.bbox()))
+
+    def compare_texts(job):
+        only_a = []
+        only_b = []
+        for number, band in chunks[job[1]]:
+            texts_a = text_keys(top_a, layout_a.layer(*job[0]), band)
+            texts_b = text_keys(top_b, layout_b.layer(*job[0]), band)
+            only_a += texts_a - texts_b
+            only_b += texts_b - texts_a
+        return [len(only_a), len(only_b), sorted(only_a)[:EXAMPLES], sorted(only_b)[:EXAMPLES]]
+
+    results = in_workers(jobs, compare_texts, "text comparison")
+    texts = {pair: [0, 0, [], []] for pair in pairs}
+    for job, (only_a, only_b, examples_a, examples_b) in sorted(results.items()):
+        texts[job[0]][0] += only_a
+        texts[job[0]][1] += only_b
+        texts[job[0]][2] = sorted(texts[job[0]][2] + examples_a)[:EXAMPLES]
+        texts[job[0]][3] = sorted(texts[job[0]][3] + examples_b)[:EXAMPLES]
+    print(f"texts compared in {time.time() - start:.0f} s")
+
     failures = 0
     for number, pair in enumerate(pairs):
         label = f"{layer_name(names, *pair)} {pair[0]}/{pair[1]}"
         difference = outputs[number].merged()
-        texts_a = text_keys(top_a, layout_a.layer(*pair))
-        texts_b = text_keys(top_b, layout_b.layer(*pair))
+        only_a, only_b, examples_a, examples_b = texts[pair]
         if not difference.is_empty():
             failures += 1
             box = difference.bbox().to_dtype(layout_a.dbu)
@@ -338,12 +414,12 @@ def xor_command(arguments):
                   f"bounding box {box}")
             for polygon in list(difference.each())[:EXAMPLES]:
                 print(f"    {polygon.to_dtype(layout_a.dbu)}")
-        if texts_a != texts_b:
+        if only_a or only_b:
             failures += 1
-            print(f"TEXT {label}: {len(texts_a - texts_b)} only in A, {len(texts_b - texts_a)} only in B")
-            for side, keys in (("A", texts_a - texts_b), ("B", texts_b - texts_a)):
-                for key in sorted(keys)[:EXAMPLES]:
-                    print(f"    only in {side}: {key} (dbu)")
+            print(f"TEXT {label}: {only_a} only in A, {only_b} only in B")
+            for side, keys in (("A", examples_a), ("B", examples_b)):
+                for key in keys:
+                    print(f"    only in {side}: {text_line(key)} (dbu)")
     print(f"{len(pairs)} layers compared, {failures} differ; {time.time() - start:.0f} s, {peak_memory()}")
     return failures == 0
 
