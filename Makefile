@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state unit proof freeze-equiv gating-proof ci signoff own-checks clean
+.PHONY: all cases model-test bench four-state unit proof freeze-equiv gating-proof base-layers-test ci signoff own-checks clean
 
 all: place
 
@@ -103,6 +103,14 @@ GATING_OUT := build/formal/gating
 
 gating-proof:
 	formal/gating_proof.sh $(GATING_OUT)
+
+# Base-layer digest, check and XOR of scripts/base_layers.py, each seen to
+# pass on a chip GDS and to fail on copies of it with base-layer changes.
+# The GDS is not built here, and the test fails where it is missing.
+BASE_LAYERS_GDS ?= $(BUILD_DIR)/final.gds
+
+base-layers-test:
+	tests/base_layers/run.sh $(BASE_LAYERS_GDS) $(DESIGN) build/base_layers_test
 
 # What CI runs at every landing
 ci: model-test four-state unit
