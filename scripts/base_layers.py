@@ -4,6 +4,7 @@
 #      $PYTHON_EXE scripts/base_layers.py xor GDS_A GDS_B TOP
 import argparse
 import hashlib
+import itertools
 import json
 import os
 import pickle
@@ -18,7 +19,7 @@ import xml.etree.ElementTree
 import klayout.db as db
 
 THREADS = 4
-XOR_TILE = 500.0
+XOR_TILE = 250.0
 BAND = 100.0
 BANDS_PER_JOB = 4
 EXAMPLES = 3
@@ -258,6 +259,8 @@ def write_digest(path, rows, source, top_name, dbu):
     with open(partial, "w") as file:
         file.write(f"{GENERATED} from {source}, top cell {top_name}\n")
         file.write(f"# dbu {dbu:g} um, excluded: {excluded_text()}\n")
+        file.write(f"# polygons: merged pieces in bands of {BAND:g} um from y = 0; sha256 over the bands' "
+                   f"sorted polygon and text coordinates (dbu)\n")
         file.write("\t".join(COLUMNS) + "\n")
         for pair in sorted(rows):
             file.write("\t".join(str(value) for value in rows[pair]) + "\n")
@@ -376,7 +379,7 @@ def xor_command(arguments):
         script.append(f"_output(x{number}, a{number} ^ b{number})")
     processor.queue(";".join(script))
     processor.execute("base layer XOR")
-    print(f"XOR of {len(pairs)} layers in {time.time() - start:.0f} s")
+    print(f"shapes of {len(pairs)} layers compared in {time.time() - start:.0f} s")
 
     # Texts as sets, band by band
     with_texts = {pair: has_texts(top_a, layout_a.layer(*pair)) or has_texts(top_b, layout_b.layer(*pair))
@@ -412,8 +415,11 @@ def xor_command(arguments):
             box = difference.bbox().to_dtype(layout_a.dbu)
             print(f"XOR {label}: {difference.count()} shapes, {difference.area() * layout_a.dbu ** 2:.6g} um2, "
                   f"bounding box {box}")
-            for polygon in list(difference.each())[:EXAMPLES]:
-                print(f"    {polygon.to_dtype(layout_a.dbu)}")
+            for polygon in itertools.islice(difference.each(), EXAMPLES):
+                shape = polygon.to_dtype(layout_a.dbu)
+                if polygon.num_points() > 8:
+                    shape = f"{polygon.num_points()} points in {shape.bbox()}"
+                print(f"    {shape}")
         if only_a or only_b:
             failures += 1
             print(f"TEXT {label}: {only_a} only in A, {only_b} only in B")

@@ -122,8 +122,8 @@ case_start=$SECONDS
 report $? "digest fails on a file that is not GDS" digest_not_gds.log
 
 # Digest files that must not pass
-head -n 3 digest.tsv > empty.tsv
-sed '4s/\t[0-9]*\t\([0-9a-f]*\)$/\tsome\t\1/' digest.tsv > unparsed.tsv
+grep -v -P '\t[0-9a-f]{64}$' digest.tsv > empty.tsv
+awk '!done && /\t[0-9a-f]+$/ { sub(/\t[0-9]+\t[0-9a-f]+$/, "\tsome&"); done = 1 } { print }' digest.tsv > unparsed.tsv
 expect_verdict check_no_digest "BASE LAYER DIGEST FAIL" "$python" "$script" check "$gds" "$top" no_such_digest.tsv
 expect_verdict check_empty_digest "BASE LAYER DIGEST FAIL" "$python" "$script" check "$gds" "$top" empty.tsv
 expect_verdict check_unparsed_row "BASE LAYER DIGEST FAIL" "$python" "$script" check "$gds" "$top" unparsed.tsv
