@@ -13,11 +13,13 @@ gds = "build/dda_chip/metal/final.gds"
 
 # Against the late-ECO database of the same run. Only Metal1 to Metal5,
 # their vias and the fill on them change: every cell keeps its master,
-# place and orientation, the clock tree and every pin stay.
+# place and orientation, the clock tree and every pin stay. The layers
+# listed are held with their wires, vias and fill: the contact layer and
+# those above Metal5.
 [frozen]
 start = "build/dda_chip/eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change: spare gates take the ID term and only the changed nets are routed again"
 
 # The change's size
