@@ -7,8 +7,9 @@ finding with its failing case, its severity, the fix that the design carries,
 and the test or run that covers it. Findings DR-1 to DR-14 come from the first
 review of the plan, RV-1 to RV-6 from a second reading of the plan, SP-n
 from writing the specification, EC-1 to EC-4 from the reading of the
-late ECO plan and of the MISO pad change, and PW-1 to PW-3 from the reading
-of the power recovery plan for release 1.1.
+late ECO plan and of the MISO pad change, PW-1 to PW-3 from the reading
+of the power recovery plan for release 1.1, and MR-1 to MR-4 from the
+reading of the metal revision's plan for release 1.2.
 
 Findings of the first review
 ----------------------------
@@ -379,3 +380,90 @@ Release 1.1 is a17c0dd.
        sessions
      - the pads' table values at slow in the integration notes; sign-off
        ``slack`` on the forwarded ports
+
+Metal revision (release 1.2)
+----------------------------
+
+Release 1.2 gives the late-ECO chip its own ``ID`` (0xDDA2) as a
+metal-only change on its release-1.1 database. The plan was read against
+the requirements with the section on the metal revision as the target, and
+the four findings below were worked through. The plan carries the fix for
+each, and the run record "Release 1.2" gives the figures of the checks in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - No cell may be added, so no antenna diode either. A new net's
+       Metal4 leg beside the lane 1 macro column is about 400 um
+       (80 um2), and a size-1 gate input of 0.18 to 0.24 um2 allows 180
+       to 240 um of unprotected wire at the ratio of 200. Wherever the far
+       gate is reached below the layer that joins its driver, the leg
+       gives a ratio of 331 to 442. The first plan had no antenna step,
+       and ``detailed_route`` does not check ratios
+     - serious
+     - each long net reaches its far gate from its top layer: nets into
+       the spares are routed up to Metal5 with Metal4 kept out of a band
+       around each far gate, and ``repair_antennas -jumper_only`` adds
+       jumpers where the layer order still leaves a long low piece. The
+       stage runs ``check_antennas`` after routing and fails on any
+       violating net
+     - the stage's antenna check, which failed the first routing attempt
+       of the development runs; sign-off ``antenna``; the kit's strict
+       antenna deck on the metal revision's GDS (``make
+       metal-antenna-deck``)
+   * - MR-2
+     - ``[frozen]`` compares the metal revision with a rebuild of the
+       late-ECO database from the same run. If a tool or script change
+       moves one cell in the rebuild, ``frozen`` still passes while the
+       new GDS no longer matches the base masks of release 1.1. ``frozen``
+       reads databases, and the fill on the base layers exists only in the
+       GDS, so "base-layer fill unchanged" was never checked
+     - serious
+     - a per-layer digest of release 1.1's late-ECO GDS, on every layer
+       but Metal1 to Metal5, Via1 to Via4 and their fill, recorded from a
+       rebuild of a17c0dd whose sign-off rows equal the release's and
+       checked on the rebuilt late-ECO GDS before the change. After the
+       change, the metal revision's GDS is compared with the rebuilt
+       late-ECO GDS by XOR on the same layers
+     - the digest and XOR checks in ``make signoff``, each seen to fail
+       on bad inputs (``make base-layers-test``)
+   * - MR-3
+     - The router moves neighbouring nets and clock trunks when it routes
+       an ECO on the whole database. The new nets end in the lane 1
+       channel beside the stack's read-modify-write registers and the
+       stack macros' early clock, which their 1.05 ns data hold needs. A
+       30 um detour on one net of such a path costs about 34 ps at slow,
+       and with no cell to add or resize nothing could mend it. The plan
+       also named the read-modify-write loop as the base design's tightest
+       setup path. The setup record of release 1.1 ranks it 22nd
+       (+1.433 ns), behind the burst write registers, so the finding holds
+       for the clock arrivals and the hold margins rather than for setup
+     - serious
+     - the changed nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       into the patched database. ``nets_rerouted`` is bound to the exact
+       count of changed nets. The stage compares, before and after, the
+       clock arrival at every clock pin and the worst setup and hold slack
+       of every endpoint that the changed nets do not reach, and fails on
+       any change over 5 ps
+     - the stage's comparison, seen to fail on moved figures (``make
+       metal-compare-test``); sign-off ``frozen`` and ``goals``
+   * - MR-4
+     - "A gate input moved onto a tie net": every tie cell of the spares
+       already drives eight inputs, the kit's fanout limit, so a ninth
+       fails ``electrical``, and the tie net would run several hundred um
+       to ``reg_file``
+     - minor
+     - a constant 0 comes from a spare ``and2`` whose inputs stay on their
+       tie, a constant 1 from a spare ``inv`` on its tie, or either from a
+       tie on which a used spare has freed pins. The stage fails if a
+       changed net drives more than eight inputs
+     - the stage's fanout check; sign-off ``electrical``

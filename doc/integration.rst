@@ -376,20 +376,75 @@ database").
 shift simulation with the ECO's chain file, the four-state simulation of
 the patched RTL, the electromigration and target checks on the ECO
 database, and the check that every new cell lies in the stack channels.
-``make signoff`` signs off both chips. It builds the base, runs the base's
-sign-off and own checks while the ECO is built, then runs the ECO's. Its
-last line gives both verdicts.
+``make signoff`` signs off the base chip, the ECO and the ECO's metal
+revision (next section). It builds the base, runs the base's sign-off and
+own checks while the ECO is built, then runs the ECO's beside the metal
+revision's build and sign-off. Its last line gives the three verdicts.
+
+Metal revision of the late ECO
+------------------------------
+
+From release 1.2 the late-ECO chip is handed off as its metal revision,
+which reads ``ID`` 0xDDA2. It is the late-ECO database with only Metal1
+to Metal5, Via1 to Via4 and the fill on them changed: two spare gates of
+lane 1's stack channel take the ID change, and no cell is added, removed,
+resized or moved. Make patches the late ECO's copies once more
+(``eco/chip_id_rtl.patch`` into ``build/metal/rtl`` and
+``eco/chip_id_model.patch`` into ``build/metal/src``), so the metal
+revision's sign-off runs the bench on sources that read 0xDDA2, while the
+locked bench and the base chip keep 0xDDA1.
+
+::
+
+    make metal
+
+runs these steps into ``build/dda_chip/metal/``:
+
+1. The digest check of the rebuilt late-ECO GDS against
+   ``signoff/late_eco_base_layers.tsv``, the per-layer digest of release
+   1.1's late-ECO GDS on every layer but Metal1 to Metal5, Via1 to Via4
+   and their fill (``scripts/base_layers.py``). The stage does not start
+   on a late-ECO build whose base layers differ from release 1.1's.
+2. Timing of the late-ECO database at slow on its own extraction, with the
+   setup slack through every pin, which the plan reads.
+3. ``flow/metal_eco.py``: the read-value cones of ``tx_word[0]`` and
+   ``tx_word[1]``, simulated from the cells' Liberty functions, the
+   change on spare gates, and a simulation of all 16 ``tx_word`` bits of
+   the patched netlist. It writes the patched database, its DEF and the
+   list of changed nets.
+4. ``flow/metal_route.py`` in two scratch sessions from the DEF: first the
+   nets that spares drive, then the nets into the spares, each with every
+   other net held as special wiring. Each session fails on any antenna or
+   routing violation, and the pins beside a violation are avoided by the
+   next of up to three attempts.
+5. The splice of the new wires into the patched database, the final
+   database and netlist, an extraction, and timing at slow and fast
+   before and after (``flow/metal_compare.py``).
+6. The stream-out with the base run's seal ring, with fill drawn again,
+   and the XOR of the new GDS against the late-ECO GDS on every layer but
+   the metal layers, which must be empty.
+
+``make signoff`` builds the metal revision beside the late ECO's sign-off
+and then signs it off with ``signoff/dda_chip_metal.toml``, whose
+``frozen`` table holds it to the late-ECO database of the same run.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both chips into ``build/handoff/base``
-and ``build/handoff/eco``: the GDS with seal ring and fill, the LEF
-abstract, the netlist, SPEF for the slow, typical and fast corners,
-Liberty timing models for the same corners in the functional mode, and the
-SDC of each mode. It ends with the check that ``make handoff-check`` also
-runs. The check lists the 24 files and fails if one is missing or empty.
-It also reads every timing model of both chips back with Yosys
+``make handoff`` writes the views of the chips into ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/metal``: the GDS with seal ring
+and fill, the LEF abstract, the netlist, SPEF for the slow, typical and
+fast corners, Liberty timing models for the same corners in the
+functional mode, and the SDC of each mode. The metal revision's GDS,
+netlist, SPEF and Liberty are its own, and its database (``dda_chip.odb``)
+is handed off too. Its LEF and SDC are the late ECO's, copied, because its
+pins, outline, blockages and constraints are those of the late ECO, and
+so is the pad-to-lead table. From release 1.2 the views of
+``build/handoff/metal`` are the late-ECO chip's, and those of
+``build/handoff/eco`` describe the release-1.1 late-ECO chip that reads
+0xDDA1. ``make handoff`` ends with the check that ``make handoff-check``
+also runs. The check lists the 37 files and fails if one is missing or
+empty. It also reads every timing model of the chips back with Yosys
 (``read_liberty -lib``) and looks for statements left without a semicolon,
 which neither Yosys nor OpenSTA reports (``scripts/check_liberty.py``).
 Any message from Yosys fails the check, with the file named.

@@ -289,8 +289,9 @@ within one ``clk`` period of the edge that sets it.
    * - 0x00
      - ``ID``
      - RO
-     - 0xDDA1
-     - chip identifier
+     - 0xDDA1 or 0xDDA2
+     - chip identifier: 0xDDA1 on the base chip, 0xDDA2 on the late-ECO
+       chip from release 1.2
    * - 0x01
      - ``CTRL``
      - RW
@@ -441,9 +442,11 @@ Late ECO
 
 The late-ECO chip is built from the ECO database and differs from the base
 chip only in how a stack gate behaves at full scale. Its pins, port timing,
-register map, frame formats and latency are those given above. ``ID``
-reads 0xDDA1 on both chips, so software cannot tell them apart by a
-register.
+register map, frame formats and latency are those given above, except
+for ``ID``. From release 1.2 the late-ECO chip reads ``ID`` 0xDDA2 and the
+base chip 0xDDA1, so software can tell whether the stack saturates before
+it drives a gate to full scale. The late-ECO chips of releases 1.0 to 1.1
+read 0xDDA1, as the base chip does.
 
 On the late-ECO chip the stacked power of a gate saturates at 2^32 - 1
 instead of wrapping at 2^32. A saturated gate reads 0xFFFFFFFF (bytes ``FF
