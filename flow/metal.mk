@@ -177,9 +177,9 @@ metal-own-checks:
 	    echo $$? > $(METAL_OWN_OUT)/targets.status; grep -v '^swig' $(METAL_OWN_OUT)/targets.log | tail -n 1
 	$(call clock_tree,$(METAL_DIR)/final.odb,$(METAL_SIGNOFF_OUT),$(METAL_OWN_OUT))
 	$(call power_groups,$(METAL_DIR)/final.odb,$(METAL_SIGNOFF_OUT),$(METAL_OWN_OUT))
-	for check in digest timing xor; do \
-	    test -f $(METAL_DIR)/$$check.ok; echo $$? > $(METAL_OWN_OUT)/$$check.status; \
-	    echo "metal $$check: $$(tail -n 1 $(METAL_LOGS)/$$check.log 2>/dev/null || echo 'no log')"; \
+	for check in digest:digest timing:compare xor:xor; do \
+	    test -f $(METAL_DIR)/$${check%%:*}.ok; echo $$? > $(METAL_OWN_OUT)/$${check%%:*}.status; \
+	    echo "metal $${check%%:*}: $$(tail -n 1 $(METAL_LOGS)/$${check#*:}.log 2>/dev/null || echo 'no log')"; \
 	done
 
 metal-clean:
