@@ -65,12 +65,39 @@ tcl(f"read_def {os.environ['METAL_DEF']}")
 tcl(f"set_thread_count {os.environ.get('THREADS', '4')}")
 block = openroad.get_db_block()
 dbu = block.getDbUnitsPerMicron()
+tech_layers = {layer.getName(): layer for layer in openroad.get_db_tech().getLayers()}
 changed = [line.strip() for line in open(os.environ["METAL_NETS"]) if line.strip()]
 reports = os.environ["METAL_REPORTS"]
 
 
+def read_patches(path):
+    """The detailed router's patches (DEF RECT statements) of every net in a DEF, which
+    the wire path iterator does not give."""
+    patches = {}
+    inside = False
+    name = None
+    pattern = re.compile(r"(?:NEW|\+ ROUTED|\+ FIXED)\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        if line.lstrip().startswith("- "):
+            name = line.split()[1]
+        match = pattern.search(line)
+        if match and name is not None:
+            layer_name, x, y, x1, y1, x2, y2 = match.groups()
+            x, y = int(x), int(y)
+            patches.setdefault(name, []).append((layer_name, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+    return patches
+
+
 def hold(net):
-    """The net's wires become special wiring of the same shapes."""
+    """The net's wires and patches become special wiring of the same shapes."""
     count = 0
     wire = net.getWire()
     if wire is not None:
@@ -94,6 +121,9 @@ def hold(net):
                                       shape.xMax(), shape.yMax(), "NONE")
                     count += 1
         odb.dbWire_destroy(wire)
+        for layer_name, x1, y1, x2, y2 in patches.get(net.getName(), []):
+            odb.dbSBox_create(swire, tech_layers[layer_name], x1, y1, x2, y2, "NONE")
+            count += 1
     net.setSpecial()
     for iterm in net.getITerms():
         iterm.setSpecial()
@@ -175,6 +205,8 @@ routed = from_spares if kind == "from_spares" else to_spares
 print(f"{len(changed)} changed nets; from spares: {' '.join(from_spares)}; to spares: {' '.join(to_spares)}; "
       f"this pass routes {kind}")
 
+patches = read_patches(os.environ["METAL_DEF"])
+print(f"{sum(len(items) for items in patches.values())} patches of {len(patches)} nets read from the DEF")
 held = 0
 shapes = 0
 for net in block.getNets():
@@ -187,6 +219,9 @@ for net in block.getNets():
     shapes += hold(net)
     held += 1
 print(f"{held} nets held as special wiring ({shapes} shapes)")
+unheld = sum(len(items) for name, items in patches.items() if name not in routed and not block.findNet(name).isSpecial())
+if unheld:
+    sys.exit(f"FAIL {unheld} patches of held nets were not held")
 for name in routed:
     net = block.findNet(name)
     if net is None:
