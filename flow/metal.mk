@@ -221,3 +221,10 @@ metal-antenna-deck: $(STRICT_ANTENNA_DECK)
 
 metal-compare-test: $(METAL_DIR)/timing.ok
 	python3 tests/metal/compare_test.py $(METAL_REPORTS) $(METAL_DIR)/compare_test
+
+# The changed nets and the two spares, over the part of the chip they cross
+.PHONY: metal-picture
+
+metal-picture: $(METAL_DIR)/final.odb
+	METAL_DIR=$(METAL_DIR) PICTURE=runs/layout-metal.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -gui flow/picture_metal.tcl > $(METAL_LOGS)/picture.log 2>&1
