@@ -215,6 +215,14 @@ metal-antenna-deck: $(STRICT_ANTENNA_DECK)
 	wait
 	cat $(METAL_OWN_OUT)/antenna_*.status
 
+# The plan's own checks seen to fail on seeded faults
+.PHONY: metal-plan-test
+
+metal-plan-test: $(ECO_DIR)/final.odb $(METAL_REPORTS)/timing_before_slow.tsv $(METAL_RTL)/.patched
+	tests/metal/plan_test.sh $(ECO_DIR)/final.odb $(METAL_DIR)/pin_slack.tsv \
+	    $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_RTL)/reg_file.sv $(METAL_RTL)/reg_file.sv \
+	    $(METAL_DIR)/plan_test
+
 # The timing comparison seen to fail: the built tables with one figure
 # moved at a time
 .PHONY: metal-compare-test

@@ -943,6 +943,39 @@ def main():
     say("Spares used: " + ", ".join(f"{plain(spare.getName())} at ({um(center(spare)[0]):.1f}, {um(center(spare)[1]):.1f}) um, "
                                     f"{um(distance(center(spare), reference)):.0f} um from tx_word[{bits[0]}]" for spare in used))
 
+    # Seeded faults, for the test that shows the checks below failing
+    # (tests/metal/plan_test.sh): the dropped pin back on its old net, or
+    # three more inputs on the tie net that the used spare freed
+    seed = os.environ.get("METAL_SEED_FAULT", "")
+    if seed == "function":
+        for bit in bits:
+            if "drop" in targets[bit]:
+                iterm = targets[bit]["drop"][0]
+                for name in sorted(changed):
+                    net = block.findNet(name)
+                    if net is not None and name.startswith("_") and net.getFirstOutput() is not None \
+                            and not net.getFirstOutput().getInst().getName().startswith(SPARE_PREFIX):
+                        iterm.disconnect()
+                        iterm.connect(net)
+                        say(f"SEEDED FAULT {plain(iterm.getName())} back on {plain(name)}")
+                        break
+    elif seed == "fanout":
+        tie = next(block.findNet(name) for name in sorted(changed)
+                   if block.findNet(name) is not None and block.findNet(name).getFirstOutput() is not None
+                   and block.findNet(name).getFirstOutput().getInst().getMaster().getName() == "sg13g2_tielo")
+        moved = 0
+        for inst in sorted(spares.values(), key=lambda inst: inst.getName()):
+            for iterm in inst.getITerms():
+                if moved < 3 and inst not in used and iterm.isInputSignal() and iterm.getNet() is not None \
+                        and iterm.getNet().getName() != tie.getName():
+                    inst.setDoNotTouch(False)
+                    iterm.disconnect()
+                    iterm.connect(tie)
+                    moved += 1
+        say(f"SEEDED FAULT {moved} more inputs on {plain(tie.getName())}")
+    elif seed:
+        fail(f"unknown seeded fault {seed}")
+
     # Every tx_word bit, simulated again from the patched database
     for index in range(16):
         register = find_register(block, r"u_core\.u_reg_file\.tx_word\[%d\]\$\S*" % index)

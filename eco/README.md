@@ -127,3 +127,16 @@ An overflow taken from the operands' top bits alone (the term `!sum_top` stuck a
 | counts (`goals`) | 180 cells added, 0 resized, 0 moved, 412 nets rerouted |
 | new paths | setup +4.354 ns into the overflow registers and +6.884 ns from them to `A_DIN`; hold +0.108 ns at fast |
 | `make late-eco-own-checks` | scan shift (chain 3 of 1962 flip-flops with the 8 new registers), four-state reset, electromigration (0.929 of the limit), targets, and all 180 new cells in the stack channels |
+
+## Metal revision: the late-ECO chip's own ID
+
+Release 1.2 gives the late-ECO chip `ID` 0xDDA2 in metal only, on the late-ECO database. Two more patches hold the functional change, and make applies them to copies that already carry the late ECO's patches (`build/metal/rtl` and `build/metal/src`):
+
+| File | Change |
+|---|---|
+| `chip_id_rtl.patch` | `CHIP_ID` in `reg_file` from 16'hDDA1 to 16'hDDA2 |
+| `chip_id_model.patch` | the model's `CHIP_ID`, the bench copy's expected `ID` (six places), the four-state bench's `ID` check, and the workload case's expected `ID` read |
+
+The locked bench and the base chip keep 0xDDA1. In CI the metal revision's bench runs on the twice-patched RTL (`signoff run signoff/dda_chip_metal.toml --only design,bench`), and in sign-off `gatesim` runs it on the metal revision's netlist.
+
+The constant is folded into the read-value logic in front of `tx_word`, so the layout change is found in the netlist, not by synthesis. `flow/metal_eco.py` simulates the read-value cones of `tx_word[0]` and `tx_word[1]` from the cells' Liberty functions and picks the smallest change on spare gates: bit 0's term goes by tying one `nand3` input to a constant 1 from a spare `inv`, and bit 1's is added by a spare `and2` that gates one cone input with a net that is low at `ADDR_ID`. `flow/metal.mk` routes the changed nets alone, with every other net held, and checks the result against the late-ECO database and against release 1.1's masks. The run record "Release 1.2" gives the cells, nets, wires and slack.
