@@ -452,8 +452,10 @@ the last column.
        into the patched database. ``nets_rerouted`` is bound to the exact
        count of changed nets. The stage compares, before and after, the
        clock arrival at every clock pin and the worst setup and hold slack
-       of every endpoint that the changed nets do not reach, and fails on
-       any change over 5 ps
+       of every endpoint that neither the changed nets nor the nets coupled
+       to their wires reach, and fails on any change over 5 ps. Endpoints
+       behind a coupled net move with the coupling, which no metal change
+       can avoid, so they are listed and must keep positive slack
      - the stage's comparison, seen to fail on moved figures (``make
        metal-compare-test``); sign-off ``frozen`` and ``goals``
    * - MR-4

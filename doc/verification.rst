@@ -596,3 +596,42 @@ signoff``, together with
 a check that every new cell lies in the stack channels
 (``flow/late_eco_region.tcl``), which was seen to fail on a copy of the
 database with one new gate moved out.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision (release 1.2) reads ``ID`` 0xDDA2. ``make
+metal-source`` patches the late ECO's copies once more into
+``build/metal/``, and CI runs the bench's design and bench checks on them
+(``signoff/dda_chip_metal.toml``). Its sign-off runs the bench on the
+metal revision's netlist in ``gatesim``, so the new ``ID`` is read through
+the two spare gates and their wires. The metal stage has checks of its own,
+each with a test that shows it failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+     - Seen to fail
+   * - all 16 ``tx_word`` bits of the patched netlist simulated on 8,192
+       vectors (``flow/metal_eco.py``)
+     - any bit that reads other than the new ``ID`` at ``ADDR_ID`` or the
+       old value elsewhere
+     - ``make metal-plan-test``, the dropped pin left on its old net
+   * - fanout of every changed net
+     - more than eight inputs
+     - ``make metal-plan-test``, three more inputs on the freed tie
+   * - routing and antenna check of each routing session
+       (``flow/metal_route.py``)
+     - any violation left by the router or ``check_antennas``
+     - development runs (run record "Release 1.2")
+   * - timing before and after (``flow/metal_compare.py``)
+     - a clock arrival or an unreached endpoint moved by more than 5 ps, a
+       reached or coupled endpoint below zero, a changed net's slew over
+       1.5 ns
+     - ``make metal-compare-test``, one figure moved at a time
+   * - base-layer digest and XOR (``scripts/base_layers.py``)
+     - any difference outside Metal1 to Metal5, Via1 to Via4 and their
+       fill
+     - ``make base-layers-test``
