@@ -198,12 +198,15 @@ $(STRICT_ANTENNA_DECK): $(KIT_RULE_DECKS)/antenna.drc
 	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_RULE_DECKS)'|" $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" -ge 3
 
-strict_antenna = $(KIT_KLAYOUT) -b -r $(STRICT_ANTENNA_DECK) -rd input=$(1) -rd topcell=$(DESIGN) \
-	-rd report=$(METAL_OWN_OUT)/antenna_$(2).lyrdb > $(METAL_OWN_OUT)/antenna_$(2).log 2>&1; \
-	echo $$? > $(METAL_OWN_OUT)/antenna_$(2).status; \
+# The deck writes its report beside the GDS unless the path is absolute,
+# and exits 0 when it cannot write it, so the report's presence is checked
+strict_antenna = rm -f $(CURDIR)/$(METAL_OWN_OUT)/antenna_$(2).lyrdb; \
+	$(KIT_KLAYOUT) -b -r $(CURDIR)/$(STRICT_ANTENNA_DECK) -rd input=$(CURDIR)/$(1) -rd topcell=$(DESIGN) \
+	-rd report=$(CURDIR)/$(METAL_OWN_OUT)/antenna_$(2).lyrdb > $(METAL_OWN_OUT)/antenna_$(2).log 2>&1; \
+	status=$$?; test -s $(METAL_OWN_OUT)/antenna_$(2).lyrdb || status=1; echo $$status > $(METAL_OWN_OUT)/antenna_$(2).status; \
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    print(sys.argv[2] + ": " + str(len(re.findall("<item>", text))) + " antenna items in the strict deck")' \
-	    $(METAL_OWN_OUT)/antenna_$(2).lyrdb $(2) | tee -a $(METAL_OWN_OUT)/antenna.txt
+	    $(METAL_OWN_OUT)/antenna_$(2).lyrdb $(2) >> $(METAL_OWN_OUT)/antenna.txt
 
 .PHONY: metal-antenna-deck
 
@@ -213,7 +216,8 @@ metal-antenna-deck: $(STRICT_ANTENNA_DECK)
 	$(call strict_antenna,$(METAL_DIR)/final.gds,metal) & \
 	$(call strict_antenna,$(ECO_DIR)/final.gds,late_eco) & \
 	wait
-	cat $(METAL_OWN_OUT)/antenna_*.status
+	cat $(METAL_OWN_OUT)/antenna.txt
+	test "$$(cat $(METAL_OWN_OUT)/antenna_metal.status $(METAL_OWN_OUT)/antenna_late_eco.status)" = "$$(printf '0\n0')"
 
 # The plan's own checks seen to fail on seeded faults
 .PHONY: metal-plan-test
