@@ -234,7 +234,7 @@ metal-plan-test: $(ECO_DIR)/final.odb $(METAL_REPORTS)/timing_before_slow.tsv $(
 metal-compare-test: $(METAL_DIR)/timing.ok
 	python3 tests/metal/compare_test.py $(METAL_REPORTS) $(METAL_DIR)/compare_test
 
-# The changed nets and the two spares, over the part of the chip they cross
+# The changed nets over the part of the chip they cross
 .PHONY: metal-picture
 
 metal-picture: $(METAL_DIR)/final.odb

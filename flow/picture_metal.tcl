@@ -1,5 +1,5 @@
-# Layout picture of the metal revision: the changed nets and the two spares
-# over the chip, with the other signal wires hidden
+# Layout picture of the metal revision: the changed nets beside the lane 1
+# macros, with the cells and the other wires hidden
 
 read_db $::env(METAL_DIR)/final.odb
 gui::set_display_controls "Nets/Power" visible false
@@ -7,19 +7,15 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 
-# Changed nets and used spares
+# Changed nets
 set block [ord::get_db_block]
 set changed [split [string trim [read [open $::env(METAL_DIR)/changed_nets.txt]]] "\n"]
 foreach name $changed {
     select -type Net -name $name -highlight 0
-}
-foreach iterm [[$block findNet [lindex $changed 0]] getITerms] {
-    if {[string match spare_* [[$iterm getInst] getName]]} {
-        select -type Inst -name [[$iterm getInst] getName] -highlight 1
-    }
 }
 puts "picture: [llength $changed] changed nets"
 
@@ -37,4 +33,4 @@ set dbu [$block getDbUnitsPerMicron]
 set margin [expr {150 * $dbu}]
 set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 1200 $::env(PICTURE)
+save_image -area $area -width 900 $::env(PICTURE)
