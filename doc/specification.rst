@@ -1207,6 +1207,20 @@ clean checkout. Each ended ``SIGNOFF OPEN`` with one open item,
 and 61.24 mW on the late-ECO chip. Every other check and every project
 check passed on both. Releases 1.0 and 1.0.1 build from their commits.
 
+Release 1.2 is commit 389922e. It gives the late-ECO chip its own ``ID``,
+0xDDA2, as a metal-only change on the late-ECO database: two spare gates
+of lane 1's stack channel take the change, five nets are routed again, and
+no cell is added, removed, resized or moved (run record "Release 1.2").
+The base chip keeps 0xDDA1. The base and late-ECO builds are those of
+release 1.1, rebuilt unchanged, and the late-ECO chip is handed off as its
+metal revision from this release. Its release run (run record "Release 1.2")
+built and signed off the three builds from a clean checkout. Each ended
+``SIGNOFF OPEN`` with one open item, ``routing:top_layer``; the base and
+late-ECO chips kept release 1.1's figures, and the metal revision draws
+61.24 mW with setup +0.152 ns and hold +0.078 ns. Every other check and
+every project check passed on all three. Releases 1.0, 1.0.1 and
+1.1 build from their commits.
+
 Units
 -----
 

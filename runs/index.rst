@@ -361,6 +361,17 @@ runs are beside this table.
      - 1.105 base, 1.107 ECO
      - 55.0% routed
      - :doc:`release-1.1`
+   * - release 1.2, ``make signoff`` in a clean clone: the base chip, the late ECO and its metal revision with the late-ECO chip's own ID, whole reports
+     - 389922e
+     - whole sign-off of the three, SIGNOFF OPEN on the bond-pad tool item alone for each, own checks passed (digest, timing comparison and XOR among them); metal revision 0 cells added, removed, resized or moved, 5 nets rerouted
+     - +0.152 base, ECO and metal (sign-off)
+     - 0
+     - +0.081 base, +0.078 ECO and metal
+     - 0
+     - drc and lvs pass on the three
+     - 1.105 base, 1.107 ECO and metal
+     - 55.0% routed
+     - :doc:`release-1.2`
    * - release 1.1 and 1.0.1, worst setup paths named and the fall traced on the release runs' routed databases and sign-off's extraction
      - a17c0dd and 6115816 release builds, ``scripts/worst_paths.tcl``
      - timing only, no layout run

@@ -29,3 +29,18 @@ dda_chip_eco,setup_slack_ns,0.152299
 dda_chip_eco,synth_cells,58382
 dda_chip_eco,timed_endpoints,54782
 dda_chip_eco,wire_length_um,4.14172e+06
+dda_chip_metal,bench_latency_cycles,13697
+dda_chip_metal,cell_area_um2,1.10711e+06
+dda_chip_metal,core_area_um2,5.85253e+06
+dda_chip_metal,die_area_um2,1.00819e+07
+dda_chip_metal,excepted_endpoints,7450
+dda_chip_metal,exceptions,20
+dda_chip_metal,hold_slack_ns,0.078201
+dda_chip_metal,max_delays_ns,10
+dda_chip_metal,multicycles,3
+dda_chip_metal,period_ns,10
+dda_chip_metal,power_mw,61.2394
+dda_chip_metal,setup_slack_ns,0.152298
+dda_chip_metal,synth_cells,58377
+dda_chip_metal,timed_endpoints,54782
+dda_chip_metal,wire_length_um,4.14522e+06

@@ -10,45 +10,56 @@ closes the range and gain loop to the front end within 24,000 core cycles.
 The core runs at 100 MHz with eight 1024x64 SRAMs.
 
 The chip comes in two versions built from this repository. The base chip
-is the design as frozen. The late-ECO chip adds saturating stack
-accumulators as an ECO on the base chip's signed-off database: 180 cells
-in the stack channels, with every base cell, pin and clock-tree branch
-where it was.
+is the design as frozen and reads `ID` 0xDDA1. The late-ECO chip adds
+saturating stack accumulators as an ECO on the base chip's signed-off
+database: 180 cells in the stack channels, with every base cell, pin and
+clock-tree branch where it was. From release 1.2 it is handed off as its
+metal revision, which reads `ID` 0xDDA2: two spare gates and five nets
+changed in metal only, with no cell added, removed, resized or moved. The
+repository therefore builds three layouts: the base chip, the late ECO of
+release 1.1 and its metal revision.
 
 ![Routed late-ECO dda_chip](runs/layout-eco.png)
 
 The picture is the late-ECO database of the release run of a17c0dd
 (`runs/release-1.1.rst`). It hides the supply nets and the top metals.
 `runs/late-eco-channel.png` shows lane 0's stack channel with the new
-cells highlighted, and `runs/layout.png` the base chip of the same run.
+cells highlighted, `runs/layout-metal.png` the metal revision's five
+changed nets from the release run of 389922e, and `runs/layout.png` the
+base chip of release 1.1.
 
 ## Status
 
-**Release 1.1 is a17c0dd.** Its release run, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone beside the project's folder with
-an empty build folder and nothing pulled in, built the base chip from the
-sources to GDS, signed it off, built the late ECO on its database and
-signed that off, in 1 hour 50 minutes at 8 threads
-(`runs/release-1.1.rst`). Its last line was:
+**Release 1.2 is 389922e.** Its release run, `make signoff
+SIGNOFF_ARGS=--record THREADS=8` in a fresh clone beside the project's
+folder with an empty build folder and nothing pulled in, built the base
+chip from the sources to GDS and signed it off, built the late ECO on its
+database and signed that off, and built the late ECO's metal revision and
+signed that off, in 2 hours 14 minutes at 8 threads (`runs/release-1.2.rst`). Its last line
+was:
 
-    SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, own checks passed
+    SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, metal SIGNOFF OPEN, own checks passed
 
-Both chips end **SIGNOFF OPEN** with one item open, `routing:top_layer`,
-a tool item on `signoff/pending` (see Tools). Every other check of the
-`signoff` command passes on both, the power goal among them: 61.20 mW on
-the base chip and 61.24 mW on the late-ECO chip on the workload at
-typical, against the specification's goal of at most 65 mW (74.33 and
-74.37 mW in release 1.0.1). The project's own checks pass on both (scan
-shift, four-state reset, electromigration, targets, clock-tree insertion
-delay at slow and fast, power by group, and for the ECO the check that
-every new cell lies in the stack channels). Because an item is open,
-neither chip is signed off: only SIGNOFF PASS is. `make handoff` built
-every hand-off view of both chips in the same clone (24 files: GDS, LEF,
-netlist, three SPEF, three Liberty models and three SDC for each chip),
-and Yosys read back all six Liberty models.
+All three builds end **SIGNOFF OPEN** with one item open,
+`routing:top_layer`, a tool item on `signoff/pending` (see Tools). The
+base chip and the late ECO are rebuilt with release 1.1's figures, row for
+row in `runs/signoff.csv`. The metal revision reads `ID` 0xDDA2 in the
+bench on its netlist, its `frozen` table against the late-ECO database and
+its goals pass with no cell added, removed, resized or moved and 5 nets
+rerouted, `equiv` and `rtl` pass against the twice-patched synthesis and
+RTL, and it draws 61.24 mW on the workload. Its base layers equal
+release 1.1's late-ECO masks by digest, and the XOR against the rebuilt
+late-ECO GDS outside Metal1 to Metal5, their vias and fill is empty. The
+project's own checks pass on all three. Because an item is open, no build
+is signed off: only SIGNOFF PASS is. `make handoff` built all 37 hand-off
+views of the three builds in the same clone, and Yosys read back all nine
+Liberty models. `make gating-proof` and `make freeze-equiv` passed there
+too.
 
-Release 1.1 recovers the power with three changes: 1,413 idle flip-flops
-behind 17 new clock gates, each gated module proved sequentially equal to
+Release 1.1 (a17c0dd) brought both chips to the power goal, and its
+figures are those of the base and late-ECO columns below; its record is
+`runs/release-1.1.rst`. It recovers the power with three changes: 1,413
+idle flip-flops behind 17 new clock gates, each gated module proved sequentially equal to
 its release-1.0 version with the gate modelled (`make gating-proof`); a
 clock tree built for power (`buf_8` levels, `buf_4` leaves, no dummy
 loads, a level of `buf_8` under any clock driver over the fanout limit)
@@ -58,19 +69,25 @@ ports one corner a session in the stage reports (`make forwarded`), lets
 the global-route repair take the nets that the routed ECO used to repair
 (`runs/release-1.1-slew.rst`), and repairs the late ECO's hold only beside
 its own gates (`runs/late-eco-hold.rst`). The runs that led to it are in
-`runs/release-1.1-first-runs.rst`. The records after a17c0dd change no
-build input.
+`runs/release-1.1-first-runs.rst`.
 
-Release 1.0 (fe9bb82) and release 1.0.1 (6115816) build from their
-commits with `make signoff` as before; their records are
-`runs/release-1.0.rst` and `runs/release-1.0.1.rst`.
+Release 1.0 (fe9bb82), release 1.0.1 (6115816) and release 1.1 (a17c0dd)
+build from their commits with `make signoff` as before; their records are
+`runs/release-1.0.rst`, `runs/release-1.0.1.rst` and
+`runs/release-1.1.rst`. The commits after 389922e change records, docs and
+tests, and `flow/metal_eco.py` gained the seeded faults of `make
+metal-plan-test`, which are off unless `METAL_SEED_FAULT` is set.
 
 Also open:
 
 - The kit's extra DRC rules are not run on this die (over 10,000 cells).
-- The late-ECO chip reads the same `ID` (0xDDA1) as the base chip, so
-  software can tell them apart only by what a saturated gate reads
-  (`doc/interface.rst`, section "Late ECO").
+- The metal stage judges the 1,129 endpoints behind nets that the new
+  wires couple to by their slack, not by the 5 ps that holds every other
+  endpoint, because coupling to a new wire moves them (up to 136 ps of
+  setup at slow, least slack 0.36 ns); the plan asked for no change beyond
+  the extraction's noise anywhere (`runs/release-1.2.rst`).
+- The late-ECO chips of releases 1.0 to 1.1 read `ID` 0xDDA1, as the base
+  chip does.
 - Weaknesses of release 1.1, each in its run record: six leaf buffers of
   the `clk` tree drive nothing after the balance step moved all their
   gates up a level; `mend_hold` in `flow/hold.tcl` only mends endpoints
@@ -97,36 +114,38 @@ the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
 
 ## Targets and results
 
-Every figure is from the release run of a17c0dd (release 1.1,
-`runs/release-1.1.rst`, `runs/signoff.csv`), the base chip's from its
-sign-off (`signoff/dda_chip.toml`) and the late-ECO chip's from its own
-(`signoff/dda_chip_eco.toml`).
+Every figure is from the release run of 389922e (release 1.2,
+`runs/release-1.2.rst`, `runs/signoff.csv`), which rebuilt the base chip
+and the late ECO with release 1.1's figures: the base chip's from its
+sign-off (`signoff/dda_chip.toml`), the late-ECO chip's from its own
+(`signoff/dda_chip_eco.toml`) and the metal revision's from
+`signoff/dda_chip_metal.toml`.
 
-| Target | Specification | Base chip | Late-ECO chip | Check | State |
-|---|---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.152 ns worst over `func`, `shift` and `capture` at all three corners | +0.152 ns | `slack` | met |
-| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.081 ns worst | +0.078 ns | `slack` | met |
-| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | the same | `crossings` | met |
-| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; forwarded groups on the 16 mA pad and `spi_miso` on a push-pull pad, each within its tables | the same | sign-off | met |
-| electrical | slew, capacitance and fanout limits | 28 of 28 items; no clock driver over eight loads | 28 of 28 items | `electrical` | met |
-| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,955, 1,955, 1,955 and 1,956 flip-flops; 0101 and random flushes pass | chains of 1,955, 1,955, 1,955 and 1,964 (the 8 new registers in chain 3); flushes pass | `tests/scan/run.sh`, sign-off | met |
-| latency | at most 24,000 cycles, last sample to command at the pins | 13,697 cycles | 13,697 cycles | bench `case=workload`, `goals` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 57,899 synthesized cells; 54,480 logic cells in the layout, 288 of them spares | 58,382 synthesized cells; 54,642 logic cells in the layout | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
-| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 55.0% routed | the same outline, 55.0% routed | `goals`, `scripts/check_targets.py` | met |
-| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | `scripts/check_targets.py` | met |
-| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
-| power | static drop within 3% a rail, DC electromigration | drop 0.82% on VDD; worst EM 0.684 of the limit | drop 0.82%; worst EM 0.685 | `ir`, `scripts/check_em.py` | met |
-| power goal | at most 65 mW on the workload at typical | 61.20 mW (74.33 in release 1.0.1; `runs/release-1.1.rst` gives both by group) | 61.24 mW | `power`, `goals` | met |
-| seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | `drc`, `lvs` | met |
-| function | testbench, mutants | 11 bench runs pass, 15.0 s of simulation in all; mutants 30 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 20.2 s in all (at most 40 s); mutants 30 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.2% | lines 99.9%, branches 99.2% | `coverage` | met |
-| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | `tests/four_state/run.sh` | pass |
-| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 314 of 26,188 points on random cycles); `make gating-proof` passed before the release runs | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles) | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met |
-| late ECO | new cells beside the stack macros, base frozen | none | 190 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
+| Target | Specification | Base chip | Late-ECO chip (release 1.1) | Metal revision (late-ECO chip from 1.2) | Check | State |
+|---|---|---|---|---|---|---|
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.152 ns worst over `func`, `shift` and `capture` at all three corners | +0.152 ns | +0.152 ns | `slack` | met |
+| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.081 ns worst | +0.078 ns | +0.078 ns | `slack` | met |
+| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | the same | the same | `crossings` | met |
+| port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; forwarded groups on the 16 mA pad and `spi_miso` on a push-pull pad, each within its tables | the same | the same | sign-off | met |
+| electrical | slew, capacitance and fanout limits | 28 of 28 items; no clock driver over eight loads | 28 of 28 items | 28 of 28 items | `electrical` | met |
+| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,955, 1,955, 1,955 and 1,956 flip-flops; 0101 and random flushes pass | chains of 1,955, 1,955, 1,955 and 1,964 (the 8 new registers in chain 3); flushes pass | the late ECO's chains; flushes pass | `tests/scan/run.sh`, sign-off | met |
+| latency | at most 24,000 cycles, last sample to command at the pins | 13,697 cycles | 13,697 cycles | 13,697 cycles | bench `case=workload`, `goals` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 57,899 synthesized cells; 54,480 logic cells in the layout, 288 of them spares | 58,382 synthesized cells; 54,642 logic cells in the layout | 58,377 synthesized cells (the twice-patched RTL); the late ECO's layout cells, two spares used | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
+| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 55.0% routed | the same outline, 55.0% routed | the same | `goals`, `scripts/check_targets.py` | met |
+| keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | clear | `scripts/check_targets.py` | met |
+| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | the same; the new wires on Metal2 to Metal5 | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
+| power | static drop within 3% a rail, DC electromigration | drop 0.82% on VDD; worst EM 0.684 of the limit | drop 0.82%; worst EM 0.685 | drop 0.82%; worst EM 0.685 | `ir`, `scripts/check_em.py` | met |
+| power goal | at most 65 mW on the workload at typical | 61.20 mW (74.33 in release 1.0.1; `runs/release-1.1.rst` gives both by group) | 61.24 mW | 61.24 mW | `power`, `goals` | met |
+| seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | DRC and LVS pass; base layers equal release 1.1's late-ECO GDS by digest and XOR | `drc`, `lvs` | met |
+| function | testbench, mutants | 11 bench runs pass, 15.0 s of simulation in all; mutants 30 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 20.2 s in all (at most 40 s); mutants 30 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | 12 runs pass on the twice-patched RTL, `ID` 0xDDA2; `gatesim` reads it on the netlist | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
+| coverage | 90% of lines and branches | lines 99.9%, branches 99.2% | lines 99.9%, branches 99.2% | as the late ECO | `coverage` | met |
+| four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | the same on the twice-patched RTL | `tests/four_state/run.sh` | pass |
+| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 314 of 26,188 points on random cycles); `make gating-proof` passed before the release runs | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles) | `equiv` against the twice-patched synthesis and `rtl` against that RTL pass | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met |
+| late ECO | new cells beside the stack macros, base frozen | none | 190 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | none added, removed, resized or moved; 5 nets rerouted; `frozen` against the late-ECO database with only Metal1 to Metal5 and their vias free | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
-and `runs/signoff.csv` holds the release run's main figures for both
-chips, written by `signoff run --record`.
+and `runs/signoff.csv` holds the release run's main figures for the three
+builds, written by `signoff run --record`.
 
 ## Layout of the repository
 
@@ -140,11 +159,12 @@ chips, written by `signoff run --record`.
 | `tests/four_state/` | four-state reset simulation |
 | `tests/unit/` | unit and directed testbenches |
 | `tests/eco_mutants/` | deliberate bugs of the late ECO's saturation logic, which its benches must catch |
-| `eco/` | the late ECO as patches to the RTL and to the model, cases and unit bench |
+| `tests/metal/`, `tests/base_layers/` | the metal stage's checks and the base-layer digest and XOR, each on bad inputs |
+| `eco/` | the late ECO and the metal revision's ID as patches to the RTL and to the model, cases and benches |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, the late ECO's and the hand-off's, and their settings |
-| `scripts/` | the project's own checks (floorplan, targets, electromigration) and the ECO synthesis's names |
-| `signoff/` | sign-off configurations of the base and the ECO, locked limits and open items |
+| `scripts/` | the project's own checks (floorplan, targets, electromigration, base layers) and the ECO synthesis's names |
+| `signoff/` | sign-off configurations of the base, the ECO and the metal revision, locked limits, open items, and release 1.1's late-ECO base-layer digest |
 | `doc/` | specification, interface, floorplan with the pad-to-lead table, integration notes, verification plan, design review |
 | `runs/` | table of runs, run records, report excerpts and the layout pictures |
 
@@ -158,20 +178,24 @@ OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys and Yices
 
 Sign-off's `routing:top_layer` counts the 56 signal ports, whose pins lie
 on the kit's TopMetal2 bond pads, as nets above Metal5. That item stays
-open as a tool item in `signoff/pending`, for the base and the ECO, and
-`scripts/check_targets.py` stands in for it in `make signoff` by counting
-the routed signal wires on each layer (Metal2 to Metal5 only).
+open as a tool item in `signoff/pending`, for the base, the ECO and the
+metal revision, and `scripts/check_targets.py` stands in for it in `make
+signoff` by counting the routed signal wires on each layer (Metal2 to
+Metal5 only).
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the late ECO's bench and its deliberate bugs, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make signoff` | both chips from the sources to GDS and through every check of the `signoff` command and the project's own checks; the late ECO is built beside the base's sign-off, and the last line gives both verdicts and names what failed |
-| `make handoff` | the hand-off views of both chips into `build/handoff/base` and `build/handoff/eco`: GDS, LEF abstract, netlist, SPEF and Liberty timing models at the slow, typical and fast corners, SDC of each mode; it ends by checking that all 24 files are there and that Yosys reads every timing model cleanly (`make handoff-check` alone) |
+| `make ci` | the test command: model self-test, four-state simulation, the unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the late ECO's bench and its deliberate bugs, the metal revision's bench on its sources, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make signoff` | the base chip, the late ECO and its metal revision from the sources to GDS and through every check of the `signoff` command and the project's own checks; the late ECO is built beside the base's sign-off and the metal revision beside the ECO's, and the last line gives the three verdicts and names what failed |
+| `make handoff` | the hand-off views into `build/handoff/base`, `build/handoff/eco` and `build/handoff/metal`: GDS, LEF abstract, netlist, SPEF and Liberty timing models at the slow, typical and fast corners, SDC of each mode, and the metal revision's database; it ends by checking that all 37 files are there and that Yosys reads every timing model cleanly (`make handoff-check` alone) |
 | `make handoff-parasitics` | lists by kind the drivers that each hand-off SPEF leaves without parasitics, and fails on a loaded, routed net without a `*D_NET` |
 | `make late-eco` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, from the patched synthesis to the GDS |
 | `make late-eco-signoff`, `make late-eco-own-checks` | the ECO's sign-off, and the project's own checks on the ECO database |
+| `make metal`, `make metal-signoff`, `make metal-own-checks` | the metal revision on `build/dda_chip/eco/final.odb` into `build/dda_chip/metal/` (digest check, plan, routing of the changed nets, timing before and after, GDS and XOR), its sign-off, and the project's own checks on it |
+| `make metal-plan-test`, `make metal-compare-test`, `make base-layers-test` | the metal stage's plan, its timing comparison and the base-layer digest and XOR on bad inputs, each of which must fail; not in CI |
+| `make metal-antenna-deck` | the kit's antenna deck made strict (a gate counts as protected only by a diode) on the metal revision's and the late ECO's GDS; over half an hour; not in CI |
 | `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/`, and its detect_stack unit bench on those that the bench lets pass |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
@@ -182,6 +206,6 @@ the routed signal wires on each layer (Metal2 to Metal5 only).
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze, with its clock gate modelled |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
 | `make forwarded` | the forwarded ports of the clock-tree, global-route and both extracted databases, timed one corner a session into `build/dda_chip/reports/*_forwarded.txt`; part of `make signoff` |
-| `make picture`, `make picture-routed`, `make late-eco-picture` | the layout pictures in `runs/` |
+| `make picture`, `make picture-routed`, `make late-eco-picture`, `make metal-picture` | the layout pictures in `runs/` |
 
 CI runs `.ci/run`, which checks the tools and calls `make ci`.
