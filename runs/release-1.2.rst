@@ -26,7 +26,7 @@ beside the base sign-off, and the metal revision's stage (6 threads) and
 sign-off (6 threads) beside the late ECO's sign-off. Two earlier release
 runs of this session, of 31d006e and a0b7717, were stopped during the base
 flow, once the development build showed the routing fault and the missing
-pending row described below.
+pending row that "Checks seen to fail" describes.
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +322,24 @@ Checks seen to fail
   ``nor2_1``-driven select whose Metal4 leg to the spare left the local
   gates at a ratio of 262 against 200 at Metal4 before the driver joined
   on Metal5.
-- Sign-off's ``routing`` check found a Metal2 spacing fault (``_42767_``
-  0.17 um from ``_42830_``) on a development build whose held nets had
-  lost the router's patches; the fix holds them.
+- Sign-off's ``routing`` check and the DRC's M2.b found a Metal2 spacing
+  fault (``_42767_`` 0.17 um from ``_42830_``) on a development build
+  whose held nets had lost the router's patches; the fix holds them, and
+  the fixed development build passed ``routing`` (but for the tool item)
+  and ``drc``.
+- On the release run's build, the scripts of ``make metal-compare-test``
+  and ``make metal-plan-test`` ended ``METAL COMPARE TEST PASS`` (seven
+  changed tables failing, the tables as built and a coupled endpoint 20 ps
+  worse passing) and ``METAL PLAN TEST PASS`` (the plan as built passing,
+  the dropped pin left on its net failing the 16-bit check, and a ninth
+  input on the freed tie failing the fanout check). Both targets came
+  after 389922e and were run from the later commit's scripts.
 - Sign-off's ``frozen`` failed on the development build while its
   ``layers`` listed Metal1 to Metal5, which are the layers it holds, not
   the ones it frees.
+- The development sign-off ended FAIL rather than OPEN on
+  ``routing:top_layer``, because ``signoff/pending`` had no row for
+  ``dda_chip_metal``; the row was added before the release run.
 
 Open points of release 1.1
 --------------------------
