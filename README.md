@@ -88,14 +88,19 @@ Also open:
   the extraction's noise anywhere (`runs/release-1.2.rst`).
 - The late-ECO chips of releases 1.0 to 1.1 read `ID` 0xDDA1, as the base
   chip does.
-- Weaknesses of release 1.1, each in its run record: six leaf buffers of
+- The strict antenna deck ran on the development build's metal GDS, whose
+  DEF and wires equal the release run's, not on the release clone's GDS:
+  28 items at three gates, none on a changed net (`runs/release-1.2.rst`).
+- Weaknesses of release 1.1, kept in release 1.2 so that it rebuilds
+  release 1.1 exactly, each in its run record: six leaf buffers of
   the `clk` tree drive nothing after the balance step moved all their
   gates up a level; `mend_hold` in `flow/hold.tcl` only mends endpoints
   below zero, because it passes its margin in seconds where the command
   takes nanoseconds; the late ECO's hold walk reads only each endpoint's
   worst path; the gated branches are balanced at slow only (within
   0.045 ns at fast in the release run); the tree's 1,214 `buf_16` were not
-  sized down; branch coverage fell to 99.2% (8 else arms not reached).
+  sized down; branch coverage fell to 99.2% (8 else arms, traced in
+  `runs/release-1.1-coverage.rst`).
 
 The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
 `rtl/` came after the freeze up to release 1.0.1, each for a reason that a
