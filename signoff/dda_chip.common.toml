@@ -3,11 +3,6 @@
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# The kit's extra DRC rules take over an hour on this die, and a release
-# of over 10,000 cells leaves them out, so every run does the same
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
