@@ -469,3 +469,93 @@ the last column.
        tie on which a used spare has freed pins. The stage fails if a
        changed net drives more than eight inputs
      - the stage's fanout check; sign-off ``electrical``
+
+Full-layer revision (release 1.3)
+---------------------------------
+
+Release 1.3 lays the base chip out again from the frozen RTL with the
+``ID`` cells as its one RTL change, applies the late ECO to the new base
+and makes the late-ECO chip's ``ID`` 0xDDA2 again as a metal revision of
+the new late-ECO database. The plan was read against the requirements with
+the section on the full-layer revision as the target, together with the
+flow scripts, the Liberty models and the run records of releases 1.1 and
+1.2. The five findings below were worked through, and the plan carries the
+fix for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FL-1
+     - The chains are stitched before the spares are made, and every
+       spare is ``dont_touch``, which stops the tree builder on a
+       flip-flop. A spare flip-flop outside every chain fails the check
+       that each flip-flop is in exactly one chain. With its only enable
+       (``SCE``) tied low it loads ``D`` on every shift clock, so the
+       bits behind it in a chain of about 1,955 read the tie and the 0101
+       flush fails, and an open ``Q`` cuts the chain. Joining the nearest
+       chain after stitching puts the six flip-flops of the band below
+       the keep-out on one chain, about six flip-flops apart from the
+       others
+     - serious
+     - the spare flip-flops are made before the chains are stitched, with
+       ``CLK`` on ``clk``, ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` in the
+       chain and only ``D`` and ``RESET_B`` on ties. They become
+       ``dont_touch`` only after the clock tree is built
+     - the scan shift simulation (0101 and random flushes) and the chain
+       check on the new base, which holds the chains within one
+       flip-flop of each other
+   * - FL-2
+     - A group's nine gates have 20 inputs, the ``buf_4`` one and the two
+       flip-flops' ``D`` and ``RESET_B`` four: 25 tied pins against the 16
+       that one tie-low and one tie-high cell carry at the fanout limit of
+       eight. Sign-off ``electrical`` then fails or pins float, and no tie
+       pin is left for a later constant
+     - moderate
+     - one tie cell for every eight tied inputs, each with at least one
+       pin left free
+     - sign-off ``electrical``; the floorplan check counts each group's
+       tie cells and free tie pins
+   * - FL-3
+     - The first plan put a wire-length repeater in before the balance
+       step, so that the balance would see it. The balance moves only the
+       gated groups, and nothing balances one free branch against
+       another, so the 0.21 ns repeater on lane 0's launching branch would
+       stay and setup would stay near +0.152 ns, 0.30 ns short of the
+       +0.45 ns aim. Trunk buffers sized after the tree builder are
+       equally unseen
+     - moderate
+     - the repeaters and sizes of the register branches are chosen inside
+       the tree builder's own run, and afterwards only the gate-balance
+       cells change a register branch. The stage fails on a wire-length
+       repeater on a register branch and reports the launch and capture
+       arrivals of the five worst setup paths
+     - the clock-tree stage's checks, each seen to fail once on a planted
+       fault; sign-off ``slack``
+   * - FL-4
+     - Leaves sized to the smallest buffer that holds the slew: a
+       ``buf_1`` leaf with seven sinks and 14 fF of wire reaches 0.149 ns
+       at typical, and a late-ECO register with 20 um of wire takes it to
+       0.176 ns, against the 0.15 ns clock-pin slew of sign-off
+       ``clocks``, while the late ECO may resize nothing
+     - moderate
+     - the leaves stay ``buf_4``, and only the trunk and level buffers
+       (the 1,214 ``buf_16``) are sized
+     - sign-off ``clocks`` and ``electrical`` on the late-ECO chip
+   * - FL-5
+     - The locked limits set ``decks.extra_rules``, which clashes with the
+       project's own ``[decks]`` setting, so every configuration stops
+       with SIGNOFF ERROR. The main deck alone took 73 minutes on this die,
+       so three builds' DRC one after the other with the extra rules would
+       take about six hours
+     - minor
+     - the project's configurations drop their ``[decks]`` table, and at
+       most two builds run their DRC at once. The release run is planned
+       at four to five hours
+     - ``signoff validate`` of each configuration; the release run's times
+       in its record

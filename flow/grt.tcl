@@ -46,7 +46,7 @@ set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_d
 set_dont_touch $forwarded_nets
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 source flow/hold.tcl
-mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt
+mend_hold $::env(GRT_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt
 
 # Hold in the test modes
 # The ADC tree runs ahead of the clk tree in shift and capture, and the
@@ -65,7 +65,7 @@ foreach mode {shift capture} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-    mend_hold 0.0 $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt_$mode
+    mend_hold $::env(GRT_HOLD_MARGIN) $::env(MEND_SETUP_RESERVE) $::env(HOLD_DELAY_CELL) hold_grt_$mode
 }
 unset_dont_use [get_lib_cells */$::env(TEST_HOLD_COARSE_CELL)]
 read_sdc constraints/func.sdc

@@ -123,3 +123,6 @@ export ECO_SLEW_MARGIN := 20
 export ECO_CAP_MARGIN := 20
 export ECO_SETUP_MARGIN := 0.15
 export ECO_HOLD_MARGIN := 0.08
+# Paths read for each endpoint by the late ECO's hold walk; an endpoint
+# that reaches the count stops the stage
+export ECO_HOLD_PATHS := 10000
