@@ -44,6 +44,9 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
     ]
 GRID = 0.005
 
+# Metal fill squares keep this far from each other (M1Fil.b to M5Fil.b)
+FILL_SPACE = 0.42
+
 # Squares placed from each piece of space find the best fit, but KLayout
 # takes minutes for that on the routed core in one piece, so the space is
 # cut into chunks first
@@ -102,6 +105,116 @@ def array_extent(footprint, x, y, ax, ay, bx, by, na, nb):
     return first + first.moved(ax * (na - 1) + bx * (nb - 1), ay * (na - 1) + by * (nb - 1))
 
 
+def split_array(array, i, j):
+    """The arrays that hold every element of a regular array but (i, j)."""
+    x, y, ax, ay, bx, by, na, nb = array
+    parts = []
+    if j > 0:
+        parts.append((x, y, ax, ay, bx, by, na, j))
+    if i > 0:
+        parts.append((x + j * bx, y + j * by, ax, ay, 0, 0, i, 1))
+    if i < na - 1:
+        parts.append((x + (i + 1) * ax + j * bx, y + (i + 1) * ay + j * by, ax, ay, 0, 0, na - i - 1, 1))
+    if j < nb - 1:
+        parts.append((x + (j + 1) * bx, y + (j + 1) * by, ax, ay, bx, by, na, nb - j - 1))
+    return parts
+
+
+def element_index(array, offset):
+    """Whole-number index (i, j) near which an array's element lies at offset from its origin."""
+    x, y, ax, ay, bx, by, na, nb = array
+    dx, dy = offset
+    determinant = ax * by - ay * bx
+    if determinant:
+        return (dx * by - dy * bx) // determinant, (ax * dy - ay * dx) // determinant
+    if na == 1 and (bx or by):
+        return 0, (dx * bx + dy * by) // (bx * bx + by * by)
+    if nb == 1 and (ax or ay):
+        return (dx * ax + dy * ay) // (ax * ax + ay * ay), 0
+    return 0, 0
+
+
+def element_origin(array, i, j):
+    x, y, ax, ay, bx, by, na, nb = array
+    return x + i * ax + j * bx, y + i * ay + j * by
+
+
+def element_at(array, footprint, point):
+    """Index (i, j) of the element of an array whose footprint holds point, or None."""
+    x, y, ax, ay, bx, by, na, nb = array
+    i, j = element_index(array, (point.x - x - footprint.left, point.y - y - footprint.bottom))
+    for ci in (i, i - 1, i + 1):
+        for cj in (j, j - 1, j + 1):
+            if 0 <= ci < na and 0 <= cj < nb and footprint.moved(*element_origin(array, ci, cj)).contains(point):
+                return ci, cj
+    return None
+
+
+def pass_conflicts(top, cell, number, space):
+    """Edge pairs of one pass's shapes that stand closer than the fill's space."""
+    iterator = top.begin_shapes_rec(layer(number))
+    iterator.unselect_all_cells()
+    iterator.select_cells([cell.cell_index()])
+    store = pya.DeepShapeStore()
+    shapes = pya.Region(iterator, store)
+    return list(shapes.space_check(space).each())
+
+
+# KLayout's fill from each piece of space places the squares of one pass
+# up to 0.11 um closer than the pitch allows where pieces meet, which the
+# kit's filler space rules (M2Fil.b to M5Fil.b, 0.42 um) count. Of each
+# such pair the second square goes, and a pass with a pair left stops the
+# stream. FILL_SEED_FAULT=space keeps the pairs, which must then stop it.
+def remove_conflicts(top, cell, number, footprint, arrays, space):
+    removed = 0
+    for _ in range(4):
+        conflicts = pass_conflicts(top, cell, number, space)
+        if not conflicts or os.environ.get("FILL_SEED_FAULT") == "space":
+            return arrays, removed, len(conflicts)
+        doomed = {}
+        for pair in conflicts:
+            edge = pair.second
+            point = pya.Point((edge.p1.x + edge.p2.x) // 2, (edge.p1.y + edge.p2.y) // 2)
+            probe = pya.Box(point, point).enlarged(1)
+            for index, array in enumerate(arrays):
+                if not array_extent(footprint, *array).touches(probe):
+                    continue
+                inside = footprint.enlarged(1)
+                element = element_at(array, inside, point)
+                if element is not None:
+                    doomed.setdefault(index, set()).add(element)
+                    break
+        if not doomed:
+            raise RuntimeError(f"{len(conflicts)} fill conflicts on layer {number} found no square")
+        kept = []
+        for index, array in enumerate(arrays):
+            pieces = [array]
+            for i, j in sorted(doomed.get(index, ()), reverse=True):
+                pieces = [part for piece in pieces for part in remove_element(piece, footprint, array, i, j)]
+            kept.extend(pieces)
+            removed += len(doomed.get(index, ()))
+        arrays = kept
+        for instance in list(cell.each_parent_inst()):
+            instance.child_inst().delete()
+        for array in arrays:
+            top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(array[0], array[1]),
+                                         pya.Vector(array[2], array[3]), pya.Vector(array[4], array[5]),
+                                         array[6], array[7]))
+    conflicts = pass_conflicts(top, cell, number, space)
+    return arrays, removed, len(conflicts)
+
+
+def remove_element(piece, footprint, original, i, j):
+    """Splits piece around the element that sits at (i, j) of the original array."""
+    target = element_origin(original, i, j)
+    pi, pj = element_index(piece, (target[0] - piece[0], target[1] - piece[1]))
+    for ci in (pi, pi - 1, pi + 1):
+        for cj in (pj, pj - 1, pj + 1):
+            if 0 <= ci < piece[6] and 0 <= cj < piece[7] and element_origin(piece, ci, cj) == target:
+                return split_array(piece, ci, cj)
+    return [piece]
+
+
 def outline_region(kinds, number=None):
     region = pya.Region()
     for kind in kinds:
@@ -139,6 +252,7 @@ def fill_layer(name):
     free = free_space(name)
     free_area = free.area()
     passes = []
+    dropped = 0
     for index, pattern in enumerate(PATTERNS[name]):
         cell = layout.create_cell(f"fill_{name}_{index}")
         for number, values in pattern["shapes"].items():
@@ -166,12 +280,18 @@ def fill_layer(name):
             else:
                 arrays.append((offset.x, offset.y, 0, 0, 0, 0, 1, 1))
             covered.insert(array_extent(footprint, *arrays[-1]))
+        if name.startswith("Metal"):
+            number = next(iter(pattern["shapes"]))
+            arrays, removed, left = remove_conflicts(top, cell, number, footprint, arrays, units(FILL_SPACE))
+            if left:
+                raise RuntimeError(f"{left} pairs of {name} fill squares closer than {FILL_SPACE} um in pass {index}")
+            dropped += removed
         if "open" in pattern:
             remaining = free - covered.sized(margin)
         layout.delete_cell(cell.cell_index())
         passes.append(arrays)
         free = remaining
-    return name, passes, free_area, time.time() - start
+    return name, passes, free_area, dropped, time.time() - start
 
 
 # Each layer is filled in a child process of its own, at most so many at a
@@ -268,9 +388,9 @@ def fill(layout, top, masters, keepout, seal_cell, seal_trans, workers=1):
     # Fill cells and their arrays in the top cell
     dbu = layout.dbu
     grid = units(GRID)
-    print(f"{'layer':10s} {'free mm2':>9s} {'fill mm2':>9s} {'shapes':>9s} {'time s':>7s}")
+    print(f"{'layer':10s} {'free mm2':>9s} {'fill mm2':>9s} {'shapes':>9s} {'dropped':>8s} {'time s':>7s}")
     placed = pya.Region()
-    for name, passes, free_area, seconds in results:
+    for name, passes, free_area, dropped, seconds in results:
         filled = 0.0
         count = 0
         for index, (pattern, arrays) in enumerate(zip(PATTERNS[name], passes)):
@@ -287,7 +407,7 @@ def fill(layout, top, masters, keepout, seal_cell, seal_trans, workers=1):
                 count += na * nb
                 filled += na * nb * box(list(pattern["shapes"].values())[0]).area()
         print(f"{name:10s} {free_area * dbu * dbu / 1e6:9.3f} {filled * dbu * dbu / 1e6:9.3f}"
-              f" {count:9d} {seconds:7.0f}")
+              f" {count:9d} {dropped:8d} {seconds:7.0f}")
 
     # Every array inside the seal ring and clear of the keep-out
     placed.merged_semantics = False
