@@ -121,24 +121,43 @@ proc location {inst} {
 }
 
 # Strips
-# Each chain takes an upright strip of the core with a quarter of the
-# registers, cut at the segments' heads in order of x.
+# Each chain takes an upright strip of the core, cut at the segments'
+# heads in order of x, with a quarter of the registers. The chains must
+# stay within one register of each other, so a segment that would overfill
+# a strip goes to the next one, and the single registers behind it fill the
+# strip exactly.
 set ordered [lsort -integer -command {apply {{a b} {
     expr {[[[lindex $a 0] getBBox] xMin] - [[[lindex $b 0] getBBox] xMin]}
 }}} $segments]
 set total [llength $flops]
+set quotas {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend quotas [expr {$total / $chain_count + ($index < $total % $chain_count)}]
+}
 set strips {}
 set strip {}
 set count 0
+set deferred {}
 foreach segment $ordered {
+    set last_strip [expr {[llength $strips] == $chain_count - 1}]
+    if {!$last_strip && $count + [llength $segment] > [lindex $quotas [llength $strips]]} {
+        lappend deferred $segment
+        continue
+    }
     lappend strip $segment
     incr count [llength $segment]
-    if {[llength $strips] < $chain_count - 1 && $count >= $total * ([llength $strips] + 1) / $chain_count} {
+    if {!$last_strip && $count == [lindex $quotas [llength $strips]]} {
         lappend strips $strip
-        set strip {}
+        set strip $deferred
+        set count [tcl::mathop::+ 0 {*}[lmap item $deferred {llength $item}]]
+        set deferred {}
     }
 }
-lappend strips $strip
+lappend strips [concat $strip $deferred]
+set sizes [lmap item $strips {tcl::mathop::+ 0 {*}[lmap segment $item {llength $segment}]}]
+if {[llength $strips] != $chain_count || [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+    error "registers split into strips of $sizes, not $chain_count within one register"
+}
 
 # Order inside a strip
 # The chain runs south along the strip's west half and north along its
