@@ -19,92 +19,9 @@ set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(R
 global_placement -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
-# Scan chains
+# Spare cells, then the scan chains, which take in the spare flip-flops
+source flow/spares.tcl
 source flow/scan.tcl
-
-# Spare cells
-# Sixteen groups of spare gates line the two long edges of each ECO strip,
-# beside the stack adders. Their inputs share tie-low cells, eight to a
-# cell, and their outputs stay open. There are no spare flip-flops, since a
-# dont_touch flip-flop stops the clock tree builder.
-set block [ord::get_db_block]
-set db [ord::get_db]
-set stack_west {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" && [string match $::env(STACK_MACROS) [$inst getName]]} {
-        lappend stack_west [[$inst getBBox] xMin]
-    }
-}
-set stack_west [tcl::mathfunc::min {*}$stack_west]
-set core_east [[$block getCoreArea] xMax]
-set strips {}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] == $stack_west && [$box xMax] == $core_east} {
-        lappend strips [list [$box yMin] [$box yMax]]
-    }
-}
-if {[llength $strips] != 2} {
-    error "expected two ECO strips, found [llength $strips]"
-}
-set row_orient {}
-foreach row [$block getRows] {
-    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-set spare_kinds {nand2_1 nor2_1 inv_1 and2_1 or2_1 xor2_1 mux2_1 a21oi_1 o21ai_1}
-set groups_per_edge 8
-set group_pitch [expr {($core_east - $stack_west) / $groups_per_edge}]
-set tie_master [$db findMaster sg13g2_tielo]
-set lane 0
-foreach strip [lsort -integer -index 0 $strips] {
-    lassign $strip strip_low strip_high
-    for {set group 0} {$group < 2 * $groups_per_edge} {incr group} {
-        set prefix [format spare_lane%d_group%02d $lane $group]
-        set kinds $spare_kinds
-        if {$group % 4 == 0} {
-            lappend kinds buf_2
-        }
-        set cells {}
-        set width 0
-        set loads 8
-        set ties 0
-        foreach kind $kinds {
-            set spare [odb::dbInst_create $block [$db findMaster sg13g2_$kind] ${prefix}_$kind]
-            foreach iterm [$spare getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {$loads == 8} {
-                    incr ties
-                    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$ties]
-                    set low [odb::dbNet_create $block ${prefix}_low$ties]
-                    [$tie findITerm L_LO] connect $low
-                    lappend cells $tie
-                    set loads 0
-                }
-                $iterm connect $low
-                incr loads
-            }
-            lappend cells $spare
-        }
-        foreach cell $cells {
-            incr width [[$cell getMaster] getWidth]
-        }
-
-        # Lower edge first, then upper edge, west to east
-        set y [expr {$group < $groups_per_edge ? $strip_low - $row_height : $strip_high}]
-        set x [expr {$stack_west + ($group % $groups_per_edge) * $group_pitch + ($group_pitch - $width) / 2}]
-        foreach cell $cells {
-            $cell setOrient [dict get $row_orient $y]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            incr x [[$cell getMaster] getWidth]
-        }
-    }
-    incr lane
-}
 
 # Read registers at the macro pins
 # Placement by wire length left the burst banks' read registers about
@@ -112,6 +29,8 @@ foreach strip [lsort -integer -index 0 $strips] {
 # past its 64 fF limit. Each output's load, and the register behind it,
 # is therefore moved across the halo from its pin before repair, and
 # detailed placement legalizes them there.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 set moved 0
 foreach macro [$block getInsts] {
@@ -158,9 +77,11 @@ foreach macro [$block getInsts] {
 }
 puts "read registers moved to their macro pins: $moved cells"
 
-# global_connect skips dont_touch cells, so the spares are joined first
+# global_connect skips dont_touch cells, so the spares are joined first.
+# The spare flip-flops stay free until the clock tree is built, because the
+# tree builder stops on a dont_touch sink.
 global_connect
-set_dont_touch [get_cells spare_*]
+set_dont_touch [get_cells -filter "ref_name != $::env(SPARE_FLOP)" spare_*]
 
 estimate_parasitics -placement
 

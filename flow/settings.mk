@@ -71,6 +71,12 @@ export CAP_MARGIN := 10
 export SETUP_MARGIN := 0.1
 export MIN_LAYER := Metal2
 export MAX_LAYER := Metal5
+export SPARE_UNITS := u_core.u_reg_file u_core.u_spi_slave u_core.u_wf_out u_core.u_fe_cmd \
+                      u_core.u_retracker u_core.u_adc_capture u_core.u_adc_fifo \
+                      u_core.u_fft_engine.g_lane*.u_lane u_core.u_detect_stack
+export SPARE_FLOP := sg13g2_sdfrbpq_1
+export SPARE_TIE_LOADS := 7
+export SPARE_REACH := 100
 
 # Clock tree
 export CTS_ROOT_BUFFER := sg13g2_buf_16
