@@ -43,6 +43,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
     -repair_clock_nets -apply_ndr none {*}$tree_options
+set_dont_touch [get_cells -filter "ref_name == $::env(SPARE_FLOP)" spare_*]
 
 # Port budgets and exceptions follow the built tree
 set ::clock_tree_built 1
