@@ -1,5 +1,8 @@
 # Holds a placed dda_chip database to the floorplan and scan targets.
-# Run: openroad -exit -no_init -python scripts/check_floorplan.py DB
+# Run: openroad -exit -no_init -python scripts/check_floorplan.py DB [--fault KIND]
+import argparse
+import fnmatch
+import math
 import re
 import sys
 
@@ -13,10 +16,25 @@ SIGNAL_TOP = "Metal5"
 SUPPLY_LAYERS = {"Metal1", "Metal4", "Metal5", "TopMetal1", "TopMetal2"}
 PADS_PER_SIDE = {"west": 23, "south": 18, "east": 21, "north": 18}
 SCAN_CHAINS = 4
-SCAN_BALANCE = 0.05
-SPARE_KINDS = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_and2_1", "sg13g2_or2_1",
-               "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_buf_2"]
+SPARE_GATES = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_inv_1", "sg13g2_and2_1", "sg13g2_or2_1",
+               "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"]
+SPARE_KINDS = SPARE_GATES + ["sg13g2_buf_2"]
 SPARE_REACH = 20.0
+GROUP_KINDS = SPARE_GATES + ["sg13g2_buf_4"]
+GROUP_FLOPS = 2
+TIE_FANOUT = 8
+
+# Seeded faults, each of which must fail the check
+FAULTS = {
+    "far": "one spare group moved 150 um east of its place",
+    "tie": "an eighth input on a spare group's tie-low cell",
+    "enable": "a spare flip-flop's SCE on its group's tie-low net",
+    "chain": "a spare flip-flop taken out of its chain",
+}
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("--fault", choices=sorted(FAULTS))
+arguments = parser.parse_args()
 
 failures = []
 
@@ -29,10 +47,10 @@ def check(condition, message):
 
 def settings(path="flow/settings.mk"):
     values = {}
-    for line in open(path):
+    for line in open(path).read().replace("\\\n", " ").splitlines():
         match = re.match(r"export (\w+) :?= (.*)", line)
         if match:
-            values[match.group(1)] = match.group(2).strip()
+            values[match.group(1)] = " ".join(match.group(2).split())
     return values
 
 
@@ -73,7 +91,7 @@ def pad_side(name):
 
 
 db = odb.dbDatabase.create()
-odb.read_db(db, sys.argv[1])
+odb.read_db(db, arguments.database)
 block = db.getChip().getBlock()
 tech = db.getTech()
 micron = block.getDbUnitsPerMicron()
@@ -89,6 +107,75 @@ die = block.getDieArea()
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().getType() == "BLOCK"]
 cells = [inst for inst in insts if inst.getMaster().isCore()]
+
+
+# Spare groups and their units
+# Flat synthesis keeps a unit's name only on its registers, clock gates and
+# wrapper cells, so those give the unit's centre of mass, as in the flow.
+def unescaped(name):
+    return name.replace("\\", "")
+
+
+def group_name(unit):
+    name = re.sub(r"^u_core\.", "", unit)
+    name = re.sub(r"(^|\.)u_", r"\1", name)
+    name = re.sub(r"g_\w+\[(\d+)\]\.(\w+)", r"\2\1", name)
+    return name.replace(".", "_")
+
+
+def centre(insts):
+    weights = [inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts]
+    boxes = [inst.getBBox() for inst in insts]
+    x = sum(weight * (box.xMin() + box.xMax()) / 2 for weight, box in zip(weights, boxes)) / sum(weights)
+    y = sum(weight * (box.yMin() + box.yMax()) / 2 for weight, box in zip(weights, boxes)) / sum(weights)
+    return x, y
+
+
+unit_patterns = flow["SPARE_UNITS"].split()
+unit_cells = {}
+for inst in cells:
+    parts = unescaped(inst.getName()).split(".")
+    for pattern in unit_patterns:
+        depth = len(pattern.split("."))
+        if len(parts) > depth and fnmatch.fnmatchcase(".".join(parts[:depth]), pattern):
+            unit_cells.setdefault(".".join(parts[:depth]), []).append(inst)
+            break
+groups = {unit: [inst for inst in cells if inst.getName().startswith(f"spare_{group_name(unit)}_")]
+          for unit in unit_cells}
+
+
+def tie_nets(members):
+    return sorted({inst.findITerm("L_LO").getNet().getName(): inst.findITerm("L_LO").getNet()
+                   for inst in members if inst.getMaster().getName() == "sg13g2_tielo"}.items())
+
+
+if arguments.fault:
+    print(f"Seeded fault: {FAULTS[arguments.fault]}")
+    unit, members = sorted(groups.items())[0]
+    flops = [inst for inst in members if inst.getMaster().getName() == flow["SPARE_FLOP"]]
+    held = [inst for inst in members if inst.isDoNotTouch()]
+    for inst in held:
+        inst.setDoNotTouch(False)
+    if arguments.fault == "far":
+        for inst in members:
+            x, y = inst.getLocation()
+            inst.setLocation(x + 150 * micron, y)
+    elif arguments.fault == "tie":
+        (_, fuller), (_, other) = tie_nets(members)[:2]
+        moved = [iterm for iterm in other.getITerms() if iterm.isInputSignal()][0]
+        moved.disconnect()
+        moved.connect(fuller)
+    elif arguments.fault == "enable":
+        flops[0].findITerm("SCE").disconnect()
+        flops[0].findITerm("SCE").connect(tie_nets(members)[0][1])
+    elif arguments.fault == "chain":
+        bypass = flops[0].findITerm("SCD").getNet()
+        for iterm in list(flops[0].findITerm("Q").getNet().getITerms()):
+            if iterm.isInputSignal():
+                iterm.disconnect()
+                iterm.connect(bypass)
+    for inst in held:
+        inst.setDoNotTouch(True)
 
 # Outline
 core_width = um(core.xMax() - core.xMin())
@@ -163,7 +250,7 @@ crowded = [inst.getName() for inst in cells for strip in strips
 check(not crowded, f"the ECO strips hold no cell ({crowded[:3]})")
 
 # Spare cells along the ECO strips
-spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+spares = [inst for inst in cells if re.match(r"spare_lane\d+_group\d+_", inst.getName())]
 reach = int(SPARE_REACH * micron)
 distant = {inst.getName() for inst in spares}
 for index, strip in enumerate(sorted(strips, key=lambda box: box.yMin())):
@@ -330,6 +417,7 @@ scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("s
 plain_flops = [inst for inst in cells if inst.getMaster().getName().startswith(("sg13g2_dfrbp", "sg13g2_dfbbp"))]
 check(not plain_flops, f"every flip-flop is a scan flip-flop ({len(plain_flops)} are not)")
 lengths = []
+chained = set()
 for index in range(SCAN_CHAINS):
     pad = block.findInst(f"u_pad_scan_in{index}")
     net = pad.findITerm("p2c").getNet() if pad else None
@@ -339,13 +427,117 @@ for index in range(SCAN_CHAINS):
         if inst is None or inst.getName().startswith("u_pad_scan_out"):
             break
         length += 1
+        chained.add(inst.getName())
         net = inst.findITerm("Q").getNet()
     lengths.append(length)
 if not any(lengths):
     print(f"SKIP scan chains: not stitched yet ({len(scan_flops)} scan flip-flops)")
 else:
     check(sum(lengths) == len(scan_flops), f"chains {lengths} hold all {len(scan_flops)} scan flip-flops")
-    check(max(lengths) - min(lengths) <= SCAN_BALANCE * max(lengths), f"chains balanced within {SCAN_BALANCE:.0%}")
+    check(max(lengths) - min(lengths) <= 1, "chains within one flip-flop of each other")
+
+
+# Spare groups beside the units
+# A group's centre must lie within SPARE_REACH of its unit's centre of
+# mass. Each tie leaves a pin free under the fanout limit. The spare
+# flip-flops are ordinary chain members on clk and scan_en, with only D
+# and RESET_B on a tie-high cell, and become dont_touch with the clock tree.
+def driver(net):
+    """The output pin that drives a net, found back through buffers and delay cells."""
+    for _ in range(64):
+        outputs = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if len(outputs) != 1:
+            return None
+        master = outputs[0].getInst().getMaster().getName()
+        if not master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            return outputs[0]
+        net = outputs[0].getInst().findITerm("A").getNet()
+    return None
+
+
+def driven_by(iterm, instance, pin):
+    source = driver(iterm.getNet())
+    return source is not None and source.getInst().getName() == instance and source.getMTerm().getName() == pin
+
+
+group_reach = float(flow["SPARE_REACH"])
+tie_limit = int(flow["SPARE_TIE_LOADS"])
+tree_built = any(inst.getName().startswith("clkbuf_") for inst in insts)
+unmatched = [pattern for pattern in unit_patterns
+             if not any(fnmatch.fnmatchcase(unit, pattern) for unit in unit_cells)]
+check(not unmatched, f"{len(unit_cells)} units with spare groups, every pattern of SPARE_UNITS matched ({unmatched})")
+for unit, members in sorted(groups.items()):
+    name = group_name(unit)
+    masters = [inst.getMaster().getName() for inst in members]
+    flops = [inst for inst in members if inst.getMaster().getName() == flow["SPARE_FLOP"]]
+    gates = [inst for inst in members if inst.getMaster().getName() in GROUP_KINDS]
+    ties = [inst for inst in members if inst.getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi")]
+    wrong_kinds = [kind for kind in GROUP_KINDS if masters.count(kind) != 1]
+    check(not wrong_kinds and len(flops) == GROUP_FLOPS and len(gates) + len(flops) + len(ties) == len(members),
+          f"{name}: one each of {len(GROUP_KINDS)} spare kinds and {GROUP_FLOPS} spare flip-flops, "
+          f"{len(members)} cells ({wrong_kinds} missing or doubled)")
+    if not members:
+        continue
+
+    # Place
+    unit_x, unit_y = centre(unit_cells[unit])
+    group_x, group_y = centre(members)
+    distance = um(math.hypot(group_x - unit_x, group_y - unit_y))
+    farthest = max(um(math.hypot((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 - unit_x,
+                                 (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 - unit_y)) for inst in members)
+    check(distance <= group_reach, f"{name}: group at ({um(group_x):.1f}, {um(group_y):.1f}) um, {distance:.1f} um from "
+          f"the centre of {unit} at ({um(unit_x):.1f}, {um(unit_y):.1f}) um (farthest cell {farthest:.1f} um), "
+          f"within {group_reach:.0f} um")
+
+    # Ties
+    tied = [iterm for inst in gates for iterm in inst.getITerms() if iterm.isInputSignal()]
+    tied += [inst.findITerm(pin) for inst in flops for pin in ("D", "RESET_B")]
+    tie_names = {inst.getName() for inst in ties}
+    loose = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in tied
+             if iterm.getNet() is None
+             or not any(term.isOutputSignal() and term.getInst().getName() in tie_names
+                        for term in iterm.getNet().getITerms())]
+    loads = []
+    for tie in ties:
+        net = [iterm for iterm in tie.getITerms() if iterm.isOutputSignal()][0].getNet()
+        loads.append(sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) if net else 0)
+    wanted = math.ceil(len(tied) / TIE_FANOUT)
+    free = sum(TIE_FANOUT - load for load in loads)
+    check(not loose, f"{name}: {len(tied)} tied pins, every gate input and every flip-flop D and RESET_B "
+          f"on a tie of the group ({loose[:3]})")
+    check(len(ties) == wanted and loads and max(loads) <= tie_limit,
+          f"{name}: {len(ties)} ties for {len(tied)} tied pins ({wanted} wanted), loads {loads}, "
+          f"{free} free tie pins, at most {tie_limit} loads a tie")
+
+    # Gates and ties
+    driving = [inst.getName() for inst in gates for iterm in inst.getITerms()
+               if iterm.isOutputSignal() and iterm.getNet() is not None]
+    touchable = [inst.getName() for inst in gates + ties if not inst.isDoNotTouch()]
+    check(not driving and not touchable, f"{name}: spare gate outputs open ({driving[:2]}), "
+          f"gates and ties dont_touch ({touchable[:2]})")
+
+    # Flip-flops
+    faults = []
+    for flop in flops:
+        flop_name = flop.getName()
+        if not driven_by(flop.findITerm("CLK"), "u_pad_clk", "p2c"):
+            faults.append(f"{flop_name}/CLK not on clk")
+        if not driven_by(flop.findITerm("SCE"), "u_pad_scan_en", "p2c"):
+            faults.append(f"{flop_name}/SCE not on scan_en")
+        reset = driver(flop.findITerm("RESET_B").getNet())
+        if reset is None or reset.getInst().getMaster().getName() != "sg13g2_tiehi":
+            faults.append(f"{flop_name}/RESET_B not on a tie-high cell")
+        if flop_name not in chained:
+            faults.append(f"{flop_name} in no chain")
+        if flop.isDoNotTouch() != tree_built:
+            faults.append(f"{flop_name} {'not ' if tree_built else ''}dont_touch")
+    check(not faults, f"{name}: spare flip-flops on clk and scan_en, RESET_B tied high, in a chain, "
+          f"dont_touch {'after' if tree_built else 'only after'} the clock tree ({faults[:3]})")
+
+grouped = {inst.getName() for members in groups.values() for inst in members}
+stray = [inst.getName() for inst in cells if inst.getName().startswith("spare_")
+         and inst.getName() not in grouped and not re.match(r"spare_lane\d+_group\d+_", inst.getName())]
+check(not stray, f"every spare cell in an ECO strip or a unit's group ({stray[:3]})")
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)
