@@ -99,6 +99,15 @@ foreach inst $flops {
     }
 }
 
+# The two spare flip-flops of a unit's group follow each other, so that
+# only the ends of the pair need the hold delay cells below
+foreach inst $flops {
+    if {[regexp {^(spare_\w+_flop)1$} [$inst getName] -> group]} {
+        set successor([$inst getName]) [$block findInst ${group}0]
+        set follows(${group}0) 1
+    }
+}
+
 # Segments: runs of fixed successors, kept whole
 set segments {}
 foreach inst $flops {
@@ -309,3 +318,43 @@ foreach chain $chains {
     incr index
 }
 close $chain_file
+
+# Spare pairs
+# A spare flip-flop becomes dont_touch once the tree is built, and the
+# resizer then stops with an error where a hold repair needs a buffer at
+# its SCD pin. So a delay cell goes in front of each spare SCD now, and one
+# behind the pair, which hold the shift paths into, inside and out of the
+# pair against any skew between the clock branches.
+set delay_master [$db findMaster $::env(SPARE_HOLD_CELL)]
+set delays 0
+foreach inst $flops {
+    set name [$inst getName]
+    if {![regexp {^spare_\w+_flop([01])$} $name -> position]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set scan_input [$inst findITerm SCD]
+    set output [[$inst findITerm Q] getNet]
+    foreach side [expr {$position == 0 ? {in out} : {in}}] {
+        set delay [odb::dbInst_create $block $delay_master scan_hold_${name}_$side]
+        set delayed [odb::dbNet_create $block scan_hold_${name}_${side}_net]
+        [$delay findITerm X] connect $delayed
+        if {$side eq "in"} {
+            [$delay findITerm A] connect [$scan_input getNet]
+            $scan_input disconnect
+            $scan_input connect $delayed
+        } else {
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $delayed
+                }
+            }
+            [$delay findITerm A] connect $output
+        }
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr delays
+    }
+}
+puts "spare pairs: $delays hold delay cells"

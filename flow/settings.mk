@@ -76,6 +76,7 @@ export SPARE_UNITS := u_core.u_reg_file u_core.u_spi_slave u_core.u_wf_out u_cor
                       u_core.u_fft_engine.g_lane*.u_lane u_core.u_detect_stack
 export SPARE_FLOP := sg13g2_sdfrbpq_1
 export SPARE_TIE_LOADS := 7
+export SPARE_HOLD_CELL := sg13g2_dlygate4sd3_1
 export SPARE_REACH := 100
 
 # Clock tree
