@@ -279,7 +279,7 @@ check(not untied, f"every spare input tied low and every spare output open ({unt
 counts = {side: 0 for side in PADS_PER_SIDE}
 misplaced = []
 for inst in insts:
-    if not inst.getName().startswith("u_pad_"):
+    if not inst.getName().startswith("u_pad_") or inst.getMaster().isCore():
         continue
     box = inst.getBBox()
     found = ("west" if box.xMax() <= core.xMin() else
@@ -442,6 +442,8 @@ else:
 # mass. Each tie leaves a pin free under the fanout limit. The spare
 # flip-flops are ordinary chain members on clk and scan_en, with only D
 # and RESET_B on a tie-high cell, and become dont_touch with the clock tree.
+# A delay cell drives each spare SCD and takes each spare Q, so that no
+# hold repair needs to reconnect a dont_touch pin.
 def driver(net):
     """The output pin that drives a net, found back through buffers and delay cells."""
     for _ in range(64):
@@ -529,9 +531,15 @@ for unit, members in sorted(groups.items()):
             faults.append(f"{flop_name}/RESET_B not on a tie-high cell")
         if flop_name not in chained:
             faults.append(f"{flop_name} in no chain")
+        scan_driver = [iterm.getInst().getMaster().getName() for iterm in flop.findITerm("SCD").getNet().getITerms()
+                       if iterm.isOutputSignal()] if flop.findITerm("SCD").getNet() else []
+        scan_loads = [iterm.getInst().getMaster().getName() for iterm in flop.findITerm("Q").getNet().getITerms()
+                      if iterm.isInputSignal()] if flop.findITerm("Q").getNet() else []
+        if scan_driver != [flow["SPARE_HOLD_CELL"]] or scan_loads != [flow["SPARE_HOLD_CELL"]]:
+            faults.append(f"{flop_name} not between hold delay cells ({scan_driver} to SCD, Q to {scan_loads})")
         if flop.isDoNotTouch() != tree_built:
             faults.append(f"{flop_name} {'not ' if tree_built else ''}dont_touch")
-    check(not faults, f"{name}: spare flip-flops on clk and scan_en, RESET_B tied high, in a chain, "
+    check(not faults, f"{name}: spare flip-flops on clk and scan_en, RESET_B tied high, in a chain between delay cells, "
           f"dont_touch {'after' if tree_built else 'only after'} the clock tree ({faults[:3]})")
 
 grouped = {inst.getName() for members in groups.values() for inst in members}
