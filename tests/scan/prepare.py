@@ -249,6 +249,7 @@ def main():
     parser.add_argument("--top", default="dda_chip")
     parser.add_argument("--full", action="store_true", help="keep the logic outside the shift cone")
     parser.add_argument("--break-chain", type=int, default=None)
+    parser.add_argument("--reset-spare", action="store_true", help="hold the first spare flip-flop in reset")
     args = parser.parse_args()
 
     kit = Path(args.kit)
@@ -365,6 +366,20 @@ def main():
         print(f"broken copy: position {index} of chain {args.break_chain} takes the scan data of "
               f"{plain(bypassed['name'])}, which leaves the chain one stage short")
 
+    # Copy with a spare flip-flop held in reset, for the second negative
+    # control. RESET_B tied low is the fault that a spare on the wrong tie
+    # would make, and the chain behind it must then read 0.
+    if args.reset_spare:
+        spares = [(chain, row) for chain, rows in enumerate(chains) for row in rows
+                  if row["kind"] == "flop" and plain(row["instance"]).startswith("spare_")]
+        if not spares:
+            raise Failure("no spare flip-flop in the chains")
+        chain, row = spares[0]
+        if "RESET_B" not in row["item"]["pins"]:
+            raise Failure(f"cannot find the RESET_B connection of {row['instance']}")
+        row["item"]["new_reset"] = "1'b0"
+        print(f"reset copy: {plain(row['item']['name'])} at position {row['position']} of chain {chain} held in reset")
+
     # Shift cone. The functional logic ahead of the D pins and the clock gate
     # enables cannot change what shifts while the scan and test enables are
     # 1, and it is nearly all of the netlist, so those pins are tied to 0 and
@@ -387,6 +402,8 @@ def main():
         replaced = {}
         if "new_scd" in item:
             replaced["SCD"] = item["new_scd"]
+        if "new_reset" in item:
+            replaced["RESET_B"] = item["new_reset"]
         if not args.full:
             replaced.update((pin, "1'b0") for pin in item["pins"] if ignored_in_shift(item["cell"], pin))
         if replaced or "drop" in item:

@@ -1,19 +1,24 @@
 #!/bin/bash
 # Scan shift simulation of the dda_chip netlist in Icarus Verilog.
-# Usage: tests/scan/run.sh [--broken] NETLIST CHAINS [OUTDIR]
+# Usage: tests/scan/run.sh [--broken | --spare-reset] NETLIST CHAINS [OUTDIR]
 set -uo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../.." && pwd)"
 
-broken=0
-if [ "${1:-}" = "--broken" ]; then
-    broken=1
-    shift
-fi
-
+control=""
+case "${1:-}" in
+    --broken)
+        control=broken
+        shift
+        ;;
+    --spare-reset)
+        control=spare_reset
+        shift
+        ;;
+esac
 finish() {
-    if [ "$broken" = 1 ]; then
+    if [ -n "$control" ]; then
         echo "SCAN CONTROL FAIL $1"
     else
         echo "SCAN FAIL $1"
@@ -21,11 +26,11 @@ finish() {
     exit 1
 }
 
-[ $# -ge 2 ] || finish "usage: tests/scan/run.sh [--broken] NETLIST CHAINS [OUTDIR]"
+[ $# -ge 2 ] || finish "usage: tests/scan/run.sh [--broken | --spare-reset] NETLIST CHAINS [OUTDIR]"
 netlist="$1"
 chains="$2"
 out="${3:-$root/build/scan}"
-[ "$broken" = 1 ] && [ -z "${3:-}" ] && out="$root/build/scan_broken"
+[ -n "$control" ] && [ -z "${3:-}" ] && out="$root/build/scan_$control"
 seed="${SCAN_SEED:-1}"
 limit="${SCAN_TIMEOUT:-600}"
 broken_chain="${SCAN_BROKEN_CHAIN:-1}"
@@ -46,7 +51,8 @@ rm -f "$out/netlist.v" "$out/delay_cells.v" "$out/chains.svh" "$out/scan_tb.vvp"
 
 # Simulation copy of the netlist
 options=()
-[ "$broken" = 1 ] && options+=(--break-chain "$broken_chain")
+[ "$control" = broken ] && options+=(--break-chain "$broken_chain")
+[ "$control" = spare_reset ] && options+=(--reset-spare)
 [ "${SCAN_FULL:-0}" = 1 ] && options+=(--full)
 python3 "$here/prepare.py" --kit "$kit" "${options[@]}" "$netlist" "$chains" "$out" \
     > "$out/prepare.log" 2>&1
@@ -104,7 +110,7 @@ for test in flush random; do
 done
 
 # Normal run: both shifts must pass
-if [ "$broken" = 0 ]; then
+if [ -z "$control" ]; then
     for result in "${results[@]}"; do
         case "$result" in
             "SCAN PASS"*)
@@ -117,6 +123,20 @@ if [ "$broken" = 0 ]; then
     done
     lengths="$(sed -n 's/^chain \([0-3]\): \([0-9][0-9]*\) flip-flops.*/\2/p' "$out/prepare.log" | tr '\n' ' ')"
     echo "SCAN PASS 4 chains of ${lengths% } flip-flops, 0101 flush and random shift, seed $seed"
+    exit 0
+fi
+
+# Negative control with a spare flip-flop held in reset: its chain must fail
+# the flush with scan_out stuck at 0, and the other chains keep their verdict
+if [ "$control" = spare_reset ]; then
+    spare_chain="$(sed -n 's/^reset copy: .* of chain \([0-3]\) held in reset$/\1/p' "$out/prepare.log")"
+    [ -n "$spare_chain" ] || finish "prepare.py named no spare flip-flop held in reset"
+    grep -q "^flush chain $spare_chain FAIL" "$out/flush.log" \
+        || finish "chain $spare_chain passed the flush with a spare flip-flop held in reset"
+    grep -q "^flush chain $spare_chain: scan_out stuck at 0" "$out/flush.log" \
+        || finish "chain $spare_chain failed the flush, but scan_out was not stuck at 0"
+    spare="$(sed -n 's/^reset copy: \(.*\) at position.*/\1/p' "$out/prepare.log")"
+    echo "SCAN CONTROL PASS $spare held in reset stops chain $spare_chain at 0 in the flush"
     exit 0
 fi
 

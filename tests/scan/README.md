@@ -7,6 +7,7 @@ that the chain file gives.
 ```
 tests/scan/run.sh NETLIST CHAINS [OUTDIR]
 tests/scan/run.sh --broken NETLIST CHAINS [OUTDIR]
+tests/scan/run.sh --spare-reset NETLIST CHAINS [OUTDIR]
 ```
 
 The last line is `SCAN PASS ...` with exit status 0 when every chain shifts,
@@ -95,7 +96,7 @@ several times slower, so it needs a larger `SCAN_TIMEOUT`.
 Supply connections on standard cells are removed, because the kit models
 have no supply pins.
 
-## Negative control
+## Negative controls
 
 `--broken` builds a copy in which one flip-flop in the second half of a chain
 is bypassed (its successor takes the scan data of the bypassed cell), so the
@@ -103,3 +104,9 @@ chain is one stage short. The run must see that chain fail the flush and
 come out of the random shift exactly one cycle early, and then ends with
 `SCAN CONTROL PASS` and status 0. The other chains keep whatever verdict the
 netlist gives them and are listed on that line.
+
+`--spare-reset` builds a copy in which the first spare flip-flop of the
+chain file has its `RESET_B` tied low, which is what a spare on a tie-low
+net would look like. A spare flip-flop in reset holds 0, so its chain must
+fail the flush with `scan_out` stuck at 0. The run then ends with
+`SCAN CONTROL PASS` and status 0.
