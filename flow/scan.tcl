@@ -99,6 +99,15 @@ foreach inst $flops {
     }
 }
 
+# The two spare flip-flops of a unit's group follow each other, so that
+# only the ends of the pair need the hold delay cells below
+foreach inst $flops {
+    if {[regexp {^(spare_\w+_flop)1$} [$inst getName] -> group]} {
+        set successor([$inst getName]) [$block findInst ${group}0]
+        set follows(${group}0) 1
+    }
+}
+
 # Segments: runs of fixed successors, kept whole
 set segments {}
 foreach inst $flops {
@@ -121,24 +130,43 @@ proc location {inst} {
 }
 
 # Strips
-# Each chain takes an upright strip of the core with a quarter of the
-# registers, cut at the segments' heads in order of x.
+# Each chain takes an upright strip of the core, cut at the segments'
+# heads in order of x, with a quarter of the registers. The chains must
+# stay within one register of each other, so a segment that would overfill
+# a strip goes to the next one, and the single registers behind it fill the
+# strip exactly.
 set ordered [lsort -integer -command {apply {{a b} {
     expr {[[[lindex $a 0] getBBox] xMin] - [[[lindex $b 0] getBBox] xMin]}
 }}} $segments]
 set total [llength $flops]
+set quotas {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend quotas [expr {$total / $chain_count + ($index < $total % $chain_count)}]
+}
 set strips {}
 set strip {}
 set count 0
+set deferred {}
 foreach segment $ordered {
+    set last_strip [expr {[llength $strips] == $chain_count - 1}]
+    if {!$last_strip && $count + [llength $segment] > [lindex $quotas [llength $strips]]} {
+        lappend deferred $segment
+        continue
+    }
     lappend strip $segment
     incr count [llength $segment]
-    if {[llength $strips] < $chain_count - 1 && $count >= $total * ([llength $strips] + 1) / $chain_count} {
+    if {!$last_strip && $count == [lindex $quotas [llength $strips]]} {
         lappend strips $strip
-        set strip {}
+        set strip $deferred
+        set count [tcl::mathop::+ 0 {*}[lmap item $deferred {llength $item}]]
+        set deferred {}
     }
 }
-lappend strips $strip
+lappend strips [concat $strip $deferred]
+set sizes [lmap item $strips {tcl::mathop::+ 0 {*}[lmap segment $item {llength $segment}]}]
+if {[llength $strips] != $chain_count || [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+    error "registers split into strips of $sizes, not $chain_count within one register"
+}
 
 # Order inside a strip
 # The chain runs south along the strip's west half and north along its
@@ -290,3 +318,43 @@ foreach chain $chains {
     incr index
 }
 close $chain_file
+
+# Spare pairs
+# A spare flip-flop becomes dont_touch once the tree is built, and the
+# resizer then stops with an error where a hold repair needs a buffer at
+# its SCD pin. So a delay cell goes in front of each spare SCD now, and one
+# behind the pair, which hold the shift paths into, inside and out of the
+# pair against any skew between the clock branches.
+set delay_master [$db findMaster $::env(SPARE_HOLD_CELL)]
+set delays 0
+foreach inst $flops {
+    set name [$inst getName]
+    if {![regexp {^spare_\w+_flop([01])$} $name -> position]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set scan_input [$inst findITerm SCD]
+    set output [[$inst findITerm Q] getNet]
+    foreach side [expr {$position == 0 ? {in out} : {in}}] {
+        set delay [odb::dbInst_create $block $delay_master scan_hold_${name}_$side]
+        set delayed [odb::dbNet_create $block scan_hold_${name}_${side}_net]
+        [$delay findITerm X] connect $delayed
+        if {$side eq "in"} {
+            [$delay findITerm A] connect [$scan_input getNet]
+            $scan_input disconnect
+            $scan_input connect $delayed
+        } else {
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $delayed
+                }
+            }
+            [$delay findITerm A] connect $output
+        }
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr delays
+    }
+}
+puts "spare pairs: $delays hold delay cells"
