@@ -11,6 +11,7 @@
     "rtl/adc_capture.sv",
     "rtl/adc_fifo.sv",
     "rtl/spi_slave.sv",
+    "rtl/id_cells.sv",
     "rtl/reg_file.sv",
     "rtl/fe_cmd.sv",
     "rtl/twiddle_rom.sv",

@@ -21,6 +21,11 @@ select -module $::env(DESIGN)
 setattr -set keep 1 t:sg13g2_IOPad*
 select -clear
 
+# Both tie cells of every ID bit stay, each on its own named net, so that
+# the other cell of a pair is there for a metal revision
+setattr -set keep 1 id_cells*/t:sg13g2_tie*
+setattr -set keep 1 id_cells*/w:high id_cells*/w:low
+
 # A register whose output wire is marked keep is a deliberate copy, for
 # fanout, and must not be merged with its twins
 select -set copies w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i

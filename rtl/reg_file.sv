@@ -121,6 +121,7 @@ module reg_file (
     logic        copy_set;
     logic        active_clk;
 
+    logic [15:0] chip_id;
     logic [15:0] read_value;
 
     // Byte pickup
@@ -198,6 +199,13 @@ module reg_file (
     assign write_shadow = write_shift | (write_strobe & (write_addr == ADDR_GEO_STEP || write_addr == ADDR_GEO_LOC));
     assign write_commit = write_strobe & (write_addr == ADDR_GEO_COMMIT);
 
+    // Chip ID from its tie cells
+    id_cells #(
+        .VALUE (CHIP_ID)
+    ) u_id_cells (
+        .value (chip_id)
+    );
+
     // Read snapshot
     always_comb begin
         read_value = 16'd0;
@@ -205,7 +213,7 @@ module reg_file (
             read_value = shadow_shift_pair[frame_addr[4:0]];
         end else begin
             case (frame_addr)
-                ADDR_ID: read_value = CHIP_ID;
+                ADDR_ID: read_value = chip_id;
                 ADDR_CTRL: read_value = {15'd0, adc_reset};
                 ADDR_STATUS: read_value = {4'd0, armed, processing, capturing, stack_clearing, status};
                 ADDR_IRQ_MASK: read_value = {8'd0, irq_mask};
