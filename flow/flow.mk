@@ -41,7 +41,7 @@ $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl $(STAGE_SC
 $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/scan.tcl flow/id_cells.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)

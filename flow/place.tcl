@@ -157,6 +157,7 @@ foreach macro [$block getInsts] {
     }
 }
 puts "read registers moved to their macro pins: $moved cells"
+source flow/id_cells.tcl
 
 # global_connect skips dont_touch cells, so the spares are joined first
 global_connect
