@@ -1,4 +1,4 @@
-# ID tie cells beside the tx_word registers
+# ID tie cells beside the gates that read them
 
 set block [ord::get_db_block]
 set site [[lindex [$block getRows] 0] getSite]
@@ -63,7 +63,27 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set high [dict get $pairs $bit high]
     set low [dict get $pairs $bit low]
     set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
-    set box [$register getBBox]
+
+    # The read-value logic in front of tx_word lies 100 to 250 um from the
+    # registers, so the pair goes beside the gate that reads its used cell.
+    # Flipping the bit then moves that gate's pin by a few um.
+    set readers {}
+    foreach cell [list $high $low] {
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend readers [$load getInst]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $readers] != 1} {
+        error "ID bit $bit: [llength $readers] gates read the pair, not one"
+    }
+    set reader [lindex $readers 0]
+    set box [$reader getBBox]
     set target_x [$box xMax]
     set target_y [$box yMin]
     set window [expr {100 * $units}]
@@ -76,7 +96,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
         }
     }
 
-    # Nearest free sites to the register's east end, in rows above and below
+    # Nearest free sites to the gate's east end, in rows above and below
     set best {}
     foreach row $rows {
         lassign $row y row_low row_high orient
@@ -100,10 +120,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
         }
     }
     if {![llength $best]} {
-        error "ID bit $bit: no free sites within eight rows of [$register getName]"
+        error "ID bit $bit: no free sites within eight rows of [$reader getName]"
     }
     # The pair is made FIRM, so that legalization and the later stages
-    # leave it beside its register
+    # leave it beside its gate
     lassign $best distance x y orient
     foreach cell [list $high $low] {
         $cell setOrient $orient
@@ -114,9 +134,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
         incr x [[$cell getMaster] getWidth]
     }
     incr placed
-    lappend report [format "ID bit %2d: pair at (%.2f, %.2f) um, %.2f um from %s" $bit \
+    set register_box [$register getBBox]
+    set register_distance [expr {abs([$register_box xMin] - [lindex $best 1]) + abs([$register_box yMin] - $y)}]
+    lappend report [format "ID bit %2d: pair at (%.2f, %.2f) um, %.2f um from %s (%s), %.0f um from tx_word\[%d\]" $bit \
         [expr {double([lindex $best 1]) / $units}] [expr {double($y) / $units}] \
-        [expr {double($distance) / $units}] [$register getName]]
+        [expr {double($distance) / $units}] [$reader getName] [[$reader getMaster] getName] \
+        [expr {double($register_distance) / $units}] $bit]
 }
 puts [join $report "\n"]
 puts "ID tie cells placed: $placed pairs"
