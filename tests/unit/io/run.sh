@@ -19,7 +19,7 @@ common=(
 )
 
 declare -A sources
-sources[tb_spi_reg]="$rtl/spi_slave.sv $rtl/reg_file.sv"
+sources[tb_spi_reg]="$rtl/spi_slave.sv $rtl/id_cells.sv $rtl/reg_file.sv"
 sources[tb_adc]="$rtl/capture_settings.sv $rtl/adc_capture.sv $rtl/adc_fifo.sv"
 sources[tb_fe_cmd]="$rtl/fe_cmd.sv"
 
@@ -27,7 +27,7 @@ sources[tb_fe_cmd]="$rtl/fe_cmd.sv"
 sram="${PDK_ROOT:?PDK_ROOT must point at the kit}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 core_units=(
     sram_1024x64 clock_mux
-    adc_capture adc_fifo capture_settings spi_slave reg_file fe_cmd
+    adc_capture adc_fifo capture_settings spi_slave id_cells reg_file fe_cmd
     twiddle_rom twiddle_gen butterfly_lane burst_mem fft_engine
     power_square stack_accumulate stack_lane detect_stack
     retrack_divider loop_filter retracker wf_out dda_core
