@@ -4,11 +4,12 @@
 usage: metal_compare.py REPORT BEFORE_SLOW AFTER_SLOW BEFORE_FAST AFTER_FAST
 
 The tables come from flow/metal_timing.tcl. Every clock pin's arrival, and
-the worst setup and hold slack of every endpoint that neither the changed
-nets nor the nets coupled to their wires reach, must stay within the
-extraction's noise. The endpoints that the changed nets reach, and those
-that only a coupled neighbour reaches, are listed with both figures and
-must keep positive slack. A pin timed on one side only fails.
+the worst setup and hold slack of every endpoint that the changed nets do
+not reach, must stay within the extraction's noise; an endpoint behind a
+net coupled to the changed wires is listed with its figures when it moves
+beyond it. The endpoints that the changed nets reach see another constant,
+so they are listed with both figures and must keep positive slack. A pin
+timed on one side only fails.
 """
 import sys
 
@@ -98,17 +99,19 @@ def main():
         moves = []
         for pin, old, new in neighbours:
             for index, side in ((0, "setup"), (1, "hold")):
-                if new[index] is not None and new[index] < 0:
-                    failures.append(f"{corner}: {side} slack at {pin} is {new[index]} ns")
-                if old[index] is not None and new[index] is not None:
-                    moves.append((new[index] - old[index], side, pin, old[index], new[index]))
-        moves.sort()
-        if moves:
-            say(f"{corner}: endpoints reached through coupling, largest loss and gain of slack:")
-            for move, side, pin, old, new in moves[:3] + moves[-2:]:
-                say(f"  {side} at {pin}: {old} -> {new} ns ({move * 1000:+.1f} ps)")
-            worst = min((new for move, side, pin, old, new in moves), default=None)
-            say(f"{corner}: least slack among them {worst} ns")
+                if old[index] is None and new[index] is None:
+                    continue
+                if old[index] is None or new[index] is None:
+                    failures.append(f"{corner}: {side} slack at {pin}, behind a coupled net, is timed on one side only")
+                    continue
+                moves.append((new[index] - old[index], side, pin, old[index], new[index]))
+        coupled_moves = [item for item in moves if abs(item[0]) > NOISE_NS]
+        largest = max((abs(item[0]) for item in moves), default=0.0)
+        say(f"{corner}: {len(neighbours)} endpoints behind coupled nets, largest move {largest * 1000:.1f} ps, "
+            f"{len(coupled_moves)} beyond {NOISE_NS * 1000:.0f} ps")
+        for move, side, pin, old, new in sorted(coupled_moves):
+            say(f"  coupled: {side} at {pin}: {old} -> {new} ns ({move * 1000:+.1f} ps)")
+            failures.append(f"{corner}: {side} slack at {pin}, behind a coupled net, moved {move * 1000:+.1f} ps")
         through = sorted((pin, value) for (kind, pin), value in after.items() if kind == "through")
         if not through:
             failures.append(f"{corner}: no path through the changed nets timed")

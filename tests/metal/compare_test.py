@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""The metal stage's timing comparison, on the release's own tables and on
-copies with one figure moved: each copy must fail and the tables as built
-must pass.
+"""The metal stage's timing comparison, on the build's own tables and on
+copies with one figure moved, each of which must pass or fail as its case
+says.
 
 usage: compare_test.py REPORTS_DIR WORK_DIR
 """
@@ -36,6 +36,19 @@ def moved(kind, column, delta, touched=None, value=None):
     return change
 
 
+def coupled(column, delta):
+    """An untouched endpoint marked as behind a coupled net, with one figure moved;
+    the comparison takes the larger mark of the two tables."""
+    def change(lines):
+        lines = list(lines)
+        index, fields = first(lines, "endpoint", "0")
+        fields[4] = "2"
+        fields[column] = f"{float(fields[column]) + delta:.4f}"
+        lines[index] = "\t".join(fields)
+        return lines
+    return change
+
+
 def dropped(kind):
     def change(lines):
         lines = list(lines)
@@ -52,8 +65,10 @@ cases = [
     ("an untouched endpoint's hold 10 ps worse", moved("endpoint", 3, -0.010, "0"), False),
     ("a reached endpoint at -0.010 ns setup", moved("endpoint", 2, 0, "1", -0.010), False),
     ("a changed net's slew at 1.6 ns", moved("slew", 2, 0, None, 1.6), False),
-    ("an endpoint reached through coupling 20 ps worse", moved("endpoint", 2, -0.020, "2"), True),
-    ("an endpoint reached through coupling at -0.010 ns hold", moved("endpoint", 3, 0, "2", -0.010), False),
+    ("a reached endpoint 50 ps worse", moved("endpoint", 2, -0.050, "1"), True),
+    ("an endpoint behind a coupled net 3 ps worse", coupled(2, -0.003), True),
+    ("an endpoint behind a coupled net 10 ps worse", coupled(2, -0.010), False),
+    ("an endpoint behind a coupled net 10 ps worse in hold", coupled(3, -0.010), False),
     ("an endpoint timed before only", dropped("endpoint"), False),
 ]
 failed = 0
