@@ -20,11 +20,12 @@ gds = "build/dda_chip/metal/final.gds"
 start = "build/dda_chip/eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change: spare gates take the ID term and only the changed nets are routed again"
+reason = "a metal-only change: two ID bits move to the other tie cell of their pair, and only the changed nets are routed again"
 
 # The change's size
-# No cell is added, removed, resized or moved, and the nets rerouted are
-# exactly the changed nets that flow/metal_eco.py lists in its report.
+# No cell is added, removed, resized or moved. The nets rerouted are
+# exactly the four tie nets of the two flipped pairs that flow/metal_eco.py
+# lists: each gains or loses its one load.
 [[goal]]
 figure = "cells_added"
 min = 0
@@ -47,5 +48,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 5
-max = 5
+min = 4
+max = 4
