@@ -158,7 +158,7 @@ signoff:
 	for check in scan four-state em targets region clock-tree power-groups; do \
 	    [ "$$(cat $(ECO_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed late_eco:$$check"; \
 	done; \
-	for check in scan four-state em targets clock-tree power-groups digest timing xor; do \
+	for check in $(METAL_OWN_CHECKS); do \
 	    [ "$$(cat $(METAL_OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed metal:$$check"; \
 	done; \
 	verdicts="$${verdicts#, }"; \
