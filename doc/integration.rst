@@ -386,10 +386,11 @@ Metal revision of the late ECO
 
 From release 1.2 the late-ECO chip is handed off as its metal revision,
 which reads ``ID`` 0xDDA2. It is the late-ECO database with only Metal1
-to Metal5, Via1 to Via4 and the fill on them changed: two spare gates of
-lane 1's stack channel take the ID change, and no cell is added, removed,
-resized or moved. Make patches the late ECO's copies once more
-(``eco/chip_id_rtl.patch`` into ``build/metal/rtl`` and
+to Metal5, Via1 to Via4 and the fill on them changed, and no cell is
+added, removed, resized or moved. From release 1.3 the change moves the
+read gates of ``ID`` bits 0 and 1 to the other tie cell of their pairs
+(the specification's section "Chip ID"). Make patches the late ECO's copies
+once more (``eco/chip_id_rtl.patch`` into ``build/metal/rtl`` and
 ``eco/chip_id_model.patch`` into ``build/metal/src``), so the metal
 revision's sign-off runs the bench on sources that read 0xDDA2, while the
 locked bench and the base chip keep 0xDDA1.
@@ -400,29 +401,27 @@ locked bench and the base chip keep 0xDDA1.
 
 runs these steps into ``build/dda_chip/metal/``:
 
-1. The digest check of the rebuilt late-ECO GDS against
-   ``signoff/late_eco_base_layers.tsv``, the per-layer digest of release
-   1.1's late-ECO GDS on every layer but Metal1 to Metal5, Via1 to Via4
-   and their fill (``scripts/base_layers.py``). The stage does not start
-   on a late-ECO build whose base layers differ from release 1.1's.
-2. Timing of the late-ECO database at slow on its own extraction, with the
-   setup slack through every pin, which the plan reads.
-3. ``flow/metal_eco.py``: the read-value cones of ``tx_word[0]`` and
-   ``tx_word[1]``, simulated from the cells' Liberty functions, the
-   change on spare gates, and a simulation of all 16 ``tx_word`` bits of
-   the patched netlist. It writes the patched database, its DEF and the
-   list of changed nets.
-4. ``flow/metal_route.py`` in two scratch sessions from the DEF: first the
-   nets that spares drive, then the nets into the spares, each with every
-   other net held as special wiring. Each session fails on any antenna or
-   routing violation, and the pins beside a violation are avoided by the
-   next of up to three attempts.
-5. The splice of the new wires into the patched database, the final
+1. ``flow/metal_eco.py``: the 16 ``id_cells`` pairs and ``tx_word``
+   registers found by name, the check that the late-ECO database reads the
+   old ``CHIP_ID`` from them, the moved pins, and the checks of the new
+   ``ID``, fanout, reach and cells. It writes the patched database, its DEF
+   and the list of changed nets.
+2. ``flow/metal_route.py`` in a scratch session from the DEF: the changed
+   nets that have loads, routed with every other net held as special
+   wiring. The session fails on any antenna or routing violation.
+3. The splice of the new wires into the patched database, the final
    database and netlist, an extraction, and timing at slow and fast
    before and after (``flow/metal_compare.py``).
-6. The stream-out with the base run's seal ring, with fill drawn again,
-   and the XOR of the new GDS against the late-ECO GDS on every layer but
-   the metal layers, which must be empty.
+4. The stream-out with the base run's seal ring, with fill drawn again,
+   and the XOR of the new GDS against the same run's late-ECO GDS on every
+   layer but the metal layers, which must be empty.
+
+Where ``signoff/late_eco_base_layers.tsv`` is committed and its first
+line names a release, the rebuilt late-ECO GDS is first checked against
+that per-layer digest (``scripts/base_layers.py``), and the stage does not
+start on a late-ECO build whose base layers differ. After a release run,
+``make late-eco-digest DIGEST_SOURCE="release 1.3 late-ECO GDS of the
+release run of COMMIT"`` writes the file from that run's late-ECO GDS.
 
 ``make signoff`` builds the metal revision beside the late ECO's sign-off
 and then signs it off with ``signoff/dda_chip_metal.toml``, whose

@@ -290,8 +290,8 @@ within one ``clk`` period of the edge that sets it.
      - ``ID``
      - RO
      - 0xDDA1 or 0xDDA2
-     - chip identifier: 0xDDA1 on the base chip, 0xDDA2 on the late-ECO
-       chip from release 1.2
+     - chip identifier, fixed for each chip: 0xDDA1 on the base chip,
+       0xDDA2 on the late-ECO chip from release 1.2 (section "Late ECO")
    * - 0x01
      - ``CTRL``
      - RW
@@ -447,6 +447,30 @@ for ``ID``. From release 1.2 the late-ECO chip reads ``ID`` 0xDDA2 and the
 base chip 0xDDA1, so software can tell whether the stack saturates before
 it drives a gate to full scale. The late-ECO chips of releases 1.0 to 1.1
 read 0xDDA1, as the base chip does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - ``ID``
+     - Stack at full scale
+   * - base, every release
+     - 0xDDA1
+     - wraps
+   * - late ECO, releases 1.0 to 1.1
+     - 0xDDA1
+     - saturates
+   * - late ECO from release 1.2
+     - 0xDDA2
+     - saturates
+
+``ID`` reads the same value after every reset and ignores writes. From
+release 1.3 each of its bits comes from a pair of tie cells in the layout,
+one tied high and one tied low, and the bit reads the cell that its read
+gate is wired to. The late-ECO chip gets 0xDDA2 from the base's 0xDDA1 by
+a change of metal alone: bits 0 and 1 of its read gates are wired to the
+other cell of their pairs. A later chip can be given another ``ID`` in the
+same way.
 
 On the late-ECO chip the stacked power of a gate saturates at 2^32 - 1
 instead of wrapping at 2^32. A saturated gate reads 0xFFFFFFFF (bytes ``FF

@@ -969,6 +969,12 @@ low in the workload, less about 12 uW a gate.
      - every gate open in shift
      - the scan shift simulation
 
+Release 1.3 reads ``ID`` from the tie cells of ``id_cells`` in place of the
+constant in ``reg_file``, so that a metal revision can change it by a few
+um of wire (section "Chip ID"). The base chip still reads 0xDDA1, and the
+bench, the mutant check and ``make gating-proof`` and ``make freeze-equiv``
+pass on the change.
+
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight
 macros 2.112 mm2, so a starting utilization of 52% asks for a core of
@@ -1170,6 +1176,95 @@ and sets its other numbered names apart. Without them, ``equiv`` failed on
 99 registers outside the patch in the ECO's first trial (run record "Late
 ECO trial on the release database").
 
+Chip ID
+-------
+
+``ID`` (address 0x00) tells software which chip it is talking to. It is a
+constant of each build, and no reset or write changes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip
+     - Build
+     - ``ID``
+   * - base
+     - ``dda_chip``
+     - 0xDDA1
+   * - late ECO, releases 1.0 to 1.1
+     - ``dda_chip_eco``
+     - 0xDDA1
+   * - late ECO from release 1.2, handed off
+     - ``dda_chip_metal``, a metal revision of ``dda_chip_eco``
+     - 0xDDA2
+
+From release 1.3 every bit of ``ID`` is read from a tie cell. The wrapper
+``id_cells`` holds an ``sg13g2_tiehi`` and an ``sg13g2_tielo`` for each of
+the 16 bits (``u_id_cells.g_bit[n].u_high`` and ``u_low``), and its
+parameter ``VALUE``, which ``reg_file`` sets to ``CHIP_ID``, picks the cell
+that each bit reads. Synthesis keeps both cells of every pair, each on a net
+of its own (``u_id_cells.high[n]`` and ``u_id_cells.low[n]``), so the
+constant is never folded into the read-value logic. Each bit reaches that
+logic as a net from one tie cell with one load, and the other cell of the
+pair drives nothing. The equivalence checks see the tie cells through their
+Liberty functions, and the benches through the kit's models.
+
+The gate that reads an ID bit sits in the read-value logic in front of
+``tx_word``, 108 to 254 um from the bit's register, near the ``frame_addr``
+decode. We therefore place each pair beside that gate rather than beside
+the register. ``flow/id_cells.tcl`` runs after global placement, puts the
+two cells on the nearest free sites to the gate and makes them FIRM, so
+legalization and the later stages leave them there. In the first placement
+every pair lies within 2 um of its gate. Beside the registers, the tie nets
+would have been 124 to 264 um long, and each flipped bit a reroute of that
+length.
+
+A metal revision flips a bit by moving the reading gate's input from one
+cell of the pair to the other. Only the two tie nets of the pair change:
+one gains the gate's pin and a wire of a few um, and the other loses its
+only load and its wire. No cell is added, removed, resized or moved.
+0xDDA1 to 0xDDA2 flips bits 0 and 1, so exactly four nets are rerouted.
+The stage (``flow/metal_eco.py``) finds the pairs and the ``tx_word``
+registers by name and holds the plan to these rules, each of which
+``make metal-plan-test`` shows failing on a seeded fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Seeded fault that breaks it
+   * - every bit has a tie-high and a tie-low cell, and one ``tx_word``
+       register
+     - a tie cell renamed
+   * - the database reads the old ``CHIP_ID``, exactly one cell of each
+       pair has loads, and they lie in the read-value cone of their own
+       ``tx_word`` bit
+     - the old RTL given as 0xDDA3; nine loads on one tie net
+   * - after the edit the database reads the new ``CHIP_ID`` the same way
+     - a moved pin left on its old cell
+   * - no tie net drives more than 8 inputs (the kit's fanout limit)
+     - nine loads on one tie net
+   * - every moved pin lies within 20 um of its new tie cell
+     - a tie cell moved 100 um
+   * - no cell added, removed, resized or moved
+     - a tie cell moved 100 um
+
+The changed nets are then routed alone in a scratch session with every
+other net held as special wiring, spliced into the patched database, and
+compared in timing with the late-ECO database at slow and fast, as in
+release 1.2. Every clock pin and every endpoint that the changed nets do
+not reach must stay within 5 ps, including the endpoints behind nets
+coupled to the new wires. The ``tx_word`` bits behind a flipped pair read
+another constant, so their paths change and they need only keep positive
+slack.
+
+The reason for the change is the release 1.2 metal revision. With the ID
+folded into the read-value logic, the nearest spares lay in the stack
+channels, about a millimetre away. A constant 1 cost 1.1 mm of wire and a
+spare gate, the added term 2.5 mm and another, and only one of the 31 ways
+to add the term held the slew target (run record "Release 1.2", section
+"What the spares served").
+
 Release
 -------
 
@@ -1269,7 +1364,8 @@ Units
 The infrastructure wrappers are ``sram_1024x64`` (ties the BIST pins low and
 ``A_DLY`` high, as the macro's datasheet asks), ``clock_gate``,
 ``sync_2ff``, ``reset_sync``, ``clock_mux`` and ``spi_reset_hold``. Each
-wraps one kit cell or macro.
+wraps one kit cell or macro. ``id_cells`` holds the tie cells of ``ID``
+(section "Chip ID").
 
 Unit interfaces
 ---------------

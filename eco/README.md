@@ -139,4 +139,4 @@ Release 1.2 gives the late-ECO chip `ID` 0xDDA2 in metal only, on the late-ECO d
 
 The locked bench and the base chip keep 0xDDA1. In CI the metal revision's bench runs on the twice-patched RTL (`signoff run signoff/dda_chip_metal.toml --only design,bench`), and in sign-off `gatesim` runs it on the metal revision's netlist.
 
-The constant is folded into the read-value logic in front of `tx_word`, so the layout change is found in the netlist, not by synthesis. `flow/metal_eco.py` simulates the read-value cones of `tx_word[0]` and `tx_word[1]` from the cells' Liberty functions and picks the smallest change on spare gates: bit 0's term goes by tying one `nand3` input to a constant 1 from a spare `inv`, and bit 1's is added by a spare `and2` that gates one cone input with a net that is low at `ADDR_ID`. `flow/metal.mk` routes the changed nets alone, with every other net held, and checks the result against the late-ECO database and against release 1.1's masks. The run record "Release 1.2" gives the cells, nets, wires and slack.
+From release 1.3 `CHIP_ID` is the parameter of `id_cells`, which holds a tie-high and a tie-low cell for each bit, so the patch only chooses the other cell for bits 0 and 1. In the layout, `flow/metal_eco.py` finds the pairs by name and moves the read gate's pin of each changed bit to the other cell of its pair, and `flow/metal.mk` routes the changed nets alone, with every other net held, and checks the result against the late-ECO database of the same run. In release 1.2 the constant was folded into the read-value logic, and the change took two spare gates of the stack channel and 3.6 mm of wire (run record "Release 1.2").
