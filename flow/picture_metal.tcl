@@ -1,5 +1,5 @@
-# Layout picture of the metal revision: the changed nets beside the lane 1
-# macros, with the cells and the other wires hidden
+# Layout picture of the metal revision: the changed nets and the cells
+# around them, the other wires hidden
 
 read_db $::env(METAL_DIR)/final.odb
 gui::set_display_controls "Nets/Power" visible false
@@ -7,7 +7,6 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 
@@ -30,7 +29,7 @@ foreach name $changed {
     }
 }
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {150 * $dbu}]
+set margin [expr {15 * $dbu}]
 set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] {expr {double($value) / $dbu}}]
 save_image -area $area -width 900 $::env(PICTURE)
