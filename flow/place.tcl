@@ -76,6 +76,7 @@ foreach macro [$block getInsts] {
     }
 }
 puts "read registers moved to their macro pins: $moved cells"
+source flow/id_cells.tcl
 
 # global_connect skips dont_touch cells, so the spares are joined first.
 # The spare flip-flops stay free until the clock tree is built, because the
