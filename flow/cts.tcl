@@ -2,6 +2,7 @@
 
 set build $::env(BUILD_DIR)
 source flow/libraries.tcl
+source flow/clock_checks.tcl
 read_db $build/3_place.odb
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
@@ -30,9 +31,13 @@ foreach inst [$block getInsts] {
 # Register trees
 # The kit's fanout limit of eight holds on clock nets too, so clusters
 # are eight sinks at most. The adc_clk and spi_sclk trees start at their
-# clock muxes. Without -tree_buf every level of every tree took the root
-# buffer (buf_16), and the leaves took buf_8 for clusters of eight flops
-# within 60 um, which a buf_4 drives at a fraction of the internal power.
+# clock muxes. The builder gives the root buffer to every root and to the
+# buffers it forces into branches shorter than the buffer distance, which
+# are the leaves of most gated trees, so the root buffer is the smallest
+# with which those hold CLOCK_SLEW_TARGET (buf_4 left them at 0.27 ns).
+# Clock gates are clustered like registers, because the default diameter
+# let one buf_4 drive gates 2 mm apart. Without -no_obstruction_aware the
+# builder moved branch points off the stack macros by up to 800 um.
 set tree_options {}
 if {!$::env(CTS_DUMMY_LOADS)} {
     lappend tree_options -dont_use_dummy_load
@@ -41,8 +46,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -repair_clock_nets -apply_ndr none {*}$tree_options
+    -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -no_obstruction_aware \
+    -apply_ndr none {*}$tree_options
 
 # Port budgets and exceptions follow the built tree
 set ::clock_tree_built 1
@@ -52,7 +59,7 @@ set_propagated_clock [all_clocks]
 # Clock fanout
 # On a gated net whose sinks lie close together the H-tree's branches are
 # shorter than the buffer distance, so the builder hangs all leaf buffers
-# on the root: 16 or 32 loads on a buf_16 where the kit allows eight. Each
+# on the root: 16 or 32 loads where the kit allows eight. Each
 # such driver gets a level of tree buffers, one for each group of at most
 # eight loads, the groups split in halves across their longer side.
 proc load_groups {loads limit} {
@@ -110,43 +117,20 @@ split_clock_fanout $::env(CLOCK_FANOUT_LIMIT) $::env(CTS_TREE_BUFFER)
 detailed_placement
 estimate_parasitics -placement
 
-# Latest rising arrival of a clock at a pin in one scene, in ns
-proc clock_arrival {pin clock scene} {
-    set vertex [lindex [$pin vertices] 0]
-    set arrival ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp "^\\S+ $scene \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-            set time [expr {[$path arrival] * 1e9}]
-            if {$arrival eq "" || $time > $arrival} {
-                set arrival $time
-            }
-        }
-    }
-    $paths finish
-    return $arrival
-}
-
-# Sink pins of one clock by kind: registers, clock gates and macros
-proc clock_sinks {clock} {
-    set sinks [dict create registers {} gates {} macros {}]
-    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
-        set cell [get_name [[$pin instance] cell]]
-        if {[string match RM_IHPSG13_* $cell]} {
-            dict lappend sinks macros $pin
-        } else {
-            dict lappend sinks registers $pin
-        }
-    }
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_name [[$pin instance] cell]] eq "sg13g2_slgcp_1"
-            && [clock_arrival $pin $clock slow] ne ""} {
-            dict lappend sinks gates $pin
-        }
-    }
-    return $sinks
-}
+# Tree as built
+# From here on only the balance step's delay cells in front of clock
+# gates may join a register branch, and the stage checks that at its end.
+sta::worst_slack_cmd max
+set built_cells [register_branch_cells]
+set gate_groups [gate_groups]
+set free_built [free_registers $gate_groups]
+set built_arrivals [lmap pin $free_built {
+    set arrival [clock_arrival $pin clk slow]
+    expr {$arrival eq "" ? [continue] : $arrival}
+}]
+puts [format "tree as built: %d cells on register branches, free clk registers %.3f / %.3f / %.3f ns at slow" \
+    [dict size $built_cells] [tcl::mathfunc::min {*}$built_arrivals] \
+    [expr {[tcl::mathop::+ {*}$built_arrivals] / [llength $built_arrivals]}] [tcl::mathfunc::max {*}$built_arrivals]]
 
 # Gated branches
 # The tree builder balances each gated net on its own, so the registers
@@ -154,74 +138,7 @@ proc clock_sinks {clock} {
 # Delay cells go in front of each gate's clock pin, all gates in one pass
 # and the tree timed again after each, until every gated group's mean
 # arrival lies within GATE_BALANCE_WINDOW of the free registers' mean.
-proc gated_registers {gate} {
-    set registers {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-                set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            } else {
-                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-                if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
-                    lappend registers $pin
-                }
-            }
-        }
-    }
-    return $registers
-}
-
-proc mean_arrival {pins clock scene} {
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [clock_arrival $pin $clock $scene]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $total / $count : ""}]
-}
-
-proc gate_groups {} {
-    set groups {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
-            && [clock_arrival [sta::find_pin [$inst getName]/CLK] clk slow] ne ""} {
-            dict set groups [$inst getName] [gated_registers $inst]
-        }
-    }
-    return $groups
-}
-
-proc free_mean {groups {scene slow}} {
-    set gated [dict create]
-    foreach registers [dict values $groups] {
-        foreach pin $registers {
-            dict set gated [get_full_name $pin] 1
-        }
-    }
-    set free {}
-    foreach pin [dict get [clock_sinks clk] registers] {
-        if {![dict exists $gated [get_full_name $pin]]} {
-            lappend free $pin
-        }
-    }
-    return [mean_arrival $free clk $scene]
-}
-
+#
 # Each pass puts one delay cell ahead of each early gate, beside the gate
 # so that the legalizer keeps it there, and takes delay away from each
 # late gate
@@ -278,8 +195,17 @@ proc balance_gates {groups passes} {
                 connect_pin $upper $pin
             } elseif {[string match sg13g2_buf_* $driver_master]
                       && [llength [[[$driver findITerm A] getNet] getITerms]] <= $::env(CLOCK_FANOUT_LIMIT)} {
-                disconnect_pin [get_nets -of_objects $pin] $pin
+                set lower [get_nets -of_objects $pin]
+                disconnect_pin $lower $pin
                 connect_pin [get_nets -of_objects [get_pins $driver_name/A]] $pin
+
+                # A leaf left without loads goes, so that no clock buffer
+                # drives nothing
+                if {[llength [get_pins -quiet -of_objects $lower -filter "direction == input"]] == 0} {
+                    disconnect_pin $lower [get_pins $driver_name/X]
+                    delete_instance [get_cells $driver_name]
+                    delete_net $lower
+                }
             } else {
                 continue
             }
@@ -296,8 +222,6 @@ proc balance_gates {groups passes} {
     }
 }
 
-sta::worst_slack_cmd max
-set gate_groups [gate_groups]
 puts [format "clk free registers: mean arrival %.3f ns at slow, %d gates" [free_mean $gate_groups] [dict size $gate_groups]]
 balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
 detailed_placement
@@ -305,7 +229,7 @@ estimate_parasitics -placement
 
 # Macro branch
 # The macro clock pins hang on a trunk of their own from the clock pad,
-# which the tree's long-wire repair buffers. Each facing pair of macros
+# with repeaters every MACRO_TRUNK_WIRE. Each facing pair of macros
 # has one buffer in its channel, and the pairs nearer the pad get delay
 # buffers ahead of theirs until every macro clock pin lies
 # MACRO_CLOCK_LEAD ahead of the registers' mean at the slow corner. That
@@ -326,7 +250,7 @@ foreach column {0 1} {
 }
 
 set pad_output [[$block findInst u_pad_clk] findITerm p2c]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_macro_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_TRUNK_BUFFER)] clkbuf_macro_root]
 $root setLocation [[$pad_output getBBox] xMin] [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 20]}]
 $root setPlacementStatus PLACED
 set trunk [odb::dbNet_create $block clknet_macro_root]
@@ -352,7 +276,25 @@ foreach pair $pairs {
     incr index
 }
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(MACRO_TRUNK_WIRE)
+
+# Repeaters go on the macro trunk's own nets alone. repair_clock_nets
+# would act on every clock net, and in release 1.1 it put a repeater on
+# lane 0's launching branch, which no balance saw, worth 0.21 ns of setup.
+# The resizer picks buf_4 and buf_8 for those repeaters, which made the
+# far pair 0.7 ns late, so they take MACRO_TRUNK_BUFFER instead.
+set trunk_length [sta::distance_ui_sta $::env(MACRO_TRUNK_WIRE)]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+foreach net [get_nets clknet_macro_*] {
+    rsz::repair_net_cmd $net $trunk_length 0.0 0.0
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        replace_cell [get_cells [$inst getName]] $::env(MACRO_TRUNK_BUFFER)
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -464,33 +406,67 @@ balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
 
 # Gated branch check
 # A gated group more than GATE_BALANCE_LIMIT off the free registers' mean
-# at slow stops the stage. It runs in functional mode, before the test
-# modes' constraints are read.
+# at slow or at fast stops the stage. It runs in functional mode, before
+# the test modes' constraints are read.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set free_target [free_mean $gate_groups]
-set free_fast [free_mean $gate_groups fast]
-set report [open $reports/cts_gates.txt w]
-puts $report [format "clk free registers: mean arrival %.3f ns at slow, %.3f ns at fast" $free_target $free_fast]
-puts $report "Offsets from the free registers' mean; the check reads the slow one"
-puts $report [format "%-70s %9s %8s %8s %8s" gate registers mean offset fast]
-set off {}
-dict for {gate registers} $gate_groups {
-    set mean [mean_arrival $registers clk slow]
-    set offset [expr {$mean - $free_target}]
-    set fast_offset [expr {[mean_arrival $registers clk fast] - $free_fast}]
-    puts $report [format "%-70s %9d %8.3f %+8.3f %+8.3f" $gate [llength $registers] $mean $offset $fast_offset]
-    if {abs($offset) > $::env(GATE_BALANCE_LIMIT)} {
-        lappend off $gate
-    }
-}
-close $report
+set off [check_gate_offsets $gate_groups $::env(GATE_BALANCE_LIMIT) $reports/cts_gates.txt]
 if {[llength $off] > 0} {
     puts [exec cat $reports/cts_gates.txt]
-    error "[llength $off] gated groups more than $::env(GATE_BALANCE_LIMIT) ns off the free registers: [lrange $off 0 4]"
+    error "[llength $off] gated group offsets over $::env(GATE_BALANCE_LIMIT) ns: [lrange $off 0 4]"
 }
-puts "gated groups: [dict size $gate_groups] within $::env(GATE_BALANCE_LIMIT) ns of the free registers"
+puts "gated groups: [dict size $gate_groups] within $::env(GATE_BALANCE_LIMIT) ns of the free registers at slow and fast"
 
+report_worst_clocks 5 $reports/cts_worst_clocks.txt
+puts [exec cat $reports/cts_worst_clocks.txt]
+
+# Clock cells by size and role
+# A leaf drives a clock pin, a level drives clock cells alone. The slew is
+# the worst at the cell's loads at slow.
+set roles [dict create]
+set over {}
+dict for {name inst} [clock_cells] {
+    set role level
+    set worst 0.0
+    foreach iterm [[[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {![is_clock_cell [[[$iterm getInst] getMaster] getName]]} {
+            set role leaf
+        }
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    dict lappend roles "[[$inst getMaster] getName] $role" $worst
+    if {$worst > $::env(CLOCK_SLEW_TARGET)} {
+        lappend over [list $worst $name [[$inst getMaster] getName] $role]
+    }
+}
+set report [open $reports/cts_tree.txt w]
+puts $report "Clock cells by size and role, worst slew at their loads at slow (ns)"
+puts $report [format "%-24s %-6s %6s %8s %8s" cell role count mean max]
+foreach key [lsort [dict keys $roles]] {
+    set slews [dict get $roles $key]
+    puts $report [format "%-24s %-6s %6d %8.3f %8.3f" {*}$key [llength $slews] \
+        [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] [tcl::mathfunc::max {*}$slews]]
+}
+puts $report "\n[llength $over] cells over the tree's slew target of $::env(CLOCK_SLEW_TARGET) ns"
+foreach item [lsort -real -decreasing -index 0 $over] {
+    puts $report [format "%8.3f %-60s %-14s %s" {*}$item]
+}
+set pin_slews {}
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock"] {
+    lappend pin_slews [get_property $pin slew_max_rise]
+}
+puts $report [format "\nclk register clock pins: slew %.3f ns mean, %.3f ns worst at slow" \
+    [expr {[tcl::mathop::+ {*}$pin_slews] / [llength $pin_slews]}] [tcl::mathfunc::max {*}$pin_slews]]
+close $report
+puts [exec cat $reports/cts_tree.txt]
 
 # Test modes
 # OpenROAD stops once a second mode's scenes get parasitics, so the shift
@@ -517,5 +493,19 @@ foreach scene {slow fast} {
 close $report
 puts [exec cat $reports/cts_slack.txt]
 report_design_area
+
+# Tree checks
+# Every clock buffer drives a load, and no cell joined a register branch
+# after the tree builder but the balance step's delay cells in front of
+# clock gates. The fanout split above belongs to building the tree.
+set unloaded [unloaded_clock_cells]
+set late [late_branch_cells $built_cells]
+puts "clock cells without a load: [llength $unloaded]; cells added to register branches after the tree: [llength $late]"
+if {[llength $unloaded] > 0} {
+    error "[llength $unloaded] clock cells drive nothing: [lrange $unloaded 0 9]"
+}
+if {[llength $late] > 0} {
+    error "[llength $late] cells joined register branches after the tree builder: [lrange $late 0 9]"
+}
 
 write_db $build/4_cts.odb

@@ -73,18 +73,24 @@ export MIN_LAYER := Metal2
 export MAX_LAYER := Metal5
 
 # Clock tree
-export CTS_ROOT_BUFFER := sg13g2_buf_16
+# The slew target is for every pin of the trees at slow. Sign-off holds
+# clock pins to 150 ps at typical, about 0.23 ns at slow by the kit's
+# buf_4 tables.
+export CLOCK_SLEW_TARGET := 0.2
+export CTS_ROOT_BUFFER := sg13g2_buf_8
 export CTS_BUFFERS := sg13g2_buf_8
 export CTS_TREE_BUFFER := sg13g2_buf_8
 export CTS_LEAF_BUFFER := sg13g2_buf_4
 export CTS_DUMMY_LOADS := 0
 export CTS_CLUSTER_SIZE := 8
 export CTS_CLUSTER_DIAMETER := 60
+export CTS_GATE_CLUSTER_DIAMETER := 100
 export CTS_BUFFER_DISTANCE := 200
 export CLOCK_FANOUT_LIMIT := 8
 export MACRO_CLOCK_LEAD := 0.8
 export MACRO_CLOCK_BUFFER := sg13g2_buf_8
 export MACRO_TRUNK_WIRE := 400
+export MACRO_TRUNK_BUFFER := sg13g2_buf_16
 export MACRO_DELAY_BUFFER := sg13g2_buf_1
 export FORWARD_DELAY_CELL := sg13g2_dlygate4sd3_1
 export FORWARD_DELAY_CELLS := 4
