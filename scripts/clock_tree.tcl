@@ -155,8 +155,24 @@ if {[llength [array names arrivals clk,macro,*]] == 0} {
     incr failures
 }
 
-if {$failures > 0} {
-    puts "CLOCK TREE FAIL: $failures sinks or clocks without an arrival"
+# Tree structure
+# No clock buffer may drive nothing, and no wire-length repeater of the
+# resizer (wire*, max_length*) may sit on a register branch.
+source flow/clock_checks.tcl
+set structure 0
+foreach cell [unloaded_clock_cells] {
+    puts "clock cell without a load: $cell"
+    incr structure
+}
+foreach name [lsort [dict keys [register_branch_cells]]] {
+    if {[regexp {^(wire|max_length)[0-9]+$} $name]} {
+        puts "wire-length repeater on a register branch: $name"
+        incr structure
+    }
+}
+
+if {$failures > 0 || $structure > 0} {
+    puts "CLOCK TREE FAIL: $failures sinks or clocks without an arrival, $structure faults of the tree's structure"
     exit 1
 }
 puts "CLOCK TREE PASS: [llength $sinks] sinks"
