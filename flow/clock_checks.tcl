@@ -114,6 +114,16 @@ proc free_mean {groups {scene slow}} {
     return [mean_arrival [free_registers $groups] clk $scene]
 }
 
+# Each gated group's mean arrival less the free registers' mean, in ns
+proc group_offsets {groups scene} {
+    set free [free_mean $groups $scene]
+    set offsets [dict create]
+    dict for {gate registers} $groups {
+        dict set offsets $gate [expr {[mean_arrival $registers clk $scene] - $free}]
+    }
+    return $offsets
+}
+
 # Offsets of the gated groups
 # Writes each group's offset from the free registers' mean at slow and at
 # fast, and returns the groups more than the limit off at either corner.

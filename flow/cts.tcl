@@ -142,7 +142,7 @@ puts [format "tree as built: %d cells on register branches, free clk registers %
 # Each pass puts one delay cell ahead of each early gate, beside the gate
 # so that the legalizer keeps it there, and takes delay away from each
 # late gate
-proc balance_gates {groups passes} {
+proc balance_gates {groups passes {corrections {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set target [free_mean $groups]
@@ -150,7 +150,8 @@ proc balance_gates {groups passes} {
         set inserted 0
         set offsets {}
         dict for {gate registers} $groups {
-            dict set offsets $gate [expr {$target - [mean_arrival $registers clk slow]}]
+            set correction [expr {[dict exists $corrections $gate] ? [dict get $corrections $gate] : 0.0}]
+            dict set offsets $gate [expr {$target - [mean_arrival $registers clk slow] - $correction}]
         }
         dict for {gate early} $offsets {
             if {$early <= $::env(GATE_BALANCE_WINDOW)} {
@@ -398,18 +399,42 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_groups $reports/cts_hold.txt -path_delay min -group_path_count 5 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 
-# The repairs and the legalizer move cells on the gated branches, so the
-# gates are balanced once more before the check
+# Global routes for the balance
+# The placement estimate gives every clock wire the resistance per um of
+# a short routed net, vias included, so it makes the long nets of the
+# gate tree slow. Three lane 0 stack groups whose gates hang on a 1.5 mm
+# net ended 0.15 to 0.18 ns early on the global routes. Each group's
+# offset is therefore corrected by the difference between the two
+# estimates, and the check reads the global routes.
+proc route_clock_nets {} {
+    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+    set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+    set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+    set_global_routing_layer_adjustment Metal4-$::env(MAX_LAYER) $::env(GRT_ADJUST_UPPER)
+    global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+}
+
+route_clock_nets
+set routed [group_offsets $gate_groups slow]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-balance_gates $gate_groups $::env(GATE_BALANCE_PASSES)
+set corrections [dict map {gate offset} [group_offsets $gate_groups slow] {
+    expr {[dict get $routed $gate] - $offset}
+}]
+puts [format "route corrections of the gated groups: %+.3f to %+.3f ns" \
+    [tcl::mathfunc::min {*}[dict values $corrections]] [tcl::mathfunc::max {*}[dict values $corrections]]]
+
+# The repairs and the legalizer move cells on the gated branches, so the
+# gates are balanced once more before the check
+balance_gates $gate_groups $::env(GATE_BALANCE_PASSES) $corrections
 
 # Gated branch check
 # A gated group more than GATE_BALANCE_LIMIT off the free registers' mean
-# at slow or at fast stops the stage. It runs in functional mode, before
-# the test modes' constraints are read.
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+# at slow or at fast on the global routes stops the stage. It runs in
+# functional mode, before the test modes' constraints are read.
+route_clock_nets
 set off [check_gate_offsets $gate_groups $::env(GATE_BALANCE_LIMIT) $reports/cts_gates.txt]
 if {[llength $off] > 0} {
     puts [exec cat $reports/cts_gates.txt]
@@ -417,12 +442,9 @@ if {[llength $off] > 0} {
 }
 puts "gated groups: [dict size $gate_groups] within $::env(GATE_BALANCE_LIMIT) ns of the free registers at slow and fast"
 
-report_worst_clocks 5 $reports/cts_worst_clocks.txt
-puts [exec cat $reports/cts_worst_clocks.txt]
-
 # Clock cells by size and role
 # A leaf drives a clock pin, a level drives clock cells alone. The slew is
-# the worst at the cell's loads at slow.
+# the worst at the cell's loads at slow on the global routes.
 set roles [dict create]
 set over {}
 dict for {name inst} [clock_cells] {
@@ -467,6 +489,12 @@ puts $report [format "\nclk register clock pins: slew %.3f ns mean, %.3f ns wors
     [expr {[tcl::mathop::+ {*}$pin_slews] / [llength $pin_slews]}] [tcl::mathfunc::max {*}$pin_slews]]
 close $report
 puts [exec cat $reports/cts_tree.txt]
+
+# Clocks of the worst paths, on the placement estimate like the slack above
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+report_worst_clocks 5 $reports/cts_worst_clocks.txt
+puts [exec cat $reports/cts_worst_clocks.txt]
 
 # Test modes
 # OpenROAD stops once a second mode's scenes get parasitics, so the shift
