@@ -15,7 +15,7 @@ SRAM_LIBS := $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib 
              $(SRAM_VIEWS)/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
 STAGE_SCRIPTS := flow/settings.mk flow/libraries.tcl flow/layer_rc.tcl $(SRAM_LIBS)
 
-.PHONY: synth floorplan pdn place cts grt route eco final forwarded early check-floorplan picture picture-routed flow-clean
+.PHONY: synth floorplan pdn place cts grt route eco final forwarded cts-checks early check-floorplan picture picture-routed flow-clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -44,7 +44,7 @@ $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(STAGE_SCRIPT
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_pdn.odb flow/place.tcl flow/spares.tcl flow/scan.tcl flow/id_cells.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_checks.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
 
 $(BUILD_DIR)/5_grt.odb: $(BUILD_DIR)/4_cts.odb flow/grt.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
@@ -83,6 +83,11 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/8_eco.odb flow/final.tcl
 	$(call run_stage,$(OPENROAD) flow/final.tcl,final)
 
 $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+# The clock-tree stage's checks on its database, as built and with each
+# planted fault, which must fail
+cts-checks: $(BUILD_DIR)/4_cts.odb
+	tests/cts/run.sh $(BUILD_DIR)/4_cts.odb build/cts_checks
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/dda_chip.toml --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
