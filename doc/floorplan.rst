@@ -149,10 +149,34 @@ each strip, eight in the row below it and eight in the row above, about
 tied low, eight to an ``sg13g2_tielo`` of the group, and their outputs are
 open. All of them are named ``spare_lane<lane>_group<nn>_<cell>`` and are
 ``dont_touch``, so repair leaves them alone. Detailed placement still
-legalizes them, and moves none more than four rows from its strip. There
-are no spare flip-flops, because a ``dont_touch`` flip-flop stops the clock
-tree builder. OpenDB refuses to reconnect or move a ``dont_touch`` cell, so
-the ECO must clear the flag on each spare that it uses.
+legalizes them, and moves none more than four rows from its strip.
+OpenDB refuses to reconnect or move a ``dont_touch`` cell, so the ECO must
+clear the flag on each spare that it uses.
+
+From release 1.3 every unit where a metal change is likely has a spare
+group of its own as well: ``reg_file``, ``spi_slave``, ``wf_out``,
+``fe_cmd``, the retracker, ``adc_capture``, ``adc_fifo``, each engine lane
+and ``detect_stack`` (``SPARE_UNITS``). ``flow/spares.tcl`` finds each
+unit's centre of mass after global placement from the cells that keep the
+unit's name (registers, clock gates and wrapper cells, since synthesis is
+flat) and puts the group on the nearest free rows. A group holds the nine
+size-1 gates above, a ``buf_4`` and two ``sg13g2_sdfrbpq_1``. Its 25 tied
+pins share four tie cells of at most seven loads each, so every tie has a
+pin free for a later constant (``SPARE_TIE_LOADS``). The flip-flops are
+made before the chains are stitched and join them like any register, with
+``CLK`` on ``clk``, ``SCE`` on ``scan_en`` and only ``D`` and ``RESET_B``
+on a tie-high cell, because a spare held in reset would cut its chain.
+The two flip-flops of a group are one segment of a chain, with a
+``sg13g2_dlygate4sd3_1`` ahead of each ``SCD`` and after the pair's
+``Q`` (``SPARE_HOLD_CELL``). They become ``dont_touch`` right after the
+tree is built, since a ``dont_touch`` flip-flop stops the tree builder,
+and hold repair cannot buffer a pin of a ``dont_touch`` cell (RSZ-3009),
+which is why the chain path into them carries its own delay. The
+``detect_stack`` group lies 74.5 um from its unit's centre of mass, which
+falls over a stack macro. ``scripts/check_floorplan.py`` holds each group
+within 100 um of its unit, counts its ties and free tie pins, and checks
+the flip-flops' pins and chain, and ``--fault`` seeds a fault that must
+fail it.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +541,24 @@ run of release 1.1, where 14 groups ended late behind their delay cells. The sta
 free branches: the read-bank selects, ``bank_2`` and the write registers
 are free, and the read registers keep their gates, which the step now
 aligns with the free registers.
+
+Release 1.3 removes four faults of that tree. The wire-length repair
+after the builder acted on every clock net and put 71 repeaters on
+register branches, one of them 0.21 ns on lane 0's launching branch. It
+now acts on the ``clknet_macro`` trunk nets alone, with ``buf_16``
+repeaters, so a register branch changes after the builder only by the
+balance cells in front of the gates. The builder's root buffer is
+``buf_8``: it gave its root buffer to every forced buffer of the gated
+trees, and 1,026 of the 1,211 ``buf_16`` were such leaves. Clock gates
+are clustered within 100 um (``CTS_GATE_CLUSTER_DIAMETER``), and branch
+points may sit over the macros. The balance step deletes a leaf whose
+loads it moved away, and corrects each group by the difference between
+the global routes and the placement estimate. The stage fails on a
+clock cell without a load, on a cell joined to a register branch after
+the builder other than a balance cell, and on a gated group more than
+0.1 ns off at slow or at fast (``flow/clock_checks.tcl``), and ``make
+cts-checks`` plants each fault. It writes the launch and capture clock
+arrivals of the five worst setup paths to ``reports/cts_worst_clocks.txt``.
 
 ``scripts/clock_tree.tcl`` reads the final database with sign-off's
 extraction, one corner a session, and prints the insertion delay (the late

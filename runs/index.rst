@@ -1,5 +1,73 @@
+Runs and releases
+=================
+
+Releases
+--------
+
+Each release builds from its commit with ``make signoff``, and its record
+gives its figures and what it left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What it brought
+     - Record
+   * - 1.0
+     - fe9bb82
+     - the base chip and the late ECO (saturating stack accumulators, 190
+       cells in the stack channels) signed off with the bond-pad tool row
+       open
+     - :doc:`release-1.0`
+   * - 1.0.1
+     - 6115816
+     - ``spi_miso`` on a push-pull pad, the stack read-bank select copied,
+       setup +0.452 ns
+     - :doc:`release-1.0.1`
+   * - 1.1
+     - a17c0dd
+     - the power goal on both chips: 1,413 idle flip-flops behind 17 new
+       clock gates, each gated module proved equal to its release-1.0
+       version (``make gating-proof``); a clock tree built for power
+       (``buf_8`` levels, ``buf_4`` leaves, no dummy loads) with the gated
+       branches balanced after the tree; the 16 mA pad on the forwarded
+       groups; forwarded ports timed one corner a session; the late ECO's
+       hold repaired only beside its own gates
+     - :doc:`release-1.1`, :doc:`release-1.1-first-runs`,
+       :doc:`release-1.1-slew`, :doc:`late-eco-hold`
+   * - 1.2
+     - 389922e
+     - the late-ECO chip's own ``ID`` 0xDDA2 as a metal revision of its
+       release-1.1 database: two spare gates and five nets, no cell added,
+       removed, resized or moved, base layers held to release 1.1's by
+       digest and XOR
+     - :doc:`release-1.2`, :doc:`release-1.2-extra-rules`
+
+Release 1.2 left these open, each in its record:
+
+- The metal stage judged the 1,129 endpoints behind nets that the new
+  wires couple to by their slack rather than by the extraction's noise
+  (up to 136 ps of setup at slow, least slack 0.36 ns).
+- The strict antenna deck ran on the development build's metal GDS, whose
+  DEF and wires equal the release run's: 28 items at three gates, none on
+  a changed net.
+- The kit's extra DRC rules had not run on the die. Run on release 1.2's
+  base chip and metal revision afterwards, they found the metal fill's
+  squares too close at 89 and 86 places (:doc:`release-1.2-extra-rules`).
+- Weaknesses of release 1.1, kept so that release 1.2 rebuilds it
+  exactly: six leaf buffers of the ``clk`` tree drove nothing after the
+  balance step; ``mend_hold`` passed its margin in seconds where the
+  command takes nanoseconds, so it mended only endpoints below zero; the
+  late ECO's hold walk read only each endpoint's worst path; the gated
+  branches were balanced at slow only; the tree's 1,214 ``buf_16`` were
+  not sized down; branch coverage was 99.2% (8 else arms, traced in
+  :doc:`release-1.1-coverage`).
+- The late-ECO chips of releases 1.0 to 1.1 read ``ID`` 0xDDA1, as the
+  base chip does.
+
 Runs
-====
+----
 
 One line for each run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.3 ns of setup uncertainty; before the

@@ -9,113 +9,51 @@ location's multilooked waveform when the burst geometry retires it, and
 closes the range and gain loop to the front end within 24,000 core cycles.
 The core runs at 100 MHz with eight 1024x64 SRAMs.
 
-The chip comes in two versions built from this repository. The base chip
-is the design as frozen and reads `ID` 0xDDA1. The late-ECO chip adds
-saturating stack accumulators as an ECO on the base chip's signed-off
-database: 180 cells in the stack channels, with every base cell, pin and
-clock-tree branch where it was. From release 1.2 it is handed off as its
-metal revision, which reads `ID` 0xDDA2: two spare gates and five nets
-changed in metal only, with no cell added, removed, resized or moved. The
-repository therefore builds three layouts: the base chip, the late ECO of
-release 1.1 and its metal revision.
+The repository builds three layouts: the base chip, which reads `ID`
+0xDDA1; the late-ECO chip, which adds saturating stack accumulators as an
+ECO on the base chip's signed-off database (new cells in the stack
+channels only, every base cell where it was); and the late ECO's metal
+revision, which reads `ID` 0xDDA2 and changes metal only.
 
-![Routed late-ECO dda_chip](runs/layout-eco.png)
+<img src="runs/layout-eco.png" alt="Routed late-ECO dda_chip" width="360">
 
-The picture is the late-ECO database of the release run of a17c0dd
-(`runs/release-1.1.rst`). It hides the supply nets and the top metals.
-`runs/late-eco-channel.png` shows lane 0's stack channel with the new
-cells highlighted, `runs/layout-metal.png` the metal revision's five
-changed nets from the release run of 389922e, and `runs/layout.png` the
-base chip of release 1.1.
+The picture is the late-ECO database of release 1.1 (`runs/release-1.1.rst`),
+without the supply nets and the top metals.
 
 ## Status
 
 **Release 1.2 is 389922e.** Its release run, `make signoff
-SIGNOFF_ARGS=--record THREADS=8` in a fresh clone beside the project's
-folder with an empty build folder and nothing pulled in, built the base
-chip from the sources to GDS and signed it off, built the late ECO on its
-database and signed that off, and built the late ECO's metal revision and
-signed that off, in 2 hours 14 minutes at 8 threads (`runs/release-1.2.rst`). Its last line
-was:
+SIGNOFF_ARGS=--record THREADS=8` in a fresh clone with an empty build
+folder, built and signed off the three layouts in 2 hours 14 minutes
+(`runs/release-1.2.rst`) and ended:
 
     SIGNOFF RUN: base SIGNOFF OPEN, late_eco SIGNOFF OPEN, metal SIGNOFF OPEN, own checks passed
 
-All three builds end **SIGNOFF OPEN** with one item open,
-`routing:top_layer`, a tool item on `signoff/pending` (see Tools). The
-base chip and the late ECO are rebuilt with release 1.1's figures, row for
-row in `runs/signoff.csv`. The metal revision reads `ID` 0xDDA2 in the
-bench on its netlist, its `frozen` table against the late-ECO database and
-its goals pass with no cell added, removed, resized or moved and 5 nets
-rerouted, `equiv` and `rtl` pass against the twice-patched synthesis and
-RTL, and it draws 61.24 mW on the workload. Its base layers equal
-release 1.1's late-ECO masks by digest, and the XOR against the rebuilt
-late-ECO GDS outside Metal1 to Metal5, their vias and fill is empty. The
-project's own checks pass on all three. Because an item is open, no build
-is signed off: only SIGNOFF PASS is. `make handoff` built all 37 hand-off
-views of the three builds in the same clone, and Yosys read back all nine
-Liberty models. `make gating-proof` and `make freeze-equiv` passed there
-too.
+Each build has one item open, `routing:top_layer`, a tool item on
+`signoff/pending` (see Tools). Only SIGNOFF PASS is signed off, so no
+build is. The targets below are release 1.2's. Earlier releases and what
+each left open are in `runs/index.rst`.
 
-Release 1.1 (a17c0dd) brought both chips to the power goal, and its
-figures are those of the base and late-ECO columns below; its record is
-`runs/release-1.1.rst`. It recovers the power with three changes: 1,413
-idle flip-flops behind 17 new clock gates, each gated module proved sequentially equal to
-its release-1.0 version with the gate modelled (`make gating-proof`); a
-clock tree built for power (`buf_8` levels, `buf_4` leaves, no dummy
-loads, a level of `buf_8` under any clock driver over the fanout limit)
-with the gated branches balanced against the free ones after the tree;
-and the 16 mA pad on the forwarded groups. It also times the forwarded
-ports one corner a session in the stage reports (`make forwarded`), lets
-the global-route repair take the nets that the routed ECO used to repair
-(`runs/release-1.1-slew.rst`), and repairs the late ECO's hold only beside
-its own gates (`runs/late-eco-hold.rst`). The runs that led to it are in
-`runs/release-1.1-first-runs.rst`.
+**Release 1.3 is under way on main and is not released.** It lays the base
+chip out again with a corrected flow and applies the late ECO and the
+metal revision to the new base. What main holds now:
 
-Release 1.0 (fe9bb82), release 1.0.1 (6115816) and release 1.1 (a17c0dd)
-build from their commits with `make signoff` as before; their records are
-`runs/release-1.0.rst`, `runs/release-1.0.1.rst` and
-`runs/release-1.1.rst`. The commits after 389922e change records, docs and
-tests, and `flow/metal_eco.py` gained the seeded faults of `make
-metal-plan-test`, which are off unless `METAL_SEED_FAULT` is set.
+- The specification's limits run the kit's extra DRC rules at every
+  sign-off. On release 1.2's GDS they found metal fill squares closer
+  than 0.42 um (89 markers on the base chip, 86 on the metal revision),
+  and the fill now removes such pairs (`runs/release-1.2-extra-rules.rst`).
+- `ID` comes from a tie-high and tie-low cell pair per bit (`id_cells`),
+  so the metal revision flips bits 0 and 1 by moving two pins a few um.
+- Spare groups beside every unit, with two spare scan flip-flops each in
+  the chains, and chains within one flip-flop of each other.
+- The clock tree without wire-length repeaters on register branches,
+  without unloaded buffers and with `buf_16` only on the macro trunk, the
+  gated groups checked at slow and fast.
+- Hold repair with its margin in nanoseconds, and the late ECO's hold walk
+  over every path under its margin.
 
-Also open:
-
-- The kit's extra DRC rules are not run on this die (over 10,000 cells).
-- The metal stage judges the 1,129 endpoints behind nets that the new
-  wires couple to by their slack, not by the 5 ps that holds every other
-  endpoint, because coupling to a new wire moves them (up to 136 ps of
-  setup at slow, least slack 0.36 ns); the plan asked for no change beyond
-  the extraction's noise anywhere (`runs/release-1.2.rst`).
-- The late-ECO chips of releases 1.0 to 1.1 read `ID` 0xDDA1, as the base
-  chip does.
-- The strict antenna deck ran on the development build's metal GDS, whose
-  DEF and wires equal the release run's, not on the release clone's GDS:
-  28 items at three gates, none on a changed net (`runs/release-1.2.rst`).
-- Weaknesses of release 1.1, kept in release 1.2 so that it rebuilds
-  release 1.1 exactly, each in its run record: six leaf buffers of
-  the `clk` tree drive nothing after the balance step moved all their
-  gates up a level; `mend_hold` in `flow/hold.tcl` only mends endpoints
-  below zero, because it passes its margin in seconds where the command
-  takes nanoseconds; the late ECO's hold walk reads only each endpoint's
-  worst path; the gated branches are balanced at slow only (within
-  0.045 ns at fast in the release run); the tree's 1,214 `buf_16` were not
-  sized down; branch coverage fell to 99.2% (8 else arms, traced in
-  `runs/release-1.1-coverage.rst`).
-
-The RTL is frozen at b550ac2 and the outline is fixed. Three changes to
-`rtl/` came after the freeze up to release 1.0.1, each for a reason that a
-report gave, and the clock gates and pads of release 1.1 follow them in
-the specification's section "RTL freeze and outline":
-
-| Commit | Change | Reason |
-|---|---|---|
-| 5fcb3ba | `spi_miso` on the push-pull pad `sg13g2_IOPadOut30mA`, driven low while `spi_cs_n` is high | the release sign-off read the tri-state pad at 10.35 pF, and every tri-state pad of the kit has delay tables only to 10 pF (DR-14, revised) |
-| 5fcb3ba | `fft_engine`'s Doppler-bin stage line packed | Yosys warned of an undriven internal wire; the engine is proved sequentially equal to its frozen version (`make freeze-equiv`) |
-| 62327f7 | sixteen copies of each stack lane's read-bank select | the single select reached the 64-bit read mux through a fanout chain in 3.5 ns, which left setup 0.023 ns short |
-
-The late ECO's change is in `eco/` as two patches, one for the RTL and
-one for the model, cases and unit bench, which make applies to copies of
-the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
+None of this has been through sign-off yet, and the release run has not
+been made. The development runs are in `runs/release-1.3-development.rst`.
 
 ## Targets and results
 
@@ -152,6 +90,24 @@ Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
 and `runs/signoff.csv` holds the release run's main figures for the three
 builds, written by `signoff run --record`.
 
+## RTL after the freeze
+
+The RTL is frozen at b550ac2 and the outline is fixed. Four changes to
+`rtl/` came after the freeze, three up to release 1.0.1 and one for release 1.3, each for a reason that a
+report gave, and the clock gates and pads of release 1.1 follow them in
+the specification's section "RTL freeze and outline":
+
+| Commit | Change | Reason |
+|---|---|---|
+| 5fcb3ba | `spi_miso` on the push-pull pad `sg13g2_IOPadOut30mA`, driven low while `spi_cs_n` is high | the release sign-off read the tri-state pad at 10.35 pF, and every tri-state pad of the kit has delay tables only to 10 pF (DR-14, revised) |
+| 5fcb3ba | `fft_engine`'s Doppler-bin stage line packed | Yosys warned of an undriven internal wire; the engine is proved sequentially equal to its frozen version (`make freeze-equiv`) |
+| 62327f7 | sixteen copies of each stack lane's read-bank select | the single select reached the 64-bit read mux through a fanout chain in 3.5 ns, which left setup 0.023 ns short |
+| 2fa56d2, 4e42257 (release 1.3) | `ID` read from `id_cells`, a tie-high and a tie-low cell per bit chosen by `CHIP_ID`, both kept by synthesis and placed beside the gate that reads the bit | release 1.2's record, "What the spares served": with the constant folded into the read-value logic, the metal revision's constant cost 1.1 mm of wire and a spare gate, and only one of 31 ways to add its term held the slew target; a bit now flips by moving one pin a few um |
+
+The late ECO's change is in `eco/` as two patches, one for the RTL and
+one for the model, cases and unit bench, which make applies to copies of
+the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -169,7 +125,7 @@ builds, written by `signoff run --record`.
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one a stage, the late ECO's and the hand-off's, and their settings |
 | `scripts/` | the project's own checks (floorplan, targets, electromigration, base layers) and the ECO synthesis's names |
-| `signoff/` | sign-off configurations of the base, the ECO and the metal revision, locked limits, open items, and release 1.1's late-ECO base-layer digest |
+| `signoff/` | sign-off configurations of the base, the ECO and the metal revision, locked limits, and open items |
 | `doc/` | specification, interface, floorplan with the pad-to-lead table, integration notes, verification plan, design review |
 | `runs/` | table of runs, run records, report excerpts and the layout pictures |
 
@@ -198,7 +154,8 @@ Metal5 only).
 | `make handoff-parasitics` | lists by kind the drivers that each hand-off SPEF leaves without parasitics, and fails on a loaded, routed net without a `*D_NET` |
 | `make late-eco` | the late ECO on `build/dda_chip/final.odb` into `build/dda_chip/eco/`, from the patched synthesis to the GDS |
 | `make late-eco-signoff`, `make late-eco-own-checks` | the ECO's sign-off, and the project's own checks on the ECO database |
-| `make metal`, `make metal-signoff`, `make metal-own-checks` | the metal revision on `build/dda_chip/eco/final.odb` into `build/dda_chip/metal/` (digest check, plan, routing of the changed nets, timing before and after, GDS and XOR), its sign-off, and the project's own checks on it |
+| `make metal`, `make metal-signoff`, `make metal-own-checks` | the metal revision on `build/dda_chip/eco/final.odb` into `build/dda_chip/metal/` (the digest check when `signoff/late_eco_base_layers.tsv` names a release, the plan from the `id_cells` pairs, routing of the changed nets, timing before and after, GDS and XOR against the same run's late-ECO GDS), its sign-off, and the project's own checks on it |
+| `make late-eco-digest DIGEST_SOURCE='...'` | writes the per-layer digest of the late-ECO GDS into `signoff/late_eco_base_layers.tsv` with a line naming the run that made it |
 | `make metal-plan-test`, `make metal-compare-test`, `make base-layers-test` | the metal stage's plan, its timing comparison and the base-layer digest and XOR on bad inputs, each of which must fail; not in CI |
 | `make metal-antenna-deck` | the kit's antenna deck made strict (a gate counts as protected only by a diode) on the metal revision's and the late ECO's GDS; over half an hour; not in CI |
 | `make late-eco-mutants` | the ECO's bench on the deliberate bugs of `tests/eco_mutants/`, and its detect_stack unit bench on those that the bench lets pass |
@@ -210,6 +167,7 @@ Metal5 only).
 | `make gating-proof` | each clock-gated module proved sequentially equal at its outputs to its release-1.0 version with the gate modelled, then each seeded wrong enable of `formal/gating/seeds.txt`, which must fail; not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze, with its clock gate modelled |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
+| `make check-floorplan`, `make cts-checks` | the floorplan, spare-group and chain check on the placed database (`--fault` seeds a fault that must fail it), and the clock-tree stage's checks on its database and on three planted faults |
 | `make forwarded` | the forwarded ports of the clock-tree, global-route and both extracted databases, timed one corner a session into `build/dda_chip/reports/*_forwarded.txt`; part of `make signoff` |
 | `make picture`, `make picture-routed`, `make late-eco-picture`, `make metal-picture` | the layout pictures in `runs/` |
 
