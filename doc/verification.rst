@@ -600,12 +600,13 @@ database with one new gate moved out.
 Metal revision
 ~~~~~~~~~~~~~~
 
-The metal revision (release 1.2) reads ``ID`` 0xDDA2. ``make
-metal-source`` patches the late ECO's copies once more into
-``build/metal/``, and CI runs the bench's design and bench checks on them
-(``signoff/dda_chip_metal.toml``). Its sign-off runs the bench on the
-metal revision's netlist in ``gatesim``, so the new ``ID`` is read through
-the two spare gates and their wires. The metal stage has checks of its own,
+The metal revision reads ``ID`` 0xDDA2. ``make metal-source`` patches
+the late ECO's copies once more into ``build/metal/``, and CI runs the
+bench's design and bench checks on them (``signoff/dda_chip_metal.toml``).
+Its sign-off runs the bench on the metal revision's netlist in
+``gatesim``, so the new ``ID`` is read through the moved pins. From
+release 1.3 the change moves the reading pin of bits 0 and 1 to the other
+cell of their ``id_cells`` pair. The metal stage has checks of its own,
 each with a test that shows it failing:
 
 .. list-table::
@@ -614,24 +615,58 @@ each with a test that shows it failing:
    * - Check
      - Fails on
      - Seen to fail
-   * - all 16 ``tx_word`` bits of the patched netlist simulated on 8,192
-       vectors (``flow/metal_eco.py``)
-     - any bit that reads other than the new ``ID`` at ``ADDR_ID`` or the
-       old value elsewhere
-     - ``make metal-plan-test``, the dropped pin left on its old net
+   * - the plan from the ``id_cells`` pairs (``flow/metal_eco.py``): the
+       old ``ID`` read from the pairs before, the new one after, each
+       changed pin within 20 um of its new cell, no cell added, removed,
+       resized or moved
+     - a stale RTL copy, a pin left on its old cell, a moved or missing
+       cell
+     - ``make metal-plan-test``, one seeded fault at a time
    * - fanout of every changed net
      - more than eight inputs
-     - ``make metal-plan-test``, three more inputs on the freed tie
-   * - routing and antenna check of each routing session
+     - ``make metal-plan-test``, nine loads on a tie
+   * - routing and antenna check of the routing session
        (``flow/metal_route.py``)
      - any violation left by the router or ``check_antennas``
-     - development runs (run record "Release 1.2")
+     - development runs of release 1.2
    * - timing before and after (``flow/metal_compare.py``)
-     - a clock arrival or an unreached endpoint moved by more than 5 ps, a
-       reached or coupled endpoint below zero, a changed net's slew over
-       1.5 ns
+     - a clock arrival or any endpoint not reached by the change moved by
+       more than 5 ps, coupled endpoints included; a reached endpoint below
+       zero; a changed net's slew over 1.5 ns
      - ``make metal-compare-test``, one figure moved at a time
-   * - base-layer digest and XOR (``scripts/base_layers.py``)
+   * - base-layer digest (when a release's digest is committed) and XOR
+       against the same run's late-ECO GDS (``scripts/base_layers.py``)
      - any difference outside Metal1 to Metal5, Via1 to Via4 and their
        fill
      - ``make base-layers-test``
+
+Layout stage checks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+     - Seen to fail
+   * - clock-tree stage (``flow/clock_checks.tcl``)
+     - a clock cell without a load, a cell joined to a register branch
+       after the builder other than a balance cell, a gated group more
+       than 0.1 ns off at slow or fast
+     - ``make cts-checks``, three planted faults
+   * - floorplan check (``scripts/check_floorplan.py``)
+     - a spare group more than 100 um from its unit, a tie over seven
+       loads or without a free pin, a spare flip-flop off ``clk`` or
+       ``scan_en`` or out of its chain, chains more than one flip-flop
+       apart
+     - ``--fault far``, ``tie``, ``enable`` and ``chain``
+   * - scan shift simulation (``tests/scan/run.sh``)
+     - a chain that does not flush 0101 or random data
+     - ``--broken``, and ``--spare-reset`` with a spare flip-flop held in
+       reset
+   * - fill (``flow/fill.py``)
+     - two metal fill squares closer than 0.42 um after a pass
+     - ``FILL_SEED_FAULT=space``
+   * - late ECO's hold walk (``flow/hold.tcl``)
+     - an endpoint with as many paths under the margin as the walk reads
+     - ``ECO_HOLD_PATHS=1`` on release 1.2's late-ECO database
