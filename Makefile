@@ -131,7 +131,9 @@ ci: model-test four-state unit
 # both together stay within the cores; the metal revision is built from
 # the ECO's database beside the ECO's sign-off. Each step runs even if an
 # earlier one fails, and the last line gives the three verdicts and lists
-# what failed.
+# what failed. At most two builds' sign-off, and so their DRC, run at
+# once: the metal revision's sign-off waits on the base's lock and takes
+# its THREADS, so the late ECO's and one other run share the cores.
 SIGNOFF_OUT := build/signoff/dda_chip
 SIGNOFF_ARGS ?=
 OWN_OUT := build/signoff/own
@@ -152,7 +154,7 @@ signoff:
 	    [ -n "$$verdict" ] || { verdict="no verdict"; failed="$$failed $$run"; }; \
 	    verdicts="$$verdicts, $$run $$verdict"; \
 	done; \
-	for check in scan four-state em targets clock-tree power-groups; do \
+	for check in scan four-state em targets floorplan clock-tree power-groups; do \
 	    [ "$$(cat $(OWN_OUT)/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed base:$$check"; \
 	done; \
 	for check in scan four-state em targets region clock-tree power-groups; do \
@@ -167,7 +169,7 @@ signoff:
 
 signoff-base:
 	$(MAKE) gds
-	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	{ flock build/signoff/slot.lock signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	    echo $$? > build/signoff/base.status; } 2>&1 | tee build/signoff/base.log
 	$(MAKE) own-checks
 
@@ -182,7 +184,7 @@ signoff-eco-run:
 
 signoff-metal:
 	$(MAKE) -j 2 metal
-	{ signoff run $(METAL_SIGNOFF_CONFIG) -j $(ECO_THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT); \
+	{ flock build/signoff/slot.lock signoff run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF_OUT); \
 	    echo $$? > build/signoff/metal.status; } 2>&1 | tee build/signoff/metal.log
 	$(MAKE) metal-own-checks
 
@@ -215,6 +217,8 @@ own-checks:
 	    echo $$? > $(OWN_OUT)/em.status; grep -v '^swig' $(OWN_OUT)/em.log | tail -n 1
 	openroad -exit -no_init -python scripts/check_targets.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/targets.log 2>&1; \
 	    echo $$? > $(OWN_OUT)/targets.status; grep -v '^swig' $(OWN_OUT)/targets.log | tail -n 1
+	openroad -exit -no_init -python scripts/check_floorplan.py $(BUILD_DIR)/final.odb > $(OWN_OUT)/floorplan.log 2>&1; \
+	    echo $$? > $(OWN_OUT)/floorplan.status; grep -v '^swig' $(OWN_OUT)/floorplan.log | tail -n 1
 	$(call clock_tree,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
 	$(call power_groups,$(BUILD_DIR)/final.odb,$(SIGNOFF_OUT),$(OWN_OUT))
 

@@ -233,9 +233,17 @@ for net in block.getNets():
                 layers = [wire.getTechLayer().getName()]
             if overlaps(wire, keepout) and set(layers) & set(KEEPOUT_LAYERS):
                 shapes.append((net.getName(), layers))
+    # A routed database: read each shape of the net's wire, since the
+    # wire's bounding box does not reach Python.
     wire = net.getWire()
-    if wire is not None and overlaps(wire.getBBox(), keepout):
-        shapes.append((net.getName(), ["routed wire"]))
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path, piece = odb.dbWirePath(), odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                if overlaps(piece.shape, keepout) and piece.layer.getName() in KEEPOUT_LAYERS:
+                    shapes.append((net.getName(), [piece.layer.getName()]))
 check(not shapes, f"no Metal1 to Metal5 shape in the keep-out ({len(shapes)} found: {shapes[:3]})")
 
 # ECO room in the stack channels

@@ -15,7 +15,8 @@ SETTINGS = "flow/settings.mk"
 # lies within 0.65 points of the target.
 UTILIZATION_MARGIN = 1.0
 SIZE_MARGIN = 0.10
-SCAN_BALANCE = 0.05
+# The chains differ by at most this many flip-flops.
+SCAN_BALANCE = 1
 
 failures = []
 
@@ -195,6 +196,8 @@ if os.path.exists(floorplan_path):
     start_cells = sum(area(inst.getMaster()) for inst in start.getInsts() if logic(inst))
     start_macros = sum(area(inst.getMaster()) for inst in start.getInsts() if inst.getMaster().getType() == "BLOCK")
     core_area = um(start_core.dx()) * um(start_core.dy())
+    start_flops = sum(1 for inst in start.getInsts() if inst.getMaster().getName().startswith(("sg13g2_sdf", "sg13g2_df"))
+                      and not inst.getName().startswith("spare_"))
     utilization = 100 * (start_cells + start_macros) / core_area
     check(abs(utilization - target) <= UTILIZATION_MARGIN,
           f"starting utilization {utilization:.1f}% (target {target:g}% +-{UTILIZATION_MARGIN:g}): "
@@ -486,8 +489,16 @@ lengths = [sum(1 for inst in elements if is_flop(inst)) for elements, _ in chain
 chained = [inst.getId() for elements, _ in chains for inst in elements if is_flop(inst)]
 check(len(chained) == len(set(chained)) == len(flops),
       f"the chains hold every one of the {len(flops)} flip-flops once ({len(set(chained))} chained)")
-check(min(lengths, default=0) > 0 and max(lengths) - min(lengths) <= SCAN_BALANCE * max(lengths),
-      f"chains {lengths} balanced within {SCAN_BALANCE:.0%}")
+# The base's chains differ by at most SCAN_BALANCE. A late ECO's registers
+# follow the register that they extend in its chain, so the chains of a
+# chip built from the base may differ by as many more as it added
+# (the flip-flops here, spares aside, against the base's floorplan).
+added = 0
+if os.path.exists(floorplan_path):
+    added = sum(1 for inst in flops if not inst.getName().startswith("spare_")) - start_flops
+check(min(lengths, default=0) > 0 and added >= 0 and max(lengths) - min(lengths) <= SCAN_BALANCE + added,
+      f"chains {lengths} within {SCAN_BALANCE} flip-flop of each other, "
+      f"and {added} more for the flip-flops added after the base's floorplan")
 
 # Lockup latches
 # Where a chain passes from one clock tree to another, an sg13g2_dllrq_1
