@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/dda_chip.toml
 THREADS ?= 8
 
-.PHONY: all cases model-test bench four-state unit proof freeze-equiv gating-proof base-layers-test ci signoff own-checks clean
+.PHONY: own-check-faults all cases model-test bench four-state unit proof freeze-equiv gating-proof base-layers-test ci signoff own-checks clean
 
 all: place
 
@@ -111,6 +111,11 @@ BASE_LAYERS_GDS ?= $(BUILD_DIR)/final.gds
 
 base-layers-test:
 	tests/base_layers/run.sh $(BASE_LAYERS_GDS) $(DESIGN) build/base_layers_test
+
+# The floorplan and targets checks on the routed base, each seen to fail
+# on its seeded faults
+own-check-faults:
+	tests/own_checks/run.sh $(BUILD_DIR)/final.odb build/own_check_faults
 
 # What CI runs at every landing
 ci: model-test four-state unit

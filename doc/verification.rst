@@ -658,8 +658,16 @@ Layout stage checks of release 1.3
      - a spare group more than 100 um from its unit, a tie over seven
        loads or without a free pin, a spare flip-flop off ``clk`` or
        ``scan_en`` or out of its chain, chains more than one flip-flop
-       apart
-     - ``--fault far``, ``tie``, ``enable`` and ``chain``
+       apart, a Metal1 to Metal5 shape of a routed wire in the keep-out
+     - ``make own-check-faults`` on the routed base: ``--fault far``,
+       ``tie``, ``enable``, ``chain`` and ``wire``; it also runs on
+       ``final.odb`` in ``make own-checks``
+   * - targets check (``scripts/check_targets.py``)
+     - the base's chains more than one flip-flop apart (a later chip's
+       by one more for each flip-flop it added after the base's
+       floorplan)
+     - ``make own-check-faults``: ``TARGETS_FAULT=chain`` moves two
+       flip-flops from chain 1 into chain 0
    * - scan shift simulation (``tests/scan/run.sh``)
      - a chain that does not flush 0101 or random data
      - ``--broken``, and ``--spare-reset`` with a spare flip-flop held in

@@ -30,6 +30,7 @@ FAULTS = {
     "tie": "an eighth input on a spare group's tie-low cell",
     "enable": "a spare flip-flop's SCE on its group's tie-low net",
     "chain": "a spare flip-flop taken out of its chain",
+    "wire": "a routed Metal2 wire of a new net inside the keep-out",
 }
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -222,6 +223,14 @@ for layer in KEEPOUT_LAYERS:
                   and obstruction.getBBox().xMax() >= keepout[2] and obstruction.getBBox().yMax() >= keepout[3]
                   for obstruction in block.getObstructions())
     check(covered, f"a routing obstruction on {layer} covers the keep-out")
+if arguments.fault == "wire":
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(odb.dbNet_create(block, "fault_keepout_wire")))
+    encoder.newPath(tech.findLayer("Metal2"), "ROUTED")
+    encoder.addPoint(keepout[0] + side // 2, keepout[1] + side // 4)
+    encoder.addPoint(keepout[0] + side // 2, keepout[1] + side // 2)
+    encoder.end()
+
 shapes = []
 for net in block.getNets():
     for swire in net.getSWires():

@@ -457,9 +457,8 @@ def clock_root(iterm):
     return None, inverted
 
 
-flops = [inst for inst in insts if is_flop(inst)]
-chains = []
-for index in range(chain_count):
+def trace(index):
+    """The cells of chain index from its scan_in pad, and where it ends."""
     pad = port_pad.get(f"scan_in[{index}]")
     net = pad.findITerm("p2c").getNet() if pad else None
     elements = []
@@ -480,6 +479,36 @@ for index in range(chain_count):
         seen.add(inst.getId())
         elements.append(inst)
         net = inst.findITerm("Q").getNet()
+    return elements, end
+
+
+def splice_fault():
+    """TARGETS_FAULT=chain: move two neighbouring flip-flops of chain 1
+    into chain 0, in memory, so that the chains differ by five."""
+    donor, taker = trace(1)[0], trace(0)[0]
+    i = next(i for i in range(1, len(donor) - 2) if all(is_flop(inst) for inst in donor[i:i + 3]))
+    j = next(j for j in range(1, len(taker) - 1) if all(is_flop(inst) for inst in taker[j:j + 2]))
+    first, after = donor[i].findITerm("SCD"), donor[i + 2].findITerm("SCD")
+    into = taker[j + 1].findITerm("SCD")
+    first_net, after_net, into_net = first.getNet(), after.getNet(), into.getNet()
+    for pin in (first, after, into):
+        pin.disconnect()
+    after.connect(first_net)
+    first.connect(into_net)
+    into.connect(after_net)
+    print(f"fault: {donor[i].getName()} and {donor[i + 1].getName()} moved from chain 1 "
+          f"into chain 0 before {taker[j + 1].getName()}")
+
+
+if os.environ.get("TARGETS_FAULT") == "chain":
+    splice_fault()
+elif os.environ.get("TARGETS_FAULT"):
+    sys.exit(f"TARGETS_FAULT={os.environ['TARGETS_FAULT']}: the only fault is chain")
+
+flops = [inst for inst in insts if is_flop(inst)]
+chains = []
+for index in range(chain_count):
+    elements, end = trace(index)
     chains.append((elements, end))
     flop_count = sum(1 for inst in elements if is_flop(inst))
     check(end == "scan_out", f"chain {index} runs from scan_in[{index}] to scan_out[{index}] through SCD: "
