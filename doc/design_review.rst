@@ -555,7 +555,9 @@ fix for each.
        take about six hours
      - minor
      - the project's configurations drop their ``[decks]`` table, and at
-       most two builds run their DRC at once. The release run is planned
-       at four to five hours
+       most two builds run their DRC at once: in ``make signoff`` the
+       metal revision's sign-off waits on a lock that the base's holds
+       (``flock``), and runs at the base's thread count once it has it.
+       The release run is planned at four to five hours
      - ``signoff validate`` of each configuration; the release run's times
        in its record

@@ -134,8 +134,8 @@ the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`.
 The project needs the installed `signoff` command (version 1.6d), which is
 the project's sign-off, together with Yosys (with `read_slang`), OpenROAD,
 OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, SymbiYosys and Yices
-(for `make proof`), Python 3 with NumPy, and the IHP SG13G2 kit under
-`$PDK_ROOT`.
+(for `make proof`), Python 3 with NumPy, `flock` from util-linux (for
+`make signoff`), and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Sign-off's `routing:top_layer` counts the 56 signal ports, whose pins lie
 on the kit's TopMetal2 bond pads, as nets above Metal5. That item stays
@@ -168,6 +168,7 @@ Metal5 only).
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze, with its clock gate modelled |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
 | `make check-floorplan`, `make cts-checks` | the floorplan, spare-group and chain check on the placed database (`--fault` seeds a fault that must fail it), and the clock-tree stage's checks on its database and on three planted faults |
+| `make own-check-faults` | the floorplan check and the targets check on the routed base database as built, which must pass, and on six seeded faults (a spare group moved, a tie overloaded, a spare flip-flop's enable tied or taken out of its chain, a routed wire in the keep-out, two flip-flops moved from one chain to another), which must fail; not in CI |
 | `make forwarded` | the forwarded ports of the clock-tree, global-route and both extracted databases, timed one corner a session into `build/dda_chip/reports/*_forwarded.txt`; part of `make signoff` |
 | `make picture`, `make picture-routed`, `make late-eco-picture`, `make metal-picture` | the layout pictures in `runs/` |
 
