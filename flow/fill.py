@@ -267,9 +267,13 @@ def fill_layer(name):
             space = free & free.sized(-half).sized(half)
         if origin is None:
             space = free - grid_lines(free.bbox(), units(CHUNK), margin)
-        remaining = pya.Region()
+        # The space that a pass leaves is what its tiles leave of the pieces
+        # that took some, and every piece too small to take one, which
+        # KLayout hands back apart
+        remaining, untouched = pya.Region(), pya.Region()
         top.fill_region(space, cell.cell_index(), footprint, pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y),
-                        origin, remaining, pya.Vector(margin, margin), None, pya.Box())
+                        origin, remaining, pya.Vector(margin, margin), untouched, pya.Box())
+        remaining += untouched
         arrays = []
         covered = pya.Region()
         for parent in cell.each_parent_inst():
