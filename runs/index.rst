@@ -462,3 +462,36 @@ runs are beside this table.
      - not run
      - not run
      - :doc:`release-1.1-coverage`
+   * - release 1.2's base and metal-revision GDS under the kit's extra DRC rules
+     - build of 389922e
+     - sign-off ``drc`` only
+     - not run
+     - not run
+     - not run
+     - not run
+     - filler space (M2Fil.b to M5Fil.b): 89 base, 86 metal
+     - not counted
+     - not counted
+     - :doc:`release-1.2-extra-rules`
+   * - release 1.3 development: each flow change alone, then the integrated flow from placement to the metal revision
+     - 9cde341 (integration)
+     - GDS of all three layouts; sign-off's slack, clocks, electrical and power on the base
+     - +0.277 base, +0.279 late ECO (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - not run
+     - 1.070
+     - 53% placed
+     - :doc:`release-1.3-development`
+   * - release 1.3 candidate: the release run of b861c52, all three layouts through all of sign-off with the extra rules
+     - b861c52
+     - sign-off; FAIL on ``M1Fil.h`` in two windows on each build
+     - +0.277 base, +0.279 late ECO (sign-off)
+     - 0
+     - +0.081 base and late ECO
+     - 0
+     - extra rules and main deck pass; density ``M1Fil.h`` 24.70% and 24.94% (25% wanted)
+     - 1.070 base, 1.072 late ECO
+     - 54.3% routed
+     - :doc:`release-1.3-candidate`

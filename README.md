@@ -15,9 +15,10 @@ ECO on the base chip's signed-off database (new cells in the stack
 channels only, every base cell where it was); and the late ECO's metal
 revision, which reads `ID` 0xDDA2 and changes metal only.
 
-<img src="runs/layout-eco.png" alt="Routed late-ECO dda_chip" width="360">
+<img src="runs/layout.png" alt="Routed base dda_chip" width="360">
 
-The picture is the late-ECO database of release 1.1 (`runs/release-1.1.rst`),
+The picture is the routed base database of release 1.3's candidate run
+of b861c52 (`runs/release-1.3-candidate.rst`, `make picture-routed`),
 without the supply nets and the top metals.
 
 ## Status
@@ -36,12 +37,12 @@ each left open are in `runs/index.rst`.
 
 **Release 1.3 is under way on main and is not released.** It lays the base
 chip out again with a corrected flow and applies the late ECO and the
-metal revision to the new base. What main holds now:
+metal revision to the new base:
 
 - The specification's limits run the kit's extra DRC rules at every
   sign-off. On release 1.2's GDS they found metal fill squares closer
-  than 0.42 um (89 markers on the base chip, 86 on the metal revision),
-  and the fill now removes such pairs (`runs/release-1.2-extra-rules.rst`).
+  than 0.42 um (`runs/release-1.2-extra-rules.rst`), and the fill now
+  removes such pairs.
 - `ID` comes from a tie-high and tie-low cell pair per bit (`id_cells`),
   so the metal revision flips bits 0 and 1 by moving two pins a few um.
 - Spare groups beside every unit, with two spare scan flip-flops each in
@@ -52,8 +53,16 @@ metal revision to the new base. What main holds now:
 - Hold repair with its margin in nanoseconds, and the late ECO's hold walk
   over every path under its margin.
 
-None of this has been through sign-off yet, and the release run has not
-been made. The development runs are in `runs/release-1.3-development.rst`.
+The first release run, of b861c52 (`runs/release-1.3-candidate.rst`),
+built all three layouts and ran all of sign-off with the extra rules. The
+extra rules, LVS and every other check passed, with base setup +0.277 ns,
+hold +0.081 ns and 59.71 mW. Each build failed one density rule,
+`M1Fil.h`, at 24.7% and 24.9% of Metal1 (25% wanted) in two windows of
+the logic column, so b861c52 is not released. The fill had dropped the
+pieces of space that its first Metal1 pass could not use, and ed38cf0
+fixes it (34.4% and 34.7% on the same layout). The release run is to be
+made again on the fixed commit. The development runs are in
+`runs/release-1.3-development.rst`.
 
 ## Targets and results
 
