@@ -31,8 +31,14 @@ The base GDS is byte for byte the GDS of the integrated development run
 same thread count. The late ECO's layout and sign-off ran at 6 threads
 beside the base sign-off; the metal revision's sign-off waited on the
 base's lock and then ran at 8 threads, so no more than two builds ran
-their DRC at once (FL-5). The base sign-off took 61 minutes, its DRC
-3,640 s; the late ECO's DRC took 4,040 s.
+their DRC at once (FL-5). The second invocation ended at 18:59 with
+``SIGNOFF RUN FAILED: base late_eco metal (base SIGNOFF FAIL, late_eco
+SIGNOFF FAIL, metal SIGNOFF FAIL)``; the own checks of all three builds
+passed. The base sign-off ended at 17:29 (DRC 3,640 s), the late ECO's at
+17:49 (DRC 4,040 s) and the metal revision's, which started when the
+base's ended, at 18:57 (DRC 5,240 s): three and a half hours from the
+first start, with the DRC of the extra rules the longest item of each
+sign-off.
 
 Verdicts
 --------
