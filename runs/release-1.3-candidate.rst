@@ -310,9 +310,18 @@ What was not run or is open
 - ``routing:top_layer`` stays a tool item for all three builds
   (``signoff/pending``), the same 56 bond-pad ports.
 - The setup aim of +0.45 ns is not reached (above).
-- The gated groups are held within 0.1 ns at the clock-tree stage. At the
-  final extraction they were not checked one by one; there the gated
-  registers' mean arrival is 0.100 ns below the free registers' at slow.
+- The gated groups are held within 0.1 ns at the clock-tree stage only,
+  and the issue asks for it on the chip. Measured after the run on the
+  final database with sign-off's extraction, one corner a session, with
+  ``flow/clock_checks.tcl``'s group offsets: at fast all 118 groups lie
+  within -0.071 to +0.015 ns of the free registers' mean (1.184 ns), but
+  at slow 50 groups arrive more than 0.1 ns early, -0.101 to -0.169 ns
+  against a mean of 2.929 ns (25 in ``reg_file``, 21 in
+  ``detect_stack``, 2 in the retracker, one each in ``fft_engine`` and
+  ``wf_out``). Every offset at slow is negative (-0.008 to -0.169 ns):
+  the free registers' mean arrives 0.100 ns earlier than the tree stage
+  estimated (3.029 ns), and the gated groups moved less. No check of the
+  flow holds the groups after routing, so this miss is open.
 - The ID pairs sit beside the gate that reads each bit, not beside the
   ``tx_word`` registers (``runs/release-1.3-development.rst``).
 - The late ECO's digest of release 1.3 is not taken, since this run is
