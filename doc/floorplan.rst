@@ -567,7 +567,13 @@ sink. It runs among ``make signoff``'s own checks for both chips and fails
 when a register, clock gate or macro has no clock or no arrival, when a
 clock has no sink, or when an extraction is missing. It was seen to fail on
 constraints without ``clk`` (6,669 sinks without a clock) and on a missing
-extraction. The figures below are from the database of the release run of
+extraction. From release 1.3 it also fails on a clock buffer without a
+load, on a wire-length repeater on a register branch, and on a gated group
+of ``clk`` whose registers' mean arrival lies more than
+``GATE_BALANCE_LIMIT`` (0.1 ns) from the free registers' mean at the
+session's corner. On release 1.3's candidate base (b861c52) the last
+failed at slow, 50 of 118 groups at -0.101 to -0.169 ns, and passed at
+fast (-0.071 to +0.015 ns). The figures below are from the database of the release run of
 fe9bb82 (release 1.0). The release run of 6115816 (release 1.0.1) read the
 same figures on its rebuilt database. Release 1.1's tree, with the gated branches
 balanced, is in the run record "Release 1.1", section "Clock tree": the

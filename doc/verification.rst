@@ -654,6 +654,13 @@ Layout stage checks of release 1.3
        after the builder other than a balance cell, a gated group more
        than 0.1 ns off at slow or fast
      - ``make cts-checks``, three planted faults
+   * - clock tree on the final database (``scripts/clock_tree.tcl``,
+       in ``make signoff``'s own checks)
+     - a gated group of ``clk`` more than 0.1 ns from the free registers'
+       mean at either corner of sign-off's extraction, a clock buffer
+       without a load, a wire-length repeater on a register branch
+     - release 1.3's candidate base at slow (50 groups over), a listed
+       miss; release 1.2's final database (77 faults of the structure)
    * - floorplan check (``scripts/check_floorplan.py``)
      - a spare group more than 100 um from its unit, a tie over seven
        loads or without a free pin, a spare flip-flop off ``clk`` or

@@ -320,8 +320,11 @@ What was not run or is open
   ``detect_stack``, 2 in the retracker, one each in ``fft_engine`` and
   ``wf_out``). Every offset at slow is negative (-0.008 to -0.169 ns):
   the free registers' mean arrives 0.100 ns earlier than the tree stage
-  estimated (3.029 ns), and the gated groups moved less. No check of the
-  flow holds the groups after routing, so this miss is open.
+  estimated (3.029 ns), and the gated groups moved less. This run's own
+  clock-tree check did not hold the groups. From 4efb8eb's successor on,
+  ``scripts/clock_tree.tcl`` does, and it fails on this database at slow
+  with these 50 groups and passes at fast, so until the flow is fixed
+  ``make signoff`` will report ``clock-tree`` failed on all three builds.
 - The ID pairs sit beside the gate that reads each bit, not beside the
   ``tx_word`` registers (``runs/release-1.3-development.rst``).
 - The late ECO's digest of release 1.3 is not taken, since this run is

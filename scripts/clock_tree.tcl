@@ -34,6 +34,27 @@ proc sink_branch {iterm} {
     return free
 }
 
+# The clock gate that drives a gated sink's leaf, through buffers and
+# inverters only
+proc sink_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            return [[$driver getInst] getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 # Sinks
 # Flip-flops, latches and clock gates by their clock pin, macros by CLK.
 set block [ord::get_db_block]
@@ -68,6 +89,7 @@ foreach inst [$block getInsts] {
 # the check.
 set failures 0
 array set arrivals {}
+array set group_arrivals {}
 foreach sink $sinks {
     lassign $sink inst kind iterm
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
@@ -100,6 +122,9 @@ foreach sink $sinks {
         lappend arrivals($clock_name,$kind,$branch) $arrival
         if {$kind eq "register"} {
             lappend arrivals($clock_name,module,$module/$branch) $arrival
+        }
+        if {$clock_name eq "clk" && $branch eq "gated"} {
+            lappend group_arrivals([sink_gate $iterm]) $arrival
         }
     }
 }
@@ -143,6 +168,34 @@ foreach key [lsort [array names arrivals *,module,*]] {
     puts [format "%-10s %-8s %-22s %s" $clock register $branch [summary $arrivals($key)]]
 }
 
+# Gated groups
+# Each clock gate's registers on clk, by their mean arrival against the
+# free registers' mean, held to the clock-tree stage's limit at this
+# corner (GATE_BALANCE_LIMIT).
+set limit $::env(GATE_BALANCE_LIMIT)
+set groups_over 0
+if {[info exists arrivals(clk,register,free)] && [array size group_arrivals] > 0} {
+    set free_values $arrivals(clk,register,free)
+    set free_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$free_values]] / [llength $free_values]}]
+    set offsets {}
+    foreach gate [lsort [array names group_arrivals]] {
+        set values $group_arrivals($gate)
+        set offset [expr {[::tcl::mathop::+ {*}$values] / [llength $values] - $free_mean}]
+        lappend offsets $offset
+        if {abs($offset) > $limit} {
+            puts [format "gated group off by more than %.3f ns: %s (%d registers) %+.3f ns" \
+                $limit $gate [llength $values] $offset]
+            incr groups_over
+        }
+    }
+    puts ""
+    puts [format "Gated groups of clk: %d, mean arrival %+.3f to %+.3f ns from the free registers' %.3f ns, %d over %.3f ns" \
+        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $free_mean $groups_over $limit]
+} else {
+    puts "no gated or free registers on clk"
+    incr failures
+}
+
 # Every clock of the mode that reaches the core must reach a sink.
 foreach clock {clk adc_clk spi_sclk} {
     if {[llength [array names arrivals $clock,register,*]] == 0} {
@@ -171,8 +224,9 @@ foreach name [lsort [dict keys [register_branch_cells]]] {
     }
 }
 
-if {$failures > 0 || $structure > 0} {
-    puts "CLOCK TREE FAIL: $failures sinks or clocks without an arrival, $structure faults of the tree's structure"
+if {$failures > 0 || $structure > 0 || $groups_over > 0} {
+    puts "CLOCK TREE FAIL: $failures sinks or clocks without an arrival, $structure faults of the tree's structure,\
+        $groups_over gated groups over $limit ns"
     exit 1
 }
 puts "CLOCK TREE PASS: [llength $sinks] sinks"
