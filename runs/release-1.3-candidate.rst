@@ -321,7 +321,7 @@ What was not run or is open
   ``wf_out``). Every offset at slow is negative (-0.008 to -0.169 ns):
   the free registers' mean arrives 0.100 ns earlier than the tree stage
   estimated (3.029 ns), and the gated groups moved less. This run's own
-  clock-tree check did not hold the groups. From 4efb8eb's successor on,
+  clock-tree check did not hold the groups. From 908baea on,
   ``scripts/clock_tree.tcl`` does, and it fails on this database at slow
   with these 50 groups and passes at fast, so until the flow is fixed
   ``make signoff`` will report ``clock-tree`` failed on all three builds.
