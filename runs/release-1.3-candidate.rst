@@ -311,7 +311,7 @@ What was not run or is open
   (``signoff/pending``), the same 56 bond-pad ports.
 - The setup aim of +0.45 ns is not reached (above).
 - The gated groups are held within 0.1 ns at the clock-tree stage only,
-  and the issue asks for it on the chip. Measured after the run on the
+  and release 1.3 asks for it on the chip. Measured after the run on the
   final database with sign-off's extraction, one corner a session, with
   ``flow/clock_checks.tcl``'s group offsets: at fast all 118 groups lie
   within -0.071 to +0.015 ns of the free registers' mean (1.184 ns), but

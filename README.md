@@ -63,8 +63,8 @@ pieces of space that its first Metal1 pass could not use, and ed38cf0
 fixes it (34.4% and 34.7% on the same layout). The release run is to be
 made again on the fixed commit. A check added after that run
 (`scripts/clock_tree.tcl`, 908baea) finds 50 of the 118 gated clock
-groups more than 0.1 ns early at slow on the final database, which the
-issue does not allow; that miss is open until the flow re-balances them
+groups more than 0.1 ns early at slow on the final database, which
+release 1.3 does not allow; that miss is open until the flow re-balances them
 after routing. The development runs are in
 `runs/release-1.3-development.rst`.
 
