@@ -299,14 +299,15 @@ pair).
 What was not run or is open
 ---------------------------
 
-- The fixed fill has been through DRC on the base only. Sign-off's
-  ``drc`` (``signoff run --only drc -j 6``) on the GDS rebuilt with
-  ed38cf0's fill from the development build, whose routed database gives
-  this run's GDS byte for byte, passed: 3 of 3 items, 4,035 s, no marker
-  in the main, density or extra-rule decks but the 1,036 bond-pad markers
-  that are not counted. The late ECO's and the metal revision's GDS with
-  the new fill were not run, and no build with it has been through the
-  rest of sign-off.
+- The fixed fill has been through DRC on the base and the late ECO only.
+  Sign-off's ``drc`` (``signoff run --only drc -j 6``) on the GDS rebuilt
+  with ed38cf0's fill from the development build, whose routed base
+  database gives this run's GDS byte for byte, passed on the base (3 of 3
+  items, 4,035 s) and on the late ECO (3 of 3 items, 3,962 s), with no
+  marker in the main, density or extra-rule decks but the 1,036 bond-pad
+  markers that are not counted. The metal revision's GDS with the new fill
+  was not run, and no build with it has been through the rest of
+  sign-off.
 - ``routing:top_layer`` stays a tool item for all three builds
   (``signoff/pending``), the same 56 bond-pad ports.
 - The setup aim of +0.45 ns is not reached (above).
