@@ -60,6 +60,102 @@ read_spef -corner slow $build/$::env(ECO_IN).slow.spef
 read_spef -corner fast $build/$::env(ECO_IN).fast.spef
 report_checks -path_delay max -format end -group_path_count 5 -corner slow
 
+# Gated branches on the extraction
+# The clock-tree stage balances the gated groups on global routes, and on
+# release 1.3's candidate base (b861c52) sign-off's extraction then read
+# 50 of 118 groups 0.101 to 0.169 ns ahead of the free registers at slow,
+# though all were within 0.071 ns at fast. Each base round therefore
+# times the groups on the extraction it has read and moves each gate that
+# lies off at slow by one step, where the step brings it nearer:
+# - an early gate gets a trim buffer in front of its clock pin, beside it,
+#   as the tree stage's balance does. On the first round of the
+#   development run such a buffer moved its group 0.08 to 0.19 ns at slow
+#   (0.11 ns in the middle) and 0.04 to 0.07 ns at fast, so it goes in
+#   only when the group is more than GATE_ECO_INSERT early, about half a
+#   step;
+# - a late gate behind a trim buffer of its own loses it when the delay
+#   from the buffer's input to the gate's clock pin, taken off the offset,
+#   leaves the group nearer the free registers, and a late gate behind a
+#   tree-stage delay cell gets a trim buffer there when it is more than
+#   GATE_BALANCE_LIMIT late.
+# The insertions come before the removals: an insertion after a removal
+# by delete_instance and delete_net stopped with EST-0104, and so did
+# repair_design after such removals, so the resizer's remove_buffers
+# takes the trim buffer out, named singly (given no cell it strips every
+# buffer).
+# The second round corrects the first on the extraction of its routes. A
+# late ECO's rounds leave the tree alone.
+proc rebalance_gates {groups report_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow [group_offsets $groups slow]
+    set fast [group_offsets $groups fast]
+    set steps [dict create]
+    set early 0
+    set late 0
+    dict for {gate offset} $slow {
+        dict set steps $gate -
+        if {$offset >= -$::env(GATE_ECO_INSERT)} {
+            continue
+        }
+        lassign [[$block findInst $gate] getLocation] x y
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(GATE_TRIM_CELL) \
+            -load_pins [get_pins $gate/CLK] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clkbuf_gate_delay -net_name clknet_gate_delay]]
+        [[$buffer findITerm A] getNet] setSigType CLOCK
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        dict set steps $gate "+[$buffer getName]"
+        incr early
+    }
+    sta::worst_slack_cmd max
+    dict for {gate offset} $slow {
+        if {$offset <= $::env(GATE_BALANCE_WINDOW)} {
+            continue
+        }
+        set pin [get_pins $gate/CLK]
+        set driver [lindex [lmap iterm [[[[$block findInst $gate] findITerm CLK] getNet] getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq "" || ![string match clkbuf_gate_delay* [$driver getName]]
+            || [llength [[[$driver findITerm X] getNet] getITerms]] != 2} {
+            continue
+        }
+        set driver_name [$driver getName]
+        set master [[$driver getMaster] getName]
+        if {$master eq $::env(GATE_TRIM_CELL)} {
+            set step [expr {[clock_arrival $pin clk slow] - [clock_arrival [get_pins $driver_name/A] clk slow]}]
+            if {abs($offset - $step) >= abs($offset)} {
+                continue
+            }
+            remove_buffers [get_cells $driver_name]
+            dict set steps $gate [format "-%s (%.3f ns)" $driver_name $step]
+        } elseif {$offset > $::env(GATE_BALANCE_LIMIT)} {
+            replace_cell [get_cells $driver_name] $::env(GATE_TRIM_CELL)
+            dict set steps $gate "$driver_name $master to $::env(GATE_TRIM_CELL)"
+        } else {
+            continue
+        }
+        incr late
+    }
+    set report [open $report_file w]
+    puts $report [format "clk free registers: mean arrival %.3f ns at slow, %.3f ns at fast, on the extraction" \
+        [free_mean $groups slow] [free_mean $groups fast]]
+    puts $report [format "%-70s %8s %8s %s" gate slow fast step]
+    dict for {gate offset} $slow {
+        puts $report [format "%-70s %+8.3f %+8.3f %s" $gate $offset [dict get $fast $gate] [dict get $steps $gate]]
+    }
+    close $report
+    puts [format "gated groups on the extraction: slow %+.3f to %+.3f ns, fast %+.3f to %+.3f ns;\
+        %d early gates delayed, %d late gates advanced" \
+        [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] \
+        [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]] $early $late]
+}
+if {![info exists ::env(ECO_HOLD_CELLS)]} {
+    source flow/clock_checks.tcl
+    sta::worst_slack_cmd max
+    rebalance_gates [gate_groups] $reports/$::env(ECO_OUT)_gates.txt
+}
+
 # Repairs
 # Extraction gives long nets up to twice the capacitance that the global
 # routes promised, so a few drivers break their slew and capacitance

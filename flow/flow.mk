@@ -57,13 +57,13 @@ $(BUILD_DIR)/6_route.slow.spef: $(BUILD_DIR)/6_route.odb flow/extract.tcl
 	$(call run_stage,EXTRACT_DB=6_route $(OPENROAD) flow/extract.tcl,extract)
 
 # Two ECO rounds, the second on the extraction of the first's routes
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/6_route.slow.spef flow/eco.tcl flow/hold.tcl flow/clock_checks.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,ECO_IN=6_route ECO_OUT=7_eco $(OPENROAD) flow/eco.tcl,eco)
 
 $(BUILD_DIR)/7_eco.slow.spef: $(BUILD_DIR)/7_eco.odb flow/extract.tcl
 	$(call run_stage,EXTRACT_DB=7_eco $(OPENROAD) flow/extract.tcl,extract_eco)
 
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_eco.slow.spef flow/eco.tcl flow/hold.tcl flow/clock_checks.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(call run_stage,ECO_IN=7_eco ECO_OUT=8_eco $(OPENROAD) flow/eco.tcl,eco2)
 
 # Forwarded ports of the stages, one corner a session

@@ -104,6 +104,9 @@ export FORWARD_DELAY_CELLS := 4
 export GATE_BALANCE_PASSES := 8
 export GATE_BALANCE_WINDOW := 0.05
 export GATE_BALANCE_LIMIT := 0.1
+# The ECO rounds put a trim buffer ahead of a gate whose group is more
+# than this early at slow on the extraction (flow/eco.tcl)
+export GATE_ECO_INSERT := 0.06
 export GATE_DELAY_STEP := 0.3
 export GATE_DELAY_CELL := sg13g2_dlygate4sd1_1
 export GATE_TRIM_CELL := sg13g2_buf_1
