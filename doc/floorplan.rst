@@ -573,7 +573,17 @@ of ``clk`` whose registers' mean arrival lies more than
 ``GATE_BALANCE_LIMIT`` (0.1 ns) from the free registers' mean at the
 session's corner. On release 1.3's candidate base (b861c52) the last
 failed at slow, 50 of 118 groups at -0.101 to -0.169 ns, and passed at
-fast (-0.071 to +0.015 ns). The figures below are from the database of the release run of
+fast (-0.071 to +0.015 ns). The clock-tree stage balances the groups on
+global routes, and the extracted wires give the gated branches less delay
+than those routes. So from 8141425 each base ECO round (``flow/eco.tcl``)
+times the groups on the extraction that it reads and moves each gate one
+step where that brings its group nearer: a ``buf_1`` trim buffer ahead of
+a gate whose group is more than 0.06 ns early at slow
+(``GATE_ECO_INSERT``), or the removal of a late gate's own trim buffer. On
+the routed base of ec1796d the first round put in 98 trim buffers and the
+second took 4 out, and the check passed on the final database: -0.075 to
++0.065 ns at slow, -0.038 to +0.047 ns at fast (the development record,
+section "Gated groups re-balanced in the ECO rounds"). The figures below are from the database of the release run of
 fe9bb82 (release 1.0). The release run of 6115816 (release 1.0.1) read the
 same figures on its rebuilt database. Release 1.1's tree, with the gated branches
 balanced, is in the run record "Release 1.1", section "Clock tree": the

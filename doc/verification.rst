@@ -660,7 +660,9 @@ Layout stage checks of release 1.3
        mean at either corner of sign-off's extraction, a clock buffer
        without a load, a wire-length repeater on a register branch
      - release 1.3's candidate base at slow (50 groups over), a listed
-       miss; release 1.2's final database (77 faults of the structure)
+       miss; release 1.2's final database (77 faults of the structure).
+       Passes on the development final database of 8141425, whose ECO
+       rounds re-balance the groups
    * - floorplan check (``scripts/check_floorplan.py``)
      - a spare group more than 100 um from its unit, a tie over seven
        loads or without a free pin, a spare flip-flop off ``clk`` or

@@ -186,3 +186,68 @@ the hold walk added none. Sign-off's ``frozen`` (7 of 7), ``slack``,
 +0.081 ns. The metal revision then ran to its GDS, with its timing
 comparison and its XOR against the same run's late-ECO GDS passing. Its
 sign-off was not run, and no build's DRC, LVS or full sign-off was run.
+
+Gated groups re-balanced in the ECO rounds (8141425)
+----------------------------------------------------
+
+The candidate run's final database read 50 of the 118 gated ``clk``
+groups 0.101 to 0.169 ns ahead of the free registers at slow on sign-off's
+extraction, and ``scripts/clock_tree.tcl`` fails on that. The clock-tree
+stage balances the groups on global routes; the extraction of the routed
+wires gives the gated branches less delay than those routes did. The
+flow's own extraction of the routed base reads the same: -0.169 to
+-0.008 ns at slow and -0.072 to +0.014 ns at fast, with the free
+registers' mean at 2.929 ns (slow) and 1.184 ns (fast).
+
+8141425 makes each base ECO round (``flow/eco.tcl``) time the groups on
+the extraction it reads, before its repairs, and move each gate by one
+step where the step brings its group nearer: a ``buf_1`` trim buffer ahead
+of the gate's clock pin when the group is more than 0.06 ns early at slow
+(``GATE_ECO_INSERT``), and the removal of a gate's own trim buffer when
+the delay from the buffer's input to the gate's clock pin, taken off the
+offset, leaves a late group nearer. The late ECO's rounds leave the tree
+alone. Two faults were met on the way, each stopping the round with
+``EST-0104`` (inconsistent parasitics state): an insertion after a removal
+by ``delete_instance`` and ``delete_net`` in the same pass, and
+``repair_design`` after such removals. The insertions now come first, and
+the resizer's ``remove_buffers``, given the one buffer by name, takes a
+trim buffer out.
+
+The development run took the routed base of the release run of ec1796d
+(its ``6_route`` database and extraction, copied to a development build
+folder) and ran the two ECO rounds and the final stage with 8141425's
+``flow/eco.tcl`` at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Gated groups, offset from the free registers' mean (ns)
+     - Moves
+   * - first round, on the route's extraction
+     - slow -0.169 to -0.008, fast -0.072 to +0.014
+     - 98 trim buffers in
+   * - second round, on the first round's extraction
+     - slow -0.056 to +0.113, fast -0.038 to +0.054
+     - 4 trim buffers out (0.132 to 0.154 ns each)
+   * - final database, sign-off's extraction (``scripts/clock_tree.tcl``)
+     - slow -0.075 to +0.065, fast -0.038 to +0.047
+     - ``CLOCK TREE PASS`` at both corners, 0 groups over 0.1 ns
+
+One trim buffer moved its group by 0.08 to 0.19 ns at slow (0.11 ns in
+the middle) and 0.04 to 0.07 ns at fast. The second round added 16 hold
+buffers (the delayed groups' registers capture later).
+
+Sign-off on that final database, ``--only parasitics, routing, slack,
+clocks, electrical`` (not the rest)::
+
+    PASS  parasitics, electrical (28 of 28), slack (57 of 57), clocks (21 of 21)
+    routing: open on the top_layer tool row only
+    figures: wire_length_um=4.1298e+06 setup_slack_ns=0.2772 hold_slack_ns=0.080633
+
+Setup and hold are as in the candidate run (+0.277 and +0.081 ns). This
+run's ECO rounds ran at 6 threads, the flow's at 8, so its layout is not
+the one that a release run of 8141425 will make, and its power, DRC, LVS,
+the late ECO and the metal revision on it were not run. The log of the
+first round was overwritten by a stopped restart, so its hold-buffer
+count is not known.

@@ -64,8 +64,10 @@ fixes it (34.4% and 34.7% on the same layout). The release run is to be
 made again on the fixed commit. A check added after that run
 (`scripts/clock_tree.tcl`, 908baea) finds 50 of the 118 gated clock
 groups more than 0.1 ns early at slow on the final database, which
-release 1.3 does not allow; that miss is open until the flow re-balances them
-after routing. The development runs are in
+release 1.3 does not allow. 8141425 re-balances them in the ECO rounds, on
+the extraction: from the routed base of ec1796d, the check then passed at
+both corners (-0.075 to +0.065 ns at slow). No release run of 8141425 is
+made yet. The development runs are in
 `runs/release-1.3-development.rst`.
 
 ## Targets and results
