@@ -495,3 +495,14 @@ runs are beside this table.
      - 1.070 base, 1.072 late ECO
      - 54.3% routed
      - :doc:`release-1.3-candidate`
+   * - release 1.3 second candidate: the release run of ec1796d (fixed fill); not all sign-offs ended before the session landed
+     - ec1796d
+     - sign-off; base OPEN (tool row only); late ECO ``rtl`` failed, ``drc`` unfinished; metal revision unfinished; own clock-tree check failed on the gated groups
+     - +0.277 base (sign-off)
+     - 0
+     - +0.081 base
+     - 0
+     - base: main deck, density and extra rules pass; later builds not finished
+     - 1.070 base
+     - 54.3% routed
+     - :doc:`release-1.3-candidate-2`

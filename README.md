@@ -56,18 +56,22 @@ metal revision to the new base:
 The first release run, of b861c52 (`runs/release-1.3-candidate.rst`),
 built all three layouts and ran all of sign-off with the extra rules. The
 extra rules, LVS and every other check passed, with base setup +0.277 ns,
-hold +0.081 ns and 59.71 mW. Each build failed one density rule,
-`M1Fil.h`, at 24.7% and 24.9% of Metal1 (25% wanted) in two windows of
-the logic column, so b861c52 is not released. The fill had dropped the
-pieces of space that its first Metal1 pass could not use, and ed38cf0
-fixes it (34.4% and 34.7% on the same layout). The release run is to be
-made again on the fixed commit. A check added after that run
-(`scripts/clock_tree.tcl`, 908baea) finds 50 of the 118 gated clock
-groups more than 0.1 ns early at slow on the final database, which
-release 1.3 does not allow. 8141425 re-balances them in the ECO rounds, on
-the extraction: from the routed base of ec1796d, the check then passed at
-both corners (-0.075 to +0.065 ns at slow). No release run of 8141425 is
-made yet. The development runs are in
+hold +0.081 ns and 59.71 mW, but each build failed one density rule,
+`M1Fil.h` (24.7% and 24.9% of Metal1, 25% wanted), which ed38cf0 fixes in
+the fill.
+
+The second release run, of ec1796d (`runs/release-1.3-candidate-2.rst`),
+gave SIGNOFF OPEN on the base, with `drc` and the extra rules passing on
+the new fill and only the bond-pad tool row open. It is not the release:
+its own clock-tree check finds 50 of the 118 gated clock groups more than
+0.1 ns early at slow on the final database, which release 1.3 does not
+allow; the late ECO's `rtl` failed on register matching in lane 1's
+`select_2` (cause not traced; it passed in the first candidate); and the
+later builds' sign-offs had not ended when the session landed.
+8141425 re-balances the gated groups in the ECO rounds, on the
+extraction: from the routed base of ec1796d, the check then passed at
+both corners (-0.075 to +0.065 ns at slow). The release run is to be
+made on 8141425 or later. The development runs are in
 `runs/release-1.3-development.rst`.
 
 ## Targets and results
