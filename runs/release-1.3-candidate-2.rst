@@ -59,7 +59,8 @@ ended by then; everything below is what had ended by about 02:15.
        passed at fast
    * - late ECO ``dda_chip_eco``
      - first sign-off killed (out of memory). Second sign-off: 26 checks
-       passed, ``routing`` open on the tool row, ``rtl`` failed (below);
+       passed, ``routing`` open on the tool row, ``rtl`` failed (below; it
+       passed when run again alone);
        ``drc`` still running at landing, so no verdict
      - run after the killed sign-off: scan (chains 1,961, 1,960, 1,960,
        1,968), four-state, targets, region (``ECO REGION PASS``, 186 new
@@ -116,8 +117,15 @@ What it leaves open
   and the first candidate's late ECO passed ``rtl`` with the same RTL
   and the same late-ECO scripts; whether the two late-ECO netlists are
   equal was not checked, since the first candidate's build is gone with
-  the old machine. The cause is not traced, and the check was not run
-  again. It stays a listed miss until a run shows it passing or a cause.
+  the old machine. The same check, run again alone on the same build in
+  the same clone at 02:03 (``signoff run signoff/dda_chip_eco.toml --only
+  rtl -j 4`` with its own output folder), passed: 7 of 7 items in 353 s,
+  with 314 of 26,113 compare points on random cycles, as in the first
+  candidate. The failing run listed 6 items, not 7, and took 4,995 s, on
+  a machine short of memory with two other sign-offs' DRC beside it. Why
+  the two runs of one check on one build differ is not traced; the
+  failing verdict stands in this run's record, and the release run has to
+  show ``rtl`` passing within its own sign-off.
 - The late ECO's and the metal revision's ``drc`` on the new fill in a
   full sign-off, the metal revision's sign-off, both later builds' own
   checks after their sign-off, ``make handoff``, ``make

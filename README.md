@@ -66,8 +66,9 @@ the new fill and only the bond-pad tool row open. It is not the release:
 its own clock-tree check finds 50 of the 118 gated clock groups more than
 0.1 ns early at slow on the final database, which release 1.3 does not
 allow; the late ECO's `rtl` failed on register matching in lane 1's
-`select_2` (cause not traced; it passed in the first candidate); and the
-later builds' sign-offs had not ended when the session landed.
+`select_2` in that sign-off, on a machine short of memory, and passed
+when run again alone on the same build (cause not traced); and the later
+builds' sign-offs had not ended when the session landed.
 8141425 re-balances the gated groups in the ECO rounds, on the
 extraction: from the routed base of ec1796d, the check then passed at
 both corners (-0.075 to +0.065 ns at slow). The release run is to be
