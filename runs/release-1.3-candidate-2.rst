@@ -42,7 +42,8 @@ State at the end of the session
 -------------------------------
 
 The session had to land at 03:00, and the run's sign-offs had not all
-ended by then; everything below is what had ended by about 02:15.
+ended by then; everything below is what had ended by 02:33. The
+landing stops the runs still going.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +70,12 @@ ended by then; everything below is what had ended by about 02:15.
        written its drop analysis. The second sign-off's own checks run
        after its ``drc`` and had not run at landing
    * - metal revision ``dda_chip_metal``
-     - started at 01:56 when the base's sign-off released the slot; 20
-       checks passed by 02:15 (``frozen`` 12 of 12, ``equiv``, ``slack``,
-       ``clocks``, ``bench`` among them); the rest, ``drc``, ``rtl``,
-       ``gatesim`` and ``goals`` among them, had not ended at landing
+     - started at 01:56 when the base's sign-off released the slot. By
+       02:33, 26 checks had passed (``frozen`` 12 of 12, ``equiv``,
+       ``rtl`` 7 of 7, ``gatesim`` 24 of 24, ``slack``, ``clocks``,
+       ``power`` and ``ir`` among them) and ``routing`` was open on the
+       tool row; ``drc``, ``lvs``, ``goals`` and the rest had not ended
+       at landing
      - not run at landing
 
 The base's figures equal the first candidate's: setup +0.277 ns
