@@ -74,6 +74,7 @@ module dda_core (
     logic         stack_clearing;
     logic         retire_busy;
     logic         abort_stream_busy;
+    logic         abort_waiting;
 
     logic [15:0]  geo_step;
     logic [5:0]   loc_base;
@@ -321,6 +322,7 @@ module dda_core (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .burst_accept      (burst_accept),
         .burst_abort       (burst_abort),
         .start_dropped     (start_dropped),
@@ -351,6 +353,7 @@ module dda_core (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .loc_base          (loc_base),
         .retire_slot       (retire_slot),
         .retire_count      (retire_count),

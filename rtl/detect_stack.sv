@@ -2,7 +2,8 @@
 // each beam to the lane that owns banks {L[5], x}. After the Doppler pass a
 // sequencer feeds each retired location twice to the retracker, waits for the
 // loop's command, then streams every location to the waveform port and clears
-// it. An aborted burst's retirements wait in one entry and stream unretracked.
+// it. An aborted burst's retirements wait in a queue of two entries and stream
+// unretracked.
 module detect_stack (
     input  logic         clk,
     input  logic         rst_n,
@@ -19,6 +20,7 @@ module detect_stack (
     output logic         stack_clearing,
     output logic         retire_busy,
     output logic         abort_stream_busy,
+    output logic         abort_waiting,
 
     input  logic [5:0]   loc_base,
     input  logic [5:0]   retire_slot,
@@ -80,12 +82,17 @@ module detect_stack (
     logic         issue_pass;
     logic         issue_frame;
 
-    logic         pending_valid;
     logic         pending_take;
-    logic         pending_seq_wait;
-    logic [1:0]   pending_count;
-    logic [5:0]   pending_slot;
-    logic [7:0]   pending_seq;
+    logic         pending_put;
+    logic         pending_head;
+    logic         pending_tail;
+    logic [1:0]   pending_valid;
+    logic [1:0]   pending_seq_wait;
+    logic [1:0]   pending_count [2];
+    logic [5:0]   pending_slot [2];
+    logic [7:0]   pending_seq [2];
+    logic [1:0]   seq_due;
+    logic         seq_entry [2];
 
     logic [15:0]  burst_delay;
     logic         delay_gclk;
@@ -442,28 +449,45 @@ module detect_stack (
         end
     end
 
-    // Aborted burst waiting to stream
-    assign pending_take = (state == IDLE) & !doppler_start & pending_valid & !pending_seq_wait;
+    // Aborted bursts waiting to stream, oldest at the head. An abort whose
+    // geometry retires a location takes the entry after the last one. Its
+    // command is sent two cycles after the abort (loop_start, then cmd_send),
+    // and the entry takes that command's sequence number.
+    assign pending_take = (state == IDLE) & !doppler_start & pending_valid[pending_head]
+                        & !pending_seq_wait[pending_head];
+    assign pending_tail = pending_valid[pending_head] ? !pending_head : pending_head;
+    assign pending_put = burst_abort & (retire_count != 2'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_valid <= 1'b0;
-            pending_seq_wait <= 1'b0;
-            pending_count <= 2'd0;
-            pending_slot <= 6'd0;
-            pending_seq <= 8'd0;
-        end else begin
-            if (burst_abort & (!pending_valid | pending_take)) begin
-                pending_valid <= 1'b1;
-                pending_seq_wait <= 1'b1;
-                pending_count <= retire_count;
-                pending_slot <= retire_slot;
-            end else if (pending_take) begin
-                pending_valid <= 1'b0;
+            pending_head <= 1'b0;
+            pending_valid <= 2'b00;
+            pending_seq_wait <= 2'b00;
+            seq_due <= 2'b00;
+            seq_entry[0] <= 1'b0;
+            seq_entry[1] <= 1'b0;
+            for (int entry = 0; entry < 2; entry++) begin
+                pending_count[entry] <= 2'd0;
+                pending_slot[entry] <= 6'd0;
+                pending_seq[entry] <= 8'd0;
             end
-            if (pending_seq_wait & cmd_send) begin
-                pending_seq_wait <= 1'b0;
-                pending_seq <= cmd_seq;
+        end else begin
+            if (pending_take) begin
+                pending_valid[pending_head] <= 1'b0;
+                pending_head <= !pending_head;
+            end
+            if (pending_put) begin
+                pending_valid[pending_tail] <= 1'b1;
+                pending_seq_wait[pending_tail] <= 1'b1;
+                pending_count[pending_tail] <= retire_count;
+                pending_slot[pending_tail] <= retire_slot;
+            end
+            seq_due <= {seq_due[0], pending_put};
+            seq_entry[0] <= pending_tail;
+            seq_entry[1] <= seq_entry[0];
+            if (seq_due[1]) begin
+                pending_seq_wait[seq_entry[1]] <= 1'b0;
+                pending_seq[seq_entry[1]] <= cmd_seq;
             end
         end
     end
@@ -520,13 +544,11 @@ module detect_stack (
                         count <= retire_count;
                         slot <= retire_slot;
                     end else if (pending_take) begin
-                        if (pending_count != 2'd0) begin
-                            state <= HEADER;
-                        end
+                        state <= HEADER;
                         aborted <= 1'b1;
-                        count <= pending_count;
-                        slot <= pending_slot;
-                        frame_seq <= pending_seq;
+                        count <= pending_count[pending_head];
+                        slot <= pending_slot[pending_head];
+                        frame_seq <= pending_seq[pending_head];
                         index <= 2'd0;
                     end
                 end
@@ -643,6 +665,7 @@ module detect_stack (
     // Status
     assign stack_clearing = (state == CLEAR);
     assign retire_busy = (state != CLEAR) & (state != IDLE) & !aborted;
-    assign abort_stream_busy = pending_valid | ((state != CLEAR) & (state != IDLE) & aborted);
+    assign abort_stream_busy = (|pending_valid) | ((state != CLEAR) & (state != IDLE) & aborted);
+    assign abort_waiting = (|pending_valid) | pending_put;
 
 endmodule

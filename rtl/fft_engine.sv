@@ -20,6 +20,7 @@ module fft_engine #(
     input  logic         stack_clearing,
     input  logic         retire_busy,
     input  logic         abort_stream_busy,
+    input  logic         abort_waiting,
 
     output logic         burst_accept,
     output logic         burst_abort,
@@ -56,6 +57,7 @@ module fft_engine #(
     logic        slot_parity;
     logic        start_taken;
     logic        burst_active;
+    logic        drop_hold;
     logic        echo_open;
     logic [6:0]  echo_count;
     logic [5:0]  word_count;
@@ -112,7 +114,11 @@ module fft_engine #(
 
     assign decide_start = head_start && !capture_abort;
     assign start_refuse = decide_start && stack_clearing;
-    assign start_drop = decide_start && !stack_clearing && (doppler_running || retire_busy || (burst_active && abort_stream_busy));
+    // A start is dropped while an abort could find no place for the burst
+    // that it would end: while an aborted burst's retirements wait, and
+    // during a capture while an aborted burst streams
+    assign start_drop = decide_start && !stack_clearing
+                        && (doppler_running || retire_busy || abort_waiting || (burst_active && abort_stream_busy));
     assign start_accept = decide_start && !stack_clearing && !start_drop;
     assign accept_abort = start_accept && burst_active;
     assign take_abort = capture_abort && burst_active;
@@ -124,7 +130,8 @@ module fft_engine #(
     logic capture_go;
     logic discard;
 
-    assign word_wanted = burst_active && (head_first || echo_open);
+    // After a dropped start the partial burst takes no further echo
+    assign word_wanted = burst_active && !drop_hold && (head_first || echo_open);
     assign capture_ready = fifo_valid && !head_start && word_wanted && !capture_abort;
     assign capture_go = capture_ready && !write_hits_capture;
     assign discard = fifo_valid && (head_start ? (start_refuse || start_drop) : !word_wanted);
@@ -276,6 +283,7 @@ module fft_engine #(
         if (!rst_n) begin
             start_taken <= 1'b0;
             burst_active <= 1'b0;
+            drop_hold <= 1'b0;
             echo_open <= 1'b0;
             echo_count <= '0;
             word_count <= '0;
@@ -283,6 +291,13 @@ module fft_engine #(
         end else begin
             if (fifo_pop || capture_abort) begin
                 start_taken <= 1'b0;
+            end
+            // A dropped start holds the partial burst until the next
+            // accepted start or an ADC reset ends it
+            if (start_accept || capture_abort) begin
+                drop_hold <= 1'b0;
+            end else if (start_drop) begin
+                drop_hold <= 1'b1;
             end
             if (start_accept) begin
                 start_taken <= 1'b1;

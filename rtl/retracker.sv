@@ -38,6 +38,7 @@ module retracker (
 
     logic [31:0] peak;
     logic [39:0] level_product;
+    logic [7:0]  level_threshold;
     logic [2:0]  level_step;
     logic        level_busy;
     logic [31:0] level;
@@ -91,11 +92,13 @@ module retracker (
         end
     end
 
+    // THRESHOLD is held when the level starts, so that one value forms it
     always_ff @(posedge peak_gclk) begin
         if (trk_valid & !trk_pass & (trk_gate == 7'd127)) begin
             level_product <= 40'd0;
+            level_threshold <= threshold;
         end else if (level_busy) begin
-            level_product <= {level_product[38:0], 1'b0} + (threshold[3'd7 - level_step] ? {8'd0, peak} : 40'd0);
+            level_product <= {level_product[38:0], 1'b0} + (level_threshold[3'd7 - level_step] ? {8'd0, peak} : 40'd0);
         end
     end
 
