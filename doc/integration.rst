@@ -198,9 +198,12 @@ Faults and recovery
 
 A burst that loses echoes is ended by the next burst start, which aborts it
 and still streams the waveforms that its geometry retired, flagged
-``ABORTED``. ``CTRL.ADC_RESET`` clears the capture path without touching the
-stack or the loop. ``rst_n`` returns everything to its reset state,
-including the stack.
+``ABORTED``. A start that comes while those waveforms still stream (about
+1,100 ``clk`` cycles a location) is dropped with every echo up to the next
+start, and that start then aborts the partial burst in turn, so no burst
+takes echoes from both sides of a dropped start. ``CTRL.ADC_RESET`` clears
+the capture path without touching the stack or the loop. ``rst_n`` returns
+everything to its reset state, including the stack.
 
 Test
 ----

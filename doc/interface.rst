@@ -135,11 +135,14 @@ valid from 1 ns to 9 ns after the edge before. An echo starts at the first
 That edge's sample is raw sample 0 of the echo. The capture unit skips the
 window offset (the commanded delay's low six bits, ``o``) and captures raw
 samples ``o`` to ``o + 127`` as echo samples 0 to 127. ``adc_gate`` may fall
-at any time after its rising edge.
+at any time after its rising edge. After ``rst_n`` or an ADC reset, a gate
+that is already high starts no echo until it has been seen low.
 
 If ``adc_burst`` is high at the rising edge, the echo is echo 0 of a new
 burst, and the capture unit loads the newest window offset and fine gain at
-that edge. Otherwise the echo is the next echo of the current burst.
+that edge. Otherwise the echo is the next echo of the current burst. Until
+a burst start loads them, after ``rst_n`` or an ADC reset, the offset and
+fine gain are 0.
 
 A gate whose rising-edge sample falls at or before raw sample ``o + 127`` of
 the echo being captured is ignored: it starts nothing, its ``adc_burst`` level is not
@@ -150,22 +153,28 @@ minimum echo spacing.
 Bursts
 ~~~~~~
 
-A burst is 64 echoes. What happens to a burst start depends on the state of
-the core when the start reaches it:
+A burst is 64 echoes. A burst start reaches the core ``(o + 2)``
+``adc_clk`` periods and 7 to 9 ``clk`` cycles after the edge that samples
+its gate's rise, and the burst table applies to the state at that moment:
 
 .. list-table::
    :header-rows: 1
 
    * - State
      - Burst start
-   * - idle
+   * - idle, with no aborted burst's retirements waiting
      - accepted; the geometry set is copied if armed
-   * - capturing a burst (fewer than 64 echoes in)
+   * - capturing a burst (fewer than 64 echoes in), with no aborted burst's
+       retirements waiting or streaming
      - accepted; the partial burst is aborted (``STATUS.BURST_ABORTED``), its
        retirements are streamed and cleared during the new capture, and the
        loop coasts
    * - capturing, while an aborted burst's retirements are still streaming
-     - dropped (``STATUS.START_DROPPED``); the partial burst goes on
+     - dropped (``STATUS.START_DROPPED``); every echo up to the next accepted
+       start is discarded, and the partial burst waits for that start or an
+       ADC reset
+   * - idle or capturing, while an aborted burst's retirements wait
+     - dropped (``STATUS.START_DROPPED``) in the same way
    * - Doppler pass, stacking, retire
      - dropped (``STATUS.START_DROPPED``); every echo up to the next accepted
        start is discarded
@@ -173,9 +182,18 @@ the core when the start reaches it:
      - refused (``STATUS.START_REFUSED``); echoes up to the next accepted
        start are discarded
 
-A burst whose 64th echo has been range-transformed goes on to the Doppler
-pass, stacking and retire, and ends with a command frame. An echo that
-arrives after the 64th and before the next burst start is discarded.
+The stack clear ends at the 1,026th or 1,027th ``clk`` edge after ``rst_n``
+rises. A burst whose 64th echo has been range-transformed goes on to the
+Doppler pass, stacking and retire, and ends with a command frame. An echo
+whose gate rises without ``adc_burst`` while no burst is being captured,
+after the 64th echo for example, is discarded.
+
+An aborted burst's retirements wait from the abort until the core starts
+to stream them, a few ``clk`` cycles after the abort, or when the stream of
+an earlier aborted burst ends if one is still running. Each retired
+location then streams and is cleared in about 1,100 ``clk`` cycles. An
+aborted burst that retires no location sends its command frame and has
+nothing to wait for or stream, so it holds off no later start.
 
 Command frame
 -------------
@@ -236,7 +254,8 @@ SPI
 The SPI slave works in mode 0 (clock idle low, data sampled on the rising
 edge and changed on the falling edge), most significant bit first, in bytes.
 ``spi_cs_n`` falls at least 50 ns before the first rising edge of
-``spi_sclk`` and rises at least 50 ns after the last falling edge. After
+``spi_sclk`` and rises at least 50 ns after the last falling edge.
+``spi_cs_n`` stays high for at least 50 ns between frames. After
 ``rst_n`` rises, the SPI side runs once ``spi_cs_n`` has been high, so a
 frame whose select falls at least 10 ns after ``rst_n`` rises is accepted,
 and a frame already in progress is discarded up to its end.
@@ -256,6 +275,7 @@ Byte 0 is the command ``{1'b0, addr[6:0]}``. Each following pair of bytes is a
 effect at the fifth or sixth ``clk`` edge after the pair's last rising edge of
 ``spi_sclk``. A trailing single byte is ignored, and so is a write to an
 unused or read-only address. Bits above a register's width are ignored.
+``spi_miso`` is 0 throughout a write frame.
 
 Read frame
 ~~~~~~~~~~
@@ -308,7 +328,13 @@ within one ``clk`` period of the edge that sets it.
        released after ``CTRL.ADC_RESET`` was cleared). Read only:
        8 ``CLEARING``, 9 ``CAPTURING``, 10 ``PROCESSING`` (Doppler,
        stacking or retire, including an aborted burst's retirements),
-       11 ``ARMED``
+       11 ``ARMED``. ``CAPTURING`` is high from an accepted start until
+       the 64th echo's last samples reach the core, when ``PROCESSING``
+       rises, or until the burst is aborted. ``PROCESSING`` falls 59
+       ``clk`` cycles after the last waveform frame's last byte is
+       launched, once that location is cleared. With no location retired,
+       it falls at the ``clk`` edge that launches the command frame's first
+       byte or at the edge before it
    * - 0x03
      - ``IRQ_MASK``
      - RW
@@ -318,7 +344,8 @@ within one ``clk`` period of the edge that sets it.
      - ``GATE_IGNORED_COUNT``
      - RO
      - 0
-     - ignored gates, saturating at 0xFFFF; a write clears it
+     - ignored gates, counted at the ``clk`` edge that sets
+       ``GATE_IGNORED`` and saturating at 0xFFFF; a write clears it
    * - 0x05
      - ``BURST_COUNT``
      - RO
@@ -385,9 +412,13 @@ within one ``clk`` period of the edge that sets it.
        [15:8], signed
 
 Writing ``WINDOW_DELAY``, ``WINDOW_RATE`` or ``GAIN`` sets the loop's state,
-which the next command frame and the capture unit then use. The shadow set
-holds ``GEO_STEP``, ``GEO_LOC`` and ``GEO_SHIFT``. The active set, which the
-engine and the stack use, is not visible over SPI.
+which the next command frame and the capture unit then use. A burst start
+whose gate rise is sampled 30 ``clk`` cycles or more after such a write
+takes effect, or after a loop update, uses the new offset and fine gain; an
+earlier one may use the old. The shadow set holds ``GEO_STEP``, ``GEO_LOC``
+and ``GEO_SHIFT``. The active set, which the engine and the stack use, is
+not visible over SPI. It resets to zero, so a burst started before the
+first commit retires nothing.
 
 Requests that meet
 ------------------
@@ -407,12 +438,16 @@ Requests that meet
    * - SPI write to a shadow register while the set is armed
      - disarms the set. A start before the next commit reuses the active
        set and sets ``GEOMETRY_REUSED``
-   * - burst start with the set not armed
+   * - accepted burst start with the set not armed
      - the active set is kept and ``GEOMETRY_REUSED`` is set
    * - SPI write to ``WINDOW_DELAY``, ``WINDOW_RATE`` or ``GAIN`` in the same
        cycle as a loop update
      - the SPI write wins for the written register; the loop's update of the
        others stands
+   * - write of ``THRESHOLD``, ``TRACK_GATE``, ``LOOP_SHIFTS`` or
+       ``TARGET_EXP`` while a burst retires
+     - each retired location's level and the loop update take the old or
+       the new value, whole
    * - STATUS write-1-to-clear in the same cycle as an event that sets the bit
      - the bit stays set
    * - write to ``GATE_IGNORED_COUNT`` in the same cycle as an ignored gate
@@ -423,7 +458,7 @@ Requests that meet
    * - burst start in each phase
      - as the burst table above
    * - retire of an aborted burst against stacking of the new burst
-     - cannot meet: the stream of at most three locations (about 3,100
+     - cannot meet: the stream of at most three locations (about 3,300
        cycles) ends long before the new burst's 64 echoes (32,768 cycles)
        are in
    * - ``rst_n`` alone, mid-traffic

@@ -490,16 +490,24 @@ Burst sequencer
 
 The sequencer takes the decisions of the burst table in :doc:`interface` on
 the FIFO word that carries the burst-start tag, in the cycle in which it
-reaches the head. An accepted start leaves the word at the head for one
-cycle and then captures it as word 0 of echo 0. The pulses
-``burst_accept``, ``burst_abort``, ``start_dropped`` and ``start_refused`` are
-registered, so they come one cycle after the decision. An accepted start or
-``capture_abort`` during a capture clears the operations in flight, so
-nothing of the partial burst is written after it. A dropped or refused start
-discards its whole echo. When an abort stream keeps a start from aborting,
-the partial burst then goes on with the echoes that follow. A first word that
-comes before the current echo has its 64 words restarts that echo at the same
-Doppler position, and stray words outside an echo are discarded.
+reaches the head. A start is refused while ``stack_clearing`` is high. It
+is dropped while ``doppler_busy``, ``retire_busy`` or ``abort_waiting`` is
+high, and during a capture while ``abort_stream_busy`` is high. An accepted
+start leaves the word at the head for one cycle and then captures it as
+word 0 of echo 0. The pulses ``burst_accept``, ``burst_abort``,
+``start_dropped`` and ``start_refused`` are registered, so they come one
+cycle after the decision. An accepted start or ``capture_abort`` during a
+capture clears the operations in flight, so nothing of the partial burst is
+written after it. A dropped or refused start discards its whole echo.
+
+A dropped start also sets ``drop_hold``, which holds ``word_wanted`` low.
+The partial burst, if there is one, then takes no further echo and stays
+open (``capturing`` high) until the next accepted start aborts it or
+``capture_abort`` ends it, and either of them clears the hold. The echoes
+that follow a dropped start therefore never complete a burst that began
+before it. A first word that comes before the current echo has its 64 words
+restarts that echo at the same Doppler position, and stray words outside
+an echo are discarded.
 
 A core reset in mid-traffic leaves the engine idle, and a burst start is
 taken from the first cycle after the reset ends. Burst memory keeps its old
@@ -682,12 +690,16 @@ Sequence
 3. For each retired location in order from ``retire_slot``: a peak pass of
    128 reads in gate order, a pause of 16 cycles in which the retracker forms
    ``T`` by shift and add, a threshold pass of 128 reads, and the divider.
+   The retracker holds ``THRESHOLD`` as it is at the peak pass's last gate,
+   and the eight shift-and-add steps use the held value.
 4. The loop updates and ``cmd_send`` pulses. With ``retire_count`` = 0 this
    follows the drain directly, and the loop coasts.
 5. Each location streams as one frame (a header word and 128 gate words) and
    is then cleared in 64 cycles, which makes it fresh.
-6. ``retire_busy`` falls once the last frame's idle ``wf_clk`` period has
-   been launched.
+6. ``retire_busy`` falls once the last retired location has been cleared.
+   It is low from the second cycle after the last clear write, or, with no
+   location retired, after ``cmd_send``. The idle ``wf_clk`` period after
+   the last frame has been launched long before then.
 
 From ``doppler_done`` to ``cmd_send`` this takes 879 cycles with three
 locations retired, as measured by the unit testbench.
@@ -698,17 +710,31 @@ Aborted bursts
 An aborted burst has no Doppler pass and no stacking, but its geometry's
 retirements still stand. ``detect_stack`` samples ``retire_count`` and
 ``retire_slot`` in the ``burst_abort`` cycle, before the copy, and the loop
-coasts and a command is sent at once. The locations are then streamed and
-cleared during the new burst's capture, while the stack memory is idle.
-Such frames carry the ``ABORTED`` flag and position 0, and they are not
-retracked. ``abort_stream_busy`` is high while an aborted burst's
-retirements wait or stream.
+coasts and a command is sent at once, with ``cmd_send`` two cycles after
+``burst_abort``. The locations are then streamed and cleared during the new
+burst's capture, while the stack memory is idle. Such frames carry the
+``ABORTED`` flag and position 0, and they are not retracked.
 
-One aborted burst can wait while another streams, which covers an ADC reset
-during the capture that follows an abort. A further ``burst_abort`` while
-one streams and one waits still coasts the loop and sends its command, but
-its retirements are not streamed, and those locations are not cleared. This
-needs two further ADC resets within about 6,600 cycles of the first abort.
+The aborted bursts wait in a queue of two entries, oldest first. An abort
+whose geometry retires at least one location takes the next entry with its
+count and slot, and the entry takes the sequence number of its own command
+two cycles later, when ``cmd_send`` comes. An abort that retires nothing
+takes no entry. Whenever the sequencer is idle, it takes the oldest entry,
+once that entry's sequence number has arrived, and streams its locations.
+``abort_waiting`` is high from the ``burst_abort`` cycle until the last
+entry has been taken, which is four cycles when nothing else streams, and
+``abort_stream_busy`` is high while an entry waits or an aborted burst
+streams.
+
+The engine's start rule keeps the queue within two entries. Every capture
+begins with an empty queue, because a start is dropped while
+``abort_waiting`` is high. A start that aborts a capture also needs
+``abort_stream_busy`` low, so its abort takes the first entry, and the
+sequencer takes that entry within four cycles. Every start during the new
+capture is dropped until the queue is empty and nothing streams, so while
+the first entry is held, only ``capture_abort`` can end the new capture,
+and its abort takes the second entry. A third entry is never needed, and
+the second only for an ADC reset in those four cycles.
 
 Unit connections
 ~~~~~~~~~~~~~~~~
@@ -974,6 +1000,14 @@ constant in ``reg_file``, so that a metal revision can change it by a few
 um of wire (section "Chip ID"). The base chip still reads 0xDDA1, and the
 bench, the mutant check and ``make gating-proof`` and ``make freeze-equiv``
 pass on the change.
+
+Release 1.3 also mends ``fft_engine``, ``detect_stack`` and ``retracker``
+(48c30b0), because each gave wrong or lost data on legal input. The echoes
+after a dropped start completed the partial burst that the start met, an
+abort found no place while one aborted burst streamed and another waited,
+and a ``THRESHOLD`` write during the eight shift-and-add steps mixed two
+values in one level. The sections "Burst sequencer", "Aborted bursts" and
+"Sequence" describe the mended design.
 
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight
@@ -1439,18 +1473,23 @@ Engine to stack
    * - ``retire_busy``
      - 1
      - ``detect_stack``
-     - stacking, retire, command or streaming of a complete burst is
-       running; starts are dropped
+     - stacking, retire, command, streaming or clearing of a complete
+       burst is running; starts are dropped
    * - ``abort_stream_busy``
      - 1
      - ``detect_stack``
-     - an aborted burst's retirements are streaming; a start that would
+     - an aborted burst's retirements wait or stream; a start that would
        abort is dropped
+   * - ``abort_waiting``
+     - 1
+     - ``detect_stack``
+     - an aborted burst's retirements wait, from the ``burst_abort`` cycle
+       on; every start is dropped
 
 The engine raises ``doppler_busy`` from the moment the 64th echo's last word
 leaves the FIFO to ``doppler_done``, and ``detect_stack`` raises
-``retire_busy`` from ``doppler_start`` until the last waveform frame of the
-burst has ended.
+``retire_busy`` from ``doppler_start`` until the burst's last retired
+location has been cleared, or until its command with no location retired.
 
 ``dda_core`` pulses ``capture_abort`` into the engine when ``CTRL.ADC_RESET``
 is set. If a burst is being captured, the engine then returns to idle and

@@ -392,17 +392,9 @@ the update gives ``D' = 0x1000 + 2.0 - 1024 / 4 / 256 = 0x1001``.
        ``ABORTED``, a location whose reference delay lies above the
        burst's, updates and coasts that drive the delay, rate and gain to
        their limits, and a start dropped while an aborted burst's
-       retirements stream, after which the partial burst goes on; every
-       loop value is read back
-
-Readings of the interface
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The directed tests take three readings where the interface is not explicit.
-An echo without ``adc_burst`` while no burst is being captured is
-discarded. ``PROCESSING`` is 0 once the command frame of a burst without
-retirements has been sent. ``CAPTURING`` is not checked in the few hundred
-cycles after the 64th echo, while the last range pass may still run.
+       retirements stream, which discards its echo and every echo up to the
+       next accepted start. That start, after the stream, aborts the
+       partial burst and is captured whole. Every loop value is read back
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -65,11 +65,13 @@ modes = ["func", "shift", "capture"]
 period_ns = 100
 uncertainty_ns = [0.05, 0.3]
 
-# Output pads drive the 10 pF board load, above their Liberty pin limit of
-# 2.6 pF at slow; their tables reach 30 pF, so the pins are held to those.
+# Output pads drive the 10 pF board load, above their Liberty pin limits at
+# slow: 2.6 pF on sg13g2_IOPadOut30mA, whose tables reach 30 pF, and 2.1 pF
+# on the forwarded groups' sg13g2_IOPadOut16mA, whose tables reach 15 pF.
+# The pins are held to the tables.
 [[timing.macro_pin]]
 name = ["u_pad_fe_*/pad", "u_pad_wf_*/pad", "u_pad_scan_out*/pad", "u_pad_irq/pad", "u_pad_spi_miso/pad"]
-reason = "board load of 10 pF is above the pad's 2.6 pF pin limit but inside its 30 pF delay tables"
+reason = "board load of 10 pF is above the pads' pin limits (2.6 pF on sg13g2_IOPadOut30mA, 2.1 pF on sg13g2_IOPadOut16mA) but inside their delay tables (30 pF and 15 pF)"
 
 # The SRAM view states its output limit as 6.4e-14 in a picofarad library,
 # 0.064 pF meant in farads, which no cell meets.
@@ -142,7 +144,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.u_reset_hold.u_latch", "u_core.u_spi_slave.rx_toggle", "u_core.u_spi_slave.rx_first", "u_core.u_spi_slave.ready_mark", "u_core.u_spi_slave.u_ready_sync*"]
 modes = ["func"]
-reason = "SPI registers that rst_n alone resets; spi_sclk runs only in frames, and no frame starts while rst_n rises"
+reason = "SPI registers that rst_n alone resets; a frame may be in progress while rst_n rises, but the SPI release latch keeps the bit counter in reset, so their inputs equal their reset values when rst_n is released (the ready synchronizer's input is held by the core reset), and the latch itself opens only while spi_cs_n holds the shift logic in reset"
 
 [[crossing]]
 scheme = "reset"
