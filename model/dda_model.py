@@ -399,6 +399,8 @@ class Chip:
         self.processing_start = self.now
         self.processing_end = self.now
         self.stream_end = self.now
+        self.stream_start = None
+        self.drop_hold = False
         self.adc_reset_release = None
 
         # Moments after which the loop state and STATUS are stable, and after
@@ -485,10 +487,7 @@ class Chip:
     def write_ctrl(self, value):
         if value and not self.ctrl:
             if self.state == "capturing":
-                moment = self.now.after(REGISTER_EFFECT)
-                if not surely_after(moment, self.stream_end):
-                    raise Ambiguous("ADC reset while an aborted burst may still be streaming")
-                self.abort(moment)
+                self.abort(self.now.after(REGISTER_EFFECT))
             self.adc_reset_release = None
         if self.ctrl and not value:
             self.adc_reset_release = self.now.after(REGISTER_EFFECT)
@@ -579,11 +578,24 @@ class Chip:
                 raise Ambiguous("burst start meets the end of the 64th echo")
             if surely_after(gate, self.processing_end):
                 self.state = "idle"
-                return "idle"
+                return self.idle_state(gate, arrival)
             if surely_before(arrival, self.processing_end):
                 return "processing"
             raise Ambiguous("burst start meets the end of retire")
-        return "idle"
+        return self.idle_state(gate, arrival)
+
+    def idle_state(self, gate, arrival):
+        # A start from idle is dropped until the last aborted burst in the
+        # queue begins to stream, since an abort of the burst it would start
+        # could find no place
+        if self.stream_start is None:
+            return "idle"
+        if surely_after(gate, self.stream_start):
+            self.stream_start = None
+            return "idle"
+        if surely_before(arrival, self.stream_start):
+            return "waiting"
+        raise Ambiguous("burst start meets the start of an aborted burst's stream")
 
     def echo(self, raw, flag, gate):
         state = self.core_state(gate, flag)
@@ -592,11 +604,14 @@ class Chip:
             if state in ("idle", "capturing"):
                 self.accept(gate, abort=state == "capturing")
             else:
-                # A dropped start's own echo is discarded as well
+                # A dropped start discards its own echo and every echo up to
+                # the next accepted start. A partial burst stays open with the
+                # echoes that it has.
                 self.status |= START_DROPPED
+                self.drop_hold = True
                 self.log.append(("dropped", len(self.fe_frames)))
                 return
-        elif not state.startswith("capturing"):
+        elif self.drop_hold or state != "capturing":
             self.log.append(("discarded", len(self.fe_frames)))
             return
 
@@ -627,6 +642,7 @@ class Chip:
 
         self.echoes = []
         self.state = "capturing"
+        self.drop_hold = False
         self.log.append(("accepted", len(self.fe_frames), self.burst_delay, self.capture_offset, self.capture_gain))
 
     # Burst outcomes
@@ -664,12 +680,21 @@ class Chip:
         self.loop.coast()
         seq, _ = self.send_command(moment.after(RETRACK_TIME))
 
-        end = moment.after(FRAME_START)
-        for location in self.active.retired():
-            end = self.stream(location, seq, 0, True, end)
-        self.stream_end = end
+        # Retirements queue behind an aborted burst that may still stream,
+        # and a burst that retires nothing takes no place
+        retired = self.active.retired()
+        if retired:
+            start = moment.after(FRAME_START)
+            if not surely_after(moment, self.stream_end):
+                start = later_of(start, self.stream_end)
+            self.stream_start = start
+            end = start
+            for location in retired:
+                end = self.stream(location, seq, 0, True, end)
+            self.stream_end = end
         self.echoes = []
         self.state = "idle"
+        self.drop_hold = False
 
     def complete(self, last_word):
         geometry = self.active
@@ -688,7 +713,9 @@ class Chip:
                 if 0 <= gate < GATES:
                     self.accumulate(location, gate, power(beams[b]))
 
-        # Retracker, then the loop on the largest peak
+        # Retracker, then the loop on the largest peak. Every level takes
+        # THRESHOLD as written before the last echo, since a later write that
+        # may land before the burst's command is refused as ambiguous.
         results = []
         for location in geometry.retired():
             peak, position = retrack(self.stack[location], self.config[THRESHOLD])

@@ -99,6 +99,113 @@ def test_start_near_the_end_of_processing_is_rejected():
     raise AssertionError("a start that may meet the end of retire was accepted")
 
 
+def aborted_stream(second_retire_count):
+    """Burst 1 stops after 8 echoes with locations 10 to 12 to retire, and the start of burst 2 aborts it.
+
+    The three aborted frames stream for at least 3,096 cycles, during the
+    two echoes of burst 2 and beyond. Burst 2's set retires the given number
+    of locations from location 20.
+    """
+    chip = dda_model.Chip()
+    chip.write(dda_model.GEO_LOC, (3 << 12) | (10 << 6))
+    chip.write(dda_model.GEO_COMMIT, 0)
+    chip.idle(300)
+    chip.play(point_burst(20)[:8], True, 256)
+    chip.write(dda_model.GEO_LOC, (second_retire_count << 12) | (20 << 6) | 1)
+    chip.write(dda_model.GEO_COMMIT, 0)
+    chip.idle(300)
+    chip.play(point_burst(20)[:2], True, 256)
+    return chip
+
+
+def frame_heads(chip):
+    return [frame[:4] for frame in chip.wf_frames]
+
+
+def test_dropped_start_holds_the_partial_burst():
+    for ending in ("start", "adc_reset"):
+        # Burst 3 starts while burst 1 streams, so all 64 of its echoes are lost
+        chip = aborted_stream(1)
+        chip.play(point_burst(20), True, 256)
+        assert chip.status & dda_model.START_DROPPED
+        assert chip.state == "capturing" and len(chip.echoes) == 2
+        assert sum(1 for entry in chip.log if entry[0] == "discarded") == 63
+        assert len(chip.fe_frames) == 1 and len(chip.wf_frames) == 3
+
+        # The held burst ends as an aborted burst with its two echoes
+        if ending == "start":
+            chip.play(point_burst(20)[:1], True, 256)
+            assert chip.state == "capturing" and chip.log[-1][0] == "accepted"
+        else:
+            chip.write(dda_model.CTRL, 1)
+            assert chip.state == "idle"
+        assert [entry for entry in chip.log if entry[0] == "aborted"][-1] == ("aborted", 1, 2)
+        assert [frame[3] for frame in chip.fe_frames] == [0, 1]
+        assert frame_heads(chip)[3] == [0x80 | 20, 1, 0, 0]
+
+
+def test_start_dropped_while_an_aborted_burst_waits():
+    chip = aborted_stream(1)
+    chip.write(dda_model.CTRL, 1)
+    chip.write(dda_model.CTRL, 0)
+    chip.idle(300)
+
+    # Burst 2's retirement waits for the three frames of burst 1, and the
+    # SPI bounds leave a start after the reset on either side of that
+    try:
+        chip.play(point_burst(20)[:1], True, 256)
+    except dda_model.Ambiguous as error:
+        assert "aborted burst's stream" in str(error)
+    else:
+        raise AssertionError("a start that may meet an aborted burst's wait was decided")
+
+    # The pins cannot place a start surely inside that wait, so this one is
+    # placed at the end of burst 1's first frame. It is dropped with the echo
+    # after it, and a start after burst 2's frame is accepted.
+    chip = aborted_stream(1)
+    chip.write(dda_model.CTRL, 1)
+    chip.write(dda_model.CTRL, 0)
+    chip.echo(point_burst(20)[0], True, chip.wf_events[0])
+    chip.echo(point_burst(20)[1], False, chip.wf_events[0].after((512, 520)))
+    assert chip.status & dda_model.START_DROPPED and chip.state == "idle"
+    assert [entry[0] for entry in chip.log[-2:]] == ["dropped", "discarded"]
+    chip.wait_fe(2)
+    chip.wait_wf(4)
+    chip.idle(300)
+    chip.play(point_burst(20)[:1], True, 256)
+    assert chip.state == "capturing" and chip.log[-1][0] == "accepted"
+
+
+def test_aborted_bursts_queue_with_their_own_sequence_numbers():
+    # An ADC reset while burst 1 streams queues burst 2's location behind it,
+    # with the sequence number of burst 2's own command
+    chip = aborted_stream(1)
+    chip.write(dda_model.CTRL, 1)
+    assert [frame[3] for frame in chip.fe_frames] == [0, 1]
+    assert frame_heads(chip) == [[0x80 | 10, 0, 0, 0], [0x80 | 11, 0, 0, 0], [0x80 | 12, 0, 0, 0],
+                                 [0x80 | 20, 1, 0, 0]]
+    assert dda_model.separation(chip.wf_events[3], chip.wf_events[2])[0] >= dda_model.FRAME_TIME[0]
+
+    # Burst 2 retires nothing, so it takes no place: nothing follows burst 1's
+    # frames, and a start after them is accepted. With a location to retire
+    # the same start may meet the wait or the stream of burst 2.
+    for second_retire_count in (0, 1):
+        chip = aborted_stream(second_retire_count)
+        chip.write(dda_model.CTRL, 1)
+        chip.write(dda_model.CTRL, 0)
+        chip.wait_fe(2)
+        chip.wait_wf(3)
+        chip.idle(300)
+        try:
+            chip.play(point_burst(20)[:1], True, 256)
+        except dda_model.Ambiguous:
+            assert second_retire_count == 1
+            continue
+        assert second_retire_count == 0
+        assert [frame[3] for frame in chip.fe_frames] == [0, 1] and len(chip.wf_frames) == 3
+        assert chip.state == "capturing" and chip.log[-1][0] == "accepted"
+
+
 def test_restoring_divider():
     for numerator, denominator in [(1, 3), (5, 7), (7, 7), (100, 4096), (1 << 31, (1 << 32) - 1)]:
         expected = min(numerator * 256 // denominator, 255)
