@@ -81,7 +81,7 @@ proof: $(ECO_RTL)/.patched
 	    -e "s/\.enable      (valid_0),/.enable      (1'b1),/" rtl/detect_stack.sv > $(PROOF_OUT)/detect_stack_steer_open.sv
 	@test "$$(diff rtl/detect_stack.sv $(PROOF_OUT)/detect_stack_steer_open.sv | grep -c '^>')" = 2 \
 	    || { echo "FAIL proof: the open data_1 gate mutant of detect_stack was not made"; false; }
-	@failed=""; \
+	@failed=""; export PROOF_OUT="$(PROOF_OUT)"; \
 	for proof in $(PROOFS) $(addprefix core_control_,$(CORE_PROOFS)); do \
 	    case $$proof in \
 	        core_control_*) sby -f -d $(PROOF_OUT)/$$proof formal/core_control.sby $${proof#core_control_} ;; \
@@ -93,13 +93,16 @@ proof: $(ECO_RTL)/.patched
 	if [ -n "$$failed" ]; then echo "PROOFS FAILED:$$failed"; false; else echo "PROOFS PASSED"; fi
 
 # fft_engine against its version at the RTL freeze, after the change of
-# its stage line and the clock gate of its Doppler output
+# its stage line and the clock gate of its Doppler output. The frozen
+# version first takes the later sequencer repair of formal/reference_repair.
 freeze-equiv:
-	formal/fft_engine_freeze.sh build/formal/fft_engine
+	formal/fft_engine_freeze.sh $(PROOF_OUT)/fft_engine
 
 # Each clock-gated module against its release-1.0 version, with the gate
-# modelled, and each seen to fail on a seeded wrong enable
-GATING_OUT := build/formal/gating
+# modelled, and each seen to fail on a seeded wrong enable. The modules
+# repaired since the release take their repair of formal/reference_repair
+# on the release-1.0 version.
+GATING_OUT := $(PROOF_OUT)/gating
 
 gating-proof:
 	formal/gating_proof.sh $(GATING_OUT)

@@ -44,6 +44,7 @@ module core_control (
     logic         stack_clearing;
     logic         retire_busy;
     logic         abort_stream_busy;
+    logic         abort_waiting;
     logic [5:0]   shift_index_a;
     logic [5:0]   shift_index_b;
     logic [15:0]  loop_delay;
@@ -91,6 +92,7 @@ module core_control (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .burst_accept      (burst_accept),
         .burst_abort       (burst_abort),
         .start_dropped     (start_dropped),
@@ -120,6 +122,7 @@ module core_control (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .loc_base          (loc_base),
         .retire_slot       (retire_slot),
         .retire_count      (retire_count),

@@ -8,7 +8,8 @@ module fft_engine_capture_abort_miter (
     input logic [15:0] geo_step,
     input logic        stack_clearing,
     input logic        retire_busy,
-    input logic        abort_stream_busy
+    input logic        abort_stream_busy,
+    input logic        abort_waiting
 );
 
     logic         fifo_pop [2];
@@ -37,6 +38,7 @@ module fft_engine_capture_abort_miter (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .burst_accept      (burst_accept[0]),
         .burst_abort       (burst_abort[0]),
         .start_dropped     (start_dropped[0]),
@@ -63,6 +65,7 @@ module fft_engine_capture_abort_miter (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .burst_accept      (burst_accept[1]),
         .burst_abort       (burst_abort[1]),
         .start_dropped     (start_dropped[1]),
@@ -124,7 +127,8 @@ module fft_engine_capture_abort_miter (
 
         // Sequencer and scheduler state
         assert (u_design.slot_parity == u_mutant.slot_parity && u_design.start_taken == u_mutant.start_taken);
-        assert (u_design.burst_active == u_mutant.burst_active && u_design.echo_open == u_mutant.echo_open);
+        assert (u_design.burst_active == u_mutant.burst_active && u_design.drop_hold == u_mutant.drop_hold);
+        assert (u_design.echo_open == u_mutant.echo_open);
         assert (u_design.echo_count == u_mutant.echo_count && u_design.word_count == u_mutant.word_count);
         assert (u_design.doppler_running == u_mutant.doppler_running && u_design.pass_mode == u_mutant.pass_mode);
         assert (u_design.stage == u_mutant.stage && u_design.column == u_mutant.column && u_design.pair == u_mutant.pair);

@@ -9,7 +9,17 @@ freeze=b550ac2
 mkdir -p "$work/reference"
 work="$(cd "$work" && pwd)"
 
-git show "$freeze:rtl/fft_engine.sv" | sed 's/^module fft_engine/module fft_engine_reference/' \
+# Frozen version with the later burst sequencer repair, so that the proof
+# shows the stage line and the output gate keep function. The proof fails
+# when the repair no longer applies exactly.
+git show "$freeze:rtl/fft_engine.sv" > "$work/reference/fft_engine_frozen.sv"
+if ! patch --forward --batch --fuzz=0 --silent --reject-file=- \
+        --output="$work/reference/fft_engine_repaired.sv" \
+        "$work/reference/fft_engine_frozen.sv" formal/reference_repair/fft_engine.patch; then
+    echo "FREEZE PROOF FAILED: the sequencer repair does not apply to the frozen fft_engine"
+    exit 1
+fi
+sed 's/^module fft_engine/module fft_engine_reference/' "$work/reference/fft_engine_repaired.sv" \
     > "$work/reference/fft_engine_reference.sv"
 grep -q '^module fft_engine_reference' "$work/reference/fft_engine_reference.sv"
 

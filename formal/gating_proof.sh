@@ -10,11 +10,31 @@ release=fe9bb82
 mkdir -p "$out/reference"
 out="$(cd "$out" && pwd)"
 
-# Release-1.0 modules, renamed so that both versions elaborate together
+# Release-1.0 modules, renamed so that both versions elaborate together.
+# fft_engine, detect_stack and retracker changed function after the release,
+# so each takes that repair from formal/reference_repair first, and the
+# proofs fail when it no longer applies exactly.
 export GATING_REFERENCE="$out/reference"
+
+release_source() {
+    local module=$1
+    git show "$release:rtl/$module.sv" > "$GATING_REFERENCE/${module}_release_1_0.sv" || return 1
+    if [ -f "formal/reference_repair/$module.patch" ]; then
+        patch --forward --batch --fuzz=0 --silent --reject-file=- \
+            --output="$GATING_REFERENCE/${module}_repaired.sv" \
+            "$GATING_REFERENCE/${module}_release_1_0.sv" "formal/reference_repair/$module.patch"
+    else
+        cp "$GATING_REFERENCE/${module}_release_1_0.sv" "$GATING_REFERENCE/${module}_repaired.sv"
+    fi
+}
+
 renamed='\b\(fft_engine\|retracker\|retrack_divider\|loop_filter\|wf_out\)\b'
 for module in fft_engine retracker retrack_divider loop_filter wf_out; do
-    git show "$release:rtl/$module.sv" | sed "s/$renamed/\1_reference/g" > "$GATING_REFERENCE/${module}_reference.sv"
+    if ! release_source "$module"; then
+        echo "GATING PROOFS FAILED: no repaired release-1.0 $module"
+        exit 1
+    fi
+    sed "s/$renamed/\1_reference/g" "$GATING_REFERENCE/${module}_repaired.sv" > "$GATING_REFERENCE/${module}_reference.sv"
     if ! grep -q "^module ${module}_reference" "$GATING_REFERENCE/${module}_reference.sv"; then
         echo "GATING PROOFS FAILED: no release-1.0 $module"
         exit 1
@@ -22,7 +42,11 @@ for module in fft_engine retracker retrack_divider loop_filter wf_out; do
 done
 
 for module in stack_lane detect_stack; do
-    git show "$release:rtl/$module.sv" | sed "s/^module $module (/module ${module}_release (/" \
+    if ! release_source "$module"; then
+        echo "GATING PROOFS FAILED: no repaired release-1.0 $module"
+        exit 1
+    fi
+    sed "s/^module $module (/module ${module}_release (/" "$GATING_REFERENCE/${module}_repaired.sv" \
         > "$GATING_REFERENCE/${module}_release.sv"
     if ! grep -q "^module ${module}_release (" "$GATING_REFERENCE/${module}_release.sv"; then
         echo "GATING PROOFS FAILED: no release-1.0 $module"

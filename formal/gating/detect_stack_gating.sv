@@ -32,6 +32,8 @@ module detect_stack_gating (
     logic gated_retire_busy;
     logic release_abort_stream_busy;
     logic gated_abort_stream_busy;
+    logic release_abort_waiting;
+    logic gated_abort_waiting;
     logic [5:0] release_shift_index_a;
     logic [5:0] gated_shift_index_a;
     logic [5:0] release_shift_index_b;
@@ -73,6 +75,7 @@ module detect_stack_gating (
         .stack_clearing    (release_stack_clearing),
         .retire_busy       (release_retire_busy),
         .abort_stream_busy (release_abort_stream_busy),
+        .abort_waiting     (release_abort_waiting),
         .loc_base          (loc_base),
         .retire_slot       (retire_slot),
         .retire_count      (retire_count),
@@ -114,6 +117,7 @@ module detect_stack_gating (
         .stack_clearing    (gated_stack_clearing),
         .retire_busy       (gated_retire_busy),
         .abort_stream_busy (gated_abort_stream_busy),
+        .abort_waiting     (gated_abort_waiting),
         .loc_base          (loc_base),
         .retire_slot       (retire_slot),
         .retire_count      (retire_count),
@@ -222,9 +226,16 @@ module detect_stack_gating (
                    & (u_gated.position[2] == u_release.position[2]);
     assign same[10] = (u_gated.pending_valid == u_release.pending_valid)
                     & (u_gated.pending_seq_wait == u_release.pending_seq_wait)
-                    & (u_gated.pending_count == u_release.pending_count)
-                    & (u_gated.pending_slot == u_release.pending_slot)
-                    & (u_gated.pending_seq == u_release.pending_seq);
+                    & (u_gated.pending_head == u_release.pending_head)
+                    & (u_gated.pending_count[0] == u_release.pending_count[0])
+                    & (u_gated.pending_count[1] == u_release.pending_count[1])
+                    & (u_gated.pending_slot[0] == u_release.pending_slot[0])
+                    & (u_gated.pending_slot[1] == u_release.pending_slot[1])
+                    & (u_gated.pending_seq[0] == u_release.pending_seq[0])
+                    & (u_gated.pending_seq[1] == u_release.pending_seq[1])
+                    & (u_gated.seq_due == u_release.seq_due)
+                    & (u_gated.seq_entry[0] == u_release.seq_entry[0])
+                    & (u_gated.seq_entry[1] == u_release.seq_entry[1]);
     assign same[11] = u_gated.burst_delay == u_release.burst_delay;
     assign same[12] = u_gated.fresh == u_release.fresh;
     assign same[13] = u_gated.valid_0 == u_release.valid_0;
@@ -282,8 +293,10 @@ module detect_stack_gating (
     end
 
     // A retire reads position[index] only below its count, so index never
-    // reaches 3, where both copies would read past the array
-    logic [1:0] sequence_valid;
+    // reaches 3, where both copies would read past the array. An aborted
+    // burst waits only with a location to retire, since the stream that
+    // takes it always starts with a header.
+    logic [2:0] sequence_valid;
     logic       retiring;
 
     assign retiring = (u_release.state == 4'd4) | (u_release.state == 4'd5) | (u_release.state == 4'd6)
@@ -291,6 +304,8 @@ module detect_stack_gating (
                     | (u_release.state == 4'd11);
     assign sequence_valid[0] = u_release.index != 2'd3;
     assign sequence_valid[1] = !retiring | (u_release.index < u_release.count);
+    assign sequence_valid[2] = (!u_release.pending_valid[0] | (u_release.pending_count[0] != 2'd0))
+                             & (!u_release.pending_valid[1] | (u_release.pending_count[1] != 2'd0));
 
     always_comb begin
         if (!started) begin
@@ -302,6 +317,7 @@ module detect_stack_gating (
         end
         assert (sequence_valid[0]);
         assert (sequence_valid[1]);
+        assert (sequence_valid[2]);
     end
 
     // Outputs
@@ -309,6 +325,7 @@ module detect_stack_gating (
         assert (gated_stack_clearing == release_stack_clearing);
         assert (gated_retire_busy == release_retire_busy);
         assert (gated_abort_stream_busy == release_abort_stream_busy);
+        assert (gated_abort_waiting == release_abort_waiting);
         assert (gated_shift_index_a == release_shift_index_a);
         assert (gated_shift_index_b == release_shift_index_b);
         assert (gated_trk_valid == release_trk_valid);

@@ -11,7 +11,8 @@ module fft_engine_miter (
     input logic [15:0] geo_step,
     input logic        stack_clearing,
     input logic        retire_busy,
-    input logic        abort_stream_busy
+    input logic        abort_stream_busy,
+    input logic        abort_waiting
 );
 
     logic         fifo_pop [2];
@@ -39,6 +40,7 @@ module fft_engine_miter (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .fifo_pop          (fifo_pop[0]),
         .burst_accept      (burst_accept[0]),
         .burst_abort       (burst_abort[0]),
@@ -64,6 +66,7 @@ module fft_engine_miter (
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .fifo_pop          (fifo_pop[1]),
         .burst_accept      (burst_accept[1]),
         .burst_abort       (burst_abort[1]),
@@ -109,6 +112,7 @@ module fft_engine_miter (
     assign same_sequencer = u_gated.slot_parity == u_reference.slot_parity
                          && u_gated.start_taken == u_reference.start_taken
                          && u_gated.burst_active == u_reference.burst_active
+                         && u_gated.drop_hold == u_reference.drop_hold
                          && u_gated.echo_open == u_reference.echo_open
                          && u_gated.echo_count == u_reference.echo_count
                          && u_gated.word_count == u_reference.word_count

@@ -101,6 +101,7 @@ module retracker_miter (
 
     assign same_peak_pass = u_gated.peak == u_reference.peak
                             && u_gated.level_product == u_reference.level_product
+                            && u_gated.level_threshold == u_reference.level_threshold
                             && u_gated.level_step == u_reference.level_step
                             && u_gated.level_busy == u_reference.level_busy;
     assign same_threshold_pass = u_gated.previous == u_reference.previous
