@@ -1,9 +1,10 @@
-"""Cycle-level replica of the transform engine's schedule for one burst.
+"""Cycle-level replica of the transform engine's schedule.
 
 burst_schedule() plays 64 echoes into the engine as the FIFO delivers them and
 follows the sequencer and read scheduler of fft_engine cycle by cycle. It gives
 the stall cycles, the length of the Doppler pass and the peak FIFO occupancy.
-The unit testbench compares its per-cycle pop and read trace with the RTL.
+replay() plays any word and control sequence of the unit testbench, with its
+retire model. The testbench compares the per-cycle trace of either with the RTL.
 """
 
 DEPTH = 8
@@ -61,14 +62,15 @@ def doppler_leader(stage, index, cls, column):
 class Engine:
     """State of fft_engine's sequencer and scheduler, updated once a cycle.
 
-    The stack clear, retire and abort inputs are taken as idle, so a burst
-    start is accepted unless a Doppler pass is running.
+    The stack clear, retire and abort inputs default to idle, so a burst
+    start is then accepted unless a Doppler pass is running.
     """
 
     def __init__(self):
         self.parity = 0
         self.start_taken = False
         self.burst_active = False
+        self.drop_hold = False
         self.echo_open = False
         self.echo_count = 0
         self.word_count = 0
@@ -82,10 +84,12 @@ class Engine:
         self.range_echo = 0
         self.line = [None] * (OUTPUT_DEPTH + 1)
 
-    def step(self, head):
+    def step(self, head, stack_clearing=False, retire_busy=False, abort_stream_busy=False,
+             abort_waiting=False, capture_abort=False):
         """One cycle. head is (first, start) of the FIFO head word or None."""
         echo_count = self.echo_count
-        result = {"pop": False, "read": False, "skip": False, "done": False, "start": False}
+        result = {"pop": False, "read": False, "skip": False, "done": False, "start": False,
+                  "capture": False, "capturing": self.burst_active, "events": []}
 
         # Capture candidate and burst start
         head_start = head is not None and head[1] and not self.start_taken
@@ -101,13 +105,29 @@ class Engine:
         pending = self.line[DEPTH - 1]
         write_hits = pending is not None and pending[0] == "write" and capture_bank in pending[1]
 
-        start_accept = head_start and not self.doppler_running
-        start_drop = head_start and self.doppler_running
-        flush = start_accept
-        wanted = self.burst_active and (head_first or self.echo_open)
-        capture_go = head is not None and not head_start and wanted and not write_hits
-        discard = head is not None and (start_drop if head_start else not wanted)
+        # A start is dropped while an aborted burst's retirements wait, and
+        # during a capture while an aborted burst streams
+        decide_start = head_start and not capture_abort
+        start_refuse = decide_start and stack_clearing
+        start_drop = (decide_start and not stack_clearing
+                      and (self.doppler_running or retire_busy or abort_waiting
+                           or (self.burst_active and abort_stream_busy)))
+        start_accept = decide_start and not stack_clearing and not start_drop
+        take_abort = capture_abort and self.burst_active
+        flush = start_accept or take_abort
+        wanted = self.burst_active and not self.drop_hold and (head_first or self.echo_open)
+        capture_go = head is not None and not head_start and wanted and not capture_abort and not write_hits
+        discard = head is not None and ((start_refuse or start_drop) if head_start else not wanted)
         result["pop"] = capture_go or discard
+        result["capture"] = capture_go
+        if start_accept:
+            result["events"].append("accept")
+        if (start_accept and self.burst_active) or take_abort:
+            result["events"].append("abort")
+        if start_drop:
+            result["events"].append("dropped")
+        if start_refuse:
+            result["events"].append("refused")
 
         # Read slot
         slot = self.parity
@@ -147,14 +167,23 @@ class Engine:
         result["start"] = not flush and self.mode == "idle" and self.range_echo == 64
 
         # Sequencer update
-        if result["pop"]:
+        if result["pop"] or capture_abort:
             self.start_taken = False
+        # A dropped start holds the partial burst until the next accepted
+        # start or an ADC reset
+        if start_accept or capture_abort:
+            self.drop_hold = False
+        elif start_drop:
+            self.drop_hold = True
         if start_accept:
             self.start_taken = True
             self.burst_active = True
             self.echo_open = False
             self.echo_count = 0
             self.word_count = 0
+        elif take_abort:
+            self.burst_active = False
+            self.echo_open = False
         elif capture_go:
             self.word_count = (capture_word + 1) & 63
             self.echo_open = capture_word != 63
@@ -215,6 +244,98 @@ class Engine:
                         self.drain = DRAIN
             self.column ^= 1
         return result
+
+
+def replay(words, controls, bursts, retire_tail, limit=2_000_000):
+    """Play the unit testbench's stimulus and return its per-cycle trace and events.
+
+    words holds (arrival cycle, first, start) in arrival order, and controls
+    holds (cycle, name, value) in cycle order, as the testbench applies them.
+    The retire input follows the testbench's model: high from doppler_start
+    until retire_tail cycles after doppler_done. The run ends as the
+    testbench's does, once bursts Doppler passes are done, the retire tail has
+    run out and the FIFO is empty. The trace holds (pop, read, capture write,
+    capturing) for each cycle, and the events (cycle, name) the registered
+    pulses in the order that the testbench logs them.
+    """
+    engine = Engine()
+    inputs = {"stack_clearing": False, "abort_stream_busy": False, "abort_waiting": False, "capture_abort": False}
+    rst_n = True
+    retire_busy = False
+    retire_left = 0
+    dones = 0
+    fifo = []
+    next_word = 0
+    next_control = 0
+    pulses = []
+    capture_write = False
+    trace = []
+    events = []
+    cycle = 0
+
+    def apply_controls():
+        nonlocal next_control, rst_n
+        while next_control < len(controls) and controls[next_control][0] == cycle:
+            _, name, value = controls[next_control]
+            if name == "rst_n":
+                rst_n = bool(value)
+            elif name in inputs:
+                inputs[name] = bool(value)
+            next_control += 1
+
+    def push_words():
+        nonlocal next_word
+        if not rst_n:
+            fifo.clear()
+        while next_word < len(words) and words[next_word][0] == cycle:
+            if rst_n:
+                fifo.append(words[next_word])
+            next_word += 1
+
+    apply_controls()
+    push_words()
+    while True:
+        # Registered pulses of this cycle, and the retire model
+        if not rst_n:
+            engine = Engine()
+            pulses = []
+            capture_write = False
+        for name in pulses:
+            events.append((cycle, name))
+        if "doppler_start" in pulses:
+            retire_busy = True
+            retire_left = -1
+        if "doppler_done" in pulses:
+            retire_left = retire_tail
+            dones += 1
+        if retire_left > 0:
+            retire_left -= 1
+            if retire_left == 0:
+                retire_busy = False
+
+        if rst_n:
+            head = (fifo[0][1], fifo[0][2]) if fifo else None
+            result = engine.step(head, retire_busy=retire_busy, **inputs)
+            trace.append((int(result["pop"]), int(result["read"]), int(capture_write), int(result["capturing"])))
+            pulses = list(result["events"])
+            if result["start"]:
+                pulses.append("doppler_start")
+            if result["done"]:
+                pulses.append("doppler_done")
+            capture_write = result["capture"]
+            if result["pop"]:
+                fifo.pop(0)
+        else:
+            trace.append((0, 0, 0, 0))
+
+        cycle += 1
+        apply_controls()
+        push_words()
+        if dones == bursts and retire_left == 0 and next_word == len(words) and not fifo:
+            break
+        if cycle > limit:
+            raise RuntimeError("replay does not finish")
+    return trace, events
 
 
 def burst_schedule(echo_spacing_clk=512, offset_clk=0, trace=False):

@@ -24,6 +24,9 @@ IDLE = 0x09
 WRITE_AT_LOOP = 0x0A
 END = 0x0B
 RESET = 0x0C
+ABORT_PAIR = 0x0D
+CHECK = 0x0E
+THRESHOLD_AT_LEVEL = 0x0F
 
 THRESHOLD, TRACK_GATE, ALPHA_SHIFT, BETA_SHIFT, TARGET_EXP = range(5)
 DELAY, RATE, GAIN = range(3)
@@ -88,6 +91,7 @@ class Units:
         self.shift = [0] * BEAMS
         self.config = [128, 32, 1, 3, 24]
         self.loop_write = None
+        self.level_threshold = None
         self.commands = []
         self.frames = []
         self.log = []
@@ -158,8 +162,11 @@ class Units:
 
         # Retracker and loop
         results = []
-        for location in self.retired(self.retire_slot, self.retire_count):
-            peak, position = retrack(self.stack[location], self.config[THRESHOLD])
+        for index, location in enumerate(self.retired(self.retire_slot, self.retire_count)):
+            threshold = self.config[THRESHOLD]
+            if index == 0 and self.level_threshold is not None:
+                threshold = self.level_threshold
+            peak, position = retrack(self.stack[location], threshold)
             current = position - 256 * (self.burst_delay - self.reference[location])
             results.append((location, peak, position, current))
         if results:
@@ -170,6 +177,7 @@ class Units:
             seq = self.command(best[3] - 256 * self.config[TRACK_GATE], best[1])
         else:
             seq = self.command(None, 0)
+        self.level_threshold = None
         self.log.append((self.burst_delay, results))
 
         for location, peak, position, current in results:
@@ -177,7 +185,13 @@ class Units:
 
 
 class Scenario:
-    def __init__(self, seed, saturate):
+    """Stimulus and expected results. A THRESHOLD write while a level forms
+    may act on that level as the old value or the new one, whole, and
+    level_value chooses which of the two this scenario expects."""
+
+    def __init__(self, seed, saturate, level_value="old"):
+        self.level_value = level_value
+        self.other = self
         self.random = random.Random(seed)
         self.units = Units(saturate)
         self.stimulus = []
@@ -208,13 +222,31 @@ class Scenario:
         self.units.loop_write = (register, value)
         self.op(WRITE_AT_LOOP, (register << 16) | value)
 
-    def accept(self, aborted=False):
+    def accept(self, aborted=False, quiet=False):
+        """quiet: the abort retires nothing, and the bench checks that it takes no place in the queue."""
         self.units.accept(aborted)
-        self.op(ACCEPT, 1 if aborted else 0)
+        self.op(ACCEPT, (1 if aborted else 0) | (2 if quiet else 0))
 
-    def abort(self):
+    def abort(self, quiet=False):
         self.units.abort()
-        self.op(ABORT)
+        self.op(ABORT, 2 if quiet else 0)
+
+    def abort_pair(self, slot, count):
+        """An abort with the current geometry, and in the next cycle one with retire_slot and retire_count changed."""
+        self.units.abort()
+        self.units.retire_slot, self.units.retire_count = slot, count
+        self.units.abort()
+        self.op(ABORT_PAIR, slot | (count << 6))
+
+    def check(self, retire_busy, abort_stream_busy, abort_waiting):
+        self.op(CHECK, (retire_busy << 2) | (abort_stream_busy << 1) | abort_waiting)
+
+    def threshold_at_level(self, value, delay):
+        """Write THRESHOLD delay cycles after the next peak pass ends, while its level forms."""
+        old = self.units.config[THRESHOLD]
+        self.units.level_threshold = old if self.level_value == "old" else value
+        self.units.config[THRESHOLD] = value
+        self.op(THRESHOLD_AT_LEVEL, value | (delay << 8))
 
     def wait(self):
         self.op(WAIT)
@@ -341,14 +373,67 @@ class Scenario:
         self.burst("noise")
         self.wait()
 
-        # Retire count 0 after an abort that retires nothing
+        # Retire count 0 after an abort that retires nothing, which takes no
+        # place in the abort queue, nor does an ADC reset's abort
         self.geometry(2, 50, 0)
         self.accept()
-        self.accept(aborted=True)
+        self.accept(aborted=True, quiet=True)
+        self.wait()
+        self.abort(quiet=True)
         self.wait()
         self.write_at_loop(DELAY, 777)
         self.burst("echo")
         self.wait()
+
+        # Three aborts that retire locations: P streams, A waits, and B comes
+        # while P streams and A waits. Each streams with its own command's
+        # sequence number, in the order of the aborts.
+        self.geometry(12, 20, 3)
+        self.accept()
+        self.accept(aborted=True)
+        self.op(IDLE, 200)
+        self.check(0, 1, 0)
+        self.geometry(12, 23, 3)
+        self.abort()
+        self.check(0, 1, 1)
+        self.op(IDLE, 200)
+        self.geometry(12, 26, 3)
+        self.abort()
+        self.check(0, 1, 1)
+        self.wait()
+        self.check(0, 0, 0)
+
+        # The nine locations were cleared, so retired again they hold only
+        # the looks of the burst after them
+        self.geometry(12, 20, 3)
+        self.accept()
+        self.wait()
+        self.burst("echo")
+        self.wait()
+        self.geometry(12, 23, 3)
+        self.abort()
+        self.wait()
+        self.geometry(12, 26, 3)
+        self.abort()
+        self.wait()
+
+        # Two aborts in consecutive cycles, the second before the first one's
+        # command
+        self.geometry(12, 40, 2)
+        self.abort_pair(44, 1)
+        self.wait()
+        self.check(0, 0, 0)
+
+        # THRESHOLD written while the first location's level forms, on
+        # locations cleared by the aborts above
+        self.config(THRESHOLD, 0x0F)
+        self.geometry(12, 23, 2)
+        self.accept()
+        self.wait()
+        self.threshold_at_level(0xF0, 3)
+        self.burst("echo")
+        self.wait()
+        self.config(THRESHOLD, 200)
 
         # Reset in the middle of a frame, then a burst from a cleared stack
         self.geometry(12, 14, 2)
@@ -369,9 +454,14 @@ class Scenario:
 
     def write_files(self, folder, broken):
         os.makedirs(folder, exist_ok=True)
+        other = self.other
+        if (other.stimulus, other.data, other.order) != (self.stimulus, self.data, self.order):
+            raise RuntimeError("the two THRESHOLD choices give different stimuli")
         frames = [list(frame) for frame in self.units.frames]
+        other_frames = [list(frame) for frame in other.units.frames]
         if broken == "expect":
             frames[1][200] ^= 0x10
+            other_frames[1][200] ^= 0x10
 
         def dump(name, values, digits):
             with open(os.path.join(folder, name), "w") as handle:
@@ -383,6 +473,8 @@ class Scenario:
         dump("order.hex", self.order, 3)
         dump("commands.hex", [(d << 16) | (g << 8) | s for d, g, s in self.units.commands], 8)
         dump("frames.hex", [byte for frame in frames for byte in frame], 2)
+        dump("commands_other.hex", [(d << 16) | (g << 8) | s for d, g, s in other.units.commands], 8)
+        dump("frames_other.hex", [byte for frame in other_frames for byte in frame], 2)
         dump("count.hex", [len(self.stimulus), len(self.data), len(self.units.commands), len(frames)], 8)
 
 
@@ -436,6 +528,8 @@ def main():
 
     scenario = Scenario(args.seed, args.saturate)
     scenario.build()
+    scenario.other = Scenario(args.seed, args.saturate, level_value="new")
+    scenario.other.build()
     scenario.write_files(args.out, args.broken)
     for burst_delay, results in scenario.units.log:
         print("burst delay", burst_delay, "retired", [(r[0], r[1], r[2]) for r in results])

@@ -22,6 +22,7 @@ module tb_detect_stack;
     logic         stack_clearing;
     logic         retire_busy;
     logic         abort_stream_busy;
+    logic         abort_waiting;
 
     logic [5:0]   loc_base = 6'd0;
     logic [5:0]   retire_slot = 6'd0;
@@ -81,6 +82,7 @@ module tb_detect_stack;
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .loc_base          (loc_base),
         .retire_slot       (retire_slot),
         .retire_count      (retire_count),
@@ -162,6 +164,11 @@ module tb_detect_stack;
     logic [31:0]  expect_commands [MAX_COMMANDS];
     logic [7:0]   expect_frames [MAX_FRAME_BYTES];
 
+    // A level formed while THRESHOLD changes may take the old value or the
+    // new one, so its location's frame and its command may follow either
+    logic [31:0]  other_commands [MAX_COMMANDS];
+    logic [7:0]   other_frames [MAX_FRAME_BYTES];
+
     int errors = 0;
     int hold_cycles = 0;
     int hold_left = 0;
@@ -185,6 +192,15 @@ module tb_detect_stack;
     logic loop_write_armed = 1'b0;
     logic [1:0] loop_write_register;
     logic [15:0] loop_write_value;
+    int level_write_delay = 0;
+    logic level_write_armed = 1'b0;
+    logic [7:0] level_write_value;
+    int quiet_left = 0;
+    logic chose_expected = 1'b0;
+    logic chose_other = 1'b0;
+    int frame_wrong;
+    int frame_wrong_other;
+    logic frame_differs;
 
     task automatic fail(input string message);
         errors++;
@@ -250,7 +266,11 @@ module tb_detect_stack;
         if (rst_n && cmd_send) begin
             if (commands_seen >= counts[2]) begin
                 fail("unexpected command");
-            end else if ({cmd_delay, cmd_gain, cmd_seq} !== expect_commands[commands_seen]) begin
+            end else if ({cmd_delay, cmd_gain, cmd_seq} === expect_commands[commands_seen]) begin
+                if (other_commands[commands_seen] !== expect_commands[commands_seen]) chose_expected = 1'b1;
+            end else if ({cmd_delay, cmd_gain, cmd_seq} === other_commands[commands_seen]) begin
+                chose_other = 1'b1;
+            end else begin
                 fail($sformatf("command %0d is delay %0d gain %02x seq %0d, expected delay %0d gain %02x seq %0d",
                                commands_seen, cmd_delay, cmd_gain, cmd_seq,
                                expect_commands[commands_seen][31:16], expect_commands[commands_seen][15:8],
@@ -282,10 +302,24 @@ module tb_detect_stack;
                         if (frames_seen >= counts[3]) begin
                             fail("unexpected waveform frame");
                         end else begin
+                            frame_wrong = 0;
+                            frame_wrong_other = 0;
+                            frame_differs = 1'b0;
                             for (int index = 0; index < 516; index++) begin
-                                if (frame_buffer[index] !== expect_frames[frame_base + index]) begin
-                                    fail($sformatf("frame %0d byte %0d is %02x, expected %02x", frames_seen, index,
-                                                   frame_buffer[index], expect_frames[frame_base + index]));
+                                if (frame_buffer[index] !== expect_frames[frame_base + index]) frame_wrong++;
+                                if (frame_buffer[index] !== other_frames[frame_base + index]) frame_wrong_other++;
+                                if (expect_frames[frame_base + index] !== other_frames[frame_base + index]) frame_differs = 1'b1;
+                            end
+                            if (frame_wrong == 0) begin
+                                if (frame_differs) chose_expected = 1'b1;
+                            end else if (frame_wrong_other == 0) begin
+                                chose_other = 1'b1;
+                            end else begin
+                                for (int index = 0; index < 516; index++) begin
+                                    if (frame_buffer[index] !== expect_frames[frame_base + index]) begin
+                                        fail($sformatf("frame %0d byte %0d is %02x, expected %02x", frames_seen, index,
+                                                       frame_buffer[index], expect_frames[frame_base + index]));
+                                    end
                                 end
                             end
                         end
@@ -297,6 +331,31 @@ module tb_detect_stack;
             end
             if (retire_busy_before && !retire_busy && (frame_bytes != 0 || wf_valid)) fail("retire_busy fell before the frame ended");
             retire_busy_before = retire_busy;
+        end
+    end
+
+    // Abort queue status, sampled before each edge. An abort that retires a
+    // location raises abort_waiting in its own cycle, and after an abort that
+    // retires nothing both flags stay low.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (burst_abort && retire_count != 2'd0 && abort_waiting !== 1'b1) fail("abort_waiting low in the cycle of an abort that retires locations");
+            if (quiet_left > 0) begin
+                if (abort_waiting !== 1'b0 || abort_stream_busy !== 1'b0) begin
+                    fail($sformatf("abort_waiting %0d, abort_stream_busy %0d after an abort that retires nothing",
+                                   abort_waiting, abort_stream_busy));
+                end
+                quiet_left--;
+            end
+        end
+    end
+
+    // THRESHOLD write a set number of cycles after the next peak pass ends
+    always @(negedge clk) begin
+        if (level_write_armed && trk_valid && !trk_pass && trk_gate == 7'd127) begin
+            level_write_armed = 1'b0;
+            repeat (level_write_delay) @(negedge clk);
+            threshold <= level_write_value;
         end
     end
 
@@ -359,6 +418,8 @@ module tb_detect_stack;
         $readmemh("order.hex", order, 0, counts[1] - 1);
         $readmemh("commands.hex", expect_commands, 0, counts[2] - 1);
         $readmemh("frames.hex", expect_frames, 0, counts[3] * 516 - 1);
+        $readmemh("commands_other.hex", other_commands, 0, counts[2] - 1);
+        $readmemh("frames_other.hex", other_frames, 0, counts[3] * 516 - 1);
         if ($test$plusargs("break=parity")) begin
             break_parity = 1;
         end
@@ -414,6 +475,7 @@ module tb_detect_stack;
                 8'h03: begin
                     burst_accept <= 1'b1;
                     burst_abort <= argument[0];
+                    if (argument[1]) quiet_left = 20;
                     @(negedge clk);
                     burst_accept <= 1'b0;
                     burst_abort <= 1'b0;
@@ -421,6 +483,7 @@ module tb_detect_stack;
                 end
                 8'h04: begin
                     burst_abort <= 1'b1;
+                    if (argument[1]) quiet_left = 20;
                     @(negedge clk);
                     burst_abort <= 1'b0;
                     @(negedge clk);
@@ -453,19 +516,42 @@ module tb_detect_stack;
                     // Cut the first frame of the burst, then wait out the clear
                     while (!wf_valid) @(negedge clk);
                     repeat (100) @(negedge clk);
+                    // The port monitor may still take a byte at this edge,
+                    // so the partial frame is dropped one edge later
                     rst_n <= 1'b0;
+                    @(negedge clk);
                     frame_bytes = 0;
                     idle_launches = 2;
                     held_valid = 1'b0;
                     held_data = 8'd0;
                     retire_busy_before = 1'b0;
-                    @(negedge clk);
-                    if (wf_valid || retire_busy || abort_stream_busy || cmd_send) fail("outputs not at reset values in reset");
+                    if (wf_valid || retire_busy || abort_stream_busy || abort_waiting || cmd_send) fail("outputs not at reset values in reset");
                     repeat (2) @(negedge clk);
                     rst_n <= 1'b1;
                     @(negedge clk);
                     while (stack_clearing) @(negedge clk);
                     repeat (5) @(negedge clk);
+                end
+                8'h0d: begin
+                    // Second abort in the next cycle, with its own geometry
+                    burst_abort <= 1'b1;
+                    @(negedge clk);
+                    retire_slot <= argument[5:0];
+                    retire_count <= argument[7:6];
+                    @(negedge clk);
+                    burst_abort <= 1'b0;
+                    @(negedge clk);
+                end
+                8'h0e: begin
+                    if (retire_busy !== argument[2] || abort_stream_busy !== argument[1] || abort_waiting !== argument[0]) begin
+                        fail($sformatf("retire_busy %0d, abort_stream_busy %0d, abort_waiting %0d, expected %0d, %0d, %0d",
+                                       retire_busy, abort_stream_busy, abort_waiting, argument[2], argument[1], argument[0]));
+                    end
+                end
+                8'h0f: begin
+                    level_write_value = argument[7:0];
+                    level_write_delay = argument[15:8];
+                    level_write_armed = 1'b1;
                 end
                 8'h0a: begin
                     loop_write_register = argument[17:16];
@@ -477,6 +563,7 @@ module tb_detect_stack;
                     if (commands_seen != counts[2]) fail($sformatf("%0d commands, expected %0d", commands_seen, counts[2]));
                     if (frames_seen != counts[3]) fail($sformatf("%0d frames, expected %0d", frames_seen, counts[3]));
                     if (hold_cycles > 0 && finish_waits == 0) fail("FINISH never waited for an open frame");
+                    if (chose_expected && chose_other) fail("commands and frames follow both THRESHOLD values");
                     if (errors == 0) begin
                         $display("PASS tb_detect_stack: %0d commands, %0d frames, worst doppler_done to cmd_send %0d cycles, %0d FINISH cycles with a frame open",
                                  commands_seen, frames_seen, latency_worst, finish_waits);

@@ -25,8 +25,10 @@ SRAM_MODELS = [
 CELL_MODELS = HERE.parent / "io" / "cell_models.sv"
 LATENCY = 6
 SPACING = 512
+RETIRE_TAIL = 2000
 
-CONTROL_CODES = {"geo_step": 1, "capture_abort": 2, "stack_clearing": 3, "abort_stream_busy": 4, "rst_n": 5}
+CONTROL_CODES = {"geo_step": 1, "capture_abort": 2, "stack_clearing": 3, "abort_stream_busy": 4, "rst_n": 5,
+                 "abort_waiting": 6}
 
 
 def random_echo(rng):
@@ -48,6 +50,8 @@ class Case:
         self.arrivals = []
         self.controls = []
         self.bursts = []
+        self.drops = []
+        self.expected_events = None
 
     def echo(self, gate, start, samples=None):
         samples = samples or random_echo(self.rng)
@@ -62,11 +66,26 @@ class Case:
             self.arrivals.append(gate + LATENCY + 4 * k)
         return samples
 
+    def dropped_start(self, gate, capturing):
+        """A burst start that must be dropped. capturing tells whether a partial
+        burst stays open, without taking an echo, until the next start."""
+        self.drops.append((gate + LATENCY, capturing))
+        return self.echo(gate, True)
+
     def control(self, cycle, name, value):
         self.controls.append((cycle, CONTROL_CODES[name], value))
 
     def expect(self, echoes, geo_step):
         self.bursts.append(reference.expected_outputs(echoes, geo_step))
+
+    def schedule_words(self):
+        """Words as engine_schedule.replay takes them, in the testbench's order."""
+        order = sorted(range(len(self.words)), key=lambda i: self.arrivals[i])
+        return [(self.arrivals[i], bool(self.words[i] >> 64 & 1), bool(self.words[i] >> 65 & 1)) for i in order]
+
+    def schedule_controls(self):
+        names = {code: name for name, code in CONTROL_CODES.items()}
+        return [(cycle, names[code], value) for cycle, code, value in sorted(self.controls)]
 
     def write(self, folder, retire_tail):
         folder.mkdir(parents=True, exist_ok=True)
@@ -112,24 +131,19 @@ def control_case(seed):
         case.echo(gate, False)
         gate += SPACING
 
-    # Burst Y with a start dropped while an abort stream is busy; Y goes on
+    # Burst Y goes on to its Doppler pass
     echoes = []
-    for e in range(20):
+    for e in range(64):
         echoes.append(case.echo(gate, e == 0))
-        gate += SPACING
-    case.control(gate - 50, "abort_stream_busy", 1)
-    case.echo(gate, True)
-    gate += SPACING
-    case.control(gate - 50, "abort_stream_busy", 0)
-    for e in range(44):
-        echoes.append(case.echo(gate, False))
         gate += SPACING
     case.expect(echoes, geo_step)
 
     # A start during the Doppler pass is dropped and its echoes discarded
     gate += 3000
-    for e in range(3):
-        case.echo(gate, e == 0)
+    case.dropped_start(gate, capturing=False)
+    gate += SPACING
+    for e in range(2):
+        case.echo(gate, False)
         gate += SPACING
 
     # After retire: burst W cut short by the start of burst V
@@ -141,6 +155,109 @@ def control_case(seed):
     case.control(gate - 10, "geo_step", geo_step)
     echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
     case.expect(echoes, geo_step)
+    case.expected_events = ["refused", "accept", "abort", "accept", "doppler_start", "dropped", "doppler_done",
+                            "accept", "accept", "abort", "doppler_start", "doppler_done"]
+    return case
+
+
+def hold_stream_case(seed):
+    """A start dropped during a capture while an aborted burst streams holds the
+    partial burst, even once the stream has ended, until the next start aborts it."""
+    case = Case("hold_stream", seed)
+    geo_step = case.rng.randrange(65536)
+    case.control(0, "geo_step", geo_step)
+    gate = 20
+
+    # Burst X, 20 echoes in
+    for e in range(20):
+        case.echo(gate, e == 0)
+        gate += SPACING
+
+    # Start dropped while the stream runs, which ends two echoes later
+    case.control(gate - 50, "abort_stream_busy", 1)
+    case.dropped_start(gate, capturing=True)
+    gate += SPACING
+    for e in range(2):
+        case.echo(gate, False)
+        gate += SPACING
+    case.control(gate - 50, "abort_stream_busy", 0)
+
+    # 64 more echoes, more than X lacks
+    for e in range(64):
+        case.echo(gate, False)
+        gate += SPACING
+
+    # Burst Y aborts X and is captured whole
+    echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
+    case.expect(echoes, geo_step)
+    case.expected_events = ["accept", "dropped", "accept", "abort", "doppler_start", "doppler_done"]
+    return case
+
+
+def hold_waiting_case(seed):
+    """Starts dropped while an aborted burst's retirements wait: from idle, during
+    a capture and during the Doppler pass, and a hold that an ADC reset ends."""
+    case = Case("hold_waiting", seed)
+    geo_step = case.rng.randrange(65536)
+    case.control(0, "geo_step", geo_step)
+    gate = 20
+
+    # From idle: nothing is captured
+    case.control(0, "abort_waiting", 1)
+    case.dropped_start(gate, capturing=False)
+    gate += SPACING
+    for e in range(2):
+        case.echo(gate, False)
+        gate += SPACING
+    case.control(gate - 50, "abort_waiting", 0)
+
+    # Burst X, 10 echoes in, then a start dropped during its capture
+    for e in range(10):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    case.control(gate - 50, "abort_waiting", 1)
+    case.dropped_start(gate, capturing=True)
+    gate += SPACING
+    case.control(gate - 50, "abort_waiting", 0)
+    for e in range(3):
+        case.echo(gate, False)
+        gate += SPACING
+
+    # Burst Y aborts X and is captured whole
+    echoes = []
+    for e in range(64):
+        echoes.append(case.echo(gate, e == 0))
+        gate += SPACING
+    case.expect(echoes, geo_step)
+
+    # A start in Y's Doppler pass while an abort waits
+    gate += 3000
+    case.control(gate - 50, "abort_waiting", 1)
+    case.dropped_start(gate, capturing=False)
+    gate += SPACING
+    case.control(gate - 50, "abort_waiting", 0)
+
+    # After retire: burst Z held by a dropped start, then the ADC reset aborts it
+    gate += 16000
+    for e in range(5):
+        case.echo(gate, e == 0)
+        gate += SPACING
+    case.control(gate - 50, "abort_waiting", 1)
+    case.dropped_start(gate, capturing=True)
+    gate += SPACING
+    case.echo(gate, False)
+    case.control(gate + 100, "capture_abort", 1)
+    case.control(gate + 101, "capture_abort", 0)
+    gate += SPACING
+    case.control(gate - 50, "abort_waiting", 0)
+
+    # Burst V from idle, captured whole
+    geo_step = case.rng.randrange(65536)
+    case.control(gate - 10, "geo_step", geo_step)
+    echoes = [case.echo(gate + e * SPACING, e == 0) for e in range(64)]
+    case.expect(echoes, geo_step)
+    case.expected_events = ["dropped", "accept", "dropped", "accept", "abort", "doppler_start", "dropped",
+                            "doppler_done", "accept", "dropped", "abort", "accept", "doppler_start", "doppler_done"]
     return case
 
 
@@ -203,7 +320,40 @@ def read_outputs(folder):
     return outputs
 
 
-def check(case, folder, trace_reference=None):
+def check_drops(case, trace, events):
+    """Each dropped start discards its echo and every echo up to the next start:
+    the words are popped and none is written to burst memory, no Doppler pass
+    starts, and a partial burst stays open until that start or an abort."""
+    failures = []
+    dropped = [cycle for cycle, name in events if name == "dropped"]
+    if len(dropped) != len(case.drops):
+        failures.append(f"{len(dropped)} starts dropped, expected {len(case.drops)}")
+    arrivals = sorted(case.arrivals)
+    start_arrivals = sorted(a for a, w in zip(case.arrivals, case.words) if w >> 65 & 1)
+    for (arrival, capturing), drop in zip(case.drops, dropped):
+        following = [cycle for cycle, name in events if cycle > drop and name in ("accept", "dropped", "refused")]
+        end = following[0] if following else len(trace)
+        next_start = min((a for a in start_arrivals if a > arrival), default=arrivals[-1] + 1)
+        discarded = sum(1 for a in arrivals if arrival <= a < next_start)
+        pops = sum(line[0] for line in trace[drop - 1:end - 1])
+        writes = sum(line[2] for line in trace[drop:end + 1])
+        if pops != discarded:
+            failures.append(f"start dropped at {drop}: {pops} words popped before the next start, expected {discarded}")
+        if writes:
+            failures.append(f"start dropped at {drop}: {writes} capture writes before the next start")
+        for cycle, name in events:
+            if name == "doppler_start" and drop < cycle <= end:
+                failures.append(f"start dropped at {drop}: Doppler pass starts at {cycle}, before the next start")
+        aborts = [cycle for cycle, name in events if name == "abort" and drop < cycle < end]
+        for cycle in range(drop, end):
+            expected = capturing and not any(a <= cycle for a in aborts)
+            if trace[cycle][3] != expected:
+                failures.append(f"start dropped at {drop}: capturing is {trace[cycle][3]} at {cycle}, expected {int(expected)}")
+                break
+    return failures
+
+
+def check(case, folder, trace_reference=None, replayed=None):
     failures = []
     events = (folder / "events_out.txt").read_text().split("\n")
     events = [line.split(maxsplit=1) for line in events if line]
@@ -211,6 +361,13 @@ def check(case, folder, trace_reference=None):
     if not end.endswith("errors 0"):
         failures.append(f"testbench reported {end}")
     outputs = read_outputs(folder)
+    trace = [tuple(int(v) for v in line.split()) for line in (folder / "trace_out.txt").read_text().split("\n") if line]
+    named = [(int(cycle), name) for cycle, name in events[:-1]]
+
+    # Sequence of registered pulses, and the dropped starts
+    if case.expected_events is not None and [name for _, name in named] != case.expected_events:
+        failures.append(f"events {' '.join(name for _, name in named)}, expected {' '.join(case.expected_events)}")
+    failures += check_drops(case, trace, named)
 
     # Beam parity follows cycle parity across the whole stream
     phase = {(cycle - beam) & 1 for cycle, beam, _, _ in outputs}
@@ -235,13 +392,28 @@ def check(case, folder, trace_reference=None):
     if mismatches:
         failures.append(f"{mismatches} outputs differ from the reference")
 
+    # Cycle by cycle against engine_schedule's replay of the same stimulus
+    if replayed is not None:
+        model_trace, model_events = replayed
+        if trace != model_trace:
+            first = next((i for i in range(min(len(trace), len(model_trace))) if trace[i] != model_trace[i]),
+                         min(len(trace), len(model_trace)))
+            got = trace[first] if first < len(trace) else "end"
+            expected = model_trace[first] if first < len(model_trace) else "end"
+            failures.append(f"pop, read, write and capturing trace differs from engine_schedule from cycle {first}: "
+                            f"got {got}, expected {expected} ({len(trace)} and {len(model_trace)} cycles)")
+        if named != model_events:
+            first = next((i for i in range(min(len(named), len(model_events))) if named[i] != model_events[i]),
+                         min(len(named), len(model_events)))
+            got = named[first] if first < len(named) else "end"
+            expected = model_events[first] if first < len(model_events) else "end"
+            failures.append(f"event {first} differs from engine_schedule: got {got}, expected {expected}")
+
     if trace_reference is not None:
-        trace = [tuple(int(v) for v in line.split()) for line in (folder / "trace_out.txt").read_text().split("\n") if line]
         length = len(trace_reference["pops"])
         model = list(zip(trace_reference["pops"], trace_reference["reads"]))
-        if trace[:length] != model:
-            first = next(i for i in range(min(length, len(trace))) if trace[i] != model[i]) if trace[:length] != model[:len(trace)] else len(trace)
-            failures.append(f"pop and read trace differs from engine_schedule from cycle {first}")
+        if [line[:2] for line in trace[:length]] != model:
+            failures.append("pop and read trace differs from engine_schedule's burst schedule")
         for cycle, name in events:
             if name == "doppler_start" and int(cycle) != trace_reference["doppler_start_cycle"]:
                 failures.append(f"doppler_start at {cycle}, schedule says {trace_reference['doppler_start_cycle']}")
@@ -296,6 +468,8 @@ def main():
     cases = [(burst_case("burst", args.seed, SPACING), engine_schedule.burst_schedule(SPACING, trace=True)),
              (burst_case("close", args.seed + 2, SPACING // 2), engine_schedule.burst_schedule(SPACING // 2, trace=True)),
              (control_case(args.seed + 1), None),
+             (hold_stream_case(args.seed + 4), None),
+             (hold_waiting_case(args.seed + 5), None),
              (reset_case(args.seed + 3), None)]
     if args.fault == "data":
         cases[0][0].words[1000] ^= 1 << 20
@@ -304,14 +478,15 @@ def main():
     cases.append((burst_case("gates_open", args.seed, SPACING), engine_schedule.burst_schedule(SPACING, trace=True)))
     for case, schedule in cases:
         folder = args.work / case.name
-        case.write(folder, retire_tail=2000)
+        case.write(folder, retire_tail=RETIRE_TAIL)
         plusargs = ["+gates_open"] if case.name == "gates_open" else []
         simulation = subprocess.run([str(binary), f"+case={folder}"] + plusargs, capture_output=True, text=True)
         if simulation.returncode != 0:
             print(f"{case.name}: FAIL simulation stopped: {simulation.stdout.strip().splitlines()[0]}")
             failed = True
             continue
-        failures, events = check(case, folder, schedule)
+        replayed = engine_schedule.replay(case.schedule_words(), case.schedule_controls(), len(case.bursts), RETIRE_TAIL)
+        failures, events = check(case, folder, schedule, replayed)
         names = " ".join(name for _, name in events[:-1])
         print(f"{case.name}: {len(case.bursts)} bursts, events: {names}")
         if schedule is not None:

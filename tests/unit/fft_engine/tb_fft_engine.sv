@@ -15,6 +15,7 @@ module tb_fft_engine;
     logic         stack_clearing;
     logic         retire_busy;
     logic         abort_stream_busy;
+    logic         abort_waiting;
     logic         burst_accept;
     logic         burst_abort;
     logic         start_dropped;
@@ -41,6 +42,7 @@ module tb_fft_engine;
         .stack_clearing    (stack_clearing),
         .retire_busy       (retire_busy),
         .abort_stream_busy (abort_stream_busy),
+        .abort_waiting     (abort_waiting),
         .burst_accept      (burst_accept),
         .burst_abort       (burst_abort),
         .start_dropped     (start_dropped),
@@ -107,6 +109,7 @@ module tb_fft_engine;
         capture_abort = 1'b0;
         stack_clearing = 1'b0;
         abort_stream_busy = 1'b0;
+        abort_waiting = 1'b0;
         retire_busy = 1'b0;
         geo_step = 16'd0;
         cycle = 0;
@@ -137,6 +140,7 @@ module tb_fft_engine;
                 8'd3: stack_clearing = controls[next_control][0];
                 8'd4: abort_stream_busy = controls[next_control][0];
                 8'd5: rst_n = controls[next_control][0];
+                8'd6: abort_waiting = controls[next_control][0];
                 default: $fatal(1, "bad control line %0d", next_control);
             endcase
             next_control++;
@@ -171,7 +175,7 @@ module tb_fft_engine;
     always @(negedge clk) begin
         if (started) begin
             pop_seen = fifo_pop;
-            $fwrite(trace_file, "%0d %0d\n", fifo_pop, u_dut.read_go);
+            $fwrite(trace_file, "%0d %0d %0d %0d\n", fifo_pop, u_dut.read_go, u_dut.u_burst_mem.capture_valid, capturing);
             if (dop_valid) begin
                 $fwrite(out_file, "%0d %0d %0d %032x\n", cycle, dop_beam, dop_bin, dop_data);
             end
