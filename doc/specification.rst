@@ -901,7 +901,8 @@ Three changes came after the freeze, each recorded in the run table:
   (``line_column_high``) became a packed shift register. As an unpacked
   array it left Yosys with an undriven internal wire and a warning at
   synthesis, although the netlist was right. The engine is proved
-  sequentially equal to its frozen version (``make freeze-equiv``), and the
+  sequentially equal to its frozen version with the later sequencer repair
+  applied (``make freeze-equiv``), and the
   bench and the gate-level simulation of the synthesized netlist show no
   change.
 * Each stack lane registers its read-bank select in sixteen copies

@@ -445,7 +445,12 @@ Clock-gating proofs
 
 ``make gating-proof`` proves each module that gained a clock gate in
 release 1.1 sequentially equal to its release-1.0 version, which the
-script takes from git at proof time. A miter per module drives both
+script takes from git at proof time. ``fft_engine``, ``detect_stack`` and
+``retracker`` changed function later, in the sequencer, abort queue and
+threshold repair of 48c30b0, so the script first applies that repair to
+their release-1.0 versions from ``formal/reference_repair/`` and stops if
+a patch does not apply. Each proof then shows both that the gates keep
+function and that the repair is the only change. A miter per module drives both
 copies from the same inputs, with ``scan_en`` free, assumes that they
 power up alike and asserts every register and output equal on every step.
 SymbiYosys runs it with ``multiclock on`` and ``formal/clock_gate_model.sv``
@@ -469,11 +474,11 @@ lets the proof see it.
      - Time
      - Seeded change, which fails it
    * - ``fft_engine``
-     - 38 s
+     - 70 s
      - ``line_output[DEPTH-1]`` instead of ``line_output[DEPTH]``; Doppler
        output registers without their condition
    * - ``retracker``
-     - 21 s
+     - 42 s
      - peak pass without the gate-0 term (the peak of the previous
        location stays); result gate only while ``best_valid`` is low;
        threshold-pass and result registers without their conditions
@@ -496,7 +501,7 @@ gate does in scan shift. That is sound because the gating proofs, with
 value on every cycle whether its gate is open or follows its enable.
 
 ``make freeze-equiv`` runs the ``fft_engine`` miter once more with the
-version at the RTL freeze as reference. It replaces the earlier
+version at the RTL freeze, with the same repair applied, as reference. It replaces the earlier
 ``equiv_induct`` check, which ignores clock pins and did not finish in 30
 minutes on the design after ``clk2fflogic``.
 
