@@ -17,12 +17,37 @@ module fe_cmd (
     logic [9:0] frame_delay;
     logic [3:0] frame_gain;
     logic [7:0] frame_seq;
+    logic       queued_valid;
+    logic [9:0] queued_delay;
+    logic [3:0] queued_gain;
+    logic [7:0] queued_seq;
+    logic       frame_busy;
+    logic       load_direct;
+    logic       load_queue;
+    logic       promote;
+
+    // A command that comes while a frame waits or is sent is queued behind
+    // it, so the frame's bytes never mix two commands. An abort of a burst
+    // just accepted after an abort can give two commands a cycle apart.
+    assign frame_busy = pending | fe_strobe;
+    assign promote = queued_valid & !frame_busy;
+    assign load_direct = cmd_send & !frame_busy & !queued_valid;
+    assign load_queue = cmd_send & !load_direct;
 
     always_ff @(posedge clk) begin
-        if (cmd_send) begin
+        if (load_direct) begin
             frame_delay <= cmd_delay[15:6];
             frame_gain <= cmd_gain[7:4];
             frame_seq <= cmd_seq;
+        end else if (promote) begin
+            frame_delay <= queued_delay;
+            frame_gain <= queued_gain;
+            frame_seq <= queued_seq;
+        end
+        if (load_queue) begin
+            queued_delay <= cmd_delay[15:6];
+            queued_gain <= cmd_gain[7:4];
+            queued_seq <= cmd_seq;
         end
     end
 
@@ -30,14 +55,20 @@ module fe_cmd (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
+            queued_valid <= 1'b0;
             byte_index <= 2'd0;
             fe_data <= 8'd0;
             fe_strobe <= 1'b0;
             frame_done <= 1'b0;
         end else begin
             frame_done <= 1'b0;
-            if (cmd_send) begin
+            if (load_direct | promote) begin
                 pending <= 1'b1;
+            end
+            if (load_queue) begin
+                queued_valid <= 1'b1;
+            end else if (promote) begin
+                queued_valid <= 1'b0;
             end
 
             if (fwd_phase) begin
@@ -53,7 +84,7 @@ module fe_cmd (
                         fe_strobe <= 1'b0;
                         frame_done <= 1'b1;
                     end
-                end else if (pending && !cmd_send) begin
+                end else if (pending) begin
                     pending <= 1'b0;
                     byte_index <= 2'd0;
                     fe_data <= frame_delay[9:2];
