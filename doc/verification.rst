@@ -562,6 +562,15 @@ without a proof, so ``make proof`` runs the same miter on ``detect_stack``
 against that mutant (``detect_stack_steer_open``) and proves that it
 changes no output. The proof fails when the enable is stuck at 0 instead.
 
+The aborted-burst queue in ``detect_stack`` has two entries and no guard
+of its own. The engine keeps it from overflowing, since it drops every
+start while an aborted burst waits, so ``make proof`` proves the limit on
+the connected engine and stack (``core_control`` task ``abort_queue``): no
+abort ever writes an entry that is still valid. The stack clear counter is
+cut there, so that the clear may end in any cycle and a trace from reset
+reaches an abort within the depth. The proof fails when ``abort_waiting``
+is taken out of the engine's drop rule.
+
 Late ECO
 ~~~~~~~~
 
