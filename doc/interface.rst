@@ -203,6 +203,9 @@ four bytes on ``fe_data`` with ``fe_strobe`` high. Each byte is launched on
 the ``clk`` edge at which ``fe_clk`` rises and is held for one ``fe_clk``
 period, to be captured by the front end on the next rising edge of
 ``fe_clk``. Between frames ``fe_strobe`` is low and ``fe_data`` is 0.
+Every command goes out in a frame of its own. A command that comes while a
+frame waits for its first ``fe_clk`` edge or is being sent follows that frame
+after one idle ``fe_clk`` period.
 
 .. list-table::
    :header-rows: 1

@@ -1532,7 +1532,10 @@ Command and waveform
 updated, with ``cmd_delay[15:0]``, ``cmd_gain[7:0]`` and ``cmd_seq[7:0]``
 stable from that cycle until the next ``cmd_send``. ``fe_cmd`` sends the frame
 and ``dda_core`` passes the delay's low six bits and ``G[3:0]`` to the capture
-unit through the toggle crossing. ``wf_out`` sends the waveform frames.
+unit through the toggle crossing. Every ``cmd_send`` gets a frame of its own.
+One that comes while a frame waits for its first ``fe_clk`` edge or is being
+sent is held in ``fe_cmd`` and goes out after that frame, with one idle
+``fe_clk`` period between. ``wf_out`` sends the waveform frames.
 Both ports take ``fwd_phase``, a ``clk``-domain signal that is high in the
 cycle before each rising edge of the forwarded clocks, and launch a new byte
 only at that edge.

@@ -59,10 +59,20 @@ module tb_fe_cmd;
     int          byte_count = 0;
     int          frames = 0;
     int          done_pulses = 0;
+    logic        gap_due = 1'b0;
+    logic        done_due = 1'b0;
 
     always @(posedge clk) begin
+        if (rst_n) begin
+            check("frame_done one cycle after the last byte", frame_done, done_due);
+        end
+        done_due = 1'b0;
         if (rst_n && fwd_phase) begin
             if (fe_strobe) begin
+                if (gap_due) begin
+                    $display("FAIL %0t: no idle fe_clk period before this frame", $time);
+                    errors++;
+                end
                 frame[byte_count] = fe_data;
                 byte_count++;
                 if (byte_count == 4) begin
@@ -71,14 +81,19 @@ module tb_fe_cmd;
                     end
                     byte_count = 0;
                     frames++;
+                    done_due = 1'b1;
                 end
             end else begin
                 check("idle data", fe_data, 8'd0);
                 check("frame cut short", byte_count, 0);
             end
+            gap_due = done_due;
         end
         if (rst_n && frame_done) begin
             done_pulses++;
+        end
+        if (!rst_n) begin
+            gap_due = 1'b0;
         end
     end
 
@@ -109,6 +124,45 @@ module tb_fe_cmd;
         cmd_delay = 16'($urandom);
         cmd_gain = 8'($urandom);
     endtask
+
+    // Cases with two commands close together
+    string       case_name;
+    int          case_errors;
+    int          case_frames;
+    int          case_done_pulses;
+
+    task automatic start_case(input string name);
+        case_name = name;
+        case_errors = errors;
+        case_frames = frames;
+        case_done_pulses = done_pulses;
+        expected.delete();
+    endtask
+
+    task automatic end_case(input int want_frames);
+        repeat (40) @(negedge clk);
+        check("frames", frames - case_frames, want_frames);
+        check("done pulses", done_pulses - case_done_pulses, want_frames);
+        check("expected left", expected.size(), 0);
+        check("frame left open", byte_count, 0);
+        if (errors != case_errors) begin
+            $display("FAIL case %s", case_name);
+        end
+    endtask
+
+    task automatic wait_phase(input int phase);
+        @(negedge clk);
+        while (fwd_phase != phase[0]) begin
+            @(negedge clk);
+        end
+    endtask
+
+    // Watchdog
+    initial begin
+        #1ms;
+        $display("FAIL tb_fe_cmd: timed out with %0d of %0d checks failed", errors, checks);
+        $finish;
+    end
 
     initial begin
         void'($value$plusargs("break=%d", break_case));
@@ -148,6 +202,35 @@ module tb_fe_cmd;
         repeat (20) @(negedge clk);
         check("frames after reset", frames, 41);
         check("expected left", expected.size(), 0);
+
+        // Second command one and two cycles after the first, in both phases.
+        // The two commands differ in every byte, so a mixed frame shows.
+        for (int spacing = 1; spacing <= 2; spacing++) begin
+            for (int phase = 0; phase < 2; phase++) begin
+                start_case($sformatf("spacing %0d phase %0d", spacing, phase));
+                wait_phase(phase);
+                send(16'hABC0, 8'hA5, 8'd100);
+                repeat (spacing - 1) @(negedge clk);
+                send(16'h5400, 8'h5A, 8'd101);
+                end_case(2);
+            end
+        end
+
+        // Second command in each cycle of the first frame, and as it ends
+        for (int offset = 1; offset <= 9; offset++) begin
+            start_case(offset <= 8 ? $sformatf("during byte %0d, cycle %0d", (offset - 1) / 2, (offset - 1) % 2)
+                                   : "in the cycle the frame ends");
+            send(16'hABC0, 8'hA5, 8'd110);
+            @(posedge fe_strobe);
+            repeat (offset) @(negedge clk);
+            if (offset <= 8) begin
+                check("second command inside the frame", fe_strobe, 1'b1);
+            end else begin
+                check("second command as the frame ends", frame_done, 1'b1);
+            end
+            send(16'h5400, 8'h5A, 8'd111);
+            end_case(2);
+        end
 
         if (errors == 0) begin
             $display("PASS tb_fe_cmd: %0d checks", checks);
