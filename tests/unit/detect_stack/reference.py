@@ -300,6 +300,12 @@ class Scenario:
             gate = bin_index + (64 if part in (1, 3) else 0)
             level = 0 if gate < 36 else min(gate - 36, 8) * 2500
             spread = 400
+        elif style == "weak":
+            # The same edge a few codes high, in three heights over the beams
+            gate = bin_index + (64 if part in (1, 3) else 0)
+            height = (2, 10, 40)[(beam + (32 if part >= 2 else 0)) % 3]
+            level = 0 if gate < 36 else min(gate - 36, 8) * height
+            spread = 1
         else:
             level = 0
             spread = 30000
@@ -432,6 +438,18 @@ class Scenario:
         self.wait()
         self.threshold_at_level(0xF0, 3)
         self.burst("echo")
+        self.wait()
+        self.config(THRESHOLD, 200)
+
+        # Weak edges on locations cleared by an abort, so that the low bits
+        # of the level decide the crossing gate and the fraction
+        self.config(THRESHOLD, 128)
+        self.geometry(12, 50, 3)
+        self.abort()
+        self.wait()
+        self.accept()
+        self.wait()
+        self.burst("weak")
         self.wait()
         self.config(THRESHOLD, 200)
 

@@ -81,7 +81,7 @@ The runs below were made from the root of a clone after `make late-eco-source`, 
 | Model tests | `python3 model/test_model.py` | 15 tests pass |
 | Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/`; with `--wrap`, the six base cases are identical to the repository's |
 | Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 2/2, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.882% and branches 99.804%, mutants 29 of 30 over all modules and 17 of 20 in control logic |
-| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (25 commands, 39 frames, 879 cycles from `doppler_done` to `cmd_send`) |
+| Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (27 commands, 45 frames, 879 cycles from `doppler_done` to `cmd_send`) |
 | Four-state reset | `tests/four_state/run.sh build/eco/rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
 
 The mutant survivors are the four that the base design's draw also leaves (the clock of the reference-delay gate of location 48, `loop_coast`, `scaled_odd` and `capture_abort`), and none of them is in `stack_lane`. No mutant of that draw falls in the saturation logic, so the checks were also seen to fail on copies of the patched `rtl/` with one change each, run with `--only design,bench`:
