@@ -1008,7 +1008,9 @@ after a dropped start completed the partial burst that the start met, an
 abort found no place while one aborted burst streamed and another waited,
 and a ``THRESHOLD`` write during the eight shift-and-add steps mixed two
 values in one level. The sections "Burst sequencer", "Aborted bursts" and
-"Sequence" describe the mended design.
+"Sequence" describe the mended design. ``fe_cmd`` then queues a command
+that comes while a frame waits or is sent (d376a9c), since two commands a
+few cycles apart lost the first or mixed both in one frame.
 
 The outline is fixed with the freeze and joins the specification's limits.
 The standard cells with scan take 0.921 mm2 before placement and the eight

@@ -112,8 +112,8 @@ builds, written by `signoff run --record`.
 
 ## RTL after the freeze
 
-The RTL is frozen at b550ac2 and the outline is fixed. Five changes to
-`rtl/` came after the freeze, three up to release 1.0.1 and two for
+The RTL is frozen at b550ac2 and the outline is fixed. Six changes to
+`rtl/` came after the freeze, three up to release 1.0.1 and three for
 release 1.3, each for a reason that a report gave, and the clock gates and
 pads of release 1.1 follow them in the specification's section "RTL freeze
 and outline":
@@ -125,11 +125,12 @@ and outline":
 | 62327f7 | sixteen copies of each stack lane's read-bank select | the single select reached the 64-bit read mux through a fanout chain in 3.5 ns, which left setup 0.023 ns short |
 | 2fa56d2, 4e42257 (release 1.3) | `ID` read from `id_cells`, a tie-high and a tie-low cell per bit chosen by `CHIP_ID`, both kept by synthesis and placed beside the gate that reads the bit | release 1.2's record, "What the spares served": with the constant folded into the read-value logic, the metal revision's constant cost 1.1 mm of wire and a spare gate, and only one of 31 ways to add its term held the slew target; a bit now flips by moving one pin a few um |
 | 48c30b0 (release 1.3) | `fft_engine` holds the partial burst after a dropped start until the next accepted start or an ADC reset, and drops a start while an aborted burst's retirements wait; `detect_stack` keeps aborted bursts in a queue of two entries, each with its own command's sequence number, and an abort that retires nothing takes none; `retracker` holds `THRESHOLD` while it forms a level | lost or wrong data on legal input: a dropped start's echoes completed another burst, a further abort lost its retirements, and a `THRESHOLD` write mixed two levels |
+| d376a9c (release 1.3) | `fe_cmd` queues a command that comes while a frame waits or is sent, and sends it after that frame | two commands a few cycles apart (an ADC reset just after a start that aborted a burst) lost the first command or mixed both in one frame, so an aborted burst's waveform frames carried a sequence number that no command frame had carried |
 
 The late ECO's change is in `eco/` as two patches, one for the RTL and
 one for the model, cases and unit bench, which make applies to copies of
 the sources (`eco/README.md`). Its flow is `flow/late_eco.mk`. Its RTL
-patch changes only `stack_lane`, so 48c30b0 leaves it as it was.
+patch changes only `stack_lane`, so 48c30b0 and d376a9c leave it as it was.
 
 ## Layout of the repository
 
