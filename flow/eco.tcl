@@ -127,7 +127,24 @@ proc rebalance_gates {groups report_file} {
             if {abs($offset - $step) >= abs($offset)} {
                 continue
             }
-            remove_buffers [get_cells $driver_name]
+            # On the base of d376a9c, remove_buffers stopped with GRT-0703
+            # on one trim buffer after it had joined the buffer's two nets,
+            # since the merge of their global routes found no segment at
+            # the buffer's pin. The joined net is routed again with the
+            # others whose pins changed, and the unconnected buffer goes
+            # after the repairs.
+            if {[catch {remove_buffers [get_cells $driver_name]} message]} {
+                set buffer [$block findInst $driver_name]
+                if {![string match *GRT-0703* $message]
+                    || ($buffer ne "NULL" && ([[$buffer findITerm A] getNet] ne "NULL"
+                                              || [[$buffer findITerm X] getNet] ne "NULL"))} {
+                    error $message
+                }
+                puts "gate balance: $driver_name taken out of its net, its route merge stopped ($message)"
+                if {$buffer ne "NULL"} {
+                    lappend ::unconnected_buffers $driver_name
+                }
+            }
             dict set steps $gate [format "-%s (%.3f ns)" $driver_name $step]
         } elseif {$offset > $::env(GATE_BALANCE_LIMIT)} {
             replace_cell [get_cells $driver_name] $::env(GATE_TRIM_CELL)
@@ -150,6 +167,7 @@ proc rebalance_gates {groups report_file} {
         [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] \
         [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]] $early $late]
 }
+set unconnected_buffers {}
 if {![info exists ::env(ECO_HOLD_CELLS)]} {
     source flow/clock_checks.tcl
     sta::worst_slack_cmd max
@@ -240,6 +258,11 @@ puts "ECO: timing after the repairs, functional mode"
 report_checks -path_delay max -format end -group_path_count 5 -corner slow
 # fe_clk and wf_clk left out, as in the stage reports
 report_groups "" -path_delay min -format end -group_path_count 5 -scenes fast
+
+foreach name $unconnected_buffers {
+    odb::dbInst_destroy [$block findInst $name]
+}
+puts "gate balance: [llength $unconnected_buffers] unconnected trim buffers deleted"
 
 # Only new and changed cells move while they are legalized
 set changed {}
