@@ -506,3 +506,14 @@ runs are beside this table.
      - 1.070 base
      - 54.3% routed
      - :doc:`release-1.3-candidate-2`
+   * - release 1.3 with the mended sequencer, queue, threshold and command queue: layout of 6c2e3ae (ECO rounds again in the build of d376a9c); the session landed during sign-off
+     - 6c2e3ae
+     - sign-off, not ended; base 26 checks passed, routing and DRC unfinished; late ECO ``frozen`` failed on a base cell that ``repair_design`` resized; metal revision not started
+     - +0.504 base (sign-off's report)
+     - 0
+     - +0.075 base
+     - 0
+     - not ended
+     - not read
+     - not read
+     - :doc:`release-1.3-candidate-3`

@@ -71,9 +71,22 @@ when run again alone on the same build (cause not traced); and the later
 builds' sign-offs had not ended when the session landed.
 8141425 re-balances the gated groups in the ECO rounds, on the
 extraction: from the routed base of ec1796d, the check then passed at
-both corners (-0.075 to +0.065 ns at slow). The release run is to be
-made on 8141425 or later. The development runs are in
+both corners (-0.075 to +0.065 ns at slow). The development runs are in
 `runs/release-1.3-development.rst`.
+
+**The RTL on main is not laid out.** 48c30b0 and d376a9c mend four faults
+that lost or garbled data on legal input (see "RTL after the freeze"), so
+every layout above, release 1.2's included, is of the RTL before them.
+The locked bench, the unit benches, the proofs and CI pass on the mended
+RTL. Its layout run of 6c2e3ae (`runs/release-1.3-candidate-3.rst`)
+built the base chip and the late ECO, and the session landed while their
+sign-offs ran: on the base, 26 checks had passed (setup +0.504 ns at
+slow, LVS among them) and the gated groups passed the clock-tree check at
+both corners, with routing and DRC still running; the late ECO failed
+`frozen`, since its `repair_design` resized and moved one base cell,
+which the flow does not yet prevent. No sign-off of the mended RTL has
+ended. The late-ECO rounds are to be mended, and the three builds signed
+off again from main.
 
 ## Targets and results
 
