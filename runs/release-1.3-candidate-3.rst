@@ -1,5 +1,5 @@
 Release 1.3: layout of the repaired sequencer, queue and threshold
-=================================================================
+==================================================================
 
 Four faults of the RTL lost or garbled data on legal input: a dropped
 burst start's echoes completed the partial burst that it met, a further
