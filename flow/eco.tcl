@@ -185,6 +185,36 @@ if {![info exists ::env(ECO_HOLD_CELLS)]} {
 # split met 386 fF and left the path at -0.60 ns (placement estimate under
 # the extraction, on the release database of 8de0568). The ECO's buffers
 # are therefore of size 4 and up.
+# A late ECO's repairs act only on its own cells and on nets with a pin of
+# one: on the mended RTL's late ECO (6c2e3ae), repair_design resized a
+# base fanout buffer for a slew within the margin, and legalization moved
+# it a row, which the frozen base forbids.
+set frozen_objects {}
+if {[info exists ::env(ECO_HOLD_CELLS)]} {
+    foreach inst [$block getInsts] {
+        if {![string match $::env(ECO_HOLD_CELLS) [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend frozen_objects $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set own 0
+        foreach iterm [$net getITerms] {
+            if {[string match $::env(ECO_HOLD_CELLS) [[$iterm getInst] getName]]} {
+                set own 1
+                break
+            }
+        }
+        if {!$own} {
+            $net setDoNotTouch 1
+            lappend frozen_objects $net
+        }
+    }
+    puts "late ECO: [llength $frozen_objects] base cells and nets held from the repairs"
+}
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 set_max_transition $::env(MAX_SLEW) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
@@ -228,6 +258,9 @@ proc buffer_macro_outputs {limit margin cell prefix} {
 buffer_macro_outputs 0.064e-12 $::env(ECO_CAP_MARGIN) [lindex [get_lib_cells */sg13g2_buf_4] 0] \
     macro_out_$::env(ECO_OUT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+foreach object $frozen_objects {
+    $object setDoNotTouch 0
+}
 
 set forwarded_nets [get_nets -of_objects [get_pins {u_pad_*_delay_*/A u_pad_fe_data*/c2p u_pad_fe_strobe/c2p u_pad_wf_data*/c2p u_pad_wf_valid/c2p}]]
 set_dont_touch $forwarded_nets

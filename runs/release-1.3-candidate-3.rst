@@ -155,8 +155,19 @@ to paths through the ECO's own cells but leave ``repair_design`` free on
 every net, which earlier layouts never exercised. The late ECO must
 resize and move no base cell, so its rounds have to hold the base cells
 (and the base nets, so that a repair buffer does not land outside the
-stack channels) out of ``repair_design``. This is not fixed yet, and no
-late-ECO database of the mended RTL is usable until it is.
+stack channels) out of ``repair_design``.
+
+The commit after this run holds every base cell and every net without a
+pin of an ECO cell as dont_touch during the late ECO's ``repair_design``
+and ``repair_timing -setup``, and releases them after. Its first round,
+run by hand on this run's patched database (``6_patch``, 4 threads), held
+133,477 cells and nets, fixed two slew violations on ECO nets with two
+buffers and resized nothing. Against ``6_patch``, no base cell changed
+master, place or orientation (only new cells and fillers differ),
+detailed routing ended with 0 violations and no antenna violation, and
+``flow/late_eco_region.tcl`` gave ``ECO REGION PASS 186 new cells, all in
+the stack channels``. The second round, sign-off and the slew of the base
+net left to the margin were not run on it.
 
 Not run
 -------

@@ -84,9 +84,9 @@ sign-offs ran: on the base, 26 checks had passed (setup +0.504 ns at
 slow, LVS among them) and the gated groups passed the clock-tree check at
 both corners, with routing and DRC still running; the late ECO failed
 `frozen`, since its `repair_design` resized and moved one base cell,
-which the flow does not yet prevent. No sign-off of the mended RTL has
-ended. The late-ECO rounds are to be mended, and the three builds signed
-off again from main.
+which the late-ECO rounds now prevent (tried on one round only). No
+sign-off of the mended RTL has ended, and the three builds are to be
+signed off again from main.
 
 ## Targets and results
 
