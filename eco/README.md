@@ -80,11 +80,11 @@ The runs below were made from the root of a clone after `make late-eco-source`, 
 |---|---|---|
 | Model tests | `python3 model/test_model.py` | 15 tests pass |
 | Cases rebuilt | `python3 model/gen_cases.py` | identical to the patched `tests/cases/`; with `--wrap`, the six base cases are identical to the repository's |
-| Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 2/2, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.882% and branches 99.804%, mutants 29 of 30 over all modules and 17 of 20 in control logic |
+| Function sign-off | `signoff run CONFIG --only lock,design,bench,coverage,mutants -j 4 --out DIR` | lock 2/2, design 14/14, bench 17/17 with `case=saturation` among the 12 runs, coverage of lines 99.194% and branches 98.844%, mutants 29 of 30 over all modules and 17 of 20 in control logic (run of 822a274) |
 | Unit bench | `tests/unit/detect_stack/run.sh DIR` | normal, both broken references and four-state pass (27 commands, 45 frames, 879 cycles from `doppler_done` to `cmd_send`) |
 | Four-state reset | `tests/four_state/run.sh build/eco/rtl DIR` | FOUR-STATE PASS (3,997 cycles) |
 
-The mutant survivors are the four that the base design's draw also leaves (the clock of the reference-delay gate of location 48, `loop_coast`, `scaled_odd` and `capture_abort`), and none of them is in `stack_lane`. No mutant of that draw falls in the saturation logic, so the checks were also seen to fail on copies of the patched `rtl/` with one change each, run with `--only design,bench`:
+The mutant survivors are the four that the base design's draw also leaves (`level_product[10]` stuck at 1 in the retracker, `loop_coast`, `scaled_odd` and `capture_abort`), and none of them is in `stack_lane`. The ECO's `detect_stack` unit bench fails on the first (5 errors in the normal run, from frame 38), through the weak burst that the base unit bench also retires. No mutant of that draw falls in the saturation logic, so the checks were also seen to fail on copies of the patched `rtl/` with one change each, run with `--only design,bench`:
 
 | RTL | Runs that fail |
 |---|---|
