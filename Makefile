@@ -68,7 +68,7 @@ unit:
 # undecided or cannot run fails the target.
 PROOF_OUT := build/formal
 PROOFS := adc_capture_reset fifo_abort fft_engine_capture_abort ref_gate_timing stack_lane_overflow power_square_limit detect_stack_steer_open
-CORE_PROOFS := loop_coast ref_gate capture_abort abort_queue
+CORE_PROOFS := loop_coast ref_gate capture_abort abort_queue command_queue command_queue_cover
 
 proof: $(ECO_RTL)/.patched
 	@command -v sby > /dev/null || { echo "FAIL proof: sby is not installed"; false; }

@@ -562,6 +562,9 @@ without a proof, so ``make proof`` runs the same miter on ``detect_stack``
 against that mutant (``detect_stack_steer_open``) and proves that it
 changes no output. The proof fails when the enable is stuck at 0 instead.
 
+Abort and command queues
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 The aborted-burst queue in ``detect_stack`` has two entries and no guard
 of its own. The engine keeps it from overflowing, since it drops every
 start while an aborted burst waits, so ``make proof`` proves the limit on
@@ -570,6 +573,24 @@ abort ever writes an entry that is still valid. The stack clear counter is
 cut there, so that the clear may end in any cycle and a trace from reset
 reaches an abort within the depth. The proof fails when ``abort_waiting``
 is taken out of the engine's drop rule.
+
+``fe_cmd`` holds one command behind the frame that it sends, so a third
+``cmd_send`` before that frame ends would overwrite the held command.
+``make proof`` proves on the engine, stack, retracker and ``fe_cmd``
+together (``core_control`` task ``command_queue``) that no command is
+overwritten. The abort queue does not bound the commands, since an abort
+that retires nothing takes no entry, and with the FIFO inputs free a bounded
+run overwrites the held command at step 10. The proof therefore takes
+three rules of the ADC side as assumptions. The FIFO head stays until it is
+popped, a start word comes at least 16 words after the previous one (an
+echo is 64 words), and no word comes for 16 cycles after ``capture_abort``
+(the FIFO is held until ``CTRL.ADC_RESET`` is written back to 0, at least
+one SPI word or 160 cycles later). Task ``command_queue_cover`` reaches a
+command held behind a busy frame, from a start that aborts a capture and
+an ADC reset that aborts the new burst, and the held command going out.
+The proof fails when an ADC reset leaves the capture running, in a copy of
+the engine, and a bounded run overwrites the held command when the frame
+is sixteen bytes long.
 
 Late ECO
 ~~~~~~~~

@@ -1,4 +1,5 @@
-// fft_engine, detect_stack and retracker as in dda_core, with other inputs free
+// fft_engine, detect_stack, retracker and fe_cmd as in dda_core, with other
+// inputs free
 module core_control (
     input  logic         clk,
     input  logic         rst_n,
@@ -66,6 +67,10 @@ module core_control (
     logic         wf_word_valid;
     logic [31:0]  wf_word_data;
     logic         wf_word_last;
+    logic         fwd_phase;
+    logic [7:0]   fe_data;
+    logic         fe_strobe;
+    logic         frame_done;
 
     // Reset in the first cycle, free after it
     logic         started = 1'b0;
@@ -178,6 +183,28 @@ module core_control (
         .cmd_delay    (cmd_delay),
         .cmd_gain     (cmd_gain),
         .cmd_seq      (cmd_seq)
+    );
+
+    // Forwarded clock phase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fwd_phase <= 1'b1;
+        end else begin
+            fwd_phase <= ~fwd_phase;
+        end
+    end
+
+    fe_cmd u_fe_cmd (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .fwd_phase  (fwd_phase),
+        .cmd_send   (cmd_send),
+        .cmd_delay  (cmd_delay),
+        .cmd_gain   (cmd_gain),
+        .cmd_seq    (cmd_seq),
+        .fe_data    (fe_data),
+        .fe_strobe  (fe_strobe),
+        .frame_done (frame_done)
     );
 
 endmodule

@@ -140,8 +140,8 @@ The transform and stack control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The proofs of 21, 92 and 98 run on ``formal/core_control.sv``, which
-connects ``fft_engine``, ``detect_stack`` and ``retracker`` as ``dda_core``
-does and leaves every input from the other blocks free, so it covers any
+connects ``fft_engine``, ``detect_stack``, ``retracker`` and ``fe_cmd`` as
+``dda_core`` does and leaves every input from the other blocks free, so it covers any
 behaviour of the rest of the chip. Burst memory data, stack data and the
 location references are cut, so they may take any value in every cycle,
 which includes their real values.
@@ -205,6 +205,18 @@ capture write and the read slot, and three proofs cover them.
    * - ``core_control`` task ``capture_abort``
      - The word of that write is written again before any pass reads it.
        One word, chosen freely and then held, stands for every word.
+
+Abort and command queues
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more tasks on the same model belong to no mutant. ``abort_queue``
+shows that no abort writes a valid entry of ``detect_stack``'s abort
+queue, and ``command_queue`` that no command reaches ``fe_cmd`` while it
+holds one that it has not sent yet, so no command is overwritten.
+``command_queue`` assumes three rules of the ADC side, and
+``command_queue_cover`` reaches a command held behind a busy frame. Both
+are described, with the inputs on which they were seen to fail, in the
+verification plan's section "Abort and command queues".
 
 Results
 ~~~~~~~

@@ -200,7 +200,7 @@ Metal5 only).
 | `make four-state` | Icarus four-state simulation: no control output unknown after reset |
 | `make unit` | the unit and directed benches of `tests/unit/`, each also run once on a broken design, reference or stimulus that it must catch |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make proof` | SymbiYosys proofs that the mutant survivors change no output and that the late ECO's overflow needs no `addend_top` (`runs/function-checks.rst`); not in CI |
+| `make proof` | SymbiYosys proofs that the mutant survivors change no output, that no abort or command is lost in the abort queue and in `fe_cmd`, and that the late ECO's overflow needs no `addend_top` (`runs/function-checks.rst`); not in CI |
 | `make gating-proof` | each clock-gated module proved sequentially equal at its outputs to its release-1.0 version with the gate modelled, then each seeded wrong enable of `formal/gating/seeds.txt`, which must fail; not in CI |
 | `make freeze-equiv` | `fft_engine` proved sequentially equal to its version at the RTL freeze, with its clock gate modelled |
 | `make synth` ... `make grt`, `make route`, `make eco`, `make final`, `make gds` | the base flow up to each stage, into `build/dda_chip/` |
