@@ -71,6 +71,20 @@ def read_patches(path):
     return patches
 
 
+def centre_line(x1, y1, x2, y2):
+    """A held box shortened by half its width at each end. The router extends
+    each end of a special wire's box by half its width, which made a held
+    wire 0.1 um longer at each end than the wire in the layout. Boxes shorter
+    than twice their width stay whole, so that the router still sees them
+    along the same axis."""
+    width = min(x2 - x1, y2 - y1)
+    if x2 - x1 > 2 * width:
+        return x1 + width // 2, y1, x2 - width // 2, y2
+    if y2 - y1 > 2 * width:
+        return x1, y1 + width // 2, x2, y2 - width // 2
+    return x1, y1, x2, y2
+
+
 def hold(net):
     """The net's wires and patches become special wiring of the same shapes."""
     count = 0
@@ -92,12 +106,12 @@ def hold(net):
                                           x + box.xMax(), y + box.yMax(), "NONE")
                         count += 1
                 else:
-                    odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
+                    odb.dbSBox_create(swire, shape.getTechLayer(), *centre_line(shape.xMin(), shape.yMin(),
+                                                                               shape.xMax(), shape.yMax()), "NONE")
                     count += 1
         odb.dbWire_destroy(wire)
         for layer_name, x1, y1, x2, y2 in patches.get(net.getName(), []):
-            odb.dbSBox_create(swire, tech_layers[layer_name], x1, y1, x2, y2, "NONE")
+            odb.dbSBox_create(swire, tech_layers[layer_name], *centre_line(x1, y1, x2, y2), "NONE")
             count += 1
     net.setSpecial()
     for iterm in net.getITerms():
