@@ -517,3 +517,14 @@ runs are beside this table.
      - not read
      - not read
      - :doc:`release-1.3-candidate-3`
+   * - release 1.3 with the mended RTL: the release run of 822a274 (build folder of the 6c2e3ae run, redone from the base's ECO rounds on), the metal revision with 99b1d71
+     - 822a274, 99b1d71
+     - sign-off of all three builds; base OPEN (tool row only); late ECO FAIL on ``rtl`` (register matching after a second reading of the RTL); metal revision OPEN (tool row only)
+     - +0.504 base and late ECO (sign-off)
+     - 0
+     - +0.075 base and late ECO
+     - 0
+     - main deck, density and extra rules pass on the base and the late ECO
+     - 1.080 base, 1.082 late ECO
+     - 54.5% routed
+     - :doc:`release-1.3-candidate-4`

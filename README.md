@@ -17,9 +17,9 @@ revision, which reads `ID` 0xDDA2 and changes metal only.
 
 <img src="runs/layout.png" alt="Routed base dda_chip" width="360">
 
-The picture is the routed base database of release 1.3's candidate run
-of b861c52 (`runs/release-1.3-candidate.rst`, `make picture-routed`),
-without the supply nets and the top metals.
+The picture is the routed base database of the run of 822a274
+(`runs/release-1.3-candidate-4.rst`, `make picture-routed`), without the
+supply nets and the top metals.
 
 ## Status
 
@@ -32,95 +32,102 @@ folder, built and signed off the three layouts in 2 hours 14 minutes
 
 Each build has one item open, `routing:top_layer`, a tool item on
 `signoff/pending` (see Tools). Only SIGNOFF PASS is signed off, so no
-build is. The targets below are release 1.2's. Earlier releases and what
-each left open are in `runs/index.rst`.
+build is. Release 1.2's layouts are of the RTL before 48c30b0 and
+d376a9c, which mend four faults that lost or garbled data on legal input
+(see "RTL after the freeze"). Earlier releases and what each left open
+are in `runs/index.rst`.
 
 **Release 1.3 is under way on main and is not released.** It lays the base
-chip out again with a corrected flow and applies the late ECO and the
-metal revision to the new base:
+chip out again with a corrected flow and the mended RTL, and applies the
+late ECO and the metal revision to the new base:
 
 - The specification's limits run the kit's extra DRC rules at every
   sign-off. On release 1.2's GDS they found metal fill squares closer
   than 0.42 um (`runs/release-1.2-extra-rules.rst`), and the fill now
-  removes such pairs.
+  removes such pairs and meets the Metal1 density in every window.
 - `ID` comes from a tie-high and tie-low cell pair per bit (`id_cells`),
   so the metal revision flips bits 0 and 1 by moving two pins a few um.
 - Spare groups beside every unit, with two spare scan flip-flops each in
   the chains, and chains within one flip-flop of each other.
 - The clock tree without wire-length repeaters on register branches,
-  without unloaded buffers and with `buf_16` only on the macro trunk, the
-  gated groups checked at slow and fast.
+  without unloaded buffers and with `buf_16` only on the macro trunk, and
+  the gated groups balanced in the ECO rounds and checked at slow and fast.
 - Hold repair with its margin in nanoseconds, and the late ECO's hold walk
-  over every path under its margin.
+  over every path under its margin; the late ECO's repairs hold every
+  base cell and net.
 
-The first release run, of b861c52 (`runs/release-1.3-candidate.rst`),
-built all three layouts and ran all of sign-off with the extra rules. The
-extra rules, LVS and every other check passed, with base setup +0.277 ns,
-hold +0.081 ns and 59.71 mW, but each build failed one density rule,
-`M1Fil.h` (24.7% and 24.9% of Metal1, 25% wanted), which ed38cf0 fixes in
-the fill.
+The runs of b861c52 and ec1796d (`runs/release-1.3-candidate.rst`,
+`runs/release-1.3-candidate-2.rst`) laid out the RTL before the mend and
+found the fill's density miss and the gated groups' spread, both fixed
+since. The run of 6c2e3ae (`runs/release-1.3-candidate-3.rst`) was the
+first of the mended RTL and ended with the session.
 
-The second release run, of ec1796d (`runs/release-1.3-candidate-2.rst`),
-gave SIGNOFF OPEN on the base, with `drc` and the extra rules passing on
-the new fill and only the bond-pad tool row open. It is not the release:
-its own clock-tree check finds 50 of the 118 gated clock groups more than
-0.1 ns early at slow on the final database, which release 1.3 does not
-allow; the late ECO's `rtl` failed on register matching in lane 1's
-`select_2` in that sign-off, on a machine short of memory, and passed
-when run again alone on the same build (cause not traced); and the later
-builds' sign-offs had not ended when the session landed.
-8141425 re-balances the gated groups in the ECO rounds, on the
-extraction: from the routed base of ec1796d, the check then passed at
-both corners (-0.075 to +0.065 ns at slow). The development runs are in
-`runs/release-1.3-development.rst`.
+**The mended RTL's release run is that of 822a274**
+(`runs/release-1.3-candidate-4.rst`; the metal revision with 99b1d71, in
+the same build folder). It ended:
 
-**The RTL on main is not laid out.** 48c30b0 and d376a9c mend four faults
-that lost or garbled data on legal input (see "RTL after the freeze"), so
-every layout above, release 1.2's included, is of the RTL before them.
-The locked bench, the unit benches, the proofs and CI pass on the mended
-RTL. Its layout run of 6c2e3ae (`runs/release-1.3-candidate-3.rst`)
-built the base chip and the late ECO, and the session landed while their
-sign-offs ran: on the base, 26 checks had passed (setup +0.504 ns at
-slow, LVS among them) and the gated groups passed the clock-tree check at
-both corners, with routing and DRC still running; the late ECO failed
-`frozen`, since its `repair_design` resized and moved one base cell,
-which the late-ECO rounds now prevent (tried on one round only). No
-sign-off of the mended RTL has ended, and the three builds are to be
-signed off again from main.
+    SIGNOFF RUN FAILED: late_eco metal ... (base SIGNOFF OPEN, late_eco SIGNOFF FAIL, metal no verdict)
+    SIGNOFF OPEN dda_chip_metal (not signed off): 29 passed; open: routing; ...
+
+The second line is the metal revision's sign-off with 99b1d71, made by
+`make signoff-metal` in the same clone after the first stopped at its
+routing stage; its own checks passed.
+
+The base has only the bond-pad tool row open, and its own checks passed,
+the gated clock groups among them (within 0.072 ns of the free registers
+at slow and 0.039 ns at fast). Setup is +0.504 ns, which meets release
+1.0.1's aim of +0.45 ns.
+
+The late ECO failed `rtl`. About an hour after its first reading of the
+RTL, sign-off read it again with coarse synthesis, and the registers that
+failed begin with lane 1's sixteen equal `select_2` registers, which found
+no partner. The candidate run of ec1796d met the same failure, and `rtl`
+passed when it ran again alone. Here too, run again alone on the same
+build, `rtl` passed 7 of 7 in 427 s, against 4,830 s in the full run
+beside the base's DRC. The late ECO's full sign-off has to be run again
+on a less loaded machine; one started at 02:26 had not ended when the
+session landed.
+
+The metal revision's routing session saw every held wire 0.1 um longer
+at each end than it is, and stopped on a spacing marker that the layout
+does not have; 99b1d71 corrects the held shapes. Rebuilt from its routing
+stage, the metal revision ended SIGNOFF OPEN with only the tool row open,
+and its own checks passed. Release 1.3 is not cut while a build of it
+has failed a check.
 
 ## Targets and results
 
-Every figure is from the release run of 389922e (release 1.2,
-`runs/release-1.2.rst`, `runs/signoff.csv`), which rebuilt the base chip
-and the late ECO with release 1.1's figures: the base chip's from its
-sign-off (`signoff/dda_chip.toml`), the late-ECO chip's from its own
-(`signoff/dda_chip_eco.toml`) and the metal revision's from
-`signoff/dda_chip_metal.toml`.
+Every figure is from the run of 822a274 (`runs/release-1.3-candidate-4.rst`,
+`runs/signoff.csv`): the base chip's from its sign-off
+(`signoff/dda_chip.toml`), the late-ECO chip's from its own
+(`signoff/dda_chip_eco.toml`) and the metal revision's, built with
+99b1d71 in the same build folder, from `signoff/dda_chip_metal.toml`.
+Release 1.2's figures are in `runs/release-1.2.rst`.
 
-| Target | Specification | Base chip | Late-ECO chip (release 1.1) | Metal revision (late-ECO chip from 1.2) | Check | State |
+| Target | Specification | Base chip | Late-ECO chip | Metal revision | Check | State |
 |---|---|---|---|---|---|---|
-| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.152 ns worst over `func`, `shift` and `capture` at all three corners | +0.152 ns | +0.152 ns | `slack` | met |
-| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.081 ns worst | +0.078 ns | +0.078 ns | `slack` | met |
-| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found | the same | the same | `crossings` | met |
+| core clock | 100 MHz, setup at slow 1.08 V 125 C with 5% OCV and 0.3 ns uncertainty | +0.504 ns worst over `func`, `shift` and `capture` at all three corners | +0.504 ns | +0.504 ns | `slack` | met |
+| hold | met at slow and fast, 0.05 ns uncertainty, in every mode | +0.075 ns worst | +0.075 ns | +0.075 ns | `slack` | met |
+| ADC and SPI clocks | 50 MHz and 10 MHz, asynchronous | every crossing listed with its scheme and its structure found (14 of 14) | the same | the same | `crossings` | met |
 | port budgets | ADC 1 to 9 ns, SPI 40 ns, front end 8 ns, waveform 10 ns, 10 pF loads | as locked; `sdc`, `constrained`, `exceptions` and `clocks` pass; forwarded groups on the 16 mA pad and `spi_miso` on a push-pull pad, each within its tables | the same | the same | sign-off | met |
 | electrical | slew, capacitance and fanout limits | 28 of 28 items; no clock driver over eight loads | 28 of 28 items | 28 of 28 items | `electrical` | met |
-| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,955, 1,955, 1,955 and 1,956 flip-flops; 0101 and random flushes pass | chains of 1,955, 1,955, 1,955 and 1,964 (the 8 new registers in chain 3); flushes pass | the late ECO's chains; flushes pass | `tests/scan/run.sh`, sign-off | met |
+| modes | functional, scan shift and capture at 20 MHz, four chains, full scan, clock gating | chains of 1,974 flip-flops each; 0101 and random flushes pass | chains of 1,974, 1,974, 1,974 and 1,982 (the 8 new registers in chain 3); flushes pass | the late ECO's chains; flushes pass | `tests/scan/run.sh`, sign-off | met |
 | latency | at most 24,000 cycles, last sample to command at the pins | 13,697 cycles | 13,697 cycles | 13,697 cycles | bench `case=workload`, `goals` | met |
-| size | about 32,000 cells (planned), 64,000 ceiling | 57,899 synthesized cells; 54,480 logic cells in the layout, 288 of them spares | 58,382 synthesized cells; 54,642 logic cells in the layout | 58,377 synthesized cells (the twice-patched RTL); the late ECO's layout cells, two spares used | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
-| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.0%, 3,175.20 um die, 55.0% routed | the same outline, 55.0% routed | the same | `goals`, `scripts/check_targets.py` | met |
+| size | about 32,000 cells (planned), 64,000 ceiling | 57,845 synthesized cells; 54,464 logic cells in the layout, 398 of them spares | 57,854 synthesized cells; 54,624 logic cells in the layout | 57,854 synthesized cells (the twice-patched RTL); the late ECO's layout cells | `size`, `scripts/check_targets.py` | planned size corrected (`planned_size`) |
+| outline | square core at 52% starting utilization, fixed at freeze | 2,419.20 um core at 52.1%, 3,175.20 um die, 54.5% routed | the same outline, 54.6% routed | the same | `goals`, `scripts/check_targets.py` | met |
 | keep-out | 250 um at the northeast core corner, no cells, no Metal1 to Metal5 | clear | clear | clear | `scripts/check_targets.py` | met |
-| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | the same; the new wires on Metal2 to Metal5 | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
-| power | static drop within 3% a rail, DC electromigration | drop 0.82% on VDD; worst EM 0.684 of the limit | drop 0.82%; worst EM 0.685 | drop 0.82%; worst EM 0.685 | `ir`, `scripts/check_em.py` | met |
-| power goal | at most 65 mW on the workload at typical | 61.20 mW (74.33 in release 1.0.1; `runs/release-1.1.rst` gives both by group) | 61.24 mW | 61.24 mW | `power`, `goals` | met |
-| seal ring, fill, GDS | included | DRC (main rules and density) and LVS pass | DRC and LVS pass | DRC and LVS pass; base layers equal release 1.1's late-ECO GDS by digest and XOR | `drc`, `lvs` | met |
-| function | testbench, mutants | 11 bench runs pass, 15.0 s of simulation in all; mutants 30 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 20.2 s in all (at most 40 s); mutants 30 of 30, 17 of 20 in control logic; 9 of 9 saturation bugs caught | 12 runs pass on the twice-patched RTL, `ID` 0xDDA2; `gatesim` reads it on the netlist | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
-| coverage | 90% of lines and branches | lines 99.9%, branches 99.2% | lines 99.9%, branches 99.2% | as the late ECO | `coverage` | met |
+| layers | signals Metal1 to Metal5, grid TopMetal1 and TopMetal2 | routed signal wires on Metal2 to Metal5 only; sign-off counts the port pins on the TopMetal2 bond pads | the same | the same; the new wires on Metal2 and Metal3 | `scripts/check_targets.py`, `routing` | met by the own check; `routing:top_layer` open as a tool item |
+| power | static drop within 3% a rail, DC electromigration | drop 0.80% on VDD; worst EM 0.679 of the limit | drop 0.80%; worst EM 0.680 | drop 0.80%; worst EM 0.680 | `ir`, `scripts/check_em.py` | met |
+| power goal | at most 65 mW on the workload at typical | 60.36 mW | 60.41 mW | 60.41 mW | `power`, `goals` | met |
+| seal ring, fill, GDS | included | DRC (main rules, density and the extra rules) and LVS pass | DRC and LVS pass | DRC and LVS pass; base layers equal the late ECO's GDS by XOR | `drc`, `lvs` | met |
+| function | testbench, mutants | 11 bench runs pass (16 items), 30.6 s of simulation in all on a loaded machine; mutants 29 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 39.5 s in all (at most 40 s); mutants 29 of 30, 17 of 20 in control logic (run of 822a274's sources); 9 of 9 saturation bugs caught | 12 runs pass on the twice-patched RTL, `ID` 0xDDA2; `gatesim` reads it on the netlist | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
+| coverage | 90% of lines and branches | lines 99.19%, branches 98.84% (`fe_cmd`'s queued path is reached only by its unit bench) | lines 99.19%, branches 98.84% | as the late ECO | `coverage` | met |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | the same on the twice-patched RTL | `tests/four_state/run.sh` | pass |
-| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 314 of 26,188 points on random cycles); `make gating-proof` passed before the release runs | `equiv` against the patched synthesis and `rtl` against the patched RTL pass (314 of 26,113 points on random cycles) | `equiv` against the twice-patched synthesis and `rtl` against that RTL pass | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met |
-| late ECO | new cells beside the stack macros, base frozen | none | 190 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | none added, removed, resized or moved; 5 nets rerouted; `frozen` against the late-ECO database with only Metal1 to Metal5 and their vias free | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 315 of 26,353 points on random cycles); `make gating-proof` passes | `equiv` against the patched synthesis passes; `rtl` against the patched RTL failed on register matching (see Status); run again alone, it passed 7 of 7 (316 of 26,278 points on random cycles) | `equiv` and `rtl` pass (313 of 26,278 points on random cycles) | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met on the base and the metal revision; the late ECO's full run failed `rtl` |
+| late ECO | new cells beside the stack macros, base frozen | none | 186 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | none added, removed, resized or moved; 4 nets rerouted; `frozen` 12 of 12 against the late-ECO database with only Metal1 to Metal5 and their vias free | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,
-and `runs/signoff.csv` holds the release run's main figures for the three
+and `runs/signoff.csv` holds the release runs' main figures for the three
 builds, written by `signoff run --record`.
 
 ## RTL after the freeze
