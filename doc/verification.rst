@@ -592,6 +592,15 @@ The proof fails when an ADC reset leaves the capture running, in a copy of
 the engine, and a bounded run overwrites the held command when the frame
 is sixteen bytes long.
 
+Two cases lie outside the assumptions and are not proved. The second
+rule holds at the FIFO's output only while the 16-word FIFO drops at most
+47 words of an echo, since more dropped words would bring two start words
+closer than 16 at the FIFO's output; nothing proves that bound.
+The third rule rests on the FIFO being held until an SPI write, but
+``test_mode`` also gates the ADC reset request: it pulses
+``capture_abort`` when it falls while ``CTRL.ADC_RESET`` is set, and
+releases the FIFO when it rises again, with no SPI write between.
+
 Late ECO
 ~~~~~~~~
 

@@ -517,9 +517,9 @@ runs are beside this table.
      - not read
      - not read
      - :doc:`release-1.3-candidate-3`
-   * - release 1.3 with the mended RTL: the release run of 822a274 (build folder of the 6c2e3ae run, redone from the base's ECO rounds on), the metal revision with 99b1d71
-     - 822a274, 99b1d71
-     - sign-off of all three builds; base OPEN (tool row only); late ECO FAIL on ``rtl`` (register matching after a second reading of the RTL); metal revision OPEN (tool row only)
+   * - release 1.3 with the mended RTL: the release run of 822a274 (build folder of the 6c2e3ae run, redone from the base's ECO rounds on), the metal revision with 99b1d71, the late ECO's sign-off again alone from 35c5dda
+     - 822a274, 99b1d71, 35c5dda
+     - sign-off of all three builds; base OPEN (tool row only); late ECO FAIL on ``rtl`` in the release run (register matching after a second reading of the RTL), OPEN (tool row only) run alone on the same build; metal revision OPEN (tool row only)
      - +0.504 base and late ECO (sign-off)
      - 0
      - +0.075 base and late ECO

@@ -3,8 +3,9 @@ Release 1.3: sign-off of the mended RTL
 
 This record gives the release run of 822a274, the first run that took the
 RTL of 48c30b0 and d376a9c (README, "RTL after the freeze") through
-sign-off on all three layouts, and the fix that the metal revision needed
-on the way (99b1d71). The run of 6c2e3ae before it is in
+sign-off on all three layouts, the fix that the metal revision needed
+on the way (99b1d71), and the late ECO's sign-off run again alone on the
+same build. The run of 6c2e3ae before it is in
 :doc:`release-1.3-candidate-3`.
 
 How the run was made
@@ -49,7 +50,8 @@ Verdicts
    * - late ECO ``dda_chip_eco``
      - SIGNOFF FAIL: 28 passed, ``routing:top_layer`` open, ``rtl``
        failed (below); ``frozen`` 7 of 7, ``drc`` in 8,460 s and ``lvs``
-       passed
+       passed. Run again alone on the same build (below): SIGNOFF OPEN,
+       29 passed, only ``routing:top_layer`` open
      - all passed: scan (1,974, 1,974, 1,974 and 1,982), four-state, em
        (0.680), targets, region (``ECO REGION PASS``, 186 new cells, all
        in the stack channels), clock-tree (-0.072 to +0.072 ns at slow),
@@ -124,6 +126,38 @@ The late ECO's netlist comes from the patched RTL of the same commit (its
 netlist is the same synthesis with two ID bits moved, passed ``rtl``.
 The cause of the second reading is not traced; sign-off's help says only
 that either check can take over an hour to fail on a large design.
+
+The late ECO's sign-off run alone
+---------------------------------
+
+At 05:20 on 25 December 2026 the next session ran ``make signoff-eco-run
+SIGNOFF_ARGS=--record ECO_THREADS=8`` (the recipe that ``make signoff``
+runs for the late ECO) in a new clone of 35c5dda, on the same build
+folder, with nothing else running. 35c5dda differs from 822a274 in
+documents, the proof files and ``flow/metal_route.py`` only, and ``make -n
+late-eco`` found nothing to do, so the late ECO's database, netlist and
+GDS are those of the run above. It ended::
+
+    SIGNOFF OPEN dda_chip_eco (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+``rtl`` passed 7 of 7 in 2,106 s, with 316 of 26,278 compare points on
+random cycles, and its folder shows one reading of the RTL, as written.
+``frozen`` passed 7 of 7, ``lvs`` 25 of 25 in 2,922 s, ``drc`` 3 of 3 in 7,658 s,
+``mutants`` 2 of 2 and ``routing`` 5 of 6 with only ``top_layer`` open,
+the tool row. The load average stayed between 2 and 8 and at least 19 GB
+of memory stayed free. The late ECO's own checks after it all passed: scan (1,974, 1,974, 1,974
+and 1,982), four-state, em (0.680), targets, region (``ECO REGION
+PASS``, 186 new cells), clock-tree (118 gated groups within -0.072 to
++0.072 ns at slow and -0.040 to +0.033 ns at fast, 8,051 sinks) and
+power-groups (60.41 mW).
+The run wrote the late ECO's figures into ``runs/signoff.csv``; they equal the rows that the failed run had written.
+
+The late ECO's ``rtl`` has now passed each time that it ran with the
+machine lightly loaded (alone, and in this run), and failed in both full
+release runs in which it ran beside the base's DRC and the metal
+revision's build. The cause is not traced: nothing in this run shows why
+the loaded runs read the RTL a second time, so ``make signoff`` is
+unchanged and this stays a listed weakness of the release run.
 
 The metal revision's route
 --------------------------
@@ -224,5 +258,6 @@ Not run
 -------
 
 ``make late-eco-digest``, since this run is not a release; CI on the
-commits after 822a274 (the stop's CI runs it on the landing); a full
-sign-off of the late ECO to its end.
+commits after 822a274 (the stop's CI runs it on the landing). No release
+run has signed off the three builds in one ``make signoff``: the late
+ECO's sign-off that ended OPEN is the run alone above.

@@ -63,37 +63,56 @@ since. The run of 6c2e3ae (`runs/release-1.3-candidate-3.rst`) was the
 first of the mended RTL and ended with the session.
 
 **The mended RTL's release run is that of 822a274**
-(`runs/release-1.3-candidate-4.rst`; the metal revision with 99b1d71, in
-the same build folder). It ended:
+(`runs/release-1.3-candidate-4.rst`; the metal revision with 99b1d71, and
+the late ECO's sign-off run again alone, both in the same build folder).
+Its three sign-offs ended:
 
-    SIGNOFF RUN FAILED: late_eco metal ... (base SIGNOFF OPEN, late_eco SIGNOFF FAIL, metal no verdict)
+    SIGNOFF OPEN dda_chip (not signed off): 28 passed; open: routing; ...
+    SIGNOFF OPEN dda_chip_eco (not signed off): 29 passed; open: routing; ...
     SIGNOFF OPEN dda_chip_metal (not signed off): 29 passed; open: routing; ...
 
-The second line is the metal revision's sign-off with 99b1d71, made by
-`make signoff-metal` in the same clone after the first stopped at its
-routing stage; its own checks passed.
+Each has only the bond-pad tool row open, and the own checks of each
+passed, the gated clock groups among them (within 0.072 ns of the free
+registers at slow and 0.040 ns at fast). Setup is +0.504 ns, which meets
+release 1.0.1's aim of +0.45 ns.
 
-The base has only the bond-pad tool row open, and its own checks passed,
-the gated clock groups among them (within 0.072 ns of the free registers
-at slow and 0.039 ns at fast). Setup is +0.504 ns, which meets release
-1.0.1's aim of +0.45 ns.
-
-The late ECO failed `rtl`. About an hour after its first reading of the
-RTL, sign-off read it again with coarse synthesis, and the registers that
-failed begin with lane 1's sixteen equal `select_2` registers, which found
-no partner. The candidate run of ec1796d met the same failure, and `rtl`
-passed when it ran again alone. Here too, run again alone on the same
-build, `rtl` passed 7 of 7 in 427 s, against 4,830 s in the full run
-beside the base's DRC. The late ECO's full sign-off has to be run again
-on a less loaded machine; one started at 02:26 had not ended when the
-session landed.
+No single `make signoff` has given these three verdicts. In the release
+run the late ECO failed `rtl`: about an hour after its first reading of
+the RTL, sign-off read it again with coarse synthesis, and lane 1's
+sixteen equal `select_2` registers found no partner. The candidate run of
+ec1796d failed the same way. Both times the late ECO's sign-off ran
+beside the base's DRC and the metal revision's build. Run alone on the
+same build, `make signoff-eco-run` passed `rtl` 7 of 7 after one reading
+and ended with the OPEN line above. The cause of the second reading under
+load is not traced, so `make signoff` runs as before and the failure is a
+listed weakness of the release run (below).
 
 The metal revision's routing session saw every held wire 0.1 um longer
 at each end than it is, and stopped on a spacing marker that the layout
-does not have; 99b1d71 corrects the held shapes. Rebuilt from its routing
-stage, the metal revision ended SIGNOFF OPEN with only the tool row open,
-and its own checks passed. Release 1.3 is not cut while a build of it
-has failed a check.
+does not have; 99b1d71 corrects the held shapes, and the metal revision
+was rebuilt from its routing stage. Release 1.3 is not cut: its builds
+were signed off in three runs on one build folder, not by one release
+run in a fresh clone.
+
+### Open weaknesses
+
+- The late ECO's `rtl` failed in the release runs of ec1796d and
+  822a274, each time beside the base's DRC, and passed when run alone on
+  the same build (`--only rtl` after each, and the whole late-ECO
+  sign-off of 822a274's build); the cause of its second reading of the
+  RTL under load is not traced.
+- The locked bench cannot reach `fe_cmd`'s queued path, which only its
+  unit bench and `make proof` reach, which keeps coverage at 99.19% of
+  lines and 98.84% of branches.
+- The proof that no command is overwritten in `fe_cmd` takes three rules
+  of the ADC side as assumptions, and two cases outside them are not
+  proved (verification plan, "Abort and command queues").
+- A fourth abort into `detect_stack` while its queue is full is tested in
+  the unit bench only; `make proof` shows that it cannot come.
+- The clock tree has 11 cells over its own 0.2 ns slew target at its
+  stage and one hold delay cell (`hold7420`) in the tree; sign-off's
+  `electrical` passes on all three builds.
+- The bond-pad tool row `routing:top_layer` (see Tools).
 
 ## Targets and results
 
@@ -101,7 +120,8 @@ Every figure is from the run of 822a274 (`runs/release-1.3-candidate-4.rst`,
 `runs/signoff.csv`): the base chip's from its sign-off
 (`signoff/dda_chip.toml`), the late-ECO chip's from its own
 (`signoff/dda_chip_eco.toml`) and the metal revision's, built with
-99b1d71 in the same build folder, from `signoff/dda_chip_metal.toml`.
+99b1d71 in the same build folder, from `signoff/dda_chip_metal.toml`;
+the late ECO's from its sign-off run alone on that build folder.
 Release 1.2's figures are in `runs/release-1.2.rst`.
 
 | Target | Specification | Base chip | Late-ECO chip | Metal revision | Check | State |
@@ -123,7 +143,7 @@ Release 1.2's figures are in `runs/release-1.2.rst`.
 | function | testbench, mutants | 11 bench runs pass (16 items), 30.6 s of simulation in all on a loaded machine; mutants 29 of 30, 17 of 20 in control logic | 12 runs pass, `saturation` among them, 39.5 s in all (at most 40 s); mutants 29 of 30, 17 of 20 in control logic (run of 822a274's sources); 9 of 9 saturation bugs caught | 12 runs pass on the twice-patched RTL, `ID` 0xDDA2; `gatesim` reads it on the netlist | `bench`, `mutants`, `make proof`, `make late-eco-mutants` | pass |
 | coverage | 90% of lines and branches | lines 99.19%, branches 98.84% (`fe_cmd`'s queued path is reached only by its unit bench) | lines 99.19%, branches 98.84% | as the late ECO | `coverage` | met |
 | four-state reset | no control output unknown after reset | none unknown over 3,997 cycles | the same on the patched RTL | the same on the twice-patched RTL | `tests/four_state/run.sh` | pass |
-| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 315 of 26,353 points on random cycles); `make gating-proof` passes | `equiv` against the patched synthesis passes; `rtl` against the patched RTL failed on register matching (see Status); run again alone, it passed 7 of 7 (316 of 26,278 points on random cycles) | `equiv` and `rtl` pass (313 of 26,278 points on random cycles) | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met on the base and the metal revision; the late ECO's full run failed `rtl` |
+| equivalence | final netlist equal to the synthesized one and to the RTL; each gated module equal to its release-1.0 version | `equiv` and `rtl` pass (`rtl` with 315 of 26,353 points on random cycles); `make gating-proof` passes | `equiv` against the patched synthesis passes; `rtl` passes when the late ECO's sign-off runs alone (316 of 26,278 points on random cycles), and failed on register matching in the release run (see Status) | `equiv` and `rtl` pass (313 of 26,278 points on random cycles) | `equiv`, `rtl`, `gatesim`, `make gating-proof` | met; the late ECO's `rtl` failed once under load |
 | late ECO | new cells beside the stack macros, base frozen | none | 186 cells added (at most 200), none removed, resized or moved, 434 nets rerouted (at most 450); all in the stack channels; ports, pins, pin order, outline, placement and clock tree as the base | none added, removed, resized or moved; 4 nets rerouted; `frozen` 12 of 12 against the late-ECO database with only Metal1 to Metal5 and their vias free | `frozen`, `goals`, `flow/late_eco_region.tcl` | met |
 
 Open items stand in `signoff/pending`. The run table is `runs/index.rst`,

@@ -139,4 +139,4 @@ Release 1.2 gives the late-ECO chip `ID` 0xDDA2 in metal only, on the late-ECO d
 
 The locked bench and the base chip keep 0xDDA1. In CI the metal revision's bench runs on the twice-patched RTL (`signoff run signoff/dda_chip_metal.toml --only design,bench`), and in sign-off `gatesim` runs it on the metal revision's netlist.
 
-From release 1.3 `CHIP_ID` is the parameter of `id_cells`, which holds a tie-high and a tie-low cell for each bit, so the patch only chooses the other cell for bits 0 and 1. In the layout, `flow/metal_eco.py` finds the pairs by name and moves the read gate's pin of each changed bit to the other cell of its pair, and `flow/metal.mk` routes the changed nets alone, with every other net held, and checks the result against the late-ECO database of the same run. In release 1.2 the constant was folded into the read-value logic, and the change took two spare gates of the stack channel and 3.6 mm of wire (run record "Release 1.2").
+From release 1.3 `CHIP_ID` is the parameter of `id_cells`, which holds a tie-high and a tie-low cell for each bit, so the patch only chooses the other cell for bits 0 and 1. In the layout, `flow/metal_eco.py` finds the pairs by name and moves the read gate's pin of each changed bit to the other cell of its pair, and `flow/metal.mk` routes the changed nets alone, with every other net held, and checks the result against the late-ECO database of the same run. In release 1.2 the constant was folded into the read-value logic, and the change took two spare gates of the stack channel and 3.6 mm of wire (run record "Release 1.2"); the scripts and patch of that change are those of release 1.2's commit, 389922e, and run there.
