@@ -76,23 +76,15 @@ passed, the gated clock groups among them (within 0.072 ns of the free
 registers at slow and 0.040 ns at fast). Setup is +0.504 ns, which meets
 release 1.0.1's aim of +0.45 ns.
 
-No single `make signoff` has given these three verdicts. In the release
-run the late ECO failed `rtl`: about an hour after its first reading of
-the RTL, sign-off read it again with coarse synthesis, and lane 1's
-sixteen equal `select_2` registers found no partner. The candidate run of
-ec1796d failed the same way. Both times the late ECO's sign-off ran
-beside the base's DRC and the metal revision's build. Run alone on the
-same build, `make signoff-eco-run` passed `rtl` 7 of 7 after one reading
-and ended with the OPEN line above. The cause of the second reading under
-load is not traced, so `make signoff` runs as before and the failure is a
-listed weakness of the release run (below).
+No single `make signoff` has given these three verdicts: in the release
+run the late ECO failed `rtl` beside the base's DRC, and the OPEN line
+above is its sign-off run again alone on the same build (the record gives
+both; see Open weaknesses below).
 
-The metal revision's routing session saw every held wire 0.1 um longer
-at each end than it is, and stopped on a spacing marker that the layout
-does not have; 99b1d71 corrects the held shapes, and the metal revision
-was rebuilt from its routing stage. Release 1.3 is not cut: its builds
-were signed off in three runs on one build folder, not by one release
-run in a fresh clone.
+The metal revision was rebuilt from its routing stage with 99b1d71,
+which corrects the held wires' shapes in its routing session. Release 1.3
+is not cut: its builds were signed off in three runs on one build folder,
+not by one release run in a fresh clone.
 
 ### Open weaknesses
 
